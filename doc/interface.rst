@@ -332,9 +332,9 @@ Frame record (type 1), after the frame's last data symbol, 2,311 beats:
      - 31:0, 63:32
      - per-tone error-power sums of tones 2j and 2j+1 in beat 263 + j (data symbols)
 
-Reading the record out clears the per-tone and per-RU sums. An RU's EVM is its sum divided by
-(its data tones x D x the constellation's average power on the slicer's grid, A_mod below), and a tone's EVM is
-its sum divided by D x A_mod. The unused-tone level relative to the occupied tones is (beat 1 / beat 2 high half)
+Reading the record out clears the per-tone and per-RU sums. E carries 16 fractional bits, so an RU's EVM (as a
+power ratio) is its sum divided by 65,536 x its data tones x D x A_mod, where A_mod is the constellation's average
+power on the slicer's grid (table below), and a tone's EVM is its sum divided by 65,536 x D x A_mod. The unused-tone level relative to the occupied tones is (beat 1 / beat 2 high half)
 divided by (beat 3 / occupied tones). Spectral flatness is read from beats 3 to 5.
 
 Latency. With no backpressure on either stream and the trace covering the symbol's first sliced tone, its trace

@@ -1,0 +1,871 @@
+#!/usr/bin/env python3
+"""Writes every test case under tests/cases/ from fixed seeds."""
+
+import argparse
+import cmath
+import math
+import os
+import random
+import sys
+from dataclasses import dataclass, field
+
+# No bytecode cache beside the committed sources
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import evm_model as model  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+
+AMPLITUDE = 8000.0
+# Just past full scale, so that most training tones clip at the FFT output in every symbol
+FULL_SCALE = 1.02 * 32767
+ID_VALUE = 0x45560220
+RESET_CFG = 0x151
+
+ADDR_ID = 0x000
+ADDR_CTRL = 0x004
+ADDR_TRACE = 0x01C
+ADDR_TM_ADDR = 0x020
+ADDR_TM_DATA = 0x024
+ADDR_PORT_CFG = 0x040
+
+CTRL_ENABLE = 1
+CTRL_SYM_REC = 2
+CTRL_TRACE = 4
+
+SEGMENT_CENTRES = (512, 1536, 2560, 3584)
+PILOTS_PER_RU = {26: 2, 52: 4, 78: 6, 106: 4, 242: 8, 484: 16, 726: 24, 996: 16}
+
+
+def segment_tones(centre):
+    """The 996 tones of an 80 MHz segment: 498 on each side of a 5-tone centre null."""
+    return list(range(centre - 500, centre - 2)) + list(range(centre + 3, centre + 501))
+
+
+# Tone map
+
+class ToneMap:
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.entries = [0] * model.TONES
+        self.rus = {}
+
+    def place(self, ru, pieces, code, pilot_count=None):
+        tones = [tone for piece in pieces for tone in piece]
+        if pilot_count is None:
+            pilot_count = PILOTS_PER_RU[len(tones)]
+        pilot_slots = {int((index + 0.5) * len(tones) / pilot_count) for index in range(pilot_count)}
+        pilots = sorted(tones[slot] for slot in pilot_slots)
+        for tone in tones:
+            if self.entries[tone]:
+                raise ValueError(f"tone {tone} placed twice")
+            kind = model.TYPE_DATA
+            if tone in pilots:
+                kind = model.TYPE_LAST_PILOT if tone == pilots[-1] else model.TYPE_PILOT
+            sign = self.rng.getrandbits(1)
+            self.entries[tone] = ru | (kind << 8) | (code << 11) | (sign << 15)
+        self.rus[ru] = {"code": code, "tones": tones, "pilots": pilots}
+
+    def add_tone(self, ru, tone):
+        """One more data tone of an RU that is already placed, away from its main piece."""
+        code = self.rus[ru]["code"]
+        sign = self.rng.getrandbits(1)
+        self.entries[tone] = ru | (model.TYPE_DATA << 8) | (code << 11) | (sign << 15)
+        self.rus[ru]["tones"].append(tone)
+
+    def place_run(self, tones, layout, gap=0):
+        """Places (ru, size, code) in order over a tone list, gap tones apart; returns the rest."""
+        position = 0
+        for ru, size, code in layout:
+            self.place(ru, [tones[position:position + size]], code)
+            position += size + gap
+        return tones[position:]
+
+    def ru_of(self, tone):
+        return self.entries[tone] & 0xFF
+
+    def kind(self, tone):
+        return (self.entries[tone] >> 8) & 7
+
+    def code(self, tone):
+        return (self.entries[tone] >> 11) & 0xF
+
+    def sign(self, tone):
+        return 1 - 2 * ((self.entries[tone] >> 15) & 1)
+
+    def occupied(self, tone):
+        return self.kind(tone) in (model.TYPE_DATA, model.TYPE_PILOT, model.TYPE_LAST_PILOT)
+
+    def summary(self):
+        lines = []
+        for ru in sorted(self.rus):
+            info = self.rus[ru]
+            tones = info["tones"]
+            pieces = []
+            start = tones[0]
+            previous = tones[0]
+            for tone in tones[1:] + [None]:
+                if tone is None or tone != previous + 1:
+                    pieces.append(f"{start}-{previous}" if previous != start else f"{start}")
+                    start = tone
+                if tone is not None:
+                    previous = tone
+            data = len(tones) - len(info["pilots"])
+            code = info["code"]
+            name = model.MODULATION_NAMES[code] if code < 7 else f"code {code} (BPSK)"
+            lines.append(f"  RU {ru}: {len(tones)} tones ({data} data, {len(info['pilots'])} pilots) "
+                         f"at {', '.join(pieces)}, {name}")
+        return lines
+
+
+# Channel and noise
+
+class Source:
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+
+    def gauss_complex(self, sigma):
+        return complex(self.rng.gauss(0.0, sigma), self.rng.gauss(0.0, sigma))
+
+    def phase(self, spread):
+        return self.rng.uniform(-spread, spread)
+
+
+def multipath(source, max_delay=24.0):
+    """Per-tone channel of a line-of-sight tap and three weaker echoes, mean power 1."""
+    taps = [(0.0, cmath.exp(1j * source.rng.uniform(-math.pi, math.pi)))]
+    for level in (0.35, 0.2, 0.1):
+        delay = source.rng.uniform(1.0, max_delay)
+        taps.append((delay, level * cmath.exp(1j * source.rng.uniform(-math.pi, math.pi))))
+    response = []
+    for tone in range(model.TONES):
+        value = 0j
+        for delay, gain in taps:
+            value += gain * cmath.exp(-2j * math.pi * (tone - 2048) * delay / model.TONES)
+        response.append(value)
+    scale = math.sqrt(sum(abs(value) ** 2 for value in response) / model.TONES)
+    return [value / scale for value in response]
+
+
+def axis_channel(source):
+    """Unit-magnitude channel close to the axes, so training tones reach full scale on one axis."""
+    response = []
+    quarter = source.rng.randrange(4)
+    for tone in range(model.TONES):
+        if tone % 512 == 0:
+            quarter = source.rng.randrange(4)
+        angle = quarter * math.pi / 2 + 0.03 * math.sin(2 * math.pi * tone / 700.0)
+        response.append(cmath.exp(1j * angle))
+    return response
+
+
+def quantize(value):
+    def clip(component):
+        return min(max(int(round(component)), -32768), 32767)
+    return clip(value.real), clip(value.imag)
+
+
+def random_point(rng, code):
+    levels, _, average = model.modulation(code)
+    point_i = 2 * rng.randrange(levels) - (levels - 1)
+    point_q = 0 if model.is_bpsk(code) else 2 * rng.randrange(levels) - (levels - 1)
+    return point_i, point_q, complex(point_i, point_q) / math.sqrt(average)
+
+
+# Frames
+
+@dataclass
+class FrameSpec:
+    port: int
+    data_symbols: int
+    seed: int
+    snr_db: float = 40.0
+    ru_snr_db: dict = field(default_factory=dict)
+    amplitude: float = AMPLITUDE
+    full_scale: bool = False
+    phase_spread: float = 0.25
+    ru_phases: dict = None
+    legacy_phases: list = None
+    per_tone_snr: bool = False
+    leakage_tones: tuple = ()
+    label: str = ""
+
+
+def port_config(value):
+    return model.PortConfig.decode(value)
+
+
+def build_frame(spec, config, tone_map):
+    """Beats of one complete frame and what was sent on each sliced tone."""
+    source = Source(spec.seed)
+    rng = source.rng
+    channel = axis_channel(source) if spec.full_scale else multipath(source)
+    amplitude = FULL_SCALE if spec.full_scale else spec.amplitude
+
+    # Noise level per tone
+    sigma = []
+    for tone in range(model.TONES):
+        snr = spec.snr_db
+        if tone_map.occupied(tone):
+            snr = spec.ru_snr_db.get(tone_map.ru_of(tone), snr)
+        if snr is None:
+            sigma.append(0.0)
+            continue
+        level = amplitude * 10 ** (-snr / 20) / math.sqrt(2)
+        if spec.per_tone_snr:
+            level *= abs(channel[tone])
+        sigma.append(level)
+
+    # Leakage into an unallocated RU falls off away from its occupied neighbours
+    leakage = {}
+    leak_set = set(spec.leakage_tones)
+    for tone in spec.leakage_tones:
+        distance = 1
+        while (tone - distance in leak_set or tone - distance < 0) and \
+                (tone + distance in leak_set or tone + distance >= model.TONES):
+            distance += 1
+        leakage[tone] = amplitude * (0.05 * math.exp(-(distance - 1) / 4.0) + 0.003)
+
+    sent = {"legacy": [], "data": [], "channel": channel, "amplitude": amplitude,
+            "legacy_phases": [], "ru_phases": []}
+    symbols = []
+
+    def receive(values, phase_of=None, leak=False):
+        tones = []
+        for tone in range(model.TONES):
+            value = values.get(tone)
+            if value is None:
+                tones.append((0, 0))
+                continue
+            rotation = cmath.exp(1j * phase_of(tone)) if phase_of else 1.0
+            received = amplitude * channel[tone] * value * rotation
+            if leak and tone in leakage:
+                received += leakage[tone] * cmath.exp(1j * rng.uniform(-math.pi, math.pi))
+            received += source.gauss_complex(sigma[tone])
+            tones.append(quantize(received))
+        return tones
+
+    legacy_values = {tone: 0.0 for tone in range(0, model.TONES, 4)}
+
+    # L-LTF
+    for _ in range(config.lltf_symbols):
+        values = dict(legacy_values)
+        for tone in model.LEGACY_TRAINED:
+            values[tone] = model.LLTF_SEQUENCE[model.legacy_position(tone)[1]]
+        symbols.append(receive(values))
+
+    # Legacy fields
+    lsig_bits = {tone: rng.choice((-1, 1)) for tone in range(model.TONES)
+                 if model.LEGACY_PLAN[tone] == model.LEG_DATA}
+    # The extra tones are trained in L-SIG and RL-SIG with those symbols' own phase, which nothing
+    # removes later, so the legacy fields keep to the small residual drift left after the L-LTF
+    drift = rng.uniform(-0.02, 0.02)
+    for index in range(config.legacy_symbols):
+        if spec.legacy_phases is not None:
+            angle = spec.legacy_phases[index]
+        else:
+            angle = drift * (index + 1) + source.phase(0.01)
+        polarity = model.POLARITY[index % 127]
+        code = 0 if index < 4 else config.sig_modulation
+        values = dict(legacy_values)
+        points = {}
+        for tone in range(0, model.TONES, 4):
+            kind = model.LEGACY_PLAN[tone]
+            offset = model.legacy_position(tone)[1]
+            if kind == model.LEG_PILOT:
+                values[tone] = polarity * (-1 if offset == 21 else 1)
+            elif kind == model.LEG_EXTRA and index < 2:
+                values[tone] = model.EXTRA_SEQUENCE[offset]
+            elif kind == model.LEG_DATA and index < 2:
+                values[tone] = lsig_bits[tone]
+                points[tone] = (lsig_bits[tone], 0)
+            elif kind in (model.LEG_DATA, model.LEG_EXTRA):
+                point_i, point_q, value = random_point(rng, code)
+                values[tone] = value
+                points[tone] = (point_i, point_q)
+        sent["legacy"].append(points)
+        sent["legacy_phases"].append(angle)
+        symbols.append(receive(values, lambda tone, angle=angle: angle))
+
+    # EHT-LTF
+    for index in range(config.ltf_symbols):
+        values = {}
+        for tone in range(model.TONES):
+            if tone_map.occupied(tone) and not (config.ltf_2x and tone % 2):
+                values[tone] = model.P_ROW[index] * tone_map.sign(tone)
+            else:
+                values[tone] = 0.0
+        symbols.append(receive(values, leak=True))
+
+    # Data field, each RU with its own phase
+    ru_base = {ru: rng.uniform(-math.pi, math.pi) for ru in tone_map.rus}
+    ru_drift = {ru: rng.uniform(-0.08, 0.08) for ru in tone_map.rus}
+    for index in range(spec.data_symbols):
+        polarity = model.POLARITY[(config.legacy_symbols + index) % 127]
+        if spec.ru_phases is not None:
+            phases = {ru: spec.ru_phases[ru][index] for ru in tone_map.rus}
+        else:
+            common = source.phase(spec.phase_spread)
+            phases = {ru: common + 0.3 * ru_base[ru] + ru_drift[ru] * index for ru in tone_map.rus}
+        values = {}
+        points = {}
+        for tone in range(model.TONES):
+            kind = tone_map.kind(tone)
+            if kind == model.TYPE_DATA:
+                point_i, point_q, value = random_point(rng, tone_map.code(tone))
+                values[tone] = value
+                points[tone] = (point_i, point_q)
+            elif kind in (model.TYPE_PILOT, model.TYPE_LAST_PILOT):
+                values[tone] = tone_map.sign(tone) * polarity
+            else:
+                values[tone] = 0.0
+        sent["data"].append(points)
+        sent["ru_phases"].append(phases)
+        symbols.append(receive(values, lambda tone, phases=phases: phases.get(tone_map.ru_of(tone), 0.0), leak=True))
+
+    beats = []
+    last_symbol = len(symbols) - 1
+    for number, tones in enumerate(symbols):
+        for pair in range(model.BEATS_PER_SYMBOL):
+            data = (model.pack_tone(*tones[2 * pair])
+                    | (model.pack_tone(*tones[2 * pair + 1]) << 32))
+            beats.append(model.Beat(
+                port=spec.port,
+                sym_start=int(pair == 0),
+                frame_start=int(number == 0 and pair == 0),
+                frame_end=int(number == last_symbol and pair == model.BEATS_PER_SYMBOL - 1),
+                data=data))
+    return beats, sent
+
+
+def symbol_offset(config, field_kind, index):
+    offsets = {model.LLTF: 0,
+               model.LEGACY: config.lltf_symbols,
+               model.EHTLTF: config.lltf_symbols + config.legacy_symbols,
+               model.DATA: config.lltf_symbols + config.legacy_symbols + config.ltf_symbols}
+    return (offsets[field_kind] + index) * model.BEATS_PER_SYMBOL
+
+
+def loose_beats(port, count, seed, **markers):
+    rng = random.Random(seed)
+    return [model.Beat(port=port, sym_start=markers.get("sym_start", 0),
+                       frame_start=markers.get("frame_start", 0), frame_end=markers.get("frame_end", 0),
+                       data=rng.getrandbits(64)) for _ in range(count)]
+
+
+# Tone maps of the cases
+
+def workload_map(seed, unallocated=()):
+    """Mixed RUs over the four 80 MHz segments; RUs in `unallocated` stay unused tones."""
+    tone_map = ToneMap(seed)
+
+    def place(ru, tones, code):
+        if ru in unallocated:
+            return
+        tone_map.place(ru, [tones], code)
+
+    segment = segment_tones(SEGMENT_CENTRES[0])
+    place(0, segment, 6)
+
+    segment = segment_tones(SEGMENT_CENTRES[1])
+    place(1, segment[0:484], 4)
+    place(2, segment[512:996], 3)
+
+    segment = segment_tones(SEGMENT_CENTRES[2])
+    for number, code in enumerate((2, 1, 5, 0)):
+        place(3 + number, segment[number * 249:number * 249 + 242], code)
+
+    segment = segment_tones(SEGMENT_CENTRES[3])
+    position = 0
+    for ru, size, code in ((7, 106, 3), (8, 106, 4), (9, 52, 2), (10, 52, 1), (11, 26, 0),
+                           (12, 26, 6), (13, 26, 5), (14, 26, 3), (15, 242, 6), (16, 242, 4)):
+        place(ru, segment[position:position + size], code)
+        position += size + 2
+    return tone_map
+
+
+def ofdma_map(seed):
+    tone_map = ToneMap(seed)
+
+    # Segment 0: 26-tone RUs, every modulation and one code above 6
+    segment = segment_tones(SEGMENT_CENTRES[0])
+    codes = (0, 1, 2, 3, 4, 5, 6, 12)
+    for number in range(36):
+        start = number * 27
+        tone_map.place(number, [segment[start:start + 26]], codes[number % len(codes)])
+
+    # Segment 1: a 484+242 MRU split around another 242-tone RU
+    segment = segment_tones(SEGMENT_CENTRES[1])
+    tone_map.place(41, [segment[256:498]], 2)
+    tone_map.place(40, [segment[0:242], segment[512:996]], 5)
+
+    # Segment 2: four RUs of two 106-tone pieces each, all four open at once
+    segment = segment_tones(SEGMENT_CENTRES[2])
+    pieces = [segment[number * 110:number * 110 + 106] for number in range(8)]
+    for number, code in enumerate((3, 4, 6, 1)):
+        tone_map.place(50 + number, [pieces[number], pieces[number + 4]], code, pilot_count=8)
+    tone_map.place(54, [segment[890:942], segment[942:968]], 0)
+
+    # Segment 3: 106-tone RUs of every modulation and a 242-tone RU
+    segment = segment_tones(SEGMENT_CENTRES[3])
+    for number in range(7):
+        start = number * 107
+        tone_map.place(60 + number, [segment[start:start + 106]], number)
+    tone_map.place(67, [segment[750:992]], 6)
+    return tone_map
+
+
+def ltf_map(seed):
+    tone_map = ToneMap(seed)
+    tone_map.place(0, [segment_tones(SEGMENT_CENTRES[0])], 1)
+    segment = segment_tones(SEGMENT_CENTRES[1])
+    tone_map.place(1, [segment[0:484]], 2)
+    tone_map.place(2, [segment[500:984]], 0)
+    segment = segment_tones(SEGMENT_CENTRES[2])
+    for number, code in enumerate((1, 2, 0, 1)):
+        tone_map.place(3 + number, [segment[number * 249:number * 249 + 242]], code)
+    segment = segment_tones(SEGMENT_CENTRES[3])
+    tone_map.place_run(segment, [(7, 106, 2), (8, 106, 1), (9, 52, 0), (10, 52, 2), (11, 26, 1),
+                                 (12, 26, 0), (13, 242, 2), (14, 242, 1)], gap=3)
+    return tone_map
+
+
+def ltf2x_map(seed):
+    """Returns the map and the two odd tones that have no neighbour of their own RU."""
+    tone_map = ToneMap(seed)
+
+    # Segment 0: one 996-tone RU; the centre null leaves odd edge tones with one neighbour
+    tone_map.place(0, [segment_tones(SEGMENT_CENTRES[0])], 2)
+
+    # Segment 1: 26-tone RUs back to back (odd edge next to another RU), then some one tone apart
+    segment = segment_tones(SEGMENT_CENTRES[1])
+    position = 0
+    for number in range(16):
+        tone_map.place(10 + number, [segment[position:position + 26]], (1, 3, 2, 4)[number % 4])
+        position += 26
+    for number in range(8):
+        position += 1
+        tone_map.place(30 + number, [segment[position:position + 26]], (0, 5, 2, 3)[number % 4])
+        position += 26
+
+    # An odd tone between two other RUs, and one between unused tones
+    between = next(tone for tone in range(1, model.TONES, 2)
+                   if not tone_map.occupied(tone) and tone_map.occupied(tone - 1) and tone_map.occupied(tone + 1)
+                   and tone_map.ru_of(tone - 1) >= 30)
+    tone_map.add_tone(11, between)
+    alone = next(tone for tone in range(segment[position] + 2, model.TONES)
+                 if tone % 2 and not any(tone_map.occupied(other) for other in (tone - 1, tone, tone + 1)))
+    tone_map.add_tone(10, alone)
+
+    # Segment 2: 242-tone RUs starting on odd tones
+    segment = segment_tones(SEGMENT_CENTRES[2])
+    for number, code in enumerate((1, 3, 4, 2)):
+        tone_map.place(40 + number, [segment[number * 249 + 1:number * 249 + 243]], code)
+
+    # Segment 3: a 484-tone RU and a split 106+26 MRU around a 26-tone RU
+    segment = segment_tones(SEGMENT_CENTRES[3])
+    tone_map.place(50, [segment[1:485]], 3)
+    tone_map.place(51, [segment[501:607], segment[641:667]], 2, pilot_count=6)
+    tone_map.place(52, [segment[607:633]], 1)
+    return tone_map, (alone, between)
+
+
+def markers_map(seed):
+    tone_map = workload_map(seed, unallocated=(3, 4, 5, 6))
+
+    # Segment 2: four RUs open at once, and a fifth whose pilots all fall inside that window
+    segment = segment_tones(SEGMENT_CENTRES[2])
+    starts = (0, 110, 220, 330, 470, 580, 690, 800)
+    pieces = [segment[start:start + 106] for start in starts]
+    for number, code in enumerate((1, 2, 3, 4)):
+        tone_map.place(50 + number, [pieces[number], pieces[number + 4]], code, pilot_count=8)
+    tone_map.place(55, [segment[440:466]], 1)
+    return tone_map
+
+
+def unused_map(seed):
+    """The workload map with RUs 4 and 12 unallocated; returns the map and their tones."""
+    unallocated = (4, 12)
+    tone_map = workload_map(seed, unallocated=unallocated)
+    full = workload_map(seed)
+    free = tuple(tone for ru in unallocated for tone in full.rus[ru]["tones"])
+    return tone_map, free
+
+
+# Case files
+
+@dataclass
+class Case:
+    name: str
+    summary: str
+    registers: model.Registers
+    beats: list
+    frames: list
+    tone_map: ToneMap
+    notes: list = field(default_factory=list)
+
+
+def config_operations(registers, probe_tone):
+    operations = [(0, ADDR_TM_ADDR, 0)]
+    for pair in range(model.TONES // 2):
+        operations.append((0, ADDR_TM_DATA, registers.tone_map[2 * pair] | (registers.tone_map[2 * pair + 1] << 16)))
+    operations.append((1, ADDR_TM_ADDR, 0))
+    operations.append((0, ADDR_TM_ADDR, probe_tone))
+    operations.append((1, ADDR_TM_DATA, registers.tone_map[probe_tone] | (registers.tone_map[probe_tone + 1] << 16)))
+    operations.append((1, ADDR_TM_ADDR, (probe_tone + 2) % model.TONES))
+    for port in range(4):
+        operations.append((0, ADDR_PORT_CFG + 4 * port, registers.port_cfg[port]))
+    operations.append((0, ADDR_TRACE, registers.trace))
+    operations.append((0, ADDR_CTRL, registers.ctrl))
+    operations.append((1, ADDR_ID, ID_VALUE))
+    operations.append((1, ADDR_CTRL, registers.ctrl))
+    for port in range(4):
+        operations.append((1, ADDR_PORT_CFG + 4 * port, registers.port_cfg[port]))
+    operations.append((1, ADDR_TRACE, registers.trace))
+    return operations
+
+
+def describe_config(value):
+    config = port_config(value)
+    text = (f"{config.lltf_symbols} L-LTF, N_LEG {config.legacy_symbols}, N_E {config.ltf_symbols} "
+            f"{'2x' if config.ltf_2x else '4x'}, EHT-SIG {model.MODULATION_NAMES[config.sig_modulation]}")
+    if not config.valid():
+        text += " (configuration error)"
+    return text
+
+
+def write_case(case, results, model_state):
+    folder = os.path.join(CASES_DIR, case.name)
+    os.makedirs(folder, exist_ok=True)
+    registers = case.registers
+
+    with open(os.path.join(folder, "beats.hex"), "w") as handle:
+        for beat in case.beats:
+            word = ((beat.port << 67) | (beat.frame_end << 66) | (beat.frame_start << 65)
+                    | (beat.sym_start << 64) | beat.data)
+            handle.write(f"{word:018x}\n")
+
+    probe = next(tone for tone in range(0, model.TONES, 2) if case.tone_map.occupied(tone))
+    operations = config_operations(registers, probe)
+    with open(os.path.join(folder, "config.hex"), "w") as handle:
+        for operation, address, data in operations:
+            handle.write(f"{(operation << 44) | (address << 32) | data:012x}\n")
+
+    with open(os.path.join(folder, "expected.hex"), "w") as handle:
+        for last, data in results:
+            handle.write(f"{(last << 64) | data:017x}\n")
+
+    with open(os.path.join(folder, "counts.hex"), "w") as handle:
+        handle.write(f"{len(case.beats):08x}\n{len(operations):08x}\n{len(results):08x}\n")
+
+    record_types = {}
+    position = 0
+    while position < len(results):
+        kind = results[position][1] >> 60
+        length = {1: model.FRAME_RECORD_BEATS, 2: 2, 3: 1}[kind]
+        record_types[kind] = record_types.get(kind, 0) + 1
+        position += length
+
+    ctrl = registers.ctrl
+    lines = [f"Case {case.name}, written by model/gen_cases.py from fixed seeds; do not edit.",
+             "", case.summary, ""]
+    lines.append(f"CTRL 0x{ctrl:08x}: symbol records {'on' if ctrl & CTRL_SYM_REC else 'off'}, "
+                 f"trace {'on' if ctrl & CTRL_TRACE else 'off'}"
+                 + (f" for tones {registers.trace & 0xFFF} to {registers.trace >> 16}" if ctrl & CTRL_TRACE else ""))
+    for port in range(4):
+        lines.append(f"PORT_CFG[{port}] 0x{registers.port_cfg[port]:08x}: {describe_config(registers.port_cfg[port])}")
+    lines.append("")
+    lines.append("Frames in stream order:")
+    for text in case.frames:
+        lines.append(f"  {text}")
+    lines.append("")
+    lines.append("Frame records:")
+    for record in model_state.records:
+        lines.append(f"  {record}")
+    lines.append("")
+    occupied = sum(1 for tone in range(model.TONES) if case.tone_map.occupied(tone))
+    lines.append(f"Tone map: {occupied} occupied tones; RU layout modelled on 802.11be tone counts, "
+                 "positions chosen for the test, not the standard's.")
+    lines.extend(case.tone_map.summary())
+    if case.notes:
+        lines.append("")
+        lines.extend(case.notes)
+    lines.append("")
+    lines.append(f"Files: {len(case.beats)} beats, {len(operations)} configuration operations "
+                 f"(tone-map load first), {len(results)} expected beats "
+                 f"({record_types.get(1, 0)} frame records, {record_types.get(2, 0)} symbol records, "
+                 f"{record_types.get(3, 0)} trace beats).")
+    with open(os.path.join(folder, "case.txt"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+class RecordingSlice(model.EvmSlice):
+    """The model, keeping a one-line summary of each frame record for case.txt."""
+
+    def __init__(self, registers):
+        super().__init__(registers)
+        self.records = []
+
+    def finish_frame(self, status):
+        frame = self.frame
+        status |= frame.status
+        flags = [name for bit, name in ((model.STATUS_ABORTED, "aborted"), (model.STATUS_MARKER, "marker"),
+                                        (model.STATUS_CONFIG, "config"), (model.STATUS_SATURATION, "saturation"),
+                                        (model.STATUS_ZERO, "zero channel"),
+                                        (model.STATUS_RU_OVERFLOW, "RU overflow")) if status & bit]
+        self.records.append(f"frame {frame.number}, port {frame.port}: {frame.symbol} symbols analyzed, "
+                            f"D = {frame.data_symbols}, status 0x{status:02x}"
+                            + (f" ({', '.join(flags)})" if flags else ""))
+        super().finish_frame(status)
+
+
+def add_frame(case, spec, tone_map):
+    config = port_config(case.registers.port_cfg[spec.port])
+    beats, _ = build_frame(spec, config, tone_map)
+    case.beats.extend(beats)
+    case.frames.append(frame_text(spec, config))
+    return beats
+
+
+def frame_text(spec, config, extra=""):
+    snr = "no noise" if spec.snr_db is None else f"SNR {spec.snr_db:g} dB"
+    if spec.ru_snr_db:
+        snr += " (" + ", ".join(f"RU {ru} {value:g} dB" for ru, value in sorted(spec.ru_snr_db.items())) + ")"
+    scale = "full-scale training, unit channel near the axes" if spec.full_scale else \
+        f"amplitude {spec.amplitude:g}, multipath channel"
+    text = (f"port {spec.port}: {config.lltf_symbols} L-LTF, {config.legacy_symbols} legacy, "
+            f"{config.ltf_symbols} EHT-LTF ({'2x' if config.ltf_2x else '4x'}), {spec.data_symbols} data; "
+            f"{snr}, {scale}, seed {spec.seed}")
+    if spec.label:
+        text += f"; {spec.label}"
+    return text + extra
+
+
+def cfg(lltf=1, legacy=5, ltf=2, ltf_2x=False, sig=0):
+    return model.PortConfig(lltf, legacy, ltf, ltf_2x, sig).encode()
+
+
+def new_case(name, summary, tone_map, port_cfg, ctrl, trace=0):
+    registers = model.Registers(ctrl=ctrl, trace=trace, port_cfg=list(port_cfg), tone_map=list(tone_map.entries))
+    return Case(name=name, summary=summary, registers=registers, beats=[], frames=[], tone_map=tone_map)
+
+
+def case_workload():
+    tone_map = workload_map(101)
+    case = new_case("workload",
+                    "Three back-to-back frames on ports 0, 1 and 2 with one tone map of mixed RUs and "
+                    "modulations, trace and symbol records off. This is the throughput and power run.",
+                    tone_map, [cfg(1, 5, 2, sig=1), cfg(2, 5, 4, sig=0), cfg(1, 5, 1, sig=2), RESET_CFG],
+                    CTRL_ENABLE)
+    strong = {0: 46.0, 5: 44.0, 12: 46.0, 13: 44.0, 15: 46.0}
+    add_frame(case, FrameSpec(port=0, data_symbols=3, seed=1001, snr_db=38.0, ru_snr_db=strong), tone_map)
+    add_frame(case, FrameSpec(port=1, data_symbols=4, seed=1002, snr_db=36.0, ru_snr_db=strong), tone_map)
+    add_frame(case, FrameSpec(port=2, data_symbols=2, seed=1003, snr_db=40.0, ru_snr_db=strong), tone_map)
+    return case
+
+
+def case_latency():
+    tone_map = workload_map(101)
+    case = new_case("latency",
+                    "One frame with symbol records on and the trace on tones 8 to 40, a short window that "
+                    "holds the first sliced tone of every legacy and data symbol (tone 24 in L-SIG and "
+                    "RL-SIG, the extra tone 16 in U-SIG and EHT-SIG, tone 12 in the data field).",
+                    tone_map, [cfg(1, 5, 2, sig=1), RESET_CFG, RESET_CFG, RESET_CFG],
+                    CTRL_ENABLE | CTRL_SYM_REC | CTRL_TRACE, trace=(40 << 16) | 8)
+    add_frame(case, FrameSpec(port=0, data_symbols=3, seed=2001, snr_db=40.0, ru_snr_db={0: 46.0}), tone_map)
+    return case
+
+
+def case_ofdma():
+    tone_map = ofdma_map(301)
+    case = new_case("ofdma",
+                    "Two OFDMA frames: 26-tone RUs of every modulation (and modulation code 12, sliced "
+                    "as BPSK), a 484+242 MRU split around another 242-tone RU (RU 40 around RU 41), four "
+                    "RUs of two pieces each that are open at once (RUs 50 to 53), a 52+26 MRU and "
+                    "106-tone RUs of BPSK to 4096-QAM. Every RU has its own phase in every data symbol. "
+                    "Symbol records on.",
+                    tone_map, [cfg(1, 5, 2, sig=1), cfg(2, 5, 4, sig=0), RESET_CFG, RESET_CFG],
+                    CTRL_ENABLE | CTRL_SYM_REC)
+    add_frame(case, FrameSpec(port=0, data_symbols=3, seed=3001, snr_db=46.0, phase_spread=0.6), tone_map)
+    add_frame(case, FrameSpec(port=1, data_symbols=2, seed=3002, snr_db=42.0, phase_spread=0.6), tone_map)
+    return case
+
+
+def case_ltf():
+    tone_map = ltf_map(401)
+    case = new_case("ltf",
+                    "Back-to-back frames with N_E = 2, 4, 6 and 8 on ports 0 to 3, then full-scale "
+                    "training tones (components at 32767 and -32768) with N_E = 2 and 8, where the "
+                    "averaged estimate must saturate at 16 bits. At that level the 16-QAM corner points "
+                    "of the data field clip at the input too, so the 16-QAM RUs of the last two frames "
+                    "read a far larger error than the others. Symbol records on.",
+                    tone_map, [cfg(1, 5, 2, sig=1), cfg(1, 5, 4), cfg(2, 5, 6), cfg(1, 5, 8, sig=2)],
+                    CTRL_ENABLE | CTRL_SYM_REC)
+    for port, seed in ((0, 4001), (1, 4002), (2, 4003), (3, 4004)):
+        add_frame(case, FrameSpec(port=port, data_symbols=2, seed=seed, snr_db=32.0), tone_map)
+    add_frame(case, FrameSpec(port=0, data_symbols=2, seed=4005, snr_db=36.0, full_scale=True), tone_map)
+    add_frame(case, FrameSpec(port=3, data_symbols=2, seed=4006, snr_db=36.0, full_scale=True), tone_map)
+    return case
+
+
+def case_ltf2x():
+    tone_map, (alone, between) = ltf2x_map(501)
+    case = new_case("ltf2x",
+                    "Two frames with a 2x EHT-LTF (N_E = 2 and 1). Odd tones are filled from their "
+                    "even neighbours: RU edges at the centre nulls and between back-to-back 26-tone RUs "
+                    "(one neighbour of the same RU), RUs starting on odd tones, and two odd tones with no "
+                    f"neighbour of their RU (tone {alone} of RU 10 between unused tones, tone {between} of "
+                    f"RU 11 between RUs {tone_map.ru_of(between - 1)} and {tone_map.ru_of(between + 1)}), "
+                    "which get H = 0 and are skipped. Symbol records on.",
+                    tone_map, [cfg(1, 5, 2, ltf_2x=True, sig=1), cfg(2, 5, 1, ltf_2x=True), RESET_CFG, RESET_CFG],
+                    CTRL_ENABLE | CTRL_SYM_REC)
+    add_frame(case, FrameSpec(port=0, data_symbols=3, seed=5001, snr_db=40.0), tone_map)
+    add_frame(case, FrameSpec(port=1, data_symbols=2, seed=5002, snr_db=36.0), tone_map)
+    return case
+
+
+def case_legacy():
+    tone_map = workload_map(101)
+    case = new_case("legacy",
+                    "Two frames with U-SIG and EHT-SIG symbols: two L-LTF and N_LEG = 7 with QPSK EHT-SIG, "
+                    "then one L-LTF and N_LEG = 5 with BPSK EHT-SIG. The trace covers tones 228 to 284, "
+                    "which hold the extra tones 236 and 240 (subchannel 0, r = 27 and 28) and 272 and 276 "
+                    "(subchannel 1, r = -28 and -27). Symbol records on.",
+                    tone_map, [cfg(2, 7, 2, sig=1), cfg(1, 5, 1, sig=0), RESET_CFG, RESET_CFG],
+                    CTRL_ENABLE | CTRL_SYM_REC | CTRL_TRACE, trace=(284 << 16) | 228)
+    add_frame(case, FrameSpec(port=0, data_symbols=2, seed=6001, snr_db=30.0), tone_map)
+    add_frame(case, FrameSpec(port=1, data_symbols=2, seed=6002, snr_db=26.0), tone_map)
+    return case
+
+
+def case_unused():
+    tone_map, leak = unused_map(101)
+    case = new_case("unused",
+                    "One frame in which RU 4 (a 242-tone slot) and RU 12 (a 26-tone slot) are left "
+                    "unallocated: their tones are unused and carry only leakage from the neighbouring RUs "
+                    "and noise, so the unused-tone power must read far below the occupied tones. "
+                    "Symbol records on.",
+                    tone_map, [cfg(1, 5, 2, sig=1), RESET_CFG, RESET_CFG, RESET_CFG], CTRL_ENABLE | CTRL_SYM_REC)
+    spec = FrameSpec(port=0, data_symbols=3, seed=7001, snr_db=38.0, leakage_tones=leak,
+                     label=f"leakage on {len(leak)} tones of the unallocated RUs")
+    add_frame(case, spec, tone_map)
+    return case
+
+
+def case_markers():
+    tone_map = markers_map(801)
+    port_cfg = [cfg(1, 5, 1, sig=1), cfg(1, 2, 2), cfg(1, 5, 3), cfg(1, 1, 2)]
+    case = new_case("markers",
+                    "Marker errors of every kind, each aborting or dropping as specified, and two "
+                    "configuration errors (N_E = 3 on port 2, N_LEG = 1 on port 3). The tone map also "
+                    "opens a fifth RU (RU 55) while four are open, so every frame with a data symbol "
+                    "reports an RU table overflow. Symbol records on.",
+                    tone_map, port_cfg, CTRL_ENABLE | CTRL_SYM_REC)
+    configs = [port_config(value) for value in port_cfg]
+
+    def frame(spec):
+        beats, _ = build_frame(spec, configs[spec.port], tone_map)
+        return beats
+
+    def note(spec, text):
+        case.frames.append(frame_text(spec, configs[spec.port], f"; {text}"))
+
+    # Start of a symbol inside a symbol
+    spec = FrameSpec(port=0, data_symbols=2, seed=8001)
+    beats = frame(spec)
+    cut = symbol_offset(configs[0], model.DATA, 1) + 1000
+    beats[cut] = beats[cut]._replace(sym_start=1)
+    case.beats.extend(beats[:cut + 200])
+    note(spec, "tone_sym_start high on beat 1000 of data symbol 1 (aborted, D = 1), 199 more beats dropped")
+    case.beats.extend(loose_beats(0, 3, 8101, frame_start=1))
+    case.beats.extend(loose_beats(1, 2, 8102, sym_start=1))
+    case.beats.extend(loose_beats(1, 20, 8103))
+    case.frames.append("3 beats with tone_frame_start and no tone_sym_start, 2 with tone_sym_start alone, "
+                       "20 with no marker: all dropped, no frame starts")
+
+    # No start of symbol on beat 0
+    spec = FrameSpec(port=1, data_symbols=1, seed=8002)
+    beats = frame(spec)
+    cut = symbol_offset(configs[1], model.LEGACY, 1)
+    beats[cut] = beats[cut]._replace(sym_start=0)
+    case.beats.extend(beats[:cut + 100])
+    note(spec, "tone_sym_start low on beat 0 of RL-SIG (aborted after L-SIG), 99 more beats dropped")
+
+    # End of frame inside a data symbol
+    spec = FrameSpec(port=0, data_symbols=1, seed=8003)
+    beats = frame(spec)
+    cut = symbol_offset(configs[0], model.DATA, 0) + 100
+    beats[cut] = beats[cut]._replace(frame_end=1)
+    case.beats.extend(beats[:cut + 1])
+    note(spec, "tone_frame_end on beat 100 of data symbol 0 (aborted, D = 0, flatness valid)")
+
+    # End of frame on beat 2047 of the last EHT-LTF symbol
+    spec = FrameSpec(port=1, data_symbols=1, seed=8004)
+    beats = frame(spec)
+    cut = symbol_offset(configs[1], model.DATA, 0) - 1
+    beats[cut] = beats[cut]._replace(frame_end=1)
+    case.beats.extend(beats[:cut + 1])
+    note(spec, "tone_frame_end on beat 2047 of the last EHT-LTF symbol (aborted with that symbol "
+               "discarded, so no final estimate and no flatness)")
+
+    # Start of frame inside a frame, which then starts the next frame
+    spec = FrameSpec(port=0, data_symbols=1, seed=8005)
+    beats = frame(spec)
+    cut = symbol_offset(configs[0], model.LEGACY, 3) + 500
+    case.beats.extend(beats[:cut])
+    note(spec, "cut at beat 500 of U-SIG 2 by the next frame's first beat (aborted after U-SIG 1)")
+    spec = FrameSpec(port=1, data_symbols=2, seed=8006)
+    case.beats.extend(frame(spec))
+    note(spec, "starts inside the frame before it, then runs to its end normally")
+
+    # Configuration errors
+    spec = FrameSpec(port=2, data_symbols=1, seed=8007)
+    case.beats.extend(frame(spec)[:50])
+    note(spec, "PORT_CFG N_E = 3: configuration error at the first beat, the other 49 beats dropped")
+    spec = FrameSpec(port=3, data_symbols=1, seed=8008)
+    case.beats.extend(frame(spec)[:10])
+    note(spec, "PORT_CFG N_LEG = 1: configuration error at the first beat, the other 9 beats dropped")
+
+    # End of frame on the first beat
+    spec = FrameSpec(port=0, data_symbols=1, seed=8009)
+    beats = frame(spec)
+    beats[0] = beats[0]._replace(frame_end=1)
+    case.beats.extend(beats[:5])
+    note(spec, "tone_frame_end on its first beat: aborted with no symbols, 4 more beats dropped")
+
+    # A clean frame to close
+    spec = FrameSpec(port=0, data_symbols=2, seed=8010)
+    case.beats.extend(frame(spec))
+    note(spec, "complete")
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "latency": case_latency,
+    "ofdma": case_ofdma,
+    "ltf": case_ltf,
+    "ltf2x": case_ltf2x,
+    "legacy": case_legacy,
+    "unused": case_unused,
+    "markers": case_markers,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    arguments = parser.parse_args()
+    names = arguments.cases or list(CASES)
+    for name in names:
+        case = CASES[name]()
+        state = RecordingSlice(case.registers)
+        results = state.run(case.beats)
+        write_case(case, results, state)
+        print(f"{name}: {len(case.beats)} beats, {len(results)} expected beats")
+
+
+if __name__ == "__main__":
+    main()
