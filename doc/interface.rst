@@ -177,7 +177,7 @@ high only on beat 2,047 of a data symbol. Every violation below sets ``ERR.marke
    * - ``tone_frame_end`` on any beat but 2,047 of a data symbol
      - The frame is aborted at this beat
    * - ``tone_frame_start`` inside a frame
-     - The frame is aborted, and this beat starts a new frame
+     - The frame is aborted. With ``tone_sym_start`` the beat starts a new frame, without it the beat is dropped
    * - ``tone_frame_start`` without ``tone_sym_start``, or a beat with neither outside a frame
      - The beat is dropped; no frame starts
    * - ``PORT_CFG`` of the named port holds an N_E that is not 1, 2, 4, 6 or 8, or N_LEG < 2
@@ -340,6 +340,17 @@ divided by (beat 3 / occupied tones). Spectral flatness is read from beats 3 to 
 Latency. With no backpressure on either stream and the trace covering the symbol's first sliced tone, its trace
 beat is offered on ``res_data`` at most 40 cycles after the cycle in which the symbol's last beat is accepted. The
 bound covers the pilot tracker's whole phase computation.
+
+Details that the tables leave open:
+
+* A tone skipped for P_H = 0 is not sliced, so it has no trace beat and is not in the sliced counts.
+* The two tones of a beat give their trace beats in tone order, the even tone first.
+* A sum saturates, and sets its flags, only when the exact sum would exceed its largest value.
+* Counts wrap at the width of their field.
+* The 2-bit EHT-SIG modulation field takes codes 0 to 3 (code 3 is 64-QAM).
+* A frame aborted before its last EHT-LTF symbol reports a flatness sum and largest P_H of 0 and a smallest of
+  0xFFFFFFFF. The occupied-tone count always comes from the tone map.
+* The pilots of a fifth open RU are left out for the whole symbol, and its phasor is (16384, 0).
 
 Frame timing. The readout of a frame takes about 2,311 cycles with the DMA ready. It runs while the next frame's
 training and legacy fields arrive. The next frame's first data symbol waits at the input until it has finished.
@@ -564,7 +575,8 @@ cover get H = 0 from the field's first symbol.
   standard's P matrix: 1 -1 1 1 1 -1 1 1 (its first N_E values). With a 2x EHT-LTF only even occupied tones are
   trained, and odd occupied tones hold 0 until the fill. Unoccupied tones get H = 0.
 * 2x fill: on the last EHT-LTF symbol each odd occupied tone k takes its value from its neighbours k-1 and k+1 that
-  are occupied and carry the same RU index, after their final training: ``rnd(H(k-1) + H(k+1), 1)`` per component
+  are occupied and carry the same RU index, after their final training (the filled values serve the first data
+  symbol's pilots too): ``rnd(H(k-1) + H(k+1), 1)`` per component
   for two, a copy for one, and 0 for none.
 
 Flatness uses P_H of every occupied tone after the final estimate (64-bit sum, 32-bit largest and smallest).

@@ -87,4 +87,10 @@ package evm_pkg;
   // L-LTF sequence L(r), bit (r + 26) set where L(r) = -1, r = -26..26 (bit 26 is DC)
   localparam logic [52:0] LLTF_NEGATIVE = 53'h0159F53029814C;
 
+  // Arithmetic latencies in cycles
+  localparam int LANE_EQ_LATENCY = 13;
+  localparam int LANE_BACK_LATENCY = 6;
+  localparam int PHASOR_LATENCY = 20;
+  localparam int PILOT_PRODUCT_LATENCY = 2;
+
 endpackage
