@@ -1,0 +1,138 @@
+Design review
+=============
+
+The architecture was reviewed before any design work by working concrete cases through it and recomputing its
+budgets. Rows R1 to R15 are the faults found there, and rows S1 to S3 come from a second review. Each row gives the
+failing case, its severity, the fix now in the specification (or the reason for none) and the testbench run or flow
+check that covers it. The testbench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - A barrier that held ``tone_ready`` low at the L-LTF and the first EHT-LTF until the lanes had read the
+       previous symbol's last CE word stalled the input for about a symbol. A frame of 28 symbols took about 61,500
+       cycles instead of 57,344.
+     - Serious
+     - The lanes' front end reads CE ahead through its FIFO, no later than two cycles after beat 2k for word k, and
+       the first symbol of every average is written without a read. Nothing stalls at full rate.
+     - workload (``symbol_cycles`` over every symbol of back-to-back frames)
+   * - R2
+     - With the trace on, the DMA holds ``res_ready`` low while the lanes finish a frame's last data symbol. The next
+       L-LTF keeps arriving and the estimator overwrites CE words that the lanes have not read yet.
+     - Serious
+     - An address interlock drops ``tone_ready`` while the estimator's next CE write would reach a word not yet
+       read for the previous symbol.
+     - backpressure (``res_ready`` low across the start of the L-LTF and of the first EHT-LTF)
+   * - R3
+     - U-SIG and EHT-SIG carry data on legacy subcarriers 27 and 28 on each side, where the L-LTF has no training.
+       CE held zero there, so 64 tones of each of these symbols were divided by zero.
+     - Serious
+     - The estimator trains those tones from the known values that L-SIG and RL-SIG carry on them, averaged over
+       both symbols. The lanes skip them in L-SIG and RL-SIG.
+     - legacy
+   * - R4
+     - With two EHT-LTF symbols the first stream is sent with the P row (1, -1), so a plain per-tone sum is zero on
+       every tone. With 4, 6 or 8 symbols it is a wrong fraction of H.
+     - Serious
+     - Each EHT-LTF symbol is weighted by P(n) and by the tone's training sign (a tone-map bit) before it is added.
+     - ltf (N_E = 2, 4, 6 and 8)
+   * - R5
+     - A 484+242 MRU with its pieces on both sides of another station's 242-tone RU is met by the lanes as A, B, A,
+       but the tracker finishes B first. A queue of phasors gives A's first piece B's phase.
+     - Serious
+     - RU bank 0 is a phasor table by RU index with the even and odd symbols' phasors in the two halves of each
+       word. CB holds 1.25 symbols, so no half is overwritten while the lanes need it.
+     - ofdma (split MRU)
+   * - R6
+     - After a completed access both toggles stand at 1. An APB reset alone clears the request toggle and the core
+       repeats the access. A core reset alone clears the acknowledge toggle and the bridge hangs or returns stale
+       data.
+     - Serious
+     - Each domain sees the other's reset through a synchronizer, both halves of the handshake stay idle while
+       either reset is active, the bridge answers ``apb_slverr`` while the core is in reset, the held address and
+       data have no reset, and the minimum lengths cover the other domain's synchronizer.
+     - resets (each reset alone and both, at the minimum lengths, in each cycle of a transfer)
+   * - R7
+     - A 4x996 RU with 3,920 data tones over about 390 symbols makes about 2^20.5 tone-symbols. A 32-bit
+       reference-power sum wraps after about 7 symbols, and no split of 64 bits holds both sums.
+     - Serious
+     - RU bank 1 keeps only the 64-bit error-power sum. The reference power follows from the data-tone count, the
+       modulation and D, which the frame record carries. The specification derives the widths.
+     - saturate (a per-tone sum driven to saturation, and its flag)
+   * - R8
+     - CE holds 16-bit components. Two EHT-LTF symbols at I = 20,000 add to 40,000 and wrap, and with eight any
+       component above 4,096 overflows.
+     - Serious
+     - Each training symbol is scaled by 1/N with rounding before it is added, also for a two-symbol L-LTF.
+     - ltf (full-scale training tones with N_E = 2 and 8)
+   * - R9
+     - At H = 192.4 um, eight 16.72 um columns in back-to-back pairs need five 14 um channels when both ends of the
+       arm are outline edges, 203.8 um.
+     - Serious
+     - A single macro at each end faces inward with three pairs between, four channels in 189.8 um. If H is under
+       189.8 um, one column of each arm moves into the corner region.
+     - Floorplan check in CI (macros inside the L, orientation, pins facing a channel of at least 14 um)
+   * - R10
+     - At 1.76 W/mm2 on average and 2.2 W/mm2 over the corner region, bumps 50 um apart with one feed point each
+       scale to 3.0 to 3.6% static IR drop, against a 3% limit.
+     - Serious
+     - Each bump feeds every M9 strap of its net under its 16 um pad, the M8 and M9 straps are about 1.6 um wide,
+       and the grid is checked against the workload's power before it is frozen.
+     - Sign-off IR check with the bump feeds
+   * - R11
+     - The lock's ceiling of 100,000 cells lets synthesis reach three times the estimate.
+     - Serious
+     - No change. The ceiling is twice the estimate on purpose, because synthesis settings alone move the count by
+       half. The size is held by choosing ``LANES`` nearest 50,000 at the first synthesis.
+     - Cell count of the first synthesis, in the run table
+   * - R12
+     - The unit estimates added up to 48,000 and the registers had no line.
+     - Minor
+     - The budget table now adds up to 50,000 with a line for the registers and APB bridge.
+     - None needed
+   * - R13
+     - The sign-off command's skew and insertion figures count registers only, so a tree with 120 ps between
+       macros and flops would pass.
+     - Minor
+     - No change to the lock. The project's clock-tree report measures skew and insertion across flops and SRAM
+       clock pins per macro group and corner, and ``make signoff`` fails on a miss.
+     - Clock-tree report per macro group, seen to fail once on a bad input
+   * - R14
+     - With ``LANES = 1`` the workload measures 4,096 cycles per symbol and fails the locked goal of 2,048.
+     - Minor
+     - The locked goal follows the lane count chosen at trial synthesis.
+     - workload (``symbol_cycles``)
+   * - R15
+     - A 2x EHT-LTF trains every second tone, so per-tone averaging leaves the odd tones at zero.
+     - Minor
+     - A per-port EHT-LTF type bit. For a 2x EHT-LTF the estimator fills each odd tone from its even neighbours in
+       the same RU, copying the one neighbour at an RU edge.
+     - ltf2x
+   * - S1
+     - With a propagated clock and a plain ``-clock clk`` input delay, the 330 ps counts from the clock port while
+       our registers see the edge after our own tree. A 700 ps input path would pass sign-off though the FFT engine
+       launches only after its own 350 ps tree.
+     - Serious
+     - Port delays count from the mean clock arrival at our registers (``at_mean_arrival``), which matches the FFT
+       engine's tree at the handoff. The SDC and the interface specification state it.
+     - Sign-off timing (sdc and clocks checks)
+   * - S2
+     - One tone map serves four ports, and nothing holds off the next frame while software reloads it for another
+       link. ``TM_DATA`` is refused during a frame, and the next frame starts at once with the old map.
+     - Serious
+     - ``CTRL.hold_en`` enters a hold state after each frame's last beat, with ``tone_ready`` low, until software
+       writes ``CTRL.release``.
+     - regs
+   * - S3
+     - Unused tones equalized by a channel estimate that holds only leakage read about 0 dB, whatever their level.
+     - Serious
+     - Unused tones are not equalized. Their raw power P_Y is summed and reported against the occupied tones' mean
+       P_H (frame record beats 1 to 3).
+     - unused

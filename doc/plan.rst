@@ -1,0 +1,679 @@
+Washboard-EVM slice specification
+=================================
+
+The slice ``evm_slice`` measures the error vector magnitude of captured Wi-Fi 7 OFDMA frames. The FFT engine in
+the notch of our L-shaped outline hands us every symbol as 4,096 tones, two per cycle. We estimate the channel
+from the training fields and each RU's common phase error from the pilots of every symbol, then equalize,
+derotate and slice every tone and sum the error per tone, per RU and over the unused tones. At the end of each
+frame a result record goes to the capture DMA. Frames from the four RF ports arrive one at a time and carry their
+port number, so each link of a multi-link capture is analyzed as a frame of its own.
+
+The block is one flat level in ASAP7, timed at 941 ps (1.0625 GHz) at the SS corner (0.63 V, 100 C). It holds
+about 50,000 standard cells and 19 SRAM macros. Its size parameter is ``LANES``, the number of tone lanes, which is
+2 in this design. Everything seen at the ports and registers, and the arithmetic behind every reported number, is
+given in the interface specification (Washboard-EVM slice interface). Figures marked as estimates come from the
+section Budgets and have not been measured by any run yet.
+
+Frames and fields
+-----------------
+
+A symbol takes 2,048 beats, and a frame arrives as the L-LTF, the legacy fields, the EHT-LTF and the data symbols
+(interface specification, Tone stream). Every tone is seen twice. At input time it is written into the circular
+buffer (CB) if its symbol is one that we slice, and the channel estimator or the pilot tracker uses it if it is a
+training tone or a pilot. At lane time, once its symbol is complete and every phasor that the symbol needs is
+known, the lanes read it back from CB and slice it. Training symbols are never written into CB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 20 20 16
+
+   * - Field
+     - Channel estimator
+     - Pilot tracker
+     - Tone lanes
+     - Accumulators
+   * - L-LTF
+     - Writes the legacy estimate at tones 4m and zero on every other tone. The first symbol is written without a
+       read, a second one is added to it.
+     - Idle
+     - Nothing of this field. They may still be finishing the previous frame's last data symbol.
+     - Idle, or reading out the previous frame
+   * - L-SIG, RL-SIG
+     - Trains the 64 extra tones (legacy subcarriers 27 and 28 on each side) from their known values. L-SIG is
+       written without a read and RL-SIG is added.
+     - One phasor per symbol from all legacy pilots (RU 255)
+     - Equalize with the legacy estimate and slice BPSK. The extra tones are skipped.
+     - Error into the symbol record and the legacy error power
+   * - U-SIG, EHT-SIG
+     - Idle
+     - As for L-SIG
+     - Equalize and slice, extra tones included. U-SIG is BPSK, EHT-SIG uses the port's EHT-SIG code.
+     - As for L-SIG
+   * - EHT-LTF
+     - Weights each symbol by P(n), the training sign and 1/N, writes the first without a read and adds the others.
+       For a 2x EHT-LTF it fills the odd tones from their even neighbours in the same RU on the last symbol.
+     - Idle
+     - Nothing of this field. They may still be finishing the last legacy symbol.
+     - Flatness from the final estimate
+   * - Data
+     - Idle
+     - Per-RU phasor from the pilots that the tone map marks
+     - Equalize, derotate, slice and form the error
+     - Per-tone sums (ES), per-RU sums (RU bank 1), unused-tone power, symbol record
+
+We measure the first spatial stream of every RU. Each EHT-LTF symbol n is weighted by the first row of the P matrix
+and by the tone's training sign before it is averaged. Because the rows of P are orthogonal, this recovers the
+first stream's channel whatever other streams the RU carries. With two EHT-LTF symbols, for example, the row is
+(1, -1), and a plain sum of the two symbols would be zero on every tone.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Unit
+     - Modules
+     - What it does
+   * - Input and frame control
+     - ``tone_input``, ``frame_control``
+     - Skid buffer on the tone port, marker checks, beat and tone counters, and packing of complete 4-tone words of
+       sliced symbols into CB. Field sequence from the port's ``PORT_CFG`` (copied at the frame's first beat), the
+       symbol, legacy, data and polarity indices, aborts, the hold state, the CE address interlock, the hand-off
+       of each finished symbol to the lane side, the readout start, the clearing sweep after a core reset and the
+       tone-map access from APB.
+   * - Channel estimator
+     - ``chan_est``
+     - L-LTF estimate, the extra legacy tones, EHT-LTF averaging with read-add-write, the 2x fill and the
+       flatness sums.
+   * - Pilot tracker
+     - ``pilot_track`` with ``pilot_product`` and ``phasor_calc``
+     - At input time it reads the pilot's CE and TM words ahead, forms Y conj(H) p per pilot, keeps running sums
+       for up to four open RUs, turns each finished sum into a unit phasor (no angle is ever formed) and writes it
+       into the phasor table by RU index.
+   * - Tone lanes
+     - ``tone_lane`` x ``LANES``
+     - Lane 0 takes the even tones and lane 1 the odd ones. The front end reads CB, CE and TM in tone order and
+       equalizes into a FIFO of at least 40 tones. The back end pops a tone once its RU's phasor for the symbol is
+       known, then derotates, applies the grid gain, slices and forms the error and its power.
+   * - Accumulators
+     - ``accum``
+     - Per-tone read-add-write into ES, per-RU sums in RU bank 1 once per run of tones of one RU, unused-tone
+       power, legacy error power, counts, and the readout and clear at frame end.
+   * - Results
+     - ``result_out``
+     - Frame records, symbol records and the tone trace, on a 64-bit stream with a skid buffer. A frame record is
+       never interleaved with another record.
+   * - Registers
+     - ``apb_bridge``, ``reg_core``
+     - APB slave in the APB domain with one request and acknowledge crossing, and the register map and tone-map
+       access in the core domain.
+
+Memories, clock gates and synchronizers sit behind wrappers, so that no unit instantiates a kit cell itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Wrapper
+     - Contains
+     - Note
+   * - ``sram_256x128``, ``sram_256x64``
+     - ``fakeram_256x128``, ``fakeram_256x64`` as ``u_macro``
+     - Read latency is exactly 2. The macro drives X except in the cycle after an enabled access, so the wrapper
+       registers the read data and holds it until the next read.
+   * - ``clock_gate``
+     - ``ICGx1_ASAP7_75t_L`` or a stronger ICG
+     - Test enable is ``scan_en``. The enable is also high during the core reset, so synchronous resets reach the
+       gated flops.
+   * - ``sync_2ff``
+     - Two flops, ``stage1_q`` and ``stage2_q``
+     - Used for every synchronizer, reset synchronizers included.
+
+Every pipeline is cut for 941 ps at SS, which allows about 18 to 20 gate levels per stage. A 16 by 16 multiply
+takes two stages (partial products, then the carry-propagate add), the reciprocal and square-root pipelines take at
+most two quotient or root bits per stage, and barrel shifts get a stage of their own. Datapath registers have no
+reset. Valid bits, pointers and control state always have one.
+
+Memories
+--------
+
+Every macro is single-port. Banks are interleaved by word address, so a stream at full rate visits each bank in
+turn, and the two streams that share a group own fixed slots: one takes the even cycles and the other the odd
+cycles. Two requests therefore never meet on one bank in one cycle, and no arbitration is needed at full rate. A
+128-bit word holds four tones, so at two tones per cycle each stream needs exactly one word every two cycles,
+which is what one slot gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 26 22 28
+
+   * - Group
+     - Instances
+     - Word
+     - Banking and address
+     - Contents and streams
+   * - CB
+     - ``u_cb_ram[0:4]``, 256x128
+     - Tones 4w to 4w+3, 32 bits each as {Q16, I16}, tone 4w+i in bits 32i+31 to 32i
+     - 1,280 words, bank = word mod 5, address = word div 5
+     - Circular buffer of 1.25 symbols of the sliced fields. Input writes, lanes read.
+   * - CE
+     - ``u_ce_ram[0:3]``, 256x128
+     - Tones 4k to 4k+3 as {Q16, I16}
+     - 1,024 words, bank = k mod 4, address = k div 4
+     - Channel estimate. Lanes read on the lane side. The estimator and the tracker's pilot reads share the input
+       side.
+   * - ES
+     - ``u_es_ram[0:3]``, 256x128
+     - Tones 4k to 4k+3, a 32-bit sum each
+     - As CE
+     - Per-tone error-power sums of the data symbols. One read-add-write per word, then the readout and clear.
+   * - TM
+     - ``u_tm_ram[0:3]``, 256x64
+     - Tones 4k to 4k+3, a 16-bit entry each (RU index, type, modulation, training sign)
+     - As CE
+     - Tone map. Input side and lane side each read one word every two cycles. APB writes only while no frame is
+       active.
+   * - RU
+     - ``u_ru_ram[0:1]``, 256x64
+     - Bank 0: {F_Q, F_I} for even polarity index in bits 31:0 and for odd in bits 63:32. Bank 1: one 64-bit sum.
+     - Word = RU index, 0 to 255
+     - Bank 0 is the phasor table, written by the tracker and read by the lanes. Bank 1 holds the per-RU
+       error-power sums, updated by the accumulators.
+
+The first symbol of every average is written without a read for a reason. When the L-LTF or the first EHT-LTF
+arrives, the lanes are still working on the previous symbol and read CE in their own slot, so the estimator has
+only its one input-side slot for one write per word. A later training symbol needs a read and a write per word,
+and it can use both slots because the previous symbol was a training symbol that the lanes do not read.
+
+The phasor table holds the even and odd symbols' phasors in the two halves of each word, written by
+read-modify-write because the macro has no write mask. CB holds 1.25 symbols, so the input can never be more than
+1.25 symbols ahead of the lanes. While the lanes use symbol s, the tracker can only be writing symbol s+1, whose
+half of the word is the other one. A table by RU index, rather than a queue of phasors in completion order, is
+what makes a multiple RU work. When a station's 484+242 MRU lies on both sides of another station's 242-tone RU,
+the lanes meet the pieces as A, B, A, while the tracker finishes B's sum first. Each piece simply reads its RU's
+entry. Legacy fields use entry 255, and a data RU numbered 255 never collides with it, because the last legacy
+symbol and the first data symbol have different polarity parity and the EHT-LTF lies between them.
+
+A ``TM_DATA`` access from APB touches two entries of a four-entry word, so a write is a read-modify-write. It runs
+only while no frame is active, with ``tone_ready`` low for its few cycles.
+
+The sum widths follow from the largest error power. Each error component is clamped to 12 bits, so
+E <= 2 x 2,048^2 = 2^23 per tone-symbol. A 32-bit per-tone sum then holds at least 2^32 / 2^23 = 512 data symbols
+at the largest error before it saturates, and a realistic 4096-QAM tone at -38 dB adds only about 2^14.8 per
+symbol (A_mod = 2,730 on the Q8 grid, 2,730 x 2^16 x 10^-3.8). A per-RU sum covers at most 4,096 tones over 65,535
+data symbols (the 16-bit symbol count of the frame record), which is below 2^12 x 2^16 x 2^23 = 2^51, so the 64-bit
+RU sums cannot saturate. A 4x996 RU with 3,920 data tones over about 390 symbols adds up to about 2^20.5
+tone-symbols. A reference-power sum of 32 bits would wrap after a few symbols, which is why only the error power is
+summed and the reference follows from the tone count, the modulation and D. Each CE component stays within 16 bits
+because every training symbol is scaled by 1/N, with rounding, before it is added.
+
+Access schedules
+~~~~~~~~~~~~~~~~
+
+The per-group slot tables follow from the RTL design, and they are listed here group by group with the stream
+that owns each even and odd cycle, for reads and for writes.
+
+Latency and throughput
+----------------------
+
+The latency bound is defined at the ports (interface specification, Results). With no backpressure on either
+stream, the trace beat of a symbol's first sliced tone is offered on ``res_data`` at most 40 cycles after the
+cycle in which the symbol's last beat is accepted. The bound covers the pilot tracker's whole phase computation:
+the last pilot's product, the RU sum, the phasor (power, reciprocal square root, scaling), the table write or its
+bypass, derotation, slicing, the error and the result formatter. Equalization is not in the path, because the
+lanes' front end equalizes ahead into its FIFO and only derotation and slicing wait for the phasor.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The stage-by-stage budget follows from the RTL pipeline depths, and it is listed here against the 40-cycle bound.
+
+Throughput
+~~~~~~~~~~
+
+With ``LANES = 2`` the slice takes one beat per cycle, so one symbol takes 2,048 cycles in every field, training
+and legacy fields included. A frame of 1 L-LTF, 5 legacy, 2 EHT-LTF and 20 data symbols therefore takes
+28 x 2,048 = 57,344 cycles, and back-to-back frames follow with no gap. The testbench's workload run measures this
+as ``symbol_cycles``, the cycles from the first accepted beat to the last divided by the number of symbols, over
+several back-to-back frames with the DMA always ready and the trace off. With ``LANES = 1`` a beat would be taken
+every second cycle and a symbol would take 4,096 cycles. The locked throughput goal of 2,048 is set for
+``LANES = 2``, and it follows the lane count chosen at trial synthesis.
+
+Channel-estimate interlock and frame-end readout
+------------------------------------------------
+
+The L-LTF and the first EHT-LTF rewrite CE words that the lanes still read for the previous symbol. At full rate
+the lanes' front end reads CE word k of the previous symbol no later than two cycles after beat 2k of the new
+symbol is accepted. This is the prefetch rule. The estimator's write of word k needs both beats of the word (2k and
+2k+1) and passes at least an input register and the scaling multiply, so it comes three or more cycles after beat
+2k. At full rate every such read therefore comes before the write, and nothing stalls. In the steady state the
+front end is in fact far earlier, by about as many cycles as its FIFO holds tones.
+
+Under result backpressure the lanes stop, the front end stops with its FIFO full, and the input goes on while CB
+has room. The address interlock then compares the estimator's next CE write with the front end's next read for the
+previous symbol and drops ``tone_ready`` while the write would reach a word not yet read. Both run through the
+words in increasing order, so one comparison of word indices is enough. The interlock never acts at full rate,
+which the workload run checks through ``symbol_cycles``.
+
+The readout of a frame sends 7 header beats, 256 RU beats and 2,048 per-tone beats, 2,311 beats in all, one per
+cycle with the DMA ready. ES is read and cleared at one word per two cycles, which is exactly the rate of two
+tones per beat. The readout runs while the next frame's training and legacy fields arrive. These are at least
+1 + 2 + 1 = 4 symbols (8,192 cycles) before the first data symbol, and 7 symbols (14,336 cycles) in a frame with
+L-SIG, RL-SIG, two U-SIG symbols and one EHT-SIG symbol. At full rate the readout is therefore done more than
+5,800 cycles early, and only the data symbols touch ES and RU bank 1. If the DMA holds the readout back,
+``tone_ready`` stays low at the first beat of the next frame's first data symbol until the readout has finished.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.941 ns
+     - Every macro and every core flop
+   * - ``apb_clk``
+     - 10 ns, asynchronous to ``clk``
+     - APB bridge only
+
+Port budgets count from the mean arrival of ``clk`` at our registers, because the FFT engine's tree is matched to
+ours at the handoff. A tone input has 941 - 330 - 28 = 583 ps, less the capturing flop's setup, from the mean edge
+to our first register, and a result output must leave our last register within 941 - 470 - 28 = 443 ps. The
+first tone register therefore sits near the tone pins, and the last result register near the result pins. APB
+ports have 4.5 ns of the 10 ns period outside.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Each is synchronized by two flops in its own
+domain and used as a synchronous reset, since the kit's scan flops have no asynchronous reset. Each domain also
+sees the other's synchronized reset through a ``sync_2ff`` of its own. Both halves of the APB handshake, the
+toggles and their stored copies, are held idle while either reset or either synchronized reset flag is active.
+The outcome at the ports of each reset is given in the interface specification (Resets). No port accepts a
+transfer while the logic behind it is in reset: ``tone_ready`` and ``res_valid`` stay low through the core reset,
+``apb_ready`` stays low through the APB reset, and the bridge answers every access with ``apb_slverr`` while it
+sees the core in reset.
+
+A core reset alone clears every core register, loses frames in progress and queued records, and keeps the tone
+map, which lives in TM and has no reset. After it ends, the clearing sweep writes zero to all 256 addresses of the
+four ES banks and of RU bank 1 in parallel, 256 cycles with ``tone_ready`` low. The bridge meanwhile sees the core
+reset through its synchronizer, ends any access with ``apb_slverr`` and drops its half of the handshake, so that
+both toggles stand at zero when the core comes back. The case that this guards against is a completed access
+that leaves both toggles at 1. A core reset alone would return the acknowledge toggle to 0, and the bridge would
+then hang or return stale data.
+
+An APB reset alone returns the bridge to idle and loses an access in progress. The core sees the APB reset flag,
+drops its half of the handshake and ignores the request toggle until the flag has cleared, so an access is either
+finished by the core or never started, and never repeated. The held address and data registers have no reset, so
+an APB reset cannot change them while the core captures them. Core registers, tone traffic and results go on.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification gives 64 ``clk`` cycles and 4 ``apb_clk`` periods (the longer of the two) for
+``rst_n``, and 4 ``apb_clk`` periods for ``apb_rst_n``. They follow from the synchronizer depths and the
+handshake.
+
+A two-flop synchronizer asserts its output within three edges of its input changing: up to one period until the
+first stage samples the change, one more if that sample resolves late, and one for the second stage. A register
+that uses the synchronized reset takes its reset value on the next edge. A domain therefore needs four of its
+own periods from the raw reset to a clean reset state.
+
+For ``rst_n`` the core needs four ``clk`` cycles, plus one cycle for each register stage in the reset fanout if
+the RTL has one. The bridge must also see the core reset and clear its half of the handshake while the core is
+still in reset. The core's synchronized reset follows ``rst_n`` with the same delay at both ends, so it lasts as
+long as ``rst_n`` to within one ``clk`` cycle, and the bridge needs four ``apb_clk`` periods of it. At the
+functional periods, 64 ``clk`` cycles are 60.2 ns against 40 ns for four ``apb_clk`` periods, so the 64 cycles
+decide and leave the core side 16 times what it needs. The ``apb_clk`` term decides only when ``apb_clk`` runs
+slower than 64 x 0.941 / 4 = 15.1 ns.
+
+For ``apb_rst_n`` the bridge needs four ``apb_clk`` periods. The core must see the APB reset flag and clear its
+half of the handshake, which takes four ``clk`` cycles (3.8 ns) of a flag that lasts at least 40 ns. The four
+periods suffice for any ``clk`` no slower than ``apb_clk``.
+
+Resets act in mode ``func`` only. In ``shift`` every scan flop takes its scan input, so no reset reaches it.
+
+Crossings
+~~~~~~~~~
+
+These are the only signals that pass between the two clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - APB request toggle
+     - ``apb_clk`` to ``clk``
+     - ``sync_2ff`` in the core
+   * - Acknowledge toggle
+     - ``clk`` to ``apb_clk``
+     - ``sync_2ff`` in the bridge
+   * - Held address, write data and direction
+     - ``apb_clk`` to ``clk``
+     - Stable from the request toggle to the acknowledge, sampled after the synchronized request has changed
+   * - Held read data and error
+     - ``clk`` to ``apb_clk``
+     - Set before the acknowledge toggles, sampled after the synchronized acknowledge has changed
+   * - Interrupt level
+     - ``clk`` to ``apb_clk``
+     - ``sync_2ff`` in the APB domain, so ``apb_irq`` moves two to three ``apb_clk`` cycles after the core event
+   * - Core reset flag
+     - ``clk`` to ``apb_clk``
+     - ``sync_2ff`` in the APB domain
+   * - APB reset flag
+     - ``apb_clk`` to ``clk``
+     - ``sync_2ff`` in the core
+
+A held bus is stable for at least two cycles of the sampling clock before it is used, because its qualifier has
+just passed two synchronizer stages. Each crossing is bounded to one ``clk`` period with clock latency left out, and
+its hold check is cut. Both raw resets get the same bound.
+
+Modes and test
+--------------
+
+Mode ``func`` runs both clocks at their periods with ``scan_en`` at 0. Mode ``shift`` runs both at 10 ns with
+``scan_en`` at 1. Uncertainty is 28 ps for setup and 10 ps for hold in both modes, and scan ports have 4.5 ns of
+the period outside in ``shift``.
+
+We use full scan. Every flop becomes a scan flop (``SDFH``) after synthesis, and the flow stitches 16 chains by
+location after global placement. Chains 0 to 14 hold ``clk`` flops and chain 15 holds the ``apb_clk`` flops, so no
+chain mixes clocks and none needs a lockup latch, since within one clock the tree keeps its spread to 80 ps against
+a 10 ns shift period. At about 12,000 flops (estimate), chains 0 to 14 hold about 800 flops each and a load takes
+about 8 us. Chain 15 is far shorter. ``SDFHx1`` has only an inverting output, so the chains invert, and the flow
+records each chain's parity for the shift simulation. No chain ends on a synchronizer's first stage, because a
+first stage must feed its second stage and nothing else, and a chain's end drives a ``scan_out`` port. Every clock
+gate's test enable is ``scan_en``, so in ``shift`` every gated flop shifts with the rest. The scan ports exist in
+the RTL with ``scan_out`` tied low, and they are declared as inserted for the equivalence check.
+
+Budgets
+-------
+
+All figures in this table are estimates until a run measures them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Item
+     - Estimate
+     - Limit
+   * - Standard cells, ``LANES = 2``
+     - 50,000: lanes with their prefetch 28,000, tracker 4,000, estimator 3,000, accumulators 4,000, memory ports
+       5,000, frame control and results 3,000, registers and APB bridge 3,000
+     - 100,000 in the lock, twice the estimate, because synthesis settings alone move the count by half. The size is
+       held by choosing ``LANES`` nearest 50,000 at the first synthesis.
+   * - Flops
+     - About 12,000
+     -
+   * - Cell area
+     - About 7,500 um2 at synthesis, plus 10 to 25% by routing
+     -
+   * - Macro area
+     - 13 x 1,404.5 + 6 x 702.2 = 22,472 um2 (16.72 x 84 um and 16.72 x 42 um)
+     -
+   * - Utilization over the L
+     -
+     - 54% at floorplan, then the outline is fixed
+   * - Power
+     - Macros 13 x 3.5 + 6 x 2.0 = 57.5 mW, logic about 40 mW
+     - Static IR drop 3% per rail
+   * - Hold buffers
+     -
+     - Under 10% of cell area
+   * - SLVT cells
+     -
+     - At most 25% of cells
+   * - Skew, insertion
+     -
+     - 80 ps and 350 ps across flops and SRAM clock pins
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a W x H rectangle with W = 2H, and its northeast quarter (x > H, y > H/2) is the notch for the FFT
+engine. The notch holds nothing of ours on any layer: no rows, cells, wires, pins or straps. Utilization counts
+cells and macros over the area of the L, as the floorplan tool does, so the L's area is A = (cell area + macro
+area) / 0.54, and A = 1.5 H^2. At the estimate:
+
+* A = (7,500 + 22,472) / 0.54 = 55,500 um2 (0.0555 mm2),
+* H = sqrt(55,500 / 1.5) = 192.4 um and W = 384.7 um,
+* each arm is H/2 = 96.2 um thick.
+
+The outline is frozen at RTL freeze from the area that synthesis measures, rounded to the row and track grid. The
+flow writes H and W into a generated settings file that every later stage and the floorplan check read. After
+routing adds 10 to 25% of cell area, utilization over the L ends at about 55 to 57%.
+
+The southwest quarter is the corner region and holds the logic. It is H x H/2 = 18,500 um2, so the 7,500 um2 of
+cells fill it to about 41% at synthesis and about 51% after routing, which leaves room for the groups' buses. The
+input stage, tracker and lanes sit at its northeast corner against the notch's inner corner. The accumulators and
+result formatter lie toward the west edge, where the results leave, and the APB bridge and registers along the
+south edge.
+
+Arms and macro columns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The northwest arm (x < H, y > H/2) holds CE nearest the notch and ES toward the west edge, because the lanes and
+tracker read CE every two cycles and ES feeds the accumulators and results on the west side. The southeast arm
+(x > H, y < H/2) holds CB nearest the corner, where it is written and read, then TM, then RU, which sees the
+fewest accesses. The 256x64 macros stand in stacked pairs, two of them in the space of one 256x128.
+
+Macros stand upright (84 um of the arm's 96.2), flush with the arm's outer edge, which leaves a strip of about
+12 um along the inner edge. Their pins are all on one long side, on M4, and face channels of about 14 um. An arm
+of eight columns has a single macro at each end facing inward and three back-to-back pairs between them, so four
+channels serve eight pin faces:
+
+8 x 16.72 + 4 x 14 = 189.8 um
+
+This fits H = 192.4 um with 2.6 um to spare. A macro that faced an outline edge would need a channel of its own
+there, and eight columns in plain pairs would need five channels, 203.8 um. The columns, counted from the corner
+end of each arm, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Northwest arm (from the notch westward)
+     - Southeast arm (from the corner eastward)
+     - Channel
+   * - 1
+     - ``u_ce_ram[0]``
+     - ``u_cb_ram[0]``
+     - 1
+   * - 2
+     - ``u_ce_ram[1]``
+     - ``u_cb_ram[1]``
+     - 1
+   * - 3
+     - ``u_ce_ram[2]``
+     - ``u_cb_ram[2]``
+     - 2
+   * - 4
+     - ``u_ce_ram[3]``
+     - ``u_cb_ram[3]``
+     - 2
+   * - 5
+     - ``u_es_ram[0]``
+     - ``u_cb_ram[4]``
+     - 3
+   * - 6
+     - ``u_es_ram[1]``
+     - ``u_tm_ram[0]`` over ``u_tm_ram[1]``
+     - 3
+   * - 7
+     - ``u_es_ram[2]``
+     - ``u_tm_ram[2]`` over ``u_tm_ram[3]``
+     - 4
+   * - 8
+     - ``u_es_ram[3]``
+     - ``u_ru_ram[0]`` over ``u_ru_ram[1]``
+     - 4
+
+If the frozen outline gives H under 189.8 um, which happens when the measured cell area is under about
+6,700 um2, one column of each arm moves into the corner region: the RU stack beside the tracker and ``u_es_ram[3]``
+beside the accumulators. Seven columns still need four channels, 7 x 16.72 + 4 x 14 = 173.0 um, which any
+realistic cell area exceeds.
+
+Channels narrower than 14 um carry no rows. Each group's read mux and first register sit at its channel mouths,
+the inner ends of its channels, so only one read bus and one write bus per group run to the corner. In the
+northwest arm the mouths open onto the corner region. In the southeast arm they open onto the 12 um strip along
+the notch's south edge, which has no rows and carries the buses west to the corner.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layers
+   * - ``clk``, ``rst_n``
+     - 2
+     - The notch's inner corner
+     - M4 or M5
+   * - ``tone_*``
+     - 71
+     - Both inner edges of the notch, within about 40 um of the corner. On the notch's west edge they use the 12 um
+       below the northwest macros, or M6 over them.
+     - M4 or M6 on the west edge, M5 or M7 on the south edge
+   * - ``res_*``
+     - 67
+     - West edge of the corner region
+     - M4 or M6
+   * - ``apb_*``
+     - 84
+     - South edge of the corner region
+     - M5 or M7
+   * - ``scan_*``
+     - 33
+     - South edge of the corner region
+     - M5 or M7
+
+The floorplan script writes the order of the tone pins along the two edges, and that order is what the FFT
+engine's owner receives. The floorplan check in CI holds the placed design to this section: utilization, the empty
+notch, keep-outs, pin sides, macro orientation with pins facing a channel of at least 14 um, routing layers and,
+once stitched, the scan chains.
+
+Clock tree
+----------
+
+The root is at ``clk`` in the notch's inner corner, with a balanced trunk into each arm and into the corner region.
+The far ends of the L (the northwest arm's west end, the southwest corner and the southeast arm's east end) all lie
+1.5H = 289 um from the root in Manhattan distance, so the three trunks are naturally of equal length. SRAM clock
+pins are sinks of the register tree, not of a tree of their own, and they hang on the ungated clock, since
+``ce_in`` already gates the macro.
+
+We aim the SRAM clock pins 30 to 40 ps ahead of the flops' mean arrival, so that the short flop-to-SRAM hold paths
+are met by clock-to-output and wire rather than by buffers. The macro's view gives 50 ps of hold on every input,
+55 ps with the 10% derate on typical-only views, and the hold uncertainty adds 10 ps. With the SRAM pin L ahead of
+the mean and the launching flop d ahead of it, the hold slack is
+
+slack = L - d + t_cq + t_wire - 55 - 10.
+
+At the fast corner ``SDFHx1`` has 29 to 36 ps of clock-to-output at light load (the kit's Liberty), so with
+L = 30 ps the slack is about t_wire - d - 5 ps. The write and address registers must therefore stay a bus length
+away from the macro pins, and the aim is taken nearer 40 ps where the tree allows it. A short path that is left
+gets a hold buffer, within the 10% limit. At the slow corner (53 to 68 ps clock-to-output) the margin is about
+25 ps more. The early SRAM clock costs the write side 30 to 40 ps of setup, which it can spare, since
+941 - 40 - 55 - 28 - 70 = 748 ps remain for a write bus from the corner (55 ps being the macro's setup with its
+derate). The read side gains the same 30 to 40 ps, and the macro's data leaves 218 ps after its early edge for a
+first register that sits at the channel mouth.
+
+Skew is counted over flops and SRAM clock pins together, from the earliest SRAM pin to the latest flop. The
+advance L, the SRAM pins' own spread and the flops' spread above their mean must therefore add up to 80 ps at
+most, and with L = 40 ps the two spreads share 40 ps. Insertion delay is at most 350 ps at every corner, counting
+each macro's internal clock latency. The installed macro views state none, so a macro's insertion is its pin
+arrival, and figures at the macros rest on a typical-only abstract model and are estimates. The project's
+clock-tree report measures skew and insertion per macro group (CB, CE, ES, TM, RU) and for the flops, at each
+corner and mode, since the sign-off command's own figures count registers only.
+
+Power grid
+----------
+
+Rails run on M1 and M2. Straps on M5 and M6 cover the logic and the macros, whose supply pins are M4 stripes, and
+short M7 straps are added where needed. The M8 and M9 mesh, of straps about 1.6 um wide, carries the current.
+Signals use M1 to M7 only, and the notch gets no straps.
+
+The power estimate is 57.5 mW for the macros (13 x 3.5 + 6 x 2.0, every macro taken as active) and about 40 mW
+for the logic, 97.5 mW in all. Over the L that is 97.5 / 0.0555 = 1.76 W/mm2 on average, and the logic's 40 mW
+over the 0.0185 mm2 corner region is 2.2 W/mm2 there. At 0.63 V the slice draws about 155 mA, and the 3% limit is
+18.9 mV per rail. These are estimates, and the grid is checked against the workload run's power before it is
+frozen.
+
+The IR analysis feeds each rail at bump sites on a 50 um grid, the VSS sites offset by 25 um from the VDD sites.
+The L holds about 22 sites of each net (55,500 / 2,500), fewer where a site falls in the notch, so each VDD site
+carries about 7 mA. Each bump feeds every M9 strap of its net under its 16 um pad. A single feed point per bump
+would push the whole 7 mA through one strap and one via stack, and most of the drop would sit in the first few
+microns around it. The design review (R10) scaled a comparable ASAP7 grid with single feeds, 2.7% at 1.6 W/mm2,
+to our density: 2.7 x 1.76 / 1.6 = 3.0% on average and 2.7 x 2.16 / 1.6 = 3.6% over the corner region, both at or
+over the limit. Spreading the feed over the pad's straps is what brings the figure under 3%. The sign-off IR check
+with these feed points decides.
+
+Facts of the standard
+---------------------
+
+Some facts of IEEE Std 802.11be-2024, and of the standards whose fields it inherits, were first quoted from
+memory. We checked each against public material that quotes the standard. No copy of the standards' text itself
+was available to read, so a fact marked as confirmed agrees with secondary sources and has not been read in the
+standard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 30 22
+
+   * - Fact
+     - Where the standard defines it
+     - Checked against
+     - Result
+   * - L-LTF sequence L(r), r = -26 to 26, as typed in the interface specification (Channel estimate)
+     - IEEE Std 802.11-2020, OFDM PHY specification, long training sequence, reused by IEEE Std 802.11be-2024,
+       EHT PHY specification, L-LTF
+     - Two public 802.11a OFDM transmitter models that list the frequency-domain long training sequence
+     - Confirmed: all 52 values agree, and so does the constant in the RTL package
+   * - Extra-tone values -1, -1, -1, +1 on legacy subcarriers -28, -27, 27, 28 of L-SIG and RL-SIG
+     - IEEE Std 802.11ax-2021, HE PHY specification, L-SIG and RL-SIG, reused by IEEE Std 802.11be-2024
+     - A patent text that describes four reference subcarriers at the edges of each 20 MHz in L-SIG
+     - Not confirmed. The four tones are confirmed, their values are not.
+   * - Pilot polarity sequence, 127 values from the scrambler x^7 + x^4 + 1 started from all ones
+     - IEEE Std 802.11-2020, OFDM PHY specification, pilot polarity, used by the HE and EHT PHY specifications
+     - A public implementation that quotes the sequence of IEEE Std 802.11-2012 (equation 18-25)
+     - Confirmed: the scrambler's 127 values, mapped 0 to +1 and 1 to -1, equal that list. The polarity index
+       offsets (i in the legacy fields, N_LEG + d in the data field) were not checked.
+   * - First row of the P matrix, 1 -1 1 1 1 -1 1 1
+     - IEEE Std 802.11ax-2021, HE PHY specification, HE-LTF, reused for the EHT-LTF
+     - A public orthogonal-mapping function built from the 4 x 4 base [1 -1 1 1; 1 1 -1 1; 1 1 1 -1; -1 1 1 1], with
+       the 2 x 2 as its corner and the 8 x 8 as [P4 P4; P4 -P4]
+     - Confirmed for 1, 2, 4 and 8 symbols. The 6-symbol row (1 -1 1 1 1 -1) is not confirmed.
+   * - A 484+242-tone MRU exists
+     - IEEE Std 802.11be-2024, resource units and MRUs
+     - The Linux kernel's EHT capability definitions, which quote IEEE Std 802.11be-2024 for MRU support bits
+       (484+242 in 80 MHz)
+     - Confirmed. That its 242-tone piece may lie on the far side of another station's 242-tone RU (the design
+       review's R5 layout) is not confirmed. The phasor table works for any layout.
+   * - A 4x996 RU has 3,920 data tones
+     - IEEE Std 802.11be-2024, EHT PHY specification, subcarriers of each RU size
+     - A vendor's WLAN toolbox documentation for a 320 MHz EHT MU PPDU: 3,984 tones, 3,920 data and 64 pilot
+     - Confirmed
+   * - 4096-QAM must meet -38 dB EVM
+     - IEEE Std 802.11be-2024, EHT PHY specification, transmit constellation error
+     - An RF vendor's knowledge-base article only
+     - Not confirmed against the standard. The slice reports sums and applies no EVM limit, so only the example
+       figure in Memories depends on it.
+
+If the extra-tone values were wrong, the extra tones of U-SIG and EHT-SIG would be equalized with a sign error on
+some of their 64 tones, which would show in the legacy error power and in the trace of those tones. The values
+are held in the estimator, the reference model and the interface specification, and a fix would touch all three.
+If the 6-symbol row of P were wrong, frames with six EHT-LTF symbols would average to a wrong estimate, while
+frames with 1, 2, 4 or 8 symbols would not be affected.
