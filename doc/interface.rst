@@ -359,8 +359,10 @@ Registers
 ---------
 
 All registers are 32 bits and live in the core domain. An access takes a few cycles of each clock. An access to an
-address not listed, or to any register while the core is in reset, ends at once with ``apb_slverr`` and has no
-effect (reads return 0). Bits not listed read 0 and ignore writes.
+address not listed ends with ``apb_slverr`` after the same few cycles, and an access while the APB domain sees the
+core in reset ends with ``apb_slverr`` in the first cycle of its access phase. Either has no effect, and every access
+that ends with ``apb_slverr`` reads 0. Writes to read-only registers end normally and change nothing. Bits not
+listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -436,8 +438,8 @@ while ``frame_active`` is high ends with ``apb_slverr``, sets ``ERR.tm_refused``
 finished the frame, so software can load the next link's map. Writing ``CTRL.release`` leaves the hold state.
 Frames sharing one map leave ``hold_en`` at 0.
 
-``IRQ_STAT.frame_done`` is set as the last beat of a frame record is taken, ``IRQ_STAT.error`` whenever an ``ERR``
-bit is set, and ``IRQ_STAT.hold`` on entry to the hold state. ``apb_irq`` follows the OR of ``IRQ_STAT`` and
+``FRAME_COUNT`` wraps at 2^32. ``IRQ_STAT.frame_done`` is set as the last beat of a frame record is taken,
+``IRQ_STAT.error`` on every error event (also when its ``ERR`` bit was set already), and ``IRQ_STAT.hold`` on entry to the hold state. ``apb_irq`` follows the OR of ``IRQ_STAT`` and
 ``IRQ_EN`` through a two-flop synchronizer, so it rises and falls two to three ``apb_clk`` cycles after the core
 event or the clearing write.
 
@@ -644,6 +646,11 @@ domain, and each domain also sees the other's reset through a two-flop synchroni
    * - Both
      - the longer of the two
      - Both of the above.
+
+An access in progress when ``rst_n`` falls can end with ``apb_slverr`` after the core has carried it out. Only a
+tone-map write keeps that effect, since every register is reset. ``apb_ready`` and ``apb_slverr`` stay low from the
+third ``apb_clk`` edge after ``apb_rst_n`` falls, so an access can still end in the first two cycles of an APB reset.
+``apb_irq`` follows the core's interrupt level and is not cleared by an APB reset.
 
 The first access after a release is carried out normally: an APB access that starts in the first ``apb_clk`` cycle
 after ``apb_rst_n`` rises waits (``apb_ready`` low) until the core has seen the release, and a tone beat offered in
