@@ -1,0 +1,83 @@
+# evm_slice sign-off, following the implementation
+
+include = ["signoff/evm_slice.limits.toml", "signoff/evm_slice.power.toml"]
+design = "design.json"
+
+[files]
+synth = "build/evm_slice/synth.v"
+odb = "build/evm_slice/final.odb"
+gds = "build/evm_slice/final.gds"
+
+# SRAM macros from the kit
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Bump feed points, written by scripts/power_sources.tcl
+[[rebuilt]]
+committed = "signoff/evm_slice.power.toml"
+built = "build/evm_slice/power_sources.toml"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the 16 chains after global placement, so the RTL ties scan_out low"
+
+# Crossings between clk and apb_clk
+# Synthesis names a register after the port that it drives, so the bridge's held request is req_* and
+# the core's held response rsp_*.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req_toggle*"]
+to = ["u_reg_core.u_sync_request.*"]
+reason = "the APB request toggle changes once per access and is synchronized by two flops in the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.ack_toggle*"]
+to = ["u_apb_bridge.u_sync_ack.*"]
+reason = "the acknowledge toggle changes once per access and is synchronized by two flops in the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_addr*", "u_apb_bridge.req_write*", "u_apb_bridge.req_wdata*"]
+reason = "the bridge holds address, write flag and write data still from the request toggle until the acknowledge, and the core copies them only after its synchronized toggle has changed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.rsp_rdata*", "u_reg_core.rsp_error*"]
+reason = "the core holds read data and error still from the acknowledge toggle until the next request, and the bridge copies them only after its synchronized acknowledge has changed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_core.irq$*"]
+to = ["u_sync_irq.*"]
+reason = "the interrupt is a level that changes seldom, so two flops in the APB domain deliver it whatever the phase"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sync_core_rst.*", "u_sync_apb_rst.*"]
+to = ["u_sync_core_rst_to_apb.*", "u_sync_apb_rst_to_core.*"]
+reason = "each domain's synchronized reset is a slow level that the other domain takes through its own two flops"
+
+# Asynchronous resets
+# There is no entry for shift: with scan_en high every flop takes its scan input, so the reset inputs
+# reach no register in that mode and an entry would match nothing.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset input is asynchronous and reaches only two-flop synchronizers, whose outputs serve as synchronous resets"
