@@ -87,8 +87,54 @@ package evm_pkg;
   // L-LTF sequence L(r), bit (r + 26) set where L(r) = -1, r = -26..26 (bit 26 is DC)
   localparam logic [52:0] LLTF_NEGATIVE = 53'h0159F53029814C;
 
+  // Core control
+  localparam int LANE_CREDIT = 40;
+  localparam int INTERLOCK_SLACK = 4;
+  localparam int DESC_DEPTH = 8;
+  localparam int ITEM_DEPTH = 8;
+  localparam int RUN_QUEUE_DEPTH = 16;
+  localparam int RU_QUEUE_DEPTH = 4;
+  localparam int BUNDLE_DEPTH = 16;
+  localparam int SYMREC_DEPTH = 4;
+  localparam int RU_SUM_DEPTH = 4;
+
+  // Field of an input symbol
+  localparam logic [1:0] FIELD_LLTF = 2'd0;
+  localparam logic [1:0] FIELD_LEGACY = 2'd1;
+  localparam logic [1:0] FIELD_ELTF = 2'd2;
+  localparam logic [1:0] FIELD_DATA = 2'd3;
+
+  // Tone kinds at the lanes
+  localparam logic [1:0] KIND_PASS = 2'd0;
+  localparam logic [1:0] KIND_SLICE = 2'd1;
+  localparam logic [1:0] KIND_UNUSED = 2'd2;
+
+  // Symbol handoff from the input side to the lanes, and frame ends in the same order
+  typedef struct packed {
+    logic        frame_end;
+    logic        data;
+    logic [3:0]  legacy_index;
+    logic [1:0]  sig_mod;
+    logic        parity;
+    logic [3:0]  seq;
+    logic [7:0]  symbol;
+    logic [2:0]  cb_bank;
+    logic [7:0]  cb_addr;
+    logic [1:0]  port;
+    logic [15:0] frame_number;
+    logic [2:0]  status;
+    logic [15:0] data_symbols;
+    logic        flat_valid;
+  } handoff_t;
+
+  // Lane tag, carried through each tone lane
+  localparam int TAG_PHASOR_RUN = 20;
+  localparam int TAG_DATA = 21;
+  localparam int TAG_SYMBOL_LAST = 22;
+  localparam int TAG_TRACE = 23;
+
   // Arithmetic latencies in cycles
-  localparam int LANE_EQ_LATENCY = 13;
+  localparam int LANE_EQ_LATENCY = 14;
   localparam int LANE_BACK_LATENCY = 6;
   localparam int PHASOR_LATENCY = 20;
   localparam int PILOT_PRODUCT_LATENCY = 2;

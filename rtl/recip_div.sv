@@ -1,0 +1,95 @@
+// Pipelined reciprocal floor((2^NUMERATOR_BITS - 1) / divisor) with a 16-bit quotient.
+//
+// A non-restoring division: each step adds or subtracts the divisor by the sign of the partial remainder,
+// and since the dividend is all ones every step shifts in a 1. The second step of a stage computes both
+// the add and the subtract and picks one by the first step's sign. The first stage takes three quotient
+// bits because its first step only subtracts the divisor from a constant.
+//
+// The divisor must exceed (2^NUMERATOR_BITS - 1) / 2^16 so that the quotient fits in 16 bits.
+module recip_div #(
+  parameter int NUMERATOR_BITS = 31
+) (
+  input  logic clk,
+  input  logic [15:0] divisor,
+  output logic [15:1] quotient_early,
+  output logic [15:0] quotient
+);
+
+  localparam int STAGES = 8;
+
+  // 2r + 1 - v for a non-negative r, 2r + 1 + v for a negative one. r and the result are 17-bit two's
+  // complement with -v <= r < v.
+  function automatic logic [16:0] step(input logic [16:0] r, input logic negative, input logic [15:0] v);
+    logic [16:0] shifted;
+    logic [16:0] total;
+    shifted = {r[15:0] ^ {16{~negative}}, negative};
+    total = shifted + {1'b0, v};
+    step = total ^ {17{~negative}};
+  endfunction
+
+  localparam logic [16:0] START = 17'((1 << (NUMERATOR_BITS - 16)) - 1);
+
+  logic [16:0] remainder_q [0:STAGES-2];
+  logic [15:0] divisor_q [0:STAGES-2];
+  logic [15:0] bits_q [0:STAGES-1];
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    localparam int HIGH = stage == 0 ? 14 : 14 - 2 * stage;
+    localparam logic [15:0] FIRST_BIT = stage == 0 ? 16'h8000 : 16'h0000;
+    localparam logic [15:0] MID_BIT = 16'(1) << HIGH;
+    localparam logic [15:0] LAST_BIT = HIGH > 0 ? 16'(1) << (HIGH - 1) : 16'h0000;
+    logic [16:0] remainder_in;
+    logic [15:0] divisor_in;
+    logic [15:0] bits_in;
+    logic [16:0] remainder_mid;
+    logic [16:0] remainder_out;
+    logic [15:0] bits_out;
+
+    if (stage == 0) begin : g_head
+      assign remainder_in = START;
+      assign divisor_in = divisor;
+      assign bits_in = '0;
+    end else begin : g_body
+      assign remainder_in = remainder_q[stage-1];
+      assign divisor_in = divisor_q[stage-1];
+      assign bits_in = bits_q[stage-1];
+    end
+
+    // Leading steps, each with its sign known at its start
+    if (stage == 0) begin : g_lead
+      logic [16:0] remainder_first;
+      assign remainder_first = step(remainder_in, 1'b0, divisor_in);
+      assign remainder_mid = step(remainder_first, remainder_first[16], divisor_in);
+      assign bits_out = (FIRST_BIT & {16{~remainder_first[16]}}) | (MID_BIT & {16{~remainder_mid[16]}}) | (LAST_BIT & {16{~remainder_out[16]}});
+    end else begin : g_lead
+      assign remainder_mid = step(remainder_in, remainder_in[16], divisor_in);
+      assign bits_out = bits_in | (MID_BIT & {16{~remainder_mid[16]}}) | (LAST_BIT & {16{~remainder_out[16]}});
+    end
+
+    // Closing step of the stage, both ways
+    if (stage == STAGES - 1) begin : g_single
+      assign remainder_out = remainder_mid;
+    end else begin : g_select
+      logic [16:0] remainder_add;
+      logic [16:0] remainder_sub;
+      assign remainder_add = step(remainder_mid, 1'b1, divisor_in);
+      assign remainder_sub = step(remainder_mid, 1'b0, divisor_in);
+      assign remainder_out = remainder_mid[16] ? remainder_add : remainder_sub;
+    end
+
+    always_ff @(posedge clk) begin
+      bits_q[stage] <= bits_out;
+    end
+
+    if (stage < STAGES - 1) begin : g_carry
+      always_ff @(posedge clk) begin
+        remainder_q[stage] <= remainder_out;
+        divisor_q[stage] <= divisor_in;
+      end
+    end
+  end
+
+  assign quotient_early = bits_q[STAGES-2][15:1];
+  assign quotient = bits_q[STAGES-1];
+
+endmodule
