@@ -1,0 +1,618 @@
+// Channel estimator. Each training beat adds rnd(c Y K_N, 16) per component to the estimate of its two tones
+// (stages A to D), the two beats of a word are joined and, on the last symbol of a 2x EHT-LTF, the odd tones are
+// filled from their even neighbours (stage F, which may wait for the next word's first tone). Finished words go
+// through a short queue to the CE port; a word of the first L-LTF or EHT-LTF symbol leaves the queue only after
+// the lanes have read that word for the previous symbol. On the last EHT-LTF symbol the final values also feed
+// the flatness sums.
+module chan_est
+  import evm_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  // Stage S1 and its context
+  input  logic         s1_valid,
+  input  logic [63:0]  s1_data,
+  input  logic [10:0]  s1_beat,
+  input  logic         s1_symbol_end,
+  input  logic         s1_abort,
+  input  logic [1:0]   s1_field,
+  input  logic         s1_first,
+  input  logic         s1_last_ltf,
+  input  logic [3:0]   s1_count,
+  input  logic         s1_ltf2x,
+  input  logic         s1_p_neg,
+  input  logic         s1_extras,
+  input  logic         s1_estimate,
+  input  logic         s1_interlock,
+  input  logic [63:0]  tm_word,
+  input  logic [127:0] ce_word,
+
+  // Lane progress on the previous symbol
+  input  logic         ce_reads_clear,
+  input  logic         ce_reads_one,
+  input  logic [10:0]  ce_read_word,
+
+  // CE writes
+  output logic         est_write,
+  output logic [9:0]   est_write_word,
+  output logic [127:0] est_write_data,
+  input  logic         est_write_done,
+
+  // Flatness of the final estimate
+  output logic [63:0]  flat_sum,
+  output logic [31:0]  flat_max,
+  output logic [31:0]  flat_min,
+  output logic         busy
+);
+
+  localparam int QUEUE_DEPTH = INTERLOCK_SLACK + 2;
+
+  // Stage A: training sign and the signed sample
+  logic                  a_valid_q;
+  logic [1:0][16:0]      a_i_q;
+  logic [1:0][16:0]      a_q_q;
+  logic [1:0]            a_trained_q;
+  logic [1:0][31:0]      a_old_q;
+  logic                  a_zero_q;
+  logic                  a_add_q;
+  logic [3:0]            a_count_q;
+  logic [9:0]            a_word_q;
+  logic                  a_half_q;
+  logic                  a_write_q;
+  logic                  a_fill_q;
+  logic                  a_flat_q;
+  logic                  a_end_q;
+  logic                  a_lock_q;
+  logic [1:0]            a_occ_q;
+  logic [1:0][7:0]       a_ru_q;
+
+  // Stage B: times 43 for N = 6
+  logic                  b_valid_q;
+  logic [1:0][16:0]      b_i_q;
+  logic [1:0][16:0]      b_q_q;
+  logic [1:0][22:0]      b_i43_q;
+  logic [1:0][22:0]      b_q43_q;
+  logic [1:0]            b_trained_q;
+  logic [1:0][31:0]      b_old_q;
+  logic                  b_zero_q;
+  logic                  b_add_q;
+  logic [3:0]            b_count_q;
+  logic [9:0]            b_word_q;
+  logic                  b_half_q;
+  logic                  b_write_q;
+  logic                  b_fill_q;
+  logic                  b_flat_q;
+  logic                  b_end_q;
+  logic                  b_lock_q;
+  logic [1:0]            b_occ_q;
+  logic [1:0][7:0]       b_ru_q;
+
+  // Stage C: the averaging term
+  logic                  c_valid_q;
+  logic [1:0][16:0]      c_ti_q;
+  logic [1:0][16:0]      c_tq_q;
+  logic [1:0]            c_trained_q;
+  logic [1:0][31:0]      c_old_q;
+  logic                  c_zero_q;
+  logic                  c_add_q;
+  logic [9:0]            c_word_q;
+  logic                  c_half_q;
+  logic                  c_write_q;
+  logic                  c_fill_q;
+  logic                  c_flat_q;
+  logic                  c_end_q;
+  logic                  c_lock_q;
+  logic [1:0]            c_occ_q;
+  logic [1:0][7:0]       c_ru_q;
+
+  // Stage D: new value of each tone
+  logic                  d_valid_q;
+  logic [1:0][31:0]      d_value_q;
+  logic [9:0]            d_word_q;
+  logic                  d_half_q;
+  logic                  d_write_q;
+  logic                  d_fill_q;
+  logic                  d_flat_q;
+  logic                  d_end_q;
+  logic                  d_lock_q;
+  logic [1:0]            d_occ_q;
+  logic [1:0][7:0]       d_ru_q;
+
+  // Word assembly and stage F
+  logic [1:0][31:0]      low_value_q;
+  logic [1:0]            low_occ_q;
+  logic [1:0][7:0]       low_ru_q;
+  logic                  f_valid_q;
+  logic [3:0][31:0]      f_value_q;
+  logic [3:0]            f_occ_q;
+  logic [3:0][7:0]       f_ru_q;
+  logic [9:0]            f_word_q;
+  logic                  f_write_q;
+  logic                  f_fill_q;
+  logic                  f_flat_q;
+  logic                  f_end_q;
+  logic                  f_lock_q;
+  logic                  word_complete;
+  logic                  f_release;
+  logic [3:0][31:0]      filled;
+  logic                  next_known;
+  logic [31:0]           next_value;
+  logic                  next_occ;
+  logic [7:0]            next_ru;
+
+  // Write queue
+  logic [138:0]          queue_in;
+  logic [138:0]          queue_head;
+  logic                  queue_valid;
+  logic [2:0]            queue_count;
+  logic                  head_lock;
+  logic [9:0]            head_word;
+  logic                  head_allowed;
+
+  // Flatness
+  logic [133:0]          flat_in;
+  logic [133:0]          flat_head;
+  logic                  flat_head_valid;
+  logic [1:0]            flat_count;
+  logic                  flat_phase_q;
+  logic                  flat_take;
+  logic                  p_valid_q;
+  logic [1:0][31:0]      p_ii_q;
+  logic [1:0][31:0]      p_qq_q;
+  logic [1:0]            p_occ_q;
+  logic                  p_first_q;
+  logic                  p_last_q;
+  logic                  s_valid_q;
+  logic [1:0][31:0]      s_power_q;
+  logic [1:0]            s_occ_q;
+  logic                  s_first_q;
+  logic                  s_last_q;
+  logic [63:0]           work_sum_q;
+  logic [31:0]           work_max_q;
+  logic [31:0]           work_min_q;
+  logic [63:0]           sum_base;
+  logic [31:0]           max_base;
+  logic [31:0]           min_base;
+  logic [63:0]           sum_new;
+  logic [31:0]           max_new;
+  logic [31:0]           min_new;
+  logic                  commit_q;
+  logic [63:0]           flat_sum_q;
+  logic [31:0]           flat_max_q;
+  logic [31:0]           flat_min_q;
+
+  function automatic logic [15:0] sat16(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'h7FFF;
+    end else if (value < -18'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic [15:0] fill_mean(input logic [15:0] left, input logic [15:0] right);
+    logic signed [16:0] total;
+    total = 17'(signed'(left)) + 17'(signed'(right)) + 17'sd1;
+    return total[16:1];
+  endfunction
+
+  // Stage S1: training plan of the two tones of the beat
+  logic [1:0]       s1_trained;
+  logic [1:0]       s1_cneg;
+  logic [1:0]       s1_occ;
+  logic [1:0][7:0]  s1_ru;
+  logic [1:0][15:0] s1_entry;
+  logic [5:0]       s1_bin;
+  logic signed [6:0] s1_r;
+  logic [5:0]       s1_abs_r;
+  logic             s1_word_write;
+  logic             s1_legacy_tone;
+
+  assign s1_bin = s1_beat[6:1];
+  assign s1_r = 7'(signed'({1'b0, s1_bin})) - 7'sd32;
+  assign s1_abs_r = s1_r[6] ? 6'(-s1_r) : s1_r[5:0];
+  assign s1_legacy_tone = !s1_beat[0];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      s1_entry[i] = tm_word[16 * (2 * int'(s1_beat[0]) + i) +: 16];
+      s1_occ[i] = (s1_entry[i][10:8] == TYPE_DATA) || (s1_entry[i][10:8] == TYPE_PILOT)
+                  || (s1_entry[i][10:8] == TYPE_LAST_PILOT);
+      s1_ru[i] = s1_entry[i][7:0];
+      s1_trained[i] = 1'b0;
+      s1_cneg[i] = 1'b0;
+      case (s1_field)
+        FIELD_LLTF: begin
+          s1_trained[i] = (i == 0) && s1_legacy_tone && (s1_abs_r >= 6'd1) && (s1_abs_r <= 6'd26);
+          s1_cneg[i] = s1_trained[i] && LLTF_NEGATIVE[6'(s1_r + 7'sd26)];
+        end
+        FIELD_ELTF: begin
+          s1_trained[i] = s1_occ[i] && !(s1_ltf2x && (i == 1));
+          s1_cneg[i] = s1_p_neg ^ s1_entry[i][15];
+        end
+        default: begin
+          s1_trained[i] = (i == 0) && s1_legacy_tone && ((s1_abs_r == 6'd27) || (s1_abs_r == 6'd28));
+          s1_cneg[i] = s1_r != 7'sd28;
+        end
+      endcase
+    end
+  end
+
+  assign s1_word_write = (s1_field != FIELD_LEGACY) || (s1_abs_r == 6'd27) || (s1_abs_r == 6'd28);
+
+  // Stage A
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_valid_q <= 1'b0;
+    end else begin
+      a_valid_q <= s1_valid && s1_estimate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      for (int i = 0; i < 2; i++) begin
+        a_i_q[i] <= s1_cneg[i] ? -17'(signed'(s1_data[32 * i +: 16])) : 17'(signed'(s1_data[32 * i +: 16]));
+        a_q_q[i] <= s1_cneg[i] ? -17'(signed'(s1_data[32 * i + 16 +: 16])) : 17'(signed'(s1_data[32 * i + 16 +: 16]));
+        a_old_q[i] <= ce_word[32 * (2 * int'(s1_beat[0]) + i) +: 32];
+        a_ru_q[i] <= s1_ru[i];
+      end
+      a_trained_q <= s1_trained;
+      a_occ_q <= s1_occ;
+      a_zero_q <= s1_first && (s1_field != FIELD_LEGACY);
+      a_add_q <= !s1_first;
+      a_count_q <= s1_count;
+      a_word_q <= s1_beat[10:1];
+      a_half_q <= s1_beat[0];
+      a_write_q <= s1_word_write;
+      a_fill_q <= s1_last_ltf && s1_ltf2x;
+      a_flat_q <= s1_last_ltf;
+      a_end_q <= s1_symbol_end;
+      a_lock_q <= s1_interlock;
+    end
+  end
+
+  // Stage B
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_valid_q <= 1'b0;
+    end else begin
+      b_valid_q <= a_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_valid_q) begin
+      for (int i = 0; i < 2; i++) begin
+        b_i43_q[i] <= (23'(signed'(a_i_q[i])) <<< 5) + (23'(signed'(a_i_q[i])) <<< 3)
+                      + (23'(signed'(a_i_q[i])) <<< 1) + 23'(signed'(a_i_q[i]));
+        b_q43_q[i] <= (23'(signed'(a_q_q[i])) <<< 5) + (23'(signed'(a_q_q[i])) <<< 3)
+                      + (23'(signed'(a_q_q[i])) <<< 1) + 23'(signed'(a_q_q[i]));
+      end
+      b_i_q <= a_i_q;
+      b_q_q <= a_q_q;
+      b_trained_q <= a_trained_q;
+      b_old_q <= a_old_q;
+      b_zero_q <= a_zero_q;
+      b_add_q <= a_add_q;
+      b_count_q <= a_count_q;
+      b_word_q <= a_word_q;
+      b_half_q <= a_half_q;
+      b_write_q <= a_write_q;
+      b_fill_q <= a_fill_q;
+      b_flat_q <= a_flat_q;
+      b_end_q <= a_end_q;
+      b_lock_q <= a_lock_q;
+      b_occ_q <= a_occ_q;
+      b_ru_q <= a_ru_q;
+    end
+  end
+
+  // Stage C: rnd(c Y K_N, 16), with 10923 = 43 x 254 + 1 for N = 6
+  function automatic logic [16:0] average_term(input logic [16:0] sample, input logic [22:0] times43,
+                                               input logic [3:0] count);
+    logic signed [31:0] product;
+    logic signed [17:0] wide;
+    product = (32'(signed'(times43)) <<< 8) - (32'(signed'(times43)) <<< 1) + 32'(signed'(sample)) + 32'sd32768;
+    wide = 18'(signed'(sample));
+    case (count)
+      4'd2: return 17'((wide + 18'sd1) >>> 1);
+      4'd4: return 17'((wide + 18'sd2) >>> 2);
+      4'd6: return 17'(product >>> 16);
+      4'd8: return 17'((wide + 18'sd4) >>> 3);
+      default: return sample;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_valid_q <= 1'b0;
+    end else begin
+      c_valid_q <= b_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_valid_q) begin
+      for (int i = 0; i < 2; i++) begin
+        c_ti_q[i] <= average_term(b_i_q[i], b_i43_q[i], b_count_q);
+        c_tq_q[i] <= average_term(b_q_q[i], b_q43_q[i], b_count_q);
+      end
+      c_trained_q <= b_trained_q;
+      c_old_q <= b_old_q;
+      c_zero_q <= b_zero_q;
+      c_add_q <= b_add_q;
+      c_word_q <= b_word_q;
+      c_half_q <= b_half_q;
+      c_write_q <= b_write_q;
+      c_fill_q <= b_fill_q;
+      c_flat_q <= b_flat_q;
+      c_end_q <= b_end_q;
+      c_lock_q <= b_lock_q;
+      c_occ_q <= b_occ_q;
+      c_ru_q <= b_ru_q;
+    end
+  end
+
+  // Stage D: sat16(H + term) for trained tones, H kept or cleared for the others
+  function automatic logic [15:0] updated(input logic [15:0] old, input logic [16:0] term, input logic add_old);
+    logic signed [17:0] total;
+    total = 18'(signed'(term)) + (add_old ? 18'(signed'(old)) : 18'sd0);
+    return sat16(total);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_valid_q <= 1'b0;
+    end else begin
+      d_valid_q <= c_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_valid_q) begin
+      for (int i = 0; i < 2; i++) begin
+        if (c_trained_q[i]) begin
+          d_value_q[i] <= {updated(c_old_q[i][31:16], c_tq_q[i], c_add_q), updated(c_old_q[i][15:0], c_ti_q[i], c_add_q)};
+        end else if (c_zero_q) begin
+          d_value_q[i] <= '0;
+        end else begin
+          d_value_q[i] <= c_old_q[i];
+        end
+      end
+      d_word_q <= c_word_q;
+      d_half_q <= c_half_q;
+      d_write_q <= c_write_q;
+      d_fill_q <= c_fill_q;
+      d_flat_q <= c_flat_q;
+      d_end_q <= c_end_q;
+      d_lock_q <= c_lock_q;
+      d_occ_q <= c_occ_q;
+      d_ru_q <= c_ru_q;
+    end
+  end
+
+  // Word assembly
+  always_ff @(posedge clk) begin
+    if (d_valid_q && !d_half_q) begin
+      low_value_q <= d_value_q;
+      low_occ_q <= d_occ_q;
+      low_ru_q <= d_ru_q;
+    end
+  end
+
+  assign word_complete = d_valid_q && d_half_q;
+
+  // Stage F: a 2x word waits for the first tone of the next word, which its last odd tone may copy
+  assign next_known = d_valid_q && !d_half_q;
+  assign next_value = d_value_q[0];
+  assign next_occ = d_occ_q[0] && next_known;
+  assign next_ru = d_ru_q[0];
+  assign f_release = f_valid_q && (!f_fill_q || f_end_q || next_known);
+
+  always_comb begin
+    logic [1:0] left;
+    logic [1:0] right;
+    logic [1:0][31:0] left_value;
+    logic [1:0][31:0] right_value;
+    filled = f_value_q;
+    left[0] = f_occ_q[0] && (f_ru_q[0] == f_ru_q[1]);
+    right[0] = f_occ_q[2] && (f_ru_q[2] == f_ru_q[1]);
+    left[1] = f_occ_q[2] && (f_ru_q[2] == f_ru_q[3]);
+    right[1] = !f_end_q && next_occ && (next_ru == f_ru_q[3]);
+    left_value[0] = f_value_q[0];
+    right_value[0] = f_value_q[2];
+    left_value[1] = f_value_q[2];
+    right_value[1] = next_value;
+    for (int j = 0; j < 2; j++) begin
+      if (f_fill_q && f_occ_q[2 * j + 1]) begin
+        if (left[j] && right[j]) begin
+          filled[2 * j + 1] = {fill_mean(left_value[j][31:16], right_value[j][31:16]),
+                               fill_mean(left_value[j][15:0], right_value[j][15:0])};
+        end else if (left[j]) begin
+          filled[2 * j + 1] = left_value[j];
+        end else if (right[j]) begin
+          filled[2 * j + 1] = right_value[j];
+        end else begin
+          filled[2 * j + 1] = '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || s1_abort) begin
+      f_valid_q <= 1'b0;
+    end else if (word_complete) begin
+      f_valid_q <= 1'b1;
+    end else if (f_release) begin
+      f_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_complete) begin
+      f_value_q <= {d_value_q, low_value_q};
+      f_occ_q <= {d_occ_q, low_occ_q};
+      f_ru_q <= {d_ru_q, low_ru_q};
+      f_word_q <= d_word_q;
+      f_write_q <= d_write_q;
+      f_fill_q <= d_fill_q;
+      f_flat_q <= d_flat_q;
+      f_end_q <= d_end_q;
+      f_lock_q <= d_lock_q;
+    end
+  end
+
+  // Write queue and the address interlock
+  assign queue_in = {f_lock_q, f_word_q, filled};
+
+  small_fifo #(
+    .WIDTH  (139),
+    .DEPTH  (QUEUE_DEPTH),
+    .PUSHES (1)
+  ) u_write_queue (
+    .clk         (clk),
+    .rst         (rst),
+    .push        (f_release && f_write_q),
+    .push_data   (queue_in),
+    .pop         (est_write_done),
+    .head        (queue_head),
+    .head_valid  (queue_valid),
+    .count       (queue_count),
+    .entries     (),
+    .entry_valid ()
+  );
+
+  assign head_lock = queue_head[138];
+  assign head_word = queue_head[137:128];
+  assign head_allowed = !head_lock || ce_reads_clear || (ce_reads_one && (ce_read_word > {1'b0, head_word}));
+
+  assign est_write = queue_valid && head_allowed;
+  assign est_write_word = head_word;
+  assign est_write_data = queue_head[127:0];
+
+  // Flatness: two tones per cycle from the final words of the last EHT-LTF symbol
+  assign flat_in = {f_word_q == 10'd0, f_end_q, f_occ_q, filled};
+
+  small_fifo #(
+    .WIDTH  (134),
+    .DEPTH  (2),
+    .PUSHES (1)
+  ) u_flat_queue (
+    .clk         (clk),
+    .rst         (rst),
+    .push        (f_release && f_flat_q),
+    .push_data   (flat_in),
+    .pop         (flat_take),
+    .head        (flat_head),
+    .head_valid  (flat_head_valid),
+    .count       (flat_count),
+    .entries     (),
+    .entry_valid ()
+  );
+
+  assign flat_take = flat_head_valid && flat_phase_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flat_phase_q <= 1'b0;
+      p_valid_q <= 1'b0;
+    end else begin
+      if (flat_head_valid) begin
+        flat_phase_q <= !flat_phase_q;
+      end
+      p_valid_q <= flat_head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flat_head_valid) begin
+      for (int i = 0; i < 2; i++) begin
+        p_ii_q[i] <= 32'(signed'(flat_head[64 * int'(flat_phase_q) + 32 * i +: 16])
+                         * signed'(flat_head[64 * int'(flat_phase_q) + 32 * i +: 16]));
+        p_qq_q[i] <= 32'(signed'(flat_head[64 * int'(flat_phase_q) + 32 * i + 16 +: 16])
+                         * signed'(flat_head[64 * int'(flat_phase_q) + 32 * i + 16 +: 16]));
+        p_occ_q[i] <= flat_head[128 + 2 * int'(flat_phase_q) + i];
+      end
+      p_first_q <= flat_head[133] && !flat_phase_q;
+      p_last_q <= flat_head[132] && flat_phase_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_valid_q <= 1'b0;
+    end else begin
+      s_valid_q <= p_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p_valid_q) begin
+      for (int i = 0; i < 2; i++) begin
+        s_power_q[i] <= p_ii_q[i] + p_qq_q[i];
+      end
+      s_occ_q <= p_occ_q;
+      s_first_q <= p_first_q;
+      s_last_q <= p_last_q;
+    end
+  end
+
+  always_comb begin
+    sum_base = s_first_q ? 64'd0 : work_sum_q;
+    max_base = s_first_q ? 32'd0 : work_max_q;
+    min_base = s_first_q ? 32'hFFFF_FFFF : work_min_q;
+    sum_new = sum_base;
+    max_new = max_base;
+    min_new = min_base;
+    for (int i = 0; i < 2; i++) begin
+      if (s_occ_q[i]) begin
+        sum_new = sum_new + 64'(s_power_q[i]);
+        if (s_power_q[i] > max_new) begin
+          max_new = s_power_q[i];
+        end
+        if (s_power_q[i] < min_new) begin
+          min_new = s_power_q[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s_valid_q) begin
+      work_sum_q <= sum_new;
+      work_max_q <= max_new;
+      work_min_q <= min_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_q <= 1'b0;
+    end else begin
+      commit_q <= s_valid_q && s_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flat_sum_q <= '0;
+      flat_max_q <= '0;
+      flat_min_q <= 32'hFFFF_FFFF;
+    end else if (commit_q) begin
+      flat_sum_q <= work_sum_q;
+      flat_max_q <= work_max_q;
+      flat_min_q <= work_min_q;
+    end
+  end
+
+  assign flat_sum = flat_sum_q;
+  assign flat_max = flat_max_q;
+  assign flat_min = flat_min_q;
+
+  assign busy = a_valid_q || b_valid_q || c_valid_q || d_valid_q || (f_valid_q && !f_fill_q) || queue_valid
+                || flat_head_valid || p_valid_q || s_valid_q || commit_q;
+
+endmodule

@@ -1,0 +1,491 @@
+// Front end of the tone lanes. For each handed-off symbol we read its CB words with the matching CE and tone-map
+// words in the odd slot, one word per two cycles, and feed tones 2j and 2j+1 to lanes 0 and 1 with their kind,
+// modulation and tag. Reads are issued only when the lanes can take every tone already on its way, so the lanes
+// never refuse a tone. The first tone of each run of one RU is also queued for the phasor lookup.
+module lane_feed
+  import evm_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               slot_odd,
+
+  // Registers
+  input  logic               cfg_sym_rec_en,
+  input  logic               cfg_trace_en,
+  input  logic [11:0]        trace_first,
+  input  logic [11:0]        trace_last,
+
+  // Handoff from the input side
+  input  handoff_t           handoff,
+  input  logic               handoff_valid,
+  output logic               handoff_pop,
+  input  logic               symbol_handed,
+  input  logic               head_ready,
+  input  logic [3:0]         head_seq,
+  input  logic [2:0]         head_first,
+  input  logic [2:0]         head_cb_bank,
+  input  logic [7:0]         head_cb_addr,
+
+  // Memory reads, odd slot
+  output logic [4:0]         cb_ce,
+  output logic [7:0]         cb_addr,
+  input  logic [4:0][127:0]  cb_rdata,
+  output logic [3:0]         ce_ce,
+  output logic [7:0]         ce_addr,
+  input  logic [3:0][127:0]  ce_rdata,
+  output logic [3:0]         tm_ce,
+  output logic [7:0]         tm_addr,
+  input  logic [3:0][63:0]   tm_rdata,
+
+  // Input side interlocks
+  output logic               cb_read,
+  output logic [2:0]         cb_skipped,
+  output logic               ce_reads_clear,
+  output logic               ce_reads_one,
+  output logic [10:0]        ce_read_word,
+
+  // Tone lanes
+  output logic [1:0]         fe_valid,
+  output logic [1:0][31:0]   fe_y,
+  output logic [1:0][31:0]   fe_h,
+  output logic [1:0][3:0]    fe_mod,
+  output logic [1:0][1:0]    fe_kind,
+  output logic [1:0][23:0]   fe_tag,
+  input  logic               pair_popped,
+
+  // Phasor lookups, one per run
+  output logic [1:0]         run_push,
+  output logic [1:0][12:0]   run_key,
+  input  logic [4:0]         run_count,
+
+  // Symbols and frame ends in lane order, for the accumulators
+  output logic [$bits(handoff_t):0] item,
+  output logic               item_valid,
+  input  logic               item_pop,
+  input  logic               frame_retired,
+  output logic               frame_end_pending,
+  output logic               busy
+);
+
+  handoff_t       symbol_q;
+  logic           active_q;
+  logic [10:0]    word_q;
+  logic [2:0]     cb_bank_q;
+  logic [7:0]     cb_addr_q;
+  logic [6:0]     occupancy_q;
+  logic [2:0]     inflight_q;
+  logic           issue;
+  logic           room;
+  logic           start_symbol;
+  logic           take_end;
+  logic           item_room;
+  logic [3:0]     item_count;
+  logic [$bits(handoff_t):0] item_in;
+  logic           item_push;
+  logic [2:0]     pending_q;
+  logic           symbol_read_done;
+  logic [3:0]     frame_ends_q;
+
+  logic [1:0]     read_q;
+  logic [1:0][9:0] read_word_q;
+  logic [1:0][2:0] read_cb_bank_q;
+  logic           pair_b_q;
+  logic [9:0]     pair_word_q;
+  logic [2:0]     pair_cb_bank_q;
+  logic           form;
+  logic           form_b;
+  logic [9:0]     form_word;
+  logic [2:0]     form_cb_bank;
+  handoff_t       form_info;
+  handoff_t [1:0] read_info_q;
+  handoff_t       pair_info_q;
+  logic [127:0]   y_word;
+  logic [127:0]   h_word;
+  logic [63:0]    m_word;
+  logic           head_issue;
+  logic [1:0]     head_wait_q;
+  logic [2:0]     head_bank_q;
+  logic           head_valid_q;
+  logic [3:0]     head_seq_q;
+  logic [127:0]   head_y_q;
+  logic [127:0]   head_h_q;
+  logic [63:0]    head_m_q;
+  logic           head_use;
+  logic           pipe_empty;
+  logic [10:0]    head_position;
+  logic [1:0]     read_first_q;
+  logic           first_pending_q;
+  logic           form_first;
+  logic [1:0]     head_word_q;
+  logic           room_after;
+  handoff_t       current;
+  logic [10:0]    word;
+  logic [2:0]     bank;
+  logic [7:0]     addr;
+  logic [63:0]    y_high_q;
+  logic [63:0]    h_high_q;
+  logic [31:0]    m_high_q;
+
+  logic [1:0][11:0] tone;
+  logic [1:0][1:0]  kind;
+  logic [1:0][3:0]  modulation;
+  logic [1:0][7:0]  ru;
+  logic [1:0]       run_start;
+  logic [7:0]       last_ru_q;
+  logic             last_ru_valid_q;
+  logic [1:0]       trace;
+
+  // CB position a few words on
+  function automatic logic [10:0] cb_advance(input logic [2:0] start_bank, input logic [7:0] start_addr,
+                                             input logic [3:0] words);
+    logic [3:0] total;
+    total = 4'(start_bank) + words;
+    if (total >= 4'd10) begin
+      return {start_addr + 8'd2, 3'(total - 4'd10)};
+    end else if (total >= 4'd5) begin
+      return {start_addr + 8'd1, 3'(total - 4'd5)};
+    end
+    return {start_addr, total[2:0]};
+  endfunction
+
+  // A legacy symbol starts at its first sliced tone: words 0 to 5 (L-SIG, RL-SIG) or 0 to 3 (later fields) hold
+  // only tones that no sum or record sees, and skipping them shortens the symbol-start latency.
+  function automatic logic [2:0] first_word(input handoff_t symbol);
+    if (symbol.data) begin
+      return 3'd0;
+    end else if (symbol.legacy_index < 4'd2) begin
+      return 3'd6;
+    end
+    return 3'd4;
+  endfunction
+
+  // Symbol sequencing: the next symbol is taken, and its first word read, in the cycle after the last word of
+  // this one is read, so the reads of back-to-back symbols leave no gap
+  assign item_room = item_count <= 4'(ITEM_DEPTH - 2);
+  assign start_symbol = !active_q && handoff_valid && !handoff.frame_end && item_room;
+  assign take_end = !active_q && handoff_valid && handoff.frame_end && item_room;
+  assign handoff_pop = start_symbol || take_end;
+
+  // Head start: while the feed waits, the first word of the symbol arriving at the input is read into a buffer,
+  // so that symbol's first pair goes to the lanes in the cycle its handoff arrives
+  assign head_position = cb_advance(head_cb_bank, head_cb_addr, {1'b0, head_first});
+  assign head_issue = !active_q && slot_odd && head_ready && (head_wait_q == 2'b00) && !start_symbol
+                      && !(head_valid_q && (head_seq_q == head_seq));
+  assign pipe_empty = (read_q == 2'b00) && !pair_b_q;
+  assign head_use = start_symbol && head_valid_q && (head_seq_q == handoff.seq) && pipe_empty && room;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_wait_q <= '0;
+      head_valid_q <= 1'b0;
+    end else begin
+      head_wait_q <= {head_wait_q[0], head_issue};
+      if (head_wait_q[1]) begin
+        head_valid_q <= 1'b1;
+      end else if (start_symbol) begin
+        head_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_issue) begin
+      head_bank_q <= head_position[2:0];
+      head_word_q <= head_first[1:0];
+      head_seq_q <= head_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_wait_q[1]) begin
+      head_y_q <= cb_rdata[head_bank_q];
+      head_h_q <= ce_rdata[head_word_q];
+      head_m_q <= tm_rdata[head_word_q];
+    end
+  end
+
+  // Word to read: the stored position, or the new symbol's first word (its second after a head start)
+  always_comb begin
+    current = symbol_q;
+    word = word_q;
+    bank = cb_bank_q;
+    addr = cb_addr_q;
+    if (start_symbol) begin
+      current = handoff;
+      word = 11'(first_word(handoff)) + 11'(head_use);
+      {addr, bank} = cb_advance(handoff.cb_bank, handoff.cb_addr, 4'(first_word(handoff)) + 4'(head_use));
+    end
+  end
+
+  // Space in the lanes and the run queue for every tone on its way
+  assign room = (32'(occupancy_q) + 32'(inflight_q) * 2 + 2 <= LANE_CREDIT)
+                && (32'(run_count) + 32'(inflight_q) * 4 + 4 <= RUN_QUEUE_DEPTH);
+  assign room_after = (32'(occupancy_q) + (32'(inflight_q) + 32'(head_use)) * 2 + 2 <= LANE_CREDIT)
+                      && (32'(run_count) + (32'(inflight_q) + 32'(head_use)) * 4 + 4 <= RUN_QUEUE_DEPTH);
+  assign issue = (active_q || start_symbol) && slot_odd && room_after;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_q <= 1'b0;
+      word_q <= '0;
+    end else if (start_symbol || issue) begin
+      active_q <= !(issue && (word == 11'd1023));
+      word_q <= word + 11'(issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_symbol) begin
+      symbol_q <= handoff;
+    end
+  end
+
+  // The first read of a symbol that had no head start starts its runs afresh
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_pending_q <= 1'b0;
+    end else if (start_symbol) begin
+      first_pending_q <= !head_use && !issue;
+    end else if (issue) begin
+      first_pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_symbol || issue) begin
+      cb_bank_q <= bank;
+      cb_addr_q <= addr;
+      if (issue) begin
+        cb_bank_q <= (bank == 3'd4) ? 3'd0 : bank + 3'd1;
+        cb_addr_q <= (bank == 3'd4) ? addr + 8'd1 : addr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      occupancy_q <= '0;
+      inflight_q <= '0;
+    end else begin
+      occupancy_q <= occupancy_q + 7'(form) - 7'(pair_popped);
+      inflight_q <= inflight_q + 3'(issue) + 3'(head_use) - 3'(form_b);
+    end
+  end
+
+  // Read addresses
+  always_comb begin
+    for (int b = 0; b < CB_BANKS; b++) begin
+      cb_ce[b] = (issue && (bank == 3'(b))) || (head_issue && (head_position[2:0] == 3'(b)));
+    end
+    for (int b = 0; b < 4; b++) begin
+      ce_ce[b] = (issue && (word[1:0] == 2'(b))) || (head_issue && (head_first[1:0] == 2'(b)));
+      tm_ce[b] = (issue && current.data && (word[1:0] == 2'(b))) || (head_issue && (head_first[1:0] == 2'(b)));
+    end
+  end
+
+  assign cb_addr = head_issue ? head_position[10:3] : addr;
+  assign ce_addr = head_issue ? {7'd0, head_first[2]} : word[9:2];
+  assign tm_addr = head_issue ? {7'd0, head_first[2]} : word[9:2];
+  assign cb_read = issue || head_use;
+  assign cb_skipped = start_symbol ? first_word(handoff) : 3'd0;
+
+  // CE progress on handed-off symbols, for the estimator's interlock
+  assign symbol_read_done = issue && (word == 11'd1023);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_q <= '0;
+    end else begin
+      pending_q <= pending_q + 3'(symbol_handed) - 3'(symbol_read_done);
+    end
+  end
+
+  assign ce_reads_clear = pending_q == 3'd0;
+  assign ce_reads_one = pending_q == 3'd1;
+  assign ce_read_word = active_q ? word_q : 11'd0;
+
+  // Read data arrives two cycles later; the word gives two pairs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_q <= '0;
+      pair_b_q <= 1'b0;
+    end else begin
+      read_q <= {read_q[0], issue};
+      pair_b_q <= read_q[1] || head_use;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_info_q[0] <= current;
+    read_info_q[1] <= read_info_q[0];
+    pair_info_q <= head_use ? handoff : read_info_q[1];
+    read_first_q[0] <= issue && (start_symbol ? !head_use : first_pending_q);
+    read_first_q[1] <= read_first_q[0];
+    read_word_q[0] <= word[9:0];
+    read_word_q[1] <= read_word_q[0];
+    read_cb_bank_q[0] <= bank;
+    read_cb_bank_q[1] <= read_cb_bank_q[0];
+    pair_word_q <= head_use ? 10'(first_word(handoff)) : read_word_q[1];
+    pair_cb_bank_q <= read_cb_bank_q[1];
+  end
+
+  assign form = read_q[1] || pair_b_q || head_use;
+  assign form_b = pair_b_q;
+  assign form_first = !pair_b_q && (head_use || read_first_q[1]);
+  assign form_word = pair_b_q ? pair_word_q : (head_use ? 10'(first_word(handoff)) : read_word_q[1]);
+  assign form_cb_bank = pair_b_q ? pair_cb_bank_q : read_cb_bank_q[1];
+  assign form_info = pair_b_q ? pair_info_q : (head_use ? handoff : read_info_q[1]);
+
+  // The second pair comes from a copy, because an input-side read of the same bank in the even slot after ours
+  // replaces the read data in the cycle the second pair is formed.
+  always_ff @(posedge clk) begin
+    if (head_use) begin
+      y_high_q <= head_y_q[127:64];
+      h_high_q <= head_h_q[127:64];
+      m_high_q <= head_m_q[63:32];
+    end else if (read_q[1]) begin
+      y_high_q <= cb_rdata[read_cb_bank_q[1]][127:64];
+      h_high_q <= ce_rdata[read_word_q[1][1:0]][127:64];
+      m_high_q <= tm_rdata[read_word_q[1][1:0]][63:32];
+    end
+  end
+
+  always_comb begin
+    if (pair_b_q) begin
+      y_word = {y_high_q, 64'd0};
+      h_word = {h_high_q, 64'd0};
+      m_word = {m_high_q, 32'd0};
+    end else if (head_use) begin
+      y_word = head_y_q;
+      h_word = head_h_q;
+      m_word = head_m_q;
+    end else begin
+      y_word = cb_rdata[form_cb_bank];
+      h_word = ce_rdata[form_word[1:0]];
+      m_word = tm_rdata[form_word[1:0]];
+    end
+  end
+
+  // Kind, modulation and RU of the two tones
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic [15:0] entry;
+      logic [5:0] bin;
+      logic signed [6:0] r;
+      logic [5:0] abs_r;
+      tone[i] = {form_word, form_b, 1'(i)};
+      entry = m_word[16 * (2 * int'(form_b) + i) +: 16];
+      bin = form_word[5:0];
+      r = 7'(signed'({1'b0, bin})) - 7'sd32;
+      abs_r = r[6] ? 6'(-r) : r[5:0];
+      if (form_info.data) begin
+        ru[i] = entry[7:0];
+        modulation[i] = entry[14:11];
+        if (entry[10:8] == TYPE_DATA) begin
+          kind[i] = KIND_SLICE;
+        end else if ((entry[10:8] == TYPE_PILOT) || (entry[10:8] == TYPE_LAST_PILOT)) begin
+          kind[i] = KIND_PASS;
+        end else begin
+          kind[i] = KIND_UNUSED;
+        end
+      end else begin
+        ru[i] = LEGACY_RU;
+        modulation[i] = (form_info.legacy_index < 4'd4) ? 4'd0 : {2'b00, form_info.sig_mod};
+        kind[i] = KIND_PASS;
+        if (!form_b && (i == 0)) begin
+          if ((abs_r >= 6'd1) && (abs_r <= 6'd26) && (abs_r != 6'd7) && (abs_r != 6'd21)) begin
+            kind[i] = KIND_SLICE;
+          end else if (((abs_r == 6'd27) || (abs_r == 6'd28)) && (form_info.legacy_index >= 4'd2)) begin
+            kind[i] = KIND_SLICE;
+          end
+        end
+      end
+      trace[i] = cfg_trace_en && (kind[i] == KIND_SLICE) && (tone[i] >= trace_first) && (tone[i] <= trace_last);
+    end
+  end
+
+  // Runs of sliced tones of one RU; pilots and unused tones do not break a run
+  always_comb begin
+    logic [7:0] previous;
+    logic previous_valid;
+    previous = last_ru_q;
+    previous_valid = last_ru_valid_q && !form_first;
+    for (int i = 0; i < 2; i++) begin
+      run_start[i] = (kind[i] == KIND_SLICE) && (!previous_valid || (ru[i] != previous));
+      if (kind[i] == KIND_SLICE) begin
+        previous = ru[i];
+        previous_valid = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_ru_valid_q <= 1'b0;
+    end else if (form) begin
+      if (kind[1] == KIND_SLICE) begin
+        last_ru_valid_q <= 1'b1;
+      end else if (kind[0] == KIND_SLICE) begin
+        last_ru_valid_q <= 1'b1;
+      end else if (form_first) begin
+        last_ru_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (form && (kind[1] == KIND_SLICE)) begin
+      last_ru_q <= ru[1];
+    end else if (form && (kind[0] == KIND_SLICE)) begin
+      last_ru_q <= ru[0];
+    end
+  end
+
+  // Lane inputs, straight from the read data to keep the symbol-start latency short
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      fe_y[i] = y_word[32 * (2 * int'(form_b) + i) +: 32];
+      fe_h[i] = h_word[32 * (2 * int'(form_b) + i) +: 32];
+      fe_mod[i] = modulation[i];
+      fe_kind[i] = kind[i];
+      fe_tag[i] = {trace[i], form_b && (form_word == 10'd1023), form_info.data, run_start[i], ru[i], tone[i]};
+      run_key[i] = {form_info.parity, form_info.seq, ru[i]};
+    end
+  end
+
+  assign fe_valid = {form, form};
+  assign run_push = form ? run_start : 2'b00;
+
+  // Items for the accumulators: each symbol as it starts, and each frame end
+  assign item_push = start_symbol || take_end;
+  assign item_in = {cfg_sym_rec_en, handoff};
+
+  small_fifo #(
+    .WIDTH  ($bits(handoff_t) + 1),
+    .DEPTH  (ITEM_DEPTH),
+    .PUSHES (1)
+  ) u_items (
+    .clk         (clk),
+    .rst         (rst),
+    .push        (item_push),
+    .push_data   (item_in),
+    .pop         (item_pop),
+    .head        (item),
+    .head_valid  (item_valid),
+    .count       (item_count),
+    .entries     (),
+    .entry_valid ()
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_ends_q <= '0;
+    end else begin
+      frame_ends_q <= frame_ends_q + 4'(take_end) - 4'(frame_retired);
+    end
+  end
+
+  assign frame_end_pending = frame_ends_q != 4'd0;
+  assign busy = active_q || (read_q != 2'b00) || pair_b_q || (occupancy_q != '0) || (head_wait_q != 2'b00);
+
+endmodule

@@ -1,0 +1,93 @@
+// Back-end issue of the tone lanes. Both lanes pop their head tones together, with the phasor of each tone's run,
+// once the phasors are known and the result side has room for everything the pair can produce. A symbol's first
+// pair also waits while a frame end ahead of it has not been taken by the accumulators.
+module lane_issue
+  import evm_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst,
+
+  // Lane heads
+  input  logic [1:0]                        hd_valid,
+  input  logic [1:0][23:0]                  hd_tag,
+  output logic                              be_go,
+  output logic [1:0][31:0]                  be_phasor,
+  output logic                              pair_popped,
+
+  // Phasors in run order
+  input  logic [1:0][31:0]                  phasor,
+  input  logic [2:0]                        phasor_count,
+  output logic [1:0]                        phasor_take,
+
+  // Room on the result side
+  input  logic                              frame_end_pending,
+  input  logic [$clog2(BUNDLE_DEPTH+1)-1:0] bundle_count,
+  input  logic [$clog2(SYMREC_DEPTH+1)-1:0] symrec_count,
+  input  logic                              pair_done,
+  input  logic                              ru_sum_done,
+  output logic                              busy
+);
+
+  logic [1:0]  runs;
+  logic [2:0]  needed;
+  logic        data_pair;
+  logic        last_pair;
+  logic [31:0] current_q;
+  logic        at_start_q;
+  logic [4:0]  reserved_q;
+  logic        bundle_pair;
+  logic [3:0]  ru_reserved_q;
+  logic [3:0]  ru_new;
+  logic        phasors_ready;
+  logic        bundle_room;
+  logic        symrec_room;
+  logic        ru_room;
+
+  assign runs[0] = hd_tag[0][TAG_PHASOR_RUN];
+  assign runs[1] = hd_tag[1][TAG_PHASOR_RUN];
+  assign needed = 3'(runs[0]) + 3'(runs[1]);
+  assign data_pair = hd_tag[0][TAG_DATA];
+  assign last_pair = hd_tag[0][TAG_SYMBOL_LAST];
+
+  // Conditions of the pop
+  assign phasors_ready = phasor_count >= needed;
+  assign bundle_pair = hd_tag[0][TAG_TRACE] || hd_tag[1][TAG_TRACE] || last_pair;
+  assign bundle_room = !bundle_pair || (32'(bundle_count) + 32'(reserved_q) + 2 <= BUNDLE_DEPTH);
+  assign symrec_room = !last_pair || (32'(symrec_count) + 2 <= SYMREC_DEPTH);
+  assign ru_new = data_pair ? 4'(needed) : 4'd0;
+  assign ru_room = 32'(ru_reserved_q) + 32'(ru_new) <= RU_SUM_DEPTH;
+
+  assign be_go = (hd_valid == 2'b11) && phasors_ready && bundle_room && symrec_room && ru_room
+                 && !(at_start_q && frame_end_pending);
+  assign pair_popped = be_go;
+
+  // Phasor of each tone: its run's, taken from the queue at the run's first tone
+  assign be_phasor[0] = runs[0] ? phasor[0] : current_q;
+  assign be_phasor[1] = runs[1] ? (runs[0] ? phasor[1] : phasor[0]) : be_phasor[0];
+  assign phasor_take[0] = be_go && (needed != 3'd0);
+  assign phasor_take[1] = be_go && (needed == 3'd2);
+
+  always_ff @(posedge clk) begin
+    if (be_go) begin
+      current_q <= be_phasor[1];
+    end
+  end
+
+  // Pairs on their way that may leave a bundle, and RU sums owed; one bundle slot stays free for a frame token
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      at_start_q <= 1'b1;
+      reserved_q <= '0;
+      ru_reserved_q <= '0;
+    end else begin
+      if (be_go) begin
+        at_start_q <= last_pair;
+      end
+      reserved_q <= reserved_q + 5'(be_go && bundle_pair) - 5'(pair_done);
+      ru_reserved_q <= ru_reserved_q + (be_go ? ru_new : 4'd0) - 4'(ru_sum_done);
+    end
+  end
+
+  assign busy = (reserved_q != '0) || (ru_reserved_q != '0);
+
+endmodule

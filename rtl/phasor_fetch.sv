@@ -1,0 +1,168 @@
+// Phasor lookup for the lanes, one per run of tones of one RU, in lane order. We read the RU's word from RU bank 0
+// in the odd slot as soon as the run is queued, but trust it only once the tracker has finished the run's symbol.
+// A phasor that is still on its way (leaving phasor_calc, or waiting in the tracker's write queue) is taken from
+// there instead, so a read that raced its write is never used. A read still in flight when its run leaves lands
+// while the next run has not read yet, and is dropped.
+module phasor_fetch
+  import evm_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic                            slot_odd,
+
+  // Runs from the lane front end
+  input  logic [1:0]                      run_push,
+  input  logic [1:0][12:0]                run_key,
+  output logic [4:0]                      run_count,
+
+  // Phasors on their way
+  input  logic                            calc_valid,
+  input  logic [12:0]                     calc_key,
+  input  logic [31:0]                     calc_phasor,
+  input  logic [RU_QUEUE_DEPTH-1:0]       pending_valid,
+  input  logic [RU_QUEUE_DEPTH-1:0][12:0] pending_key,
+  input  logic [RU_QUEUE_DEPTH-1:0][31:0] pending_phasor,
+  input  logic [3:0]                      done_seq,
+
+  // RU bank 0, odd slot
+  output logic                            ru_ce,
+  output logic [7:0]                      ru_addr,
+  input  logic [63:0]                     ru_rdata,
+
+  // Phasors in run order
+  output logic [1:0][31:0]                phasor,
+  output logic [2:0]                      phasor_count,
+  input  logic [1:0]                      phasor_take,
+  output logic                            busy
+);
+
+  localparam int PHASOR_DEPTH = 4;
+
+  logic [12:0]               head;
+  logic                      head_valid;
+  logic [12:0]               run_head;
+  logic [3:0]                head_seq;
+  logic [7:0]                head_ru;
+  logic                      head_parity;
+  logic                      read_sent_q;
+  logic [1:0]                read_wait_q;
+  logic                      spec_valid_q;
+  logic [31:0]               spec_q;
+  logic                      complete;
+  logic [3:0]                age;
+  logic                      calc_hit;
+  logic                      pending_hit;
+  logic [31:0]               pending_value;
+  logic                      found;
+  logic [31:0]               found_value;
+  logic                      read_now;
+  logic                      space;
+
+  logic [PHASOR_DEPTH-1:0][31:0] phasor_q;
+  logic [2:0]                phasor_count_q;
+  logic [2:0]                taken;
+
+  small_fifo #(
+    .WIDTH  (13),
+    .DEPTH  (RUN_QUEUE_DEPTH),
+    .PUSHES (2)
+  ) u_runs (
+    .clk         (clk),
+    .rst         (rst),
+    .push        (run_push),
+    .push_data   (run_key),
+    .pop         (found && space),
+    .head        (run_head),
+    .head_valid  (head_valid),
+    .count       (run_count),
+    .entries     (),
+    .entry_valid ()
+  );
+
+  assign head = run_head;
+  assign head_parity = head[12];
+  assign head_seq = head[11:8];
+  assign head_ru = head[7:0];
+
+  // The run's symbol is finished in the tracker once its token has passed
+  assign age = done_seq - head_seq - 4'd1;
+  assign complete = age < 4'd8;
+
+  // Phasors still on their way
+  assign calc_hit = calc_valid && (calc_key[11:0] == head[11:0]);
+
+  always_comb begin
+    pending_hit = 1'b0;
+    pending_value = '0;
+    for (int e = 0; e < RU_QUEUE_DEPTH; e++) begin
+      if (pending_valid[e] && (pending_key[e][11:0] == head[11:0])) begin
+        pending_hit = 1'b1;
+        pending_value = pending_phasor[e];
+      end
+    end
+  end
+
+  assign found = head_valid && (calc_hit || pending_hit || (spec_valid_q && complete));
+  assign found_value = calc_hit ? calc_phasor : (pending_hit ? pending_value : spec_q);
+  assign space = phasor_count_q < 3'(PHASOR_DEPTH);
+
+  // Read of the table, once per run
+  assign read_now = head_valid && !read_sent_q && slot_odd;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_sent_q <= 1'b0;
+      read_wait_q <= '0;
+      spec_valid_q <= 1'b0;
+    end else begin
+      read_wait_q <= {read_wait_q[0], read_now};
+      if (found && space) begin
+        read_sent_q <= 1'b0;
+        spec_valid_q <= 1'b0;
+      end else begin
+        if (read_now) begin
+          read_sent_q <= 1'b1;
+        end
+        if (read_wait_q[1] && read_sent_q) begin
+          spec_valid_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_wait_q[1]) begin
+      spec_q <= head_parity ? ru_rdata[63:32] : ru_rdata[31:0];
+    end
+  end
+
+  assign ru_ce = read_now;
+  assign ru_addr = head_ru;
+
+  // Phasor queue, two may leave in one cycle
+  assign taken = 3'(phasor_take[0]) + 3'(phasor_take[1]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phasor_count_q <= '0;
+    end else begin
+      phasor_count_q <= phasor_count_q - taken + 3'(found && space);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < PHASOR_DEPTH; e++) begin
+      if ((found && space) && (3'(e) == phasor_count_q - taken)) begin
+        phasor_q[e] <= found_value;
+      end else if (32'(e) + 32'(taken) < PHASOR_DEPTH) begin
+        phasor_q[e] <= phasor_q[e + int'(taken)];
+      end
+    end
+  end
+
+  assign phasor[0] = phasor_q[0];
+  assign phasor[1] = phasor_q[1];
+  assign phasor_count = phasor_count_q;
+  assign busy = head_valid || (phasor_count_q != '0) || (read_wait_q != '0);
+
+endmodule

@@ -1,0 +1,458 @@
+// Pilot tracker. At input time every pilot tone of a legacy or data symbol is queued in tone order, multiplied by
+// conj(H) and its polarity (pilot_product), and summed per RU in a table of four open sums; a fifth RU is left out
+// and flagged. An RU's last pilot sends its sum to phasor_calc, and the phasor is written into its half of the
+// RU's word in RU bank 0 by read-modify-write. A symbol counts as done once its end has passed the sums and its
+// last phasor has had time to leave phasor_calc, so the lanes can trust table reads of it from then on.
+module pilot_track
+  import evm_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              slot_odd,
+
+  // Stage S1 and its context
+  input  logic                              s1_valid,
+  input  logic [63:0]                       s1_data,
+  input  logic [10:0]                       s1_beat,
+  input  logic                              s1_symbol_end,
+  input  logic [1:0]                        s1_field,
+  input  logic                              s1_pol_neg,
+  input  logic                              s1_parity,
+  input  logic [3:0]                        s1_seq,
+  input  logic                              s1_sliced,
+  input  logic                              s1_abort_token,
+  input  logic [3:0]                        s1_abort_seq,
+  input  logic [63:0]                       tm_word,
+  input  logic [127:0]                      ce_word,
+
+  // RU bank 0, even slot
+  output logic                              ru_ce,
+  output logic                              ru_we,
+  output logic [7:0]                        ru_addr,
+  output logic [63:0]                       ru_wdata,
+  input  logic [63:0]                       ru_rdata,
+
+  // Phasors for the lanes' lookup
+  output logic                              calc_valid,
+  output logic [12:0]                       calc_key,
+  output logic [31:0]                       calc_phasor,
+  output logic [RU_QUEUE_DEPTH-1:0]         pending_valid,
+  output logic [RU_QUEUE_DEPTH-1:0][12:0]   pending_key,
+  output logic [RU_QUEUE_DEPTH-1:0][31:0]   pending_phasor,
+  output logic [3:0]                        done_seq,
+  output logic [15:0]                       overflow_seq,
+  output logic                              ev_err_ru_overflow,
+  output logic                              busy
+);
+
+  localparam int PILOT_DEPTH = 6;
+  localparam int PILOT_WIDTH = 81;
+  localparam int TAG_WIDTH = 13;
+  localparam int OPEN_SUMS = 4;
+
+  // Pilot queue entry
+  typedef struct packed {
+    logic        marker;
+    logic [31:0] y;
+    logic [31:0] h;
+    logic        negate;
+    logic [7:0]  ru;
+    logic        last;
+    logic [3:0]  seq;
+    logic        parity;
+    logic        spare;
+  } pilot_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic        marker;
+    logic [7:0]  ru;
+    logic        last;
+    logic [3:0]  seq;
+    logic        parity;
+  } side_t;
+
+  pilot_t [2:0]                 candidate;
+  logic [2:0]                   candidate_push;
+  logic [2:0][PILOT_WIDTH-1:0]  candidate_bits;
+  logic [PILOT_WIDTH-1:0]       queue_head_bits;
+  pilot_t                       queue_head;
+  logic                         queue_valid;
+  logic [2:0]                   queue_count;
+  logic [5:0]                   bin;
+  logic                         legacy_pilot;
+  logic                         legacy_negate;
+
+  side_t                        side_in;
+  side_t [PILOT_PRODUCT_LATENCY-1:0] side_q;
+  side_t                        side_out;
+  logic                         product_valid;
+  logic [32:0]                  product_i;
+  logic [32:0]                  product_q;
+
+  logic [OPEN_SUMS-1:0]         open_valid_q;
+  logic [OPEN_SUMS-1:0][7:0]    open_ru_q;
+  logic [OPEN_SUMS-1:0][39:0]   open_si_q;
+  logic [OPEN_SUMS-1:0][39:0]   open_sq_q;
+  logic [OPEN_SUMS-1:0]         left_valid_q;
+  logic [OPEN_SUMS-1:0][7:0]    left_ru_q;
+  logic                         overflow_q;
+  logic [OPEN_SUMS-1:0]         open_hit;
+  logic [OPEN_SUMS-1:0]         left_hit;
+  logic                         any_open_hit;
+  logic                         any_left_hit;
+  logic [1:0]                   open_index;
+  logic [1:0]                   free_index;
+  logic                         free_found;
+  logic [1:0]                   left_free_index;
+  logic                         left_free_found;
+  logic [39:0]                  sum_i;
+  logic [39:0]                  sum_q;
+  logic [39:0]                  base_i;
+  logic [39:0]                  base_q;
+  logic                         pilot_now;
+  logic                         marker_now;
+  logic                         emit;
+  logic                         emit_zero;
+  logic                         overflow_now;
+
+  logic                         calc_in_valid_q;
+  logic [39:0]                  calc_in_i_q;
+  logic [39:0]                  calc_in_q_q;
+  logic [TAG_WIDTH-1:0]         calc_in_tag_q;
+  logic                         calc_out_valid;
+  logic [31:0]                  calc_out_phasor;
+  logic [TAG_WIDTH-1:0]         calc_out_tag;
+  logic [5:0]                   calc_inflight_q;
+
+  logic [3:0]                   done_seq_q;
+  logic [4:0]                   drain_q;
+  logic                         marker_pending_q;
+  logic [3:0]                   marker_seq_q;
+  logic [15:0]                  overflow_seq_q;
+
+  logic [44:0]                  rmw_in;
+  logic [44:0]                  rmw_head;
+  logic                         rmw_head_valid;
+  logic [2:0]                   rmw_count;
+  logic [RU_QUEUE_DEPTH-1:0][44:0] rmw_entries;
+  logic [1:0]                   rmw_state_q;
+  logic                         rmw_read;
+  logic                         rmw_write;
+  logic                         side_busy;
+
+  // Pilots of the beat in S1, in tone order, then the end of the symbol
+  assign bin = s1_beat[6:1];
+  assign legacy_pilot = !s1_beat[0] && ((bin == 6'd11) || (bin == 6'd25) || (bin == 6'd39) || (bin == 6'd53));
+  assign legacy_negate = s1_pol_neg ^ (bin == 6'd53);
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      logic [15:0] entry;
+      entry = tm_word[16 * (2 * int'(s1_beat[0]) + i) +: 16];
+      candidate[i].marker = 1'b0;
+      candidate[i].y = s1_data[32 * i +: 32];
+      candidate[i].h = ce_word[32 * (2 * int'(s1_beat[0]) + i) +: 32];
+      candidate[i].seq = s1_seq;
+      candidate[i].parity = s1_parity;
+      candidate[i].spare = 1'b0;
+      if (s1_field == FIELD_LEGACY) begin
+        candidate_push[i] = s1_valid && s1_sliced && (i == 0) && legacy_pilot;
+        candidate[i].negate = legacy_negate;
+        candidate[i].ru = LEGACY_RU;
+        candidate[i].last = s1_beat[10:1] == 10'(LEGACY_LAST_PILOT_TONE / 4);
+      end else begin
+        candidate_push[i] = s1_valid && s1_sliced && ((entry[10:8] == TYPE_PILOT) || (entry[10:8] == TYPE_LAST_PILOT));
+        candidate[i].negate = s1_pol_neg ^ entry[15];
+        candidate[i].ru = entry[7:0];
+        candidate[i].last = entry[10:8] == TYPE_LAST_PILOT;
+      end
+    end
+    candidate[2] = '0;
+    candidate[2].marker = 1'b1;
+    candidate[2].seq = s1_abort_token ? s1_abort_seq : s1_seq;
+    candidate_push[2] = (s1_valid && s1_sliced && s1_symbol_end) || s1_abort_token;
+    for (int i = 0; i < 3; i++) begin
+      candidate_bits[i] = candidate[i];
+    end
+  end
+
+  small_fifo #(
+    .WIDTH  (PILOT_WIDTH),
+    .DEPTH  (PILOT_DEPTH),
+    .PUSHES (3)
+  ) u_pilot_queue (
+    .clk         (clk),
+    .rst         (rst),
+    .push        (candidate_push),
+    .push_data   (candidate_bits),
+    .pop         (queue_valid),
+    .head        (queue_head_bits),
+    .head_valid  (queue_valid),
+    .count       (queue_count),
+    .entries     (),
+    .entry_valid ()
+  );
+
+  assign queue_head = queue_head_bits;
+
+  // T = Y conj(H) p_k
+  pilot_product u_product (
+    .clk       (clk),
+    .in_valid  (queue_valid && !queue_head.marker),
+    .y         (queue_head.y),
+    .h         (queue_head.h),
+    .neg       (queue_head.negate),
+    .out_valid (product_valid),
+    .t_i       (product_i),
+    .t_q       (product_q)
+  );
+
+  assign side_in.valid = queue_valid;
+  assign side_in.marker = queue_head.marker;
+  assign side_in.ru = queue_head.ru;
+  assign side_in.last = queue_head.last;
+  assign side_in.seq = queue_head.seq;
+  assign side_in.parity = queue_head.parity;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      side_q <= '0;
+    end else begin
+      side_q[0] <= side_in;
+      for (int s = 1; s < PILOT_PRODUCT_LATENCY; s++) begin
+        side_q[s] <= side_q[s - 1];
+      end
+    end
+  end
+
+  assign side_out = side_q[PILOT_PRODUCT_LATENCY - 1];
+
+  // Open sums
+  assign pilot_now = side_out.valid && !side_out.marker;
+  assign marker_now = side_out.valid && side_out.marker;
+
+  always_comb begin
+    open_index = '0;
+    free_index = '0;
+    free_found = 1'b0;
+    left_free_index = '0;
+    left_free_found = 1'b0;
+    for (int e = 0; e < OPEN_SUMS; e++) begin
+      open_hit[e] = open_valid_q[e] && (open_ru_q[e] == side_out.ru);
+      left_hit[e] = left_valid_q[e] && (left_ru_q[e] == side_out.ru);
+    end
+    for (int e = OPEN_SUMS - 1; e >= 0; e--) begin
+      if (open_hit[e]) begin
+        open_index = 2'(e);
+      end
+      if (!open_valid_q[e]) begin
+        free_index = 2'(e);
+        free_found = 1'b1;
+      end
+      if (!left_valid_q[e]) begin
+        left_free_index = 2'(e);
+        left_free_found = 1'b1;
+      end
+    end
+  end
+
+  assign any_open_hit = |open_hit;
+  assign any_left_hit = |left_hit;
+  assign base_i = any_open_hit ? open_si_q[open_index] : 40'd0;
+  assign base_q = any_open_hit ? open_sq_q[open_index] : 40'd0;
+  assign sum_i = base_i + 40'(signed'(product_i));
+  assign sum_q = base_q + 40'(signed'(product_q));
+  assign overflow_now = pilot_now && !any_open_hit && !any_left_hit && !free_found;
+  assign emit = pilot_now && side_out.last;
+  assign emit_zero = any_left_hit || overflow_now;
+
+  always_ff @(posedge clk) begin
+    if (rst || marker_now) begin
+      open_valid_q <= '0;
+      left_valid_q <= '0;
+    end else if (pilot_now) begin
+      if (any_open_hit) begin
+        if (side_out.last) begin
+          open_valid_q[open_index] <= 1'b0;
+        end
+      end else if (!any_left_hit) begin
+        if (free_found) begin
+          if (!side_out.last) begin
+            open_valid_q[free_index] <= 1'b1;
+          end
+        end else if (left_free_found) begin
+          left_valid_q[left_free_index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pilot_now) begin
+      if (any_open_hit) begin
+        open_si_q[open_index] <= sum_i;
+        open_sq_q[open_index] <= sum_q;
+      end else if (free_found) begin
+        open_ru_q[free_index] <= side_out.ru;
+        open_si_q[free_index] <= sum_i;
+        open_sq_q[free_index] <= sum_q;
+      end else begin
+        left_ru_q[left_free_index] <= side_out.ru;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || marker_now) begin
+      overflow_q <= 1'b0;
+    end else if (overflow_now) begin
+      overflow_q <= 1'b1;
+    end
+  end
+
+  assign ev_err_ru_overflow = overflow_now;
+
+  // Phasor of a closed RU, or the token at the end of a symbol
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      calc_in_valid_q <= 1'b0;
+    end else begin
+      calc_in_valid_q <= emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      calc_in_i_q <= emit_zero ? 40'd0 : sum_i;
+      calc_in_q_q <= emit_zero ? 40'd0 : sum_q;
+      calc_in_tag_q <= {side_out.parity, side_out.seq, side_out.ru};
+    end
+  end
+
+  phasor_calc #(
+    .TAGW (TAG_WIDTH)
+  ) u_phasor (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (calc_in_valid_q),
+    .s_i       (calc_in_i_q),
+    .s_q       (calc_in_q_q),
+    .in_tag    (calc_in_tag_q),
+    .out_valid (calc_out_valid),
+    .phasor    (calc_out_phasor),
+    .out_tag   (calc_out_tag)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      calc_inflight_q <= '0;
+    end else begin
+      calc_inflight_q <= calc_inflight_q + 6'(calc_in_valid_q) - 6'(calc_out_valid);
+    end
+  end
+
+  // Symbols done: the end marker has passed and the last phasor issued has left phasor_calc
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_q <= '0;
+    end else if (emit) begin
+      drain_q <= 5'(PHASOR_LATENCY + 1);
+    end else if (drain_q != '0) begin
+      drain_q <= drain_q - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marker_pending_q <= 1'b0;
+      done_seq_q <= '0;
+    end else begin
+      if (marker_now) begin
+        marker_pending_q <= 1'b1;
+        marker_seq_q <= side_out.seq;
+      end else if (marker_pending_q && (drain_q == '0)) begin
+        marker_pending_q <= 1'b0;
+        done_seq_q <= marker_seq_q + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (marker_now) begin
+      overflow_seq_q[side_out.seq] <= overflow_q;
+    end
+  end
+
+  assign done_seq = done_seq_q;
+  assign overflow_seq = overflow_seq_q;
+  assign calc_valid = calc_out_valid;
+  assign calc_key = calc_out_tag;
+  assign calc_phasor = calc_out_phasor;
+
+  // Phasor table writes: read the RU's word, replace the half of this symbol's parity, write it back
+  assign rmw_in = {calc_out_tag, calc_out_phasor};
+
+  small_fifo #(
+    .WIDTH  (45),
+    .DEPTH  (RU_QUEUE_DEPTH),
+    .PUSHES (1)
+  ) u_rmw_queue (
+    .clk         (clk),
+    .rst         (rst),
+    .push        (calc_valid),
+    .push_data   (rmw_in),
+    .pop         (rmw_write),
+    .head        (rmw_head),
+    .head_valid  (rmw_head_valid),
+    .count       (rmw_count),
+    .entries     (rmw_entries),
+    .entry_valid (pending_valid)
+  );
+
+  always_comb begin
+    for (int e = 0; e < RU_QUEUE_DEPTH; e++) begin
+      pending_key[e] = rmw_entries[e][44:32];
+      pending_phasor[e] = rmw_entries[e][31:0];
+    end
+  end
+
+  assign rmw_read = (rmw_state_q == 2'd0) && rmw_head_valid && !slot_odd;
+  assign rmw_write = (rmw_state_q == 2'd2) && !slot_odd;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rmw_state_q <= 2'd0;
+    end else begin
+      case (rmw_state_q)
+        2'd0: begin
+          if (rmw_read) begin
+            rmw_state_q <= 2'd1;
+          end
+        end
+        2'd1: begin
+          rmw_state_q <= 2'd2;
+        end
+        default: begin
+          rmw_state_q <= 2'd0;
+        end
+      endcase
+    end
+  end
+
+  assign ru_ce = rmw_read || rmw_write;
+  assign ru_we = rmw_write;
+  assign ru_addr = rmw_head[39:32];
+  assign ru_wdata = rmw_head[44] ? {rmw_head[31:0], ru_rdata[31:0]} : {ru_rdata[63:32], rmw_head[31:0]};
+
+  always_comb begin
+    side_busy = 1'b0;
+    for (int s = 0; s < PILOT_PRODUCT_LATENCY; s++) begin
+      side_busy = side_busy || side_q[s].valid;
+    end
+  end
+
+  assign busy = queue_valid || side_busy || marker_pending_q || calc_in_valid_q || (calc_inflight_q != '0) || rmw_head_valid
+                || (rmw_state_q != 2'd0);
+
+endmodule
