@@ -186,7 +186,7 @@ high only on beat 2,047 of a data symbol. Every violation below sets ``ERR.marke
 An aborted frame is ended as if its last complete symbol had been its last: the symbols whose 2,048 beats were all
 accepted before the offending beat are analyzed in full, the partial symbol is discarded, and the frame record is
 sent with ``aborted`` set. Beats that follow, up to the next ``tone_frame_start`` with ``tone_sym_start``, are
-accepted and dropped. A frame aborted at its first beat still sends a frame record with no symbols.
+accepted and dropped, and set no further error. A frame aborted at its first beat still sends a frame record with no symbols.
 
 When ``tone_ready`` is low
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,7 +352,8 @@ Details that the tables leave open:
   0xFFFFFFFF. The occupied-tone count always comes from the tone map.
 * The pilots of a fifth open RU are left out for the whole symbol, and its phasor is (16384, 0).
 
-Frame timing. The readout of a frame takes about 2,311 cycles with the DMA ready. It runs while the next frame's
+Frame timing. The readout of a frame takes about 3,400 cycles with the DMA ready (2,311 beats, with the per-tone
+sums read and cleared at one word per two cycles and bank). It runs while the next frame's
 training and legacy fields arrive. The next frame's first data symbol waits at the input until it has finished.
 
 Registers
