@@ -29,7 +29,10 @@ module evm_slice_tb;
   localparam logic [11:0] REG_TM_DATA = 12'h024;
   localparam logic [11:0] REG_PORT_CFG = 12'h040;
 
-  localparam logic [31:0] ID_VALUE = 32'h4556_0220;
+  // ID without its lane count; LANES (1 or 2) is read from ID[7:4] after power-up
+  localparam logic [31:0] ID_FIXED = 32'h4556_0200;
+  logic [31:0] ID_VALUE = 32'h4556_0220;
+  int lanes = 2;
   localparam logic [31:0] CTRL_MASK = 32'h0000_000F;
   localparam logic [31:0] IRQ_MASK = 32'h0000_0007;
   localparam logic [31:0] TRACE_MASK = 32'h0FFF_0FFF;
@@ -748,15 +751,15 @@ module evm_slice_tb;
     key = exp_frame[index] * 256 + int'(exp_type[index] == 4'd2 ? exp_mem[index][59:52] : exp_mem[index][47:40]);
     if (!symbol_end_cycle.exists(key)) return;
     due = symbol_end_cycle[key] + LATENCY_LIMIT + 16
-          + (exp_type[index] == 4'd2 ? longint'(SYMBOL_BEATS) : longint'(exp_mem[index][59:48]) / 2);
+          + (exp_type[index] == 4'd2 ? lane_symbol_cycles() : longint'(exp_mem[index][59:48]) / lanes);
     if (cycle > due && cycle - due > lane_lag) lane_lag = cycle - due;
-    if (lane_lag > 3 * SYMBOL_BEATS) lane_lag = 3 * SYMBOL_BEATS;
+    if (lane_lag > 3 * lane_symbol_cycles()) lane_lag = 3 * lane_symbol_cycles();
   endtask
 
   // Frame records of two or more frames still to send hold the lanes' records behind them
   always @(posedge clk) begin
     if (powered && res_mode == 1 && (ctrl_shadow[1] || ctrl_shadow[2])) begin
-      if (accept_track.ended - records_taken >= 2) lane_lag = 3 * SYMBOL_BEATS;
+      if (accept_track.ended - records_taken >= 2) lane_lag = 3 * lane_symbol_cycles();
       if (exp_next < exp_stop) note_lane_lag(next_lane_record[exp_next]);
     end
   end
@@ -1166,7 +1169,26 @@ module evm_slice_tb;
     apb_reset_end();
     check_sweep_status();
     wait_sweep_done();
+    learn_lanes();
   endtask
+
+  // The lane count sets the lanes' pace: a symbol takes 4,096 / LANES cycles at the lanes
+  task automatic learn_lanes();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    int waits;
+    apb_transfer(1'b0, REG_ID, '0, data, error, aborted, waits);
+    if (aborted || error) fail("ID read failed after power-up");
+    if ((data & 32'hFFFF_FF0F) != ID_FIXED || !(data[7:4] inside {4'd1, 4'd2}))
+      fail($sformatf("ID reads %08h, expected 4556_02L0 with L = 1 or 2", data));
+    ID_VALUE = data;
+    lanes = int'(data[7:4]);
+  endtask
+
+  function automatic longint lane_symbol_cycles();
+    return longint'(TONES / lanes);
+  endfunction
 
   // STATUS reads 0x4 during the sweep once the APB side sees the release
   task automatic check_sweep_status();
@@ -1257,7 +1279,7 @@ module evm_slice_tb;
     if (frame_at_start && in_frame_now && frames_started == started_at_start && since_at_start <= t_start && !data[0])
       fail("STATUS.frame_active is 0 in the middle of a frame");
     if (strict_ready && !frame_at_start && !in_frame_now && frames_started == started_at_start
-        && idle_at_start + SYMBOL_BEATS + 300 <= t_start && data[0])
+        && idle_at_start + lane_symbol_cycles() + 300 <= t_start && data[0])
       fail("STATUS.frame_active is 1 more than a symbol after the frame's last beat with no backpressure");
     if (hold_change_cycle == hold_change_at_start && data[1] != hold_expected)
       fail($sformatf("STATUS.hold is %0b, expected %0b", data[1], hold_expected));
@@ -1365,8 +1387,9 @@ module evm_slice_tb;
     figure = int'((span + longint'(symbols) - 1) / longint'(symbols));
     $display("workload: %0d symbols in %0d cycles", symbols, span);
     $display("FIGURE symbol_cycles %0d", figure);
-    if (span > longint'(symbols) * SYMBOL_BEATS)
-      fail($sformatf("throughput: %0d cycles for %0d symbols, more than %0d per symbol", span, symbols, SYMBOL_BEATS));
+    if (span > longint'(symbols) * lane_symbol_cycles())
+      fail($sformatf("throughput: %0d cycles for %0d symbols, more than %0d per symbol with %0d lanes", span, symbols,
+                     lane_symbol_cycles(), lanes));
   endtask
 
   task automatic test_latency();
