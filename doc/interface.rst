@@ -1,7 +1,7 @@
 Washboard-EVM slice interface
 =============================
 
-The slice ``evm_slice`` takes the tones of captured Wi-Fi 7 frames from the FFT engine, two tones per cycle,
+The slice ``evm_slice`` takes the tones of captured Wi-Fi 7 frames from the FFT engine, two tones per beat,
 and returns one result record per frame to the capture DMA. Software configures it and loads the tone map over
 APB. This document gives everything that can be seen at the ports and registers, and the arithmetic that fixes
 every reported number, so that a testbench and a reference model can be written from it alone.
@@ -191,14 +191,17 @@ accepted and dropped, and set no further error. A frame aborted at its first bea
 When ``tone_ready`` is low
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the DMA always ready, the trace off and a tone map loaded, ``tone_ready`` stays high through back-to-back
-frames, and one symbol is taken every 2,048 cycles in every field. It is low in these cases, and in no other:
+The tone lanes analyze LANES tones per cycle (LANES is 1 or 2, read from ``ID``), so with the DMA always ready,
+the trace off and a tone map loaded the slice takes one symbol every 4,096 / LANES cycles on average over
+back-to-back frames. With LANES = 2 that is the input's full rate, and ``tone_ready`` stays high. With LANES = 1
+the input runs at full rate until the circular buffer or the address interlock holds it. ``tone_ready`` is low in
+these cases, and in no other:
 
 * during the core reset and for the 256-cycle clearing sweep after it (``STATUS.clearing``),
 * while ``CTRL.enable`` is 0 and no frame is in progress (a frame in progress runs to its end),
 * while the circular buffer is full, that is, the input is 1.25 symbols ahead of the tone lanes,
 * when the channel estimator's next write would reach a channel-estimate word that the lanes have not yet read for
-  the previous symbol (the address interlock; this happens only under result backpressure),
+  the previous symbol (the address interlock; with LANES = 2 this happens only under result backpressure),
 * at the first beat of a frame's first data symbol, until the previous frame's readout has finished,
 * in the hold state (see ``CTRL.hold_en``),
 * for the cycles in which a tone-map access from APB is carried out (only while no frame is active).
