@@ -1,0 +1,22 @@
+# Repair and detailed placement
+source flow/common.tcl
+open_stage global
+read_constraints
+set_dont_use $repair_dont_use
+
+# Repair
+# Setup is repaired at both corners now. Hold waits for the clock tree, because with ideal
+# clocks the flop-to-SRAM hold paths would take buffers that the planned SRAM clock lead makes
+# unnecessary.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage placed
+save_stage placed
