@@ -194,10 +194,10 @@ When ``tone_ready`` is low
 The tone lanes analyze LANES tones per cycle (LANES is 1 or 2, read from ``ID``), so with the DMA always ready,
 the trace off and a tone map loaded the slice takes one symbol every 4,096 / LANES cycles on average over
 back-to-back frames. With LANES = 2 that is the input's full rate, and ``tone_ready`` stays high. With LANES = 1
-the input runs at full rate until the circular buffer or the address interlock holds it. ``tone_ready`` is low in
-these cases, and in no other:
+the input takes at most one beat in two cycles. ``tone_ready`` is low in these cases, and in no other:
 
 * during the core reset and for the 256-cycle clearing sweep after it (``STATUS.clearing``),
+* with LANES = 1, in the cycle after an accepted beat,
 * while ``CTRL.enable`` is 0 and no frame is in progress (a frame in progress runs to its end),
 * while the circular buffer is full, that is, the input is 1.25 symbols ahead of the tone lanes,
 * when the channel estimator's next write would reach a channel-estimate word that the lanes have not yet read for

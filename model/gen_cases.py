@@ -21,10 +21,8 @@ CASES_DIR = os.path.join(ROOT, "tests", "cases")
 AMPLITUDE = 8000.0
 # Just past full scale, so that most training tones clip at the FFT output in every symbol
 FULL_SCALE = 1.02 * 32767
-ID_VALUE = 0x45560220
 RESET_CFG = 0x151
 
-ADDR_ID = 0x000
 ADDR_CTRL = 0x004
 ADDR_TRACE = 0x01C
 ADDR_TM_ADDR = 0x020
@@ -519,7 +517,6 @@ def config_operations(registers, probe_tone):
         operations.append((0, ADDR_PORT_CFG + 4 * port, registers.port_cfg[port]))
     operations.append((0, ADDR_TRACE, registers.trace))
     operations.append((0, ADDR_CTRL, registers.ctrl))
-    operations.append((1, ADDR_ID, ID_VALUE))
     operations.append((1, ADDR_CTRL, registers.ctrl))
     for port in range(4):
         operations.append((1, ADDR_PORT_CFG + 4 * port, registers.port_cfg[port]))

@@ -77,6 +77,21 @@ module accum
   handoff_t     head;
   logic         head_sym_rec;
   logic         pair;
+  logic         raw_pair;
+  logic         raw_last;
+  logic         p_valid_q;
+  logic [1:0][23:0] p_tag_q;
+  logic [1:0][1:0]  p_kind_q;
+  logic [1:0]   p_zero_q;
+  logic [1:0][23:0] p_e_pow_q;
+  logic [24:0]  p_energy_q;
+  logic [32:0]  p_power_q;
+  logic [1:0][23:0] raw_energy;
+  logic [1:0]   raw_unused;
+  logic         p_data_q;
+  logic         p_sym_rec_q;
+  logic [3:0]   p_seq_q;
+  logic [7:0]   p_symbol_q;
   logic [1:0]   slice;
   logic [1:0]   sliced;
   logic [1:0]   skipped;
@@ -111,6 +126,8 @@ module accum
   logic [64:0]  legacy_sum;
   logic [64:0]  symbol_sum;
   logic         unused_clip;
+  logic         clip_now;
+  logic         clip_q;
   logic         legacy_clip;
 
   logic         frame_take;
@@ -124,8 +141,8 @@ module accum
   logic [9:0]   es_pend_word_q;
   logic         es_read;
   logic [1:0]   es_wait_q;
-  logic [1:0][3:0][23:0] es_wait_energy_q;
-  logic [1:0][9:0] es_wait_word_q;
+  logic [3:0][23:0] es_flight_energy_q;
+  logic [9:0]   es_flight_word_q;
   logic         es_write_q;
   logic [9:0]   es_write_word_q;
   logic [127:0] es_write_data_q;
@@ -138,6 +155,8 @@ module accum
   logic [39:0]  run_sum_q;
   logic [2:0]   emit;
   logic [2:0][47:0] emit_data;
+  logic [2:0]   emit_q;
+  logic [2:0][47:0] emit_data_q;
   logic [47:0]  ru_head;
   logic         ru_head_valid;
   logic [2:0]   ru_count;
@@ -184,9 +203,6 @@ module accum
   logic [7:0]   snap_status_q;
   logic [15:0]  snap_data_symbols_q;
   logic [15:0]  snap_frame_number_q;
-  logic [63:0]  snap_unused_power_q;
-  logic [31:0]  snap_unused_count_q;
-  logic [31:0]  snap_data_sliced_q;
   logic [63:0]  snap_flat_sum_q;
   logic [31:0]  snap_flat_max_q;
   logic [31:0]  snap_flat_min_q;
@@ -198,27 +214,66 @@ module accum
   assign head = item[$bits(handoff_t)-1:0];
   assign head_sym_rec = item[$bits(handoff_t)];
 
-  // Results of the pair
-  assign pair = out_valid[0];
-  assign data = head.data;
-  assign last_pair = out_tag[0][TAG_SYMBOL_LAST];
+  // Trace beats of the pair, straight from the lanes to keep the latency short
+  assign raw_pair = out_valid[0];
+  assign raw_last = out_tag[0][TAG_SYMBOL_LAST];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      slice[i] = out_kind[i] == KIND_SLICE;
-      sliced[i] = slice[i] && !out_zero[i];
-      skipped[i] = slice[i] && out_zero[i];
-      unused[i] = data && (out_kind[i] == KIND_UNUSED);
-      traced[i] = sliced[i] && out_tag[i][TAG_TRACE];
-      energy[i] = sliced[i] ? out_e_pow[i] : 24'd0;
+      traced[i] = (out_kind[i] == KIND_SLICE) && !out_zero[i] && out_tag[i][TAG_TRACE];
+    end
+  end
+
+  // Stage P: the pair and its symbol, registered for the sums
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p_valid_q <= 1'b0;
+    end else begin
+      p_valid_q <= raw_pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (raw_pair) begin
+      p_tag_q <= out_tag;
+      p_kind_q <= out_kind;
+      p_zero_q <= out_zero;
+      p_e_pow_q <= out_e_pow;
+      p_data_q <= head.info.sym.data;
+      p_sym_rec_q <= head_sym_rec;
+      p_seq_q <= head.info.sym.seq;
+      p_symbol_q <= head.info.sym.symbol;
+      p_energy_q <= 25'(raw_energy[0]) + 25'(raw_energy[1]);
+      p_power_q <= (raw_unused[0] ? 33'(out_y_pow[0]) : 33'd0) + (raw_unused[1] ? 33'(out_y_pow[1]) : 33'd0);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      raw_energy[i] = ((out_kind[i] == KIND_SLICE) && !out_zero[i]) ? out_e_pow[i] : 24'd0;
+      raw_unused[i] = head.info.sym.data && (out_kind[i] == KIND_UNUSED);
+    end
+  end
+
+  assign pair = p_valid_q;
+  assign data = p_data_q;
+  assign last_pair = p_tag_q[0][TAG_SYMBOL_LAST];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      slice[i] = p_kind_q[i] == KIND_SLICE;
+      sliced[i] = slice[i] && !p_zero_q[i];
+      skipped[i] = slice[i] && p_zero_q[i];
+      unused[i] = data && (p_kind_q[i] == KIND_UNUSED);
+      energy[i] = sliced[i] ? p_e_pow_q[i] : 24'd0;
     end
   end
 
   assign sliced_count = 2'(sliced[0]) + 2'(sliced[1]);
   assign skipped_count = 2'(skipped[0]) + 2'(skipped[1]);
   assign unused_count = 2'(unused[0]) + 2'(unused[1]);
-  assign pair_energy = 25'(energy[0]) + 25'(energy[1]);
-  assign pair_power = (unused[0] ? 33'(out_y_pow[0]) : 33'd0) + (unused[1] ? 33'(out_y_pow[1]) : 33'd0);
+  assign pair_energy = p_energy_q;
+  assign pair_power = p_power_q;
 
   // Symbol sums, including the pair that ends the symbol
   assign symbol_sum = 65'(sym_energy_q) + 65'(pair_energy);
@@ -250,28 +305,46 @@ module accum
   assign unused_clip = pair && data && unused_sum[64];
   assign legacy_clip = pair && !data && legacy_sum[64];
 
+  // The next frame's legacy fields can be summed while this frame's record waits, so those sums are copied at the
+  // frame end. Its data symbols wait for the readout, so the data-field sums are read in place and cleared then.
   always_ff @(posedge clk) begin
     if (rst || frame_take) begin
-      data_sliced_q <= '0;
-      unused_count_q <= '0;
-      unused_power_q <= '0;
       legacy_sliced_q <= '0;
       skipped_q <= '0;
       legacy_energy_q <= '0;
     end else if (pair) begin
       skipped_q <= skipped_q + 16'(skipped_count);
-      if (data) begin
-        data_sliced_q <= data_sliced_q + 32'(sliced_count);
-        unused_count_q <= unused_count_q + 32'(unused_count);
-        unused_power_q <= unused_sum[64] ? 64'hFFFF_FFFF_FFFF_FFFF : unused_sum[63:0];
-      end else begin
+      if (!data) begin
         legacy_sliced_q <= legacy_sliced_q + 16'(sliced_count);
         legacy_energy_q <= legacy_sum[64] ? 64'hFFFF_FFFF_FFFF_FFFF : legacy_sum[63:0];
       end
     end
   end
 
-  assign ev_err_saturation = unused_clip || legacy_clip || (es_clip && es_wait_q[1]) || (ru_write && ru_total[64]);
+  always_ff @(posedge clk) begin
+    if (rst || memory_done) begin
+      data_sliced_q <= '0;
+      unused_count_q <= '0;
+      unused_power_q <= '0;
+    end else if (pair && data) begin
+      data_sliced_q <= data_sliced_q + 32'(sliced_count);
+      unused_count_q <= unused_count_q + 32'(unused_count);
+      unused_power_q <= unused_sum[64] ? 64'hFFFF_FFFF_FFFF_FFFF : unused_sum[63:0];
+    end
+  end
+
+  // Saturation is reported one cycle late, which keeps the sums' carry chains out of the event's path
+  assign clip_now = unused_clip || legacy_clip || (es_clip && es_wait_q[1]) || (ru_write && ru_total[64]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clip_q <= 1'b0;
+    end else begin
+      clip_q <= clip_now;
+    end
+  end
+
+  assign ev_err_saturation = clip_q;
   assign ev_err_zero = pair && (skipped != 2'b00);
 
   always_ff @(posedge clk) begin
@@ -286,7 +359,7 @@ module accum
       if (ev_err_zero) begin
         zero_q <= 1'b1;
       end
-      if (pair && last_pair && data && overflow_seq[head.seq]) begin
+      if (pair && last_pair && data && overflow_seq[p_seq_q]) begin
         overflow_q <= 1'b1;
       end
     end
@@ -294,9 +367,9 @@ module accum
 
   // Trace beats and the symbol record leave together, in tone order; the bundle goes out in the cycle of the
   // lane results, and the symbol record, which needs the symbol's sums, one cycle later
-  assign bundle_push = (pair && ((traced != 2'b00) || (last_pair && head_sym_rec))) || frame_take;
-  assign bundle_data = {frame_take, traced & {2{!frame_take}}, pair && last_pair && head_sym_rec && !frame_take,
-                        out_tag[0][11:0], head.symbol,
+  assign bundle_push = (raw_pair && ((traced != 2'b00) || (raw_last && head_sym_rec))) || frame_take;
+  assign bundle_data = {frame_take, traced & {2{!frame_take}}, raw_pair && raw_last && head_sym_rec && !frame_take,
+                        out_tag[0][11:0], head.info.sym.symbol,
                         out_e_i[0], out_e_q[0], out_d_i[0], out_d_q[0],
                         out_e_i[1], out_e_q[1], out_d_i[1], out_d_q[1]};
 
@@ -305,20 +378,20 @@ module accum
       symrec_push <= 1'b0;
       pair_done <= 1'b0;
     end else begin
-      symrec_push <= pair && last_pair && head_sym_rec;
-      pair_done <= pair && (out_tag[0][TAG_TRACE] || out_tag[1][TAG_TRACE] || last_pair);
+      symrec_push <= pair && last_pair && p_sym_rec_q;
+      pair_done <= raw_pair && (out_tag[0][TAG_TRACE] || out_tag[1][TAG_TRACE] || raw_last);
     end
   end
 
   always_ff @(posedge clk) begin
     if (pair && last_pair) begin
-      symrec_data <= {head.symbol, data ? 4'd2 : 4'd1, sym_sliced_next, sym_skipped_next, sym_energy_next};
+      symrec_data <= {p_symbol_q, data ? 4'd2 : 4'd1, sym_sliced_next, sym_skipped_next, sym_energy_next};
     end
   end
 
   // Per-tone sums: two pairs make a word, read in the even slot and written back in the odd slot
   always_ff @(posedge clk) begin
-    if (pair && !out_tag[0][1]) begin
+    if (pair && !p_tag_q[0][1]) begin
       es_low_q <= energy;
     end
   end
@@ -326,7 +399,7 @@ module accum
   always_ff @(posedge clk) begin
     if (rst) begin
       es_pend_q <= 1'b0;
-    end else if (pair && data && out_tag[0][1]) begin
+    end else if (pair && data && p_tag_q[0][1]) begin
       es_pend_q <= (energy != '0) || (es_low_q != '0);
     end else if (es_read) begin
       es_pend_q <= 1'b0;
@@ -334,9 +407,9 @@ module accum
   end
 
   always_ff @(posedge clk) begin
-    if (pair && data && out_tag[0][1]) begin
+    if (pair && data && p_tag_q[0][1]) begin
       es_pend_energy_q <= {energy, es_low_q};
-      es_pend_word_q <= out_tag[0][11:2];
+      es_pend_word_q <= p_tag_q[0][11:2];
     end
   end
 
@@ -352,18 +425,20 @@ module accum
     end
   end
 
+  // Reads leave at most every second cycle and each is summed two cycles later, so one register holds the word
+  // in flight
   always_ff @(posedge clk) begin
-    es_wait_energy_q[0] <= es_pend_energy_q;
-    es_wait_energy_q[1] <= es_wait_energy_q[0];
-    es_wait_word_q[0] <= es_pend_word_q;
-    es_wait_word_q[1] <= es_wait_word_q[0];
+    if (es_read) begin
+      es_flight_energy_q <= es_pend_energy_q;
+      es_flight_word_q <= es_pend_word_q;
+    end
   end
 
   always_comb begin
     es_clip = 1'b0;
     for (int t = 0; t < 4; t++) begin
       logic [32:0] total;
-      total = 33'(es_rdata[es_wait_word_q[1][1:0]][32 * t +: 32]) + 33'(es_wait_energy_q[1][t]);
+      total = 33'(es_rdata[es_flight_word_q[1:0]][32 * t +: 32]) + 33'(es_flight_energy_q[t]);
       es_sum[32 * t +: 32] = total[32] ? 32'hFFFF_FFFF : total[31:0];
       es_clip = es_clip || total[32];
     end
@@ -372,7 +447,7 @@ module accum
   always_ff @(posedge clk) begin
     if (es_wait_q[1]) begin
       es_write_data_q <= es_sum;
-      es_write_word_q <= es_wait_word_q[1];
+      es_write_word_q <= es_flight_word_q;
     end
   end
 
@@ -391,14 +466,14 @@ module accum
     emit_data = '0;
     slot = 0;
     for (int i = 0; i < 2; i++) begin
-      if (pair && data && slice[i] && out_tag[i][TAG_PHASOR_RUN]) begin
+      if (pair && data && slice[i] && p_tag_q[i][TAG_PHASOR_RUN]) begin
         if (active) begin
           emit[slot] = 1'b1;
           emit_data[slot] = {run_ru, run_sum};
           slot = slot + 1;
         end
         active = 1'b1;
-        run_ru = out_tag[i][19:12];
+        run_ru = p_tag_q[i][19:12];
         run_sum = 40'(energy[i]);
       end else if (pair && data && active) begin
         run_sum = run_sum + 40'(energy[i]);
@@ -416,7 +491,7 @@ module accum
     end else if (pair && data) begin
       if (last_pair) begin
         run_active_q <= 1'b0;
-      end else if ((slice[0] && out_tag[0][TAG_PHASOR_RUN]) || (slice[1] && out_tag[1][TAG_PHASOR_RUN])) begin
+      end else if ((slice[0] && p_tag_q[0][TAG_PHASOR_RUN]) || (slice[1] && p_tag_q[1][TAG_PHASOR_RUN])) begin
         run_active_q <= 1'b1;
       end
     end
@@ -424,16 +499,29 @@ module accum
 
   always_ff @(posedge clk) begin
     if (pair && data) begin
-      if (slice[1] && out_tag[1][TAG_PHASOR_RUN]) begin
-        run_ru_q <= out_tag[1][19:12];
+      if (slice[1] && p_tag_q[1][TAG_PHASOR_RUN]) begin
+        run_ru_q <= p_tag_q[1][19:12];
         run_sum_q <= 40'(energy[1]);
-      end else if (slice[0] && out_tag[0][TAG_PHASOR_RUN]) begin
-        run_ru_q <= out_tag[0][19:12];
+      end else if (slice[0] && p_tag_q[0][TAG_PHASOR_RUN]) begin
+        run_ru_q <= p_tag_q[0][19:12];
         run_sum_q <= 40'(energy[0]) + 40'(energy[1]);
       end else begin
         run_sum_q <= run_sum_q + 40'(pair_energy);
       end
     end
+  end
+
+  // Run sums go to the queue one cycle later
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      emit_q <= '0;
+    end else begin
+      emit_q <= emit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    emit_data_q <= emit_data;
   end
 
   small_fifo #(
@@ -443,8 +531,8 @@ module accum
   ) u_ru_sums (
     .clk         (clk),
     .rst         (rst),
-    .push        (emit),
-    .push_data   (emit_data),
+    .push        (emit_q),
+    .push_data   (emit_data_q),
     .pop         (ru_write),
     .head        (ru_head),
     .head_valid  (ru_head_valid),
@@ -472,27 +560,24 @@ module accum
   end
 
   assign ru_sum_done = ru_write;
-  assign ru_idle = !ru_head_valid && (ru_state_q == 2'd0) && !run_active_q;
+  assign ru_idle = !ru_head_valid && (ru_state_q == 2'd0) && !run_active_q && (emit_q == '0) && !p_valid_q;
 
   // Items: a symbol leaves with its last pair, a frame end once everything before it is summed
   assign frame_take = item_valid && head.frame_end && es_idle && ru_idle && (read_state_q == READ_IDLE)
                       && !memory_busy_q && !ro_head_valid && (ro_es_wait_q == '0) && bundle_free && !sweep_active;
-  assign item_pop = (pair && last_pair) || frame_take;
+  assign item_pop = (raw_pair && raw_last) || frame_take;
   assign frame_retired = frame_take;
 
   // Copy of the frame's values for its record
   always_ff @(posedge clk) begin
     if (frame_take) begin
-      snap_port_q <= head.port;
-      snap_status_q <= {2'b00, overflow_q, zero_q, saturated_q || ev_err_saturation, head.status};
-      snap_data_symbols_q <= head.data_symbols;
-      snap_frame_number_q <= head.frame_number;
-      snap_unused_power_q <= unused_power_q;
-      snap_unused_count_q <= unused_count_q;
-      snap_data_sliced_q <= data_sliced_q;
-      snap_flat_sum_q <= head.flat_valid ? flat_sum : 64'd0;
-      snap_flat_max_q <= head.flat_valid ? flat_max : 32'd0;
-      snap_flat_min_q <= head.flat_valid ? flat_min : 32'hFFFF_FFFF;
+      snap_port_q <= head.info.frame.port;
+      snap_status_q <= {2'b00, overflow_q, zero_q, saturated_q || ev_err_saturation, head.info.frame.status};
+      snap_data_symbols_q <= head.info.frame.data_symbols;
+      snap_frame_number_q <= head.info.frame.frame_number;
+      snap_flat_sum_q <= head.info.frame.flat_valid ? flat_sum : 64'd0;
+      snap_flat_max_q <= head.info.frame.flat_valid ? flat_max : 32'd0;
+      snap_flat_min_q <= head.info.frame.flat_valid ? flat_min : 32'hFFFF_FFFF;
       snap_legacy_sliced_q <= legacy_sliced_q;
       snap_skipped_q <= skipped_q;
       snap_occupied_q <= occupied_count;
@@ -503,8 +588,8 @@ module accum
   always_comb begin
     case (header_q)
       3'd0: header_beat = {REC_FRAME, snap_port_q, 2'b00, snap_status_q, snap_data_symbols_q, snap_frame_number_q, 16'd0};
-      3'd1: header_beat = snap_unused_power_q;
-      3'd2: header_beat = {snap_unused_count_q, snap_data_sliced_q};
+      3'd1: header_beat = unused_power_q;
+      3'd2: header_beat = {unused_count_q, data_sliced_q};
       3'd3: header_beat = snap_flat_sum_q;
       3'd4: header_beat = {snap_flat_max_q, snap_flat_min_q};
       3'd5: header_beat = {16'd0, snap_legacy_sliced_q, snap_skipped_q, snap_occupied_q};
@@ -697,6 +782,6 @@ module accum
   end
 
   assign busy = !es_idle || !ru_idle || (read_state_q != READ_IDLE) || memory_busy_q || ro_head_valid
-                || bundle_push || symrec_push || pair_done;
+                || bundle_push || symrec_push || pair_done || clip_q;
 
 endmodule

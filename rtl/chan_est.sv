@@ -1,5 +1,5 @@
 // Channel estimator. Each training beat adds rnd(c Y K_N, 16) per component to the estimate of its two tones
-// (stages A to D), the two beats of a word are joined and, on the last symbol of a 2x EHT-LTF, the odd tones are
+// (stages A to C), the two beats of a word are joined and, on the last symbol of a 2x EHT-LTF, the odd tones are
 // filled from their even neighbours (stage F, which may wait for the next word's first tone). Finished words go
 // through a short queue to the CE port; a word of the first L-LTF or EHT-LTF symbol leaves the queue only after
 // the lanes have read that word for the previous symbol. On the last EHT-LTF symbol the final values also feed
@@ -22,7 +22,6 @@ module chan_est
   input  logic [3:0]   s1_count,
   input  logic         s1_ltf2x,
   input  logic         s1_p_neg,
-  input  logic         s1_extras,
   input  logic         s1_estimate,
   input  logic         s1_interlock,
   input  logic [63:0]  tm_word,
@@ -48,10 +47,13 @@ module chan_est
 
   localparam int QUEUE_DEPTH = INTERLOCK_SLACK + 2;
 
-  // Stage A: training sign and the signed sample
+  // Stage A: the sample, 43 times it and its training sign
   logic                  a_valid_q;
-  logic [1:0][16:0]      a_i_q;
-  logic [1:0][16:0]      a_q_q;
+  logic [1:0][15:0]      a_i_q;
+  logic [1:0][15:0]      a_q_q;
+  logic [1:0][21:0]      a_i43_q;
+  logic [1:0][21:0]      a_q43_q;
+  logic [1:0]            a_cneg_q;
   logic [1:0]            a_trained_q;
   logic [1:0][31:0]      a_old_q;
   logic                  a_zero_q;
@@ -67,17 +69,14 @@ module chan_est
   logic [1:0]            a_occ_q;
   logic [1:0][7:0]       a_ru_q;
 
-  // Stage B: times 43 for N = 6
+  // Stage B: the averaging term
   logic                  b_valid_q;
-  logic [1:0][16:0]      b_i_q;
-  logic [1:0][16:0]      b_q_q;
-  logic [1:0][22:0]      b_i43_q;
-  logic [1:0][22:0]      b_q43_q;
+  logic [1:0][16:0]      b_ti_q;
+  logic [1:0][16:0]      b_tq_q;
   logic [1:0]            b_trained_q;
   logic [1:0][31:0]      b_old_q;
   logic                  b_zero_q;
   logic                  b_add_q;
-  logic [3:0]            b_count_q;
   logic [9:0]            b_word_q;
   logic                  b_half_q;
   logic                  b_write_q;
@@ -88,14 +87,9 @@ module chan_est
   logic [1:0]            b_occ_q;
   logic [1:0][7:0]       b_ru_q;
 
-  // Stage C: the averaging term
+  // Stage C: new value of each tone
   logic                  c_valid_q;
-  logic [1:0][16:0]      c_ti_q;
-  logic [1:0][16:0]      c_tq_q;
-  logic [1:0]            c_trained_q;
-  logic [1:0][31:0]      c_old_q;
-  logic                  c_zero_q;
-  logic                  c_add_q;
+  logic [1:0][31:0]      c_value_q;
   logic [9:0]            c_word_q;
   logic                  c_half_q;
   logic                  c_write_q;
@@ -105,19 +99,6 @@ module chan_est
   logic                  c_lock_q;
   logic [1:0]            c_occ_q;
   logic [1:0][7:0]       c_ru_q;
-
-  // Stage D: new value of each tone
-  logic                  d_valid_q;
-  logic [1:0][31:0]      d_value_q;
-  logic [9:0]            d_word_q;
-  logic                  d_half_q;
-  logic                  d_write_q;
-  logic                  d_fill_q;
-  logic                  d_flat_q;
-  logic                  d_end_q;
-  logic                  d_lock_q;
-  logic [1:0]            d_occ_q;
-  logic [1:0][7:0]       d_ru_q;
 
   // Word assembly and stage F
   logic [1:0][31:0]      low_value_q;
@@ -158,8 +139,11 @@ module chan_est
   logic                  flat_phase_q;
   logic                  flat_take;
   logic                  p_valid_q;
-  logic [1:0][31:0]      p_ii_q;
-  logic [1:0][31:0]      p_qq_q;
+  logic [1:0][31:0]      flat_tone;
+  logic [1:0][31:0]      power_sum;
+  logic [1:0][31:0]      power_carry;
+  logic [1:0][31:0]      p_sum_q;
+  logic [1:0][31:0]      p_carry_q;
   logic [1:0]            p_occ_q;
   logic                  p_first_q;
   logic                  p_last_q;
@@ -168,6 +152,13 @@ module chan_est
   logic [1:0]            s_occ_q;
   logic                  s_first_q;
   logic                  s_last_q;
+  logic                  t_valid_q;
+  logic [32:0]           t_sum_q;
+  logic                  t_any_q;
+  logic [31:0]           t_max_q;
+  logic [31:0]           t_min_q;
+  logic                  t_first_q;
+  logic                  t_last_q;
   logic [63:0]           work_sum_q;
   logic [31:0]           work_max_q;
   logic [31:0]           work_min_q;
@@ -241,7 +232,13 @@ module chan_est
 
   assign s1_word_write = (s1_field != FIELD_LEGACY) || (s1_abs_r == 6'd27) || (s1_abs_r == 6'd28);
 
-  // Stage A
+  // Stage A: the sample, and 43 times it for N = 6
+  function automatic logic [21:0] times43(input logic [15:0] sample);
+    logic signed [21:0] wide;
+    wide = 22'(signed'(sample));
+    return (wide <<< 5) + (wide <<< 3) + (wide <<< 1) + wide;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       a_valid_q <= 1'b0;
@@ -253,12 +250,15 @@ module chan_est
   always_ff @(posedge clk) begin
     if (s1_valid) begin
       for (int i = 0; i < 2; i++) begin
-        a_i_q[i] <= s1_cneg[i] ? -17'(signed'(s1_data[32 * i +: 16])) : 17'(signed'(s1_data[32 * i +: 16]));
-        a_q_q[i] <= s1_cneg[i] ? -17'(signed'(s1_data[32 * i + 16 +: 16])) : 17'(signed'(s1_data[32 * i + 16 +: 16]));
+        a_i_q[i] <= s1_data[32 * i +: 16];
+        a_q_q[i] <= s1_data[32 * i + 16 +: 16];
+        a_i43_q[i] <= times43(s1_data[32 * i +: 16]);
+        a_q43_q[i] <= times43(s1_data[32 * i + 16 +: 16]);
         a_old_q[i] <= ce_word[32 * (2 * int'(s1_beat[0]) + i) +: 32];
         a_ru_q[i] <= s1_ru[i];
       end
       a_trained_q <= s1_trained;
+      a_cneg_q <= s1_cneg;
       a_occ_q <= s1_occ;
       a_zero_q <= s1_first && (s1_field != FIELD_LEGACY);
       a_add_q <= !s1_first;
@@ -273,7 +273,23 @@ module chan_est
     end
   end
 
-  // Stage B
+  // Stage B: rnd(c Y K_N, 16), with 10923 = 43 x 254 + 1 for N = 6
+  function automatic logic [16:0] average_term(input logic [15:0] sample, input logic [21:0] sample43,
+                                               input logic negate, input logic [3:0] count);
+    logic signed [31:0] product;
+    logic signed [17:0] wide;
+    product = (32'(signed'(sample43)) <<< 8) - (32'(signed'(sample43)) <<< 1) + 32'(signed'(sample));
+    product = (negate ? -product : product) + 32'sd32768;
+    wide = negate ? -18'(signed'(sample)) : 18'(signed'(sample));
+    case (count)
+      4'd2: return 17'((wide + 18'sd1) >>> 1);
+      4'd4: return 17'((wide + 18'sd2) >>> 2);
+      4'd6: return 17'(product >>> 16);
+      4'd8: return 17'((wide + 18'sd4) >>> 3);
+      default: return 17'(wide);
+    endcase
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       b_valid_q <= 1'b0;
@@ -285,18 +301,13 @@ module chan_est
   always_ff @(posedge clk) begin
     if (a_valid_q) begin
       for (int i = 0; i < 2; i++) begin
-        b_i43_q[i] <= (23'(signed'(a_i_q[i])) <<< 5) + (23'(signed'(a_i_q[i])) <<< 3)
-                      + (23'(signed'(a_i_q[i])) <<< 1) + 23'(signed'(a_i_q[i]));
-        b_q43_q[i] <= (23'(signed'(a_q_q[i])) <<< 5) + (23'(signed'(a_q_q[i])) <<< 3)
-                      + (23'(signed'(a_q_q[i])) <<< 1) + 23'(signed'(a_q_q[i]));
+        b_ti_q[i] <= average_term(a_i_q[i], a_i43_q[i], a_cneg_q[i], a_count_q);
+        b_tq_q[i] <= average_term(a_q_q[i], a_q43_q[i], a_cneg_q[i], a_count_q);
       end
-      b_i_q <= a_i_q;
-      b_q_q <= a_q_q;
       b_trained_q <= a_trained_q;
       b_old_q <= a_old_q;
       b_zero_q <= a_zero_q;
       b_add_q <= a_add_q;
-      b_count_q <= a_count_q;
       b_word_q <= a_word_q;
       b_half_q <= a_half_q;
       b_write_q <= a_write_q;
@@ -309,20 +320,11 @@ module chan_est
     end
   end
 
-  // Stage C: rnd(c Y K_N, 16), with 10923 = 43 x 254 + 1 for N = 6
-  function automatic logic [16:0] average_term(input logic [16:0] sample, input logic [22:0] times43,
-                                               input logic [3:0] count);
-    logic signed [31:0] product;
-    logic signed [17:0] wide;
-    product = (32'(signed'(times43)) <<< 8) - (32'(signed'(times43)) <<< 1) + 32'(signed'(sample)) + 32'sd32768;
-    wide = 18'(signed'(sample));
-    case (count)
-      4'd2: return 17'((wide + 18'sd1) >>> 1);
-      4'd4: return 17'((wide + 18'sd2) >>> 2);
-      4'd6: return 17'(product >>> 16);
-      4'd8: return 17'((wide + 18'sd4) >>> 3);
-      default: return sample;
-    endcase
+  // Stage C: sat16(H + term) for trained tones, H kept or cleared for the others
+  function automatic logic [15:0] updated(input logic [15:0] old, input logic [16:0] term, input logic add_old);
+    logic signed [17:0] total;
+    total = 18'(signed'(term)) + (add_old ? 18'(signed'(old)) : 18'sd0);
+    return sat16(total);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -336,13 +338,14 @@ module chan_est
   always_ff @(posedge clk) begin
     if (b_valid_q) begin
       for (int i = 0; i < 2; i++) begin
-        c_ti_q[i] <= average_term(b_i_q[i], b_i43_q[i], b_count_q);
-        c_tq_q[i] <= average_term(b_q_q[i], b_q43_q[i], b_count_q);
+        if (b_trained_q[i]) begin
+          c_value_q[i] <= {updated(b_old_q[i][31:16], b_tq_q[i], b_add_q), updated(b_old_q[i][15:0], b_ti_q[i], b_add_q)};
+        end else if (b_zero_q) begin
+          c_value_q[i] <= '0;
+        end else begin
+          c_value_q[i] <= b_old_q[i];
+        end
       end
-      c_trained_q <= b_trained_q;
-      c_old_q <= b_old_q;
-      c_zero_q <= b_zero_q;
-      c_add_q <= b_add_q;
       c_word_q <= b_word_q;
       c_half_q <= b_half_q;
       c_write_q <= b_write_q;
@@ -355,60 +358,22 @@ module chan_est
     end
   end
 
-  // Stage D: sat16(H + term) for trained tones, H kept or cleared for the others
-  function automatic logic [15:0] updated(input logic [15:0] old, input logic [16:0] term, input logic add_old);
-    logic signed [17:0] total;
-    total = 18'(signed'(term)) + (add_old ? 18'(signed'(old)) : 18'sd0);
-    return sat16(total);
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      d_valid_q <= 1'b0;
-    end else begin
-      d_valid_q <= c_valid_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (c_valid_q) begin
-      for (int i = 0; i < 2; i++) begin
-        if (c_trained_q[i]) begin
-          d_value_q[i] <= {updated(c_old_q[i][31:16], c_tq_q[i], c_add_q), updated(c_old_q[i][15:0], c_ti_q[i], c_add_q)};
-        end else if (c_zero_q) begin
-          d_value_q[i] <= '0;
-        end else begin
-          d_value_q[i] <= c_old_q[i];
-        end
-      end
-      d_word_q <= c_word_q;
-      d_half_q <= c_half_q;
-      d_write_q <= c_write_q;
-      d_fill_q <= c_fill_q;
-      d_flat_q <= c_flat_q;
-      d_end_q <= c_end_q;
-      d_lock_q <= c_lock_q;
-      d_occ_q <= c_occ_q;
-      d_ru_q <= c_ru_q;
-    end
-  end
-
   // Word assembly
   always_ff @(posedge clk) begin
-    if (d_valid_q && !d_half_q) begin
-      low_value_q <= d_value_q;
-      low_occ_q <= d_occ_q;
-      low_ru_q <= d_ru_q;
+    if (c_valid_q && !c_half_q) begin
+      low_value_q <= c_value_q;
+      low_occ_q <= c_occ_q;
+      low_ru_q <= c_ru_q;
     end
   end
 
-  assign word_complete = d_valid_q && d_half_q;
+  assign word_complete = c_valid_q && c_half_q;
 
   // Stage F: a 2x word waits for the first tone of the next word, which its last odd tone may copy
-  assign next_known = d_valid_q && !d_half_q;
-  assign next_value = d_value_q[0];
-  assign next_occ = d_occ_q[0] && next_known;
-  assign next_ru = d_ru_q[0];
+  assign next_known = c_valid_q && !c_half_q;
+  assign next_value = c_value_q[0];
+  assign next_occ = c_occ_q[0] && next_known;
+  assign next_ru = c_ru_q[0];
   assign f_release = f_valid_q && (!f_fill_q || f_end_q || next_known);
 
   always_comb begin
@@ -453,15 +418,15 @@ module chan_est
 
   always_ff @(posedge clk) begin
     if (word_complete) begin
-      f_value_q <= {d_value_q, low_value_q};
-      f_occ_q <= {d_occ_q, low_occ_q};
-      f_ru_q <= {d_ru_q, low_ru_q};
-      f_word_q <= d_word_q;
-      f_write_q <= d_write_q;
-      f_fill_q <= d_fill_q;
-      f_flat_q <= d_flat_q;
-      f_end_q <= d_end_q;
-      f_lock_q <= d_lock_q;
+      f_value_q <= {c_value_q, low_value_q};
+      f_occ_q <= {c_occ_q, low_occ_q};
+      f_ru_q <= {c_ru_q, low_ru_q};
+      f_word_q <= c_word_q;
+      f_write_q <= c_write_q;
+      f_fill_q <= c_fill_q;
+      f_flat_q <= c_flat_q;
+      f_end_q <= c_end_q;
+      f_lock_q <= c_lock_q;
     end
   end
 
@@ -527,13 +492,35 @@ module chan_est
     end
   end
 
+  // P_H in two stages: carry-save I^2 + Q^2, then the carry-propagate add
+  for (genvar i = 0; i < 2; i++) begin : g_power
+    mul_csa #(
+      .TERMS    (2),
+      .A_WIDTH  (16),
+      .B_WIDTH  (16),
+      .B_SIGNED (1'b1),
+      .WIDTH    (32)
+    ) u_power (
+      .a      ({flat_tone[i][31:16], flat_tone[i][15:0]}),
+      .b      ({flat_tone[i][31:16], flat_tone[i][15:0]}),
+      .negate (2'b00),
+      .addend ('0),
+      .sum    (power_sum[i]),
+      .carry  (power_carry[i])
+    );
+  end
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      flat_tone[i] = flat_head[64 * int'(flat_phase_q) + 32 * i +: 32];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (flat_head_valid) begin
       for (int i = 0; i < 2; i++) begin
-        p_ii_q[i] <= 32'(signed'(flat_head[64 * int'(flat_phase_q) + 32 * i +: 16])
-                         * signed'(flat_head[64 * int'(flat_phase_q) + 32 * i +: 16]));
-        p_qq_q[i] <= 32'(signed'(flat_head[64 * int'(flat_phase_q) + 32 * i + 16 +: 16])
-                         * signed'(flat_head[64 * int'(flat_phase_q) + 32 * i + 16 +: 16]));
+        p_sum_q[i] <= power_sum[i];
+        p_carry_q[i] <= power_carry[i];
         p_occ_q[i] <= flat_head[128 + 2 * int'(flat_phase_q) + i];
       end
       p_first_q <= flat_head[133] && !flat_phase_q;
@@ -552,7 +539,7 @@ module chan_est
   always_ff @(posedge clk) begin
     if (p_valid_q) begin
       for (int i = 0; i < 2; i++) begin
-        s_power_q[i] <= p_ii_q[i] + p_qq_q[i];
+        s_power_q[i] <= p_sum_q[i] + p_carry_q[i];
       end
       s_occ_q <= p_occ_q;
       s_first_q <= p_first_q;
@@ -560,28 +547,42 @@ module chan_est
     end
   end
 
-  always_comb begin
-    sum_base = s_first_q ? 64'd0 : work_sum_q;
-    max_base = s_first_q ? 32'd0 : work_max_q;
-    min_base = s_first_q ? 32'hFFFF_FFFF : work_min_q;
-    sum_new = sum_base;
-    max_new = max_base;
-    min_new = min_base;
-    for (int i = 0; i < 2; i++) begin
-      if (s_occ_q[i]) begin
-        sum_new = sum_new + 64'(s_power_q[i]);
-        if (s_power_q[i] > max_new) begin
-          max_new = s_power_q[i];
-        end
-        if (s_power_q[i] < min_new) begin
-          min_new = s_power_q[i];
-        end
-      end
+  // Stage T: the pair's sum, largest and smallest over its occupied tones
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t_valid_q <= 1'b0;
+    end else begin
+      t_valid_q <= s_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (s_valid_q) begin
+      t_sum_q <= (s_occ_q[0] ? 33'(s_power_q[0]) : 33'd0) + (s_occ_q[1] ? 33'(s_power_q[1]) : 33'd0);
+      t_any_q <= s_occ_q != 2'b00;
+      if (s_occ_q == 2'b11) begin
+        t_max_q <= (s_power_q[1] > s_power_q[0]) ? s_power_q[1] : s_power_q[0];
+        t_min_q <= (s_power_q[1] < s_power_q[0]) ? s_power_q[1] : s_power_q[0];
+      end else begin
+        t_max_q <= s_occ_q[1] ? s_power_q[1] : s_power_q[0];
+        t_min_q <= s_occ_q[1] ? s_power_q[1] : s_power_q[0];
+      end
+      t_first_q <= s_first_q;
+      t_last_q <= s_last_q;
+    end
+  end
+
+  always_comb begin
+    sum_base = t_first_q ? 64'd0 : work_sum_q;
+    max_base = t_first_q ? 32'd0 : work_max_q;
+    min_base = t_first_q ? 32'hFFFF_FFFF : work_min_q;
+    sum_new = sum_base + 64'(t_sum_q);
+    max_new = (t_any_q && (t_max_q > max_base)) ? t_max_q : max_base;
+    min_new = (t_any_q && (t_min_q < min_base)) ? t_min_q : min_base;
+  end
+
+  always_ff @(posedge clk) begin
+    if (t_valid_q) begin
       work_sum_q <= sum_new;
       work_max_q <= max_new;
       work_min_q <= min_new;
@@ -592,7 +593,7 @@ module chan_est
     if (rst) begin
       commit_q <= 1'b0;
     end else begin
-      commit_q <= s_valid_q && s_last_q;
+      commit_q <= t_valid_q && t_last_q;
     end
   end
 
@@ -612,7 +613,9 @@ module chan_est
   assign flat_max = flat_max_q;
   assign flat_min = flat_min_q;
 
-  assign busy = a_valid_q || b_valid_q || c_valid_q || d_valid_q || (f_valid_q && !f_fill_q) || queue_valid
-                || flat_head_valid || p_valid_q || s_valid_q || commit_q;
+  // A 2x word waiting in stage F for the next word's first tone may let the clock gate close: that tone arrives
+  // through S1, which opens the gate again.
+  assign busy = a_valid_q || b_valid_q || c_valid_q || f_release || queue_valid
+                || flat_head_valid || p_valid_q || s_valid_q || t_valid_q || commit_q;
 
 endmodule

@@ -95,7 +95,7 @@ package evm_pkg;
   localparam int RUN_QUEUE_DEPTH = 16;
   localparam int RU_QUEUE_DEPTH = 4;
   localparam int BUNDLE_DEPTH = 16;
-  localparam int SYMREC_DEPTH = 4;
+  localparam int SYMREC_DEPTH = 2;
   localparam int RU_SUM_DEPTH = 4;
 
   // Field of an input symbol
@@ -111,7 +111,7 @@ package evm_pkg;
 
   // Symbol handoff from the input side to the lanes, and frame ends in the same order
   typedef struct packed {
-    logic        frame_end;
+    logic [6:0]  pad;
     logic        data;
     logic [3:0]  legacy_index;
     logic [1:0]  sig_mod;
@@ -120,11 +120,24 @@ package evm_pkg;
     logic [7:0]  symbol;
     logic [2:0]  cb_bank;
     logic [7:0]  cb_addr;
+  } symbol_info_t;
+
+  typedef struct packed {
     logic [1:0]  port;
     logic [15:0] frame_number;
     logic [2:0]  status;
     logic [15:0] data_symbols;
     logic        flat_valid;
+  } frame_info_t;
+
+  typedef union packed {
+    symbol_info_t sym;
+    frame_info_t  frame;
+  } handoff_info_t;
+
+  typedef struct packed {
+    logic          frame_end;
+    handoff_info_t info;
   } handoff_t;
 
   // Lane tag, carried through each tone lane
@@ -132,6 +145,13 @@ package evm_pkg;
   localparam int TAG_DATA = 21;
   localparam int TAG_SYMBOL_LAST = 22;
   localparam int TAG_TRACE = 23;
+
+  // Tag bits that the lane issue reads at the heads and the accumulators read in the results, for the even and the
+  // odd tone of a pair. The even tone's index has bit 0 clear, and the odd tone's index is not read.
+  localparam logic [23:0] TAG_HEAD_EVEN = 24'hF0_0000;
+  localparam logic [23:0] TAG_HEAD_ODD = 24'h90_0000;
+  localparam logic [23:0] TAG_RESULT_EVEN = 24'hDF_FFFE;
+  localparam logic [23:0] TAG_RESULT_ODD = 24'h9F_F000;
 
   // Arithmetic latencies in cycles
   localparam int LANE_EQ_LATENCY = 14;

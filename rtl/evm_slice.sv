@@ -3,7 +3,7 @@
 module evm_slice
   import evm_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -41,6 +41,10 @@ module evm_slice
   input  logic [15:0] scan_in,
   output logic [15:0] scan_out
 );
+
+  // Result events in flight: two lanes can trace a pair per cycle, twice the output rate, so they need a deeper
+  // queue than one lane
+  localparam int BUNDLES = (LANES == 2) ? BUNDLE_DEPTH : 6;
 
   // Resets and crossings
   logic             rst;
@@ -131,7 +135,6 @@ module evm_slice
   logic             s1_frame_start;
   logic             s1_abort;
   logic [1:0]       s1_field;
-  logic [3:0]       s1_index;
   logic             s1_first;
   logic             s1_last_ltf;
   logic [3:0]       s1_count;
@@ -142,7 +145,6 @@ module evm_slice
   logic [3:0]       s1_seq;
   logic             s1_cb;
   logic             s1_sliced;
-  logic             s1_extras;
   logic             s1_estimate;
   logic             s1_interlock;
   logic             s1_abort_token;
@@ -161,7 +163,6 @@ module evm_slice
   logic [9:0]       tm_fetch_word;
   logic [63:0]      in_tm_word;
   logic [127:0]     in_ce_word;
-  logic             in_words_valid;
 
   logic             est_write;
   logic [9:0]       est_write_word;
@@ -410,7 +411,7 @@ module evm_slice
 
   // Clock gates; each enable is high in reset so that synchronous resets reach the gated flops
   assign en_est = rst || (s1_valid && s1_estimate) || s1_abort || est_busy;
-  assign en_lane = rst || st_frame_active || track_busy || feed_busy || fetch_busy || issue_busy;
+  assign en_lane = rst || st_frame_active || track_busy || feed_busy || fetch_busy || issue_busy || est_busy;
   assign en_acc = rst || st_frame_active || sweep_active || acc_busy;
   assign en_res = rst || st_frame_active || acc_busy || res_busy;
 
@@ -443,7 +444,9 @@ module evm_slice
   );
 
   // Input side
-  tone_input u_tone_input (
+  tone_input #(
+    .LANES (LANES)
+  ) u_tone_input (
     .clk                  (clk),
     .rst                  (rst),
     .slot_odd             (slot_odd),
@@ -545,7 +548,6 @@ module evm_slice
     .input_seq            (input_seq),
     .input_first_word     (input_first_word),
     .s1_field             (s1_field),
-    .s1_index             (s1_index),
     .s1_first             (s1_first),
     .s1_last_ltf          (s1_last_ltf),
     .s1_count             (s1_count),
@@ -556,7 +558,6 @@ module evm_slice
     .s1_seq               (s1_seq),
     .s1_cb                (s1_cb),
     .s1_sliced            (s1_sliced),
-    .s1_extras            (s1_extras),
     .s1_estimate          (s1_estimate),
     .s1_interlock         (s1_interlock),
     .s1_abort_token       (s1_abort_token),
@@ -600,8 +601,7 @@ module evm_slice
     .est_write_data (est_write_data),
     .est_write_done (est_write_done),
     .tm_word        (in_tm_word),
-    .ce_word        (in_ce_word),
-    .words_valid    (in_words_valid)
+    .ce_word        (in_ce_word)
   );
 
   chan_est u_chan_est (
@@ -618,7 +618,6 @@ module evm_slice
     .s1_count       (s1_count),
     .s1_ltf2x       (s1_ltf2x),
     .s1_p_neg       (s1_p_neg),
-    .s1_extras      (s1_extras),
     .s1_estimate    (s1_estimate),
     .s1_interlock   (s1_interlock),
     .tm_word        (in_tm_word),
@@ -671,7 +670,9 @@ module evm_slice
   );
 
   // Lane side
-  lane_feed u_lane_feed (
+  lane_feed #(
+    .LANES (LANES)
+  ) u_lane_feed (
     .clk               (gclk_lane),
     .rst               (rst),
     .slot_odd          (slot_odd),
@@ -720,34 +721,74 @@ module evm_slice
     .busy              (feed_busy)
   );
 
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
+  // With one lane, its instance takes both tones of every pair on successive cycles
+  if (LANES == 1) begin : g_pair
     tone_lane #(
-      .TAGW (24)
+      .TAGW   (24),
+      .PAIRED (1'b1)
     ) u_tone_lane (
       .clk       (gclk_lane),
       .rst       (rst),
-      .fe_valid  (fe_valid[l]),
-      .fe_ready  (fe_ready[l]),
-      .fe_y      (fe_y[l]),
-      .fe_h      (fe_h[l]),
-      .fe_mod    (fe_mod[l]),
-      .fe_kind   (fe_kind[l]),
-      .fe_tag    (fe_tag[l]),
-      .hd_valid  (hd_valid[l]),
-      .hd_tag    (hd_tag[l]),
+      .test_en   (scan_en),
+      .fe_valid  (fe_valid[0]),
+      .fe_ready  (fe_ready[0]),
+      .fe_y      (fe_y),
+      .fe_h      (fe_h),
+      .fe_mod    (fe_mod),
+      .fe_kind   (fe_kind),
+      .fe_tag    (fe_tag),
+      .hd_valid  (hd_valid[0]),
+      .hd_tag    (hd_tag),
       .be_go     (be_go),
-      .be_phasor (be_phasor[l]),
-      .out_valid (out_valid[l]),
-      .out_tag   (out_tag[l]),
-      .out_kind  (out_kind[l]),
-      .out_zero  (out_zero[l]),
-      .out_e_i   (out_e_i[l]),
-      .out_e_q   (out_e_q[l]),
-      .out_d_i   (out_d_i[l]),
-      .out_d_q   (out_d_q[l]),
-      .out_e_pow (out_e_pow[l]),
-      .out_y_pow (out_y_pow[l])
+      .be_phasor (be_phasor),
+      .out_valid (out_valid[0]),
+      .out_tag   (out_tag),
+      .out_kind  (out_kind),
+      .out_zero  (out_zero),
+      .out_e_i   (out_e_i),
+      .out_e_q   (out_e_q),
+      .out_d_i   (out_d_i),
+      .out_d_q   (out_d_q),
+      .out_e_pow (out_e_pow),
+      .out_y_pow (out_y_pow)
     );
+
+    assign fe_ready[1] = fe_ready[0];
+    assign hd_valid[1] = hd_valid[0];
+    assign out_valid[1] = out_valid[0];
+  end else begin : g_lanes
+    for (genvar l = 0; l < 2; l++) begin : g_lane
+      tone_lane #(
+        .TAGW      (24),
+        .PAIRED    (1'b0),
+        .ODD_TONES (l == 1)
+      ) u_tone_lane (
+        .clk       (gclk_lane),
+        .rst       (rst),
+        .test_en   (scan_en),
+        .fe_valid  (fe_valid[l]),
+        .fe_ready  (fe_ready[l]),
+        .fe_y      (fe_y[l]),
+        .fe_h      (fe_h[l]),
+        .fe_mod    (fe_mod[l]),
+        .fe_kind   (fe_kind[l]),
+        .fe_tag    (fe_tag[l]),
+        .hd_valid  (hd_valid[l]),
+        .hd_tag    (hd_tag[l]),
+        .be_go     (be_go),
+        .be_phasor (be_phasor[l]),
+        .out_valid (out_valid[l]),
+        .out_tag   (out_tag[l]),
+        .out_kind  (out_kind[l]),
+        .out_zero  (out_zero[l]),
+        .out_e_i   (out_e_i[l]),
+        .out_e_q   (out_e_q[l]),
+        .out_d_i   (out_d_i[l]),
+        .out_d_q   (out_d_q[l]),
+        .out_e_pow (out_e_pow[l]),
+        .out_y_pow (out_y_pow[l])
+      );
+    end
   end
 
   phasor_fetch u_phasor_fetch (
@@ -773,7 +814,9 @@ module evm_slice
     .busy           (fetch_busy)
   );
 
-  lane_issue u_lane_issue (
+  lane_issue #(
+    .BUNDLES (BUNDLES)
+  ) u_lane_issue (
     .clk               (gclk_lane),
     .rst               (rst),
     .hd_valid          (hd_valid),
@@ -846,7 +889,9 @@ module evm_slice
     .busy              (acc_busy)
   );
 
-  result_out u_result_out (
+  result_out #(
+    .BUNDLES (BUNDLES)
+  ) u_result_out (
     .clk           (gclk_res),
     .rst           (rst),
     .bundle_push   (bundle_push),

@@ -59,7 +59,6 @@ module frame_control
 
   // Context of the beat in stage S1
   output logic [1:0]       s1_field,
-  output logic [3:0]       s1_index,
   output logic             s1_first,
   output logic             s1_last_ltf,
   output logic [3:0]       s1_count,
@@ -70,7 +69,6 @@ module frame_control
   output logic [3:0]       s1_seq,
   output logic             s1_cb,
   output logic             s1_sliced,
-  output logic             s1_extras,
   output logic             s1_estimate,
   output logic             s1_interlock,
   output logic             s1_abort_token,
@@ -338,7 +336,6 @@ module frame_control
   always_ff @(posedge clk) begin
     if (ev_beat || ev_start) begin
       s1_field <= eff_field;
-      s1_index <= eff_index;
       s1_first <= eff_index == 4'd0;
       s1_last_ltf <= (eff_field == FIELD_ELTF) && (eff_index + 4'd1 == eff_ltf_count);
       s1_ltf2x <= eff_ltf2x;
@@ -348,7 +345,6 @@ module frame_control
       s1_seq <= seq_q;
       s1_cb <= !ev_start && sliced_now;
       s1_sliced <= !ev_start && sliced_now;
-      s1_extras <= (eff_field == FIELD_LEGACY) && (eff_index < 4'd2);
       s1_estimate <= (eff_field == FIELD_LLTF) || (eff_field == FIELD_ELTF)
                      || ((eff_field == FIELD_LEGACY) && (eff_index < 4'd2));
       s1_interlock <= ((eff_field == FIELD_LLTF) || (eff_field == FIELD_ELTF)) && (eff_index == 4'd0);
@@ -378,35 +374,35 @@ module frame_control
   // Handoff descriptors
   always_comb begin
     symbol_desc = '0;
-    symbol_desc.data = field_q == FIELD_DATA;
-    symbol_desc.legacy_index = index_q;
-    symbol_desc.sig_mod = sig_mod_q;
-    symbol_desc.parity = parity_q;
-    symbol_desc.seq = seq_q;
-    symbol_desc.symbol = symbol_q;
-    symbol_desc.cb_bank = cb_start_bank;
-    symbol_desc.cb_addr = cb_start_addr;
+    symbol_desc.info.sym.data = field_q == FIELD_DATA;
+    symbol_desc.info.sym.legacy_index = index_q;
+    symbol_desc.info.sym.sig_mod = sig_mod_q;
+    symbol_desc.info.sym.parity = parity_q;
+    symbol_desc.info.sym.seq = seq_q;
+    symbol_desc.info.sym.symbol = symbol_q;
+    symbol_desc.info.sym.cb_bank = cb_start_bank;
+    symbol_desc.info.sym.cb_addr = cb_start_addr;
 
     end_desc = '0;
     end_desc.frame_end = 1'b1;
-    end_desc.port = frame_port_q;
-    end_desc.frame_number = frame_number_q;
-    end_desc.data_symbols = data_count_q + 16'(field_q == FIELD_DATA);
-    end_desc.flat_valid = flat_valid_q;
+    end_desc.info.frame.port = frame_port_q;
+    end_desc.info.frame.frame_number = frame_number_q;
+    end_desc.info.frame.data_symbols = data_count_q + 16'(field_q == FIELD_DATA);
+    end_desc.info.frame.flat_valid = flat_valid_q;
 
     abort_desc = '0;
     abort_desc.frame_end = 1'b1;
-    abort_desc.port = frame_port_q;
-    abort_desc.frame_number = frame_number_q;
-    abort_desc.status = 3'b011;
-    abort_desc.data_symbols = data_count_q;
-    abort_desc.flat_valid = flat_valid_q;
+    abort_desc.info.frame.port = frame_port_q;
+    abort_desc.info.frame.frame_number = frame_number_q;
+    abort_desc.info.frame.status = 3'b011;
+    abort_desc.info.frame.data_symbols = data_count_q;
+    abort_desc.info.frame.flat_valid = flat_valid_q;
 
     bad_desc = '0;
     bad_desc.frame_end = 1'b1;
-    bad_desc.port = port;
-    bad_desc.frame_number = next_number_q;
-    bad_desc.status = ev_config_error ? 3'b101 : 3'b011;
+    bad_desc.info.frame.port = port;
+    bad_desc.info.frame.frame_number = next_number_q;
+    bad_desc.info.frame.status = ev_config_error ? 3'b101 : 3'b011;
   end
 
   always_comb begin

@@ -36,8 +36,7 @@ module input_fetch
 
   // Words of the beat in S1
   output logic [63:0]       tm_word,
-  output logic [127:0]      ce_word,
-  output logic              words_valid
+  output logic [127:0]      ce_word
 );
 
   logic [9:0]            reference_q;
@@ -49,8 +48,6 @@ module input_fetch
   logic [1:0][9:0]       land_word_q;
   logic [3:0][63:0]      tm_entry_q;
   logic [3:0][127:0]     ce_entry_q;
-  logic [3:0][9:0]       entry_word_q;
-  logic [3:0]            entry_valid_q;
   logic [1:0]            landing;
   logic [9:0]            s1_word;
 
@@ -101,15 +98,6 @@ module input_fetch
     if (land_q[1]) begin
       tm_entry_q[landing] <= tm_rdata_bank[landing];
       ce_entry_q[landing] <= ce_rdata_bank[landing];
-      entry_word_q[landing] <= land_word_q[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || s1_frame_start) begin
-      entry_valid_q <= '0;
-    end else if (land_q[1]) begin
-      entry_valid_q[landing] <= 1'b1;
     end
   end
 
@@ -133,6 +121,5 @@ module input_fetch
   // Words for S1
   assign tm_word = tm_entry_q[s1_word[1:0]];
   assign ce_word = ce_entry_q[s1_word[1:0]];
-  assign words_valid = entry_valid_q[s1_word[1:0]] && (entry_word_q[s1_word[1:0]] == s1_word);
 
 endmodule

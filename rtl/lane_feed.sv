@@ -1,10 +1,12 @@
 // Front end of the tone lanes. For each handed-off symbol we read its CB words with the matching CE and tone-map
-// words in the odd slot, one word per two cycles, and feed tones 2j and 2j+1 to lanes 0 and 1 with their kind,
-// modulation and tag. Reads are issued only when the lanes can take every tone already on its way, so the lanes
-// never refuse a tone. The first tone of each run of one RU is also queued for the phasor lookup.
+// words in the odd slot, one word per two cycles (per four with one lane), and feed tones 2j and 2j+1 to the lanes
+// with their kind, modulation and tag. Reads are issued only when the lanes can take every tone already on its way,
+// so the lanes never refuse a tone. The first tone of each run of one RU is also queued for the phasor lookup.
 module lane_feed
   import evm_pkg::*;
-(
+#(
+  parameter int LANES = 2
+) (
   input  logic               clk,
   input  logic               rst,
   input  logic               slot_odd,
@@ -67,6 +69,9 @@ module lane_feed
   output logic               busy
 );
 
+  // Pairs that the lanes hold: 40 tones in each lane
+  localparam int CREDIT = LANE_CREDIT * LANES / 2;
+
   handoff_t       symbol_q;
   logic           active_q;
   logic [10:0]    word_q;
@@ -116,8 +121,13 @@ module lane_feed
   logic [1:0]     read_first_q;
   logic           first_pending_q;
   logic           form_first;
+  logic           word_done;
   logic [1:0]     head_word_q;
   logic           room_after;
+  logic [2:0]     pace_q;
+  logic           head_paced;
+  logic           head_hold;
+  logic           issue_paced;
   handoff_t       current;
   logic [10:0]    word;
   logic [2:0]     bank;
@@ -151,9 +161,9 @@ module lane_feed
   // A legacy symbol starts at its first sliced tone: words 0 to 5 (L-SIG, RL-SIG) or 0 to 3 (later fields) hold
   // only tones that no sum or record sees, and skipping them shortens the symbol-start latency.
   function automatic logic [2:0] first_word(input handoff_t symbol);
-    if (symbol.data) begin
+    if (symbol.info.sym.data) begin
       return 3'd0;
-    end else if (symbol.legacy_index < 4'd2) begin
+    end else if (symbol.info.sym.legacy_index < 4'd2) begin
       return 3'd6;
     end
     return 3'd4;
@@ -162,7 +172,7 @@ module lane_feed
   // Symbol sequencing: the next symbol is taken, and its first word read, in the cycle after the last word of
   // this one is read, so the reads of back-to-back symbols leave no gap
   assign item_room = item_count <= 4'(ITEM_DEPTH - 2);
-  assign start_symbol = !active_q && handoff_valid && !handoff.frame_end && item_room;
+  assign start_symbol = !active_q && handoff_valid && !handoff.frame_end && item_room && !head_hold;
   assign take_end = !active_q && handoff_valid && handoff.frame_end && item_room;
   assign handoff_pop = start_symbol || take_end;
 
@@ -172,7 +182,8 @@ module lane_feed
   assign head_issue = !active_q && slot_odd && head_ready && (head_wait_q == 2'b00) && !start_symbol
                       && !(head_valid_q && (head_seq_q == head_seq));
   assign pipe_empty = (read_q == 2'b00) && !pair_b_q;
-  assign head_use = start_symbol && head_valid_q && (head_seq_q == handoff.seq) && pipe_empty && room;
+  assign head_use = start_symbol && head_valid_q && (head_seq_q == handoff.info.sym.seq) && pipe_empty && room
+                    && head_paced;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -213,16 +224,39 @@ module lane_feed
     if (start_symbol) begin
       current = handoff;
       word = 11'(first_word(handoff)) + 11'(head_use);
-      {addr, bank} = cb_advance(handoff.cb_bank, handoff.cb_addr, 4'(first_word(handoff)) + 4'(head_use));
+      {addr, bank} = cb_advance(handoff.info.sym.cb_bank, handoff.info.sym.cb_addr, 4'(first_word(handoff)) + 4'(head_use));
     end
   end
 
   // Space in the lanes and the run queue for every tone on its way
-  assign room = (32'(occupancy_q) + 32'(inflight_q) * 2 + 2 <= LANE_CREDIT)
+  assign room = (32'(occupancy_q) + 32'(inflight_q) * 2 + 2 <= CREDIT)
                 && (32'(run_count) + 32'(inflight_q) * 4 + 4 <= RUN_QUEUE_DEPTH);
-  assign room_after = (32'(occupancy_q) + (32'(inflight_q) + 32'(head_use)) * 2 + 2 <= LANE_CREDIT)
+  assign room_after = (32'(occupancy_q) + (32'(inflight_q) + 32'(head_use)) * 2 + 2 <= CREDIT)
                       && (32'(run_count) + (32'(inflight_q) + 32'(head_use)) * 4 + 4 <= RUN_QUEUE_DEPTH);
-  assign issue = (active_q || start_symbol) && slot_odd && room_after;
+  assign issue = (active_q || start_symbol) && slot_odd && room_after && issue_paced;
+
+  // A single lane takes a pair every second cycle, so with LANES = 1 the first pairs of two words form at least
+  // four cycles apart. pace_q counts down to the first cycle in which the next word may form its first pair; a
+  // read forms its pairs two cycles after it is issued, a head start at once.
+  // Reads form their pairs in odd slots only, so with one lane a head start waits for an odd slot as well, and a
+  // symbol whose head start is not yet paced is held back for it. Starting such a symbol with a read instead, or
+  // a head start in an even slot, would leave the lane idle for a cycle or two at every symbol start.
+  assign head_paced = (LANES == 2) || ((pace_q == 3'd0) && slot_odd);
+  assign head_hold = (LANES == 1) && head_valid_q && (head_seq_q == handoff.info.sym.seq) && pipe_empty && room
+                     && !head_paced;
+  assign issue_paced = (LANES == 2) || ((pace_q <= 3'd2) && !head_use);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pace_q <= '0;
+    end else if (issue) begin
+      pace_q <= current.info.sym.data ? 3'd5 : 3'd3;
+    end else if (head_use) begin
+      pace_q <= 3'd3;
+    end else if (pace_q != '0) begin
+      pace_q <= pace_q - 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -268,7 +302,7 @@ module lane_feed
       inflight_q <= '0;
     end else begin
       occupancy_q <= occupancy_q + 7'(form) - 7'(pair_popped);
-      inflight_q <= inflight_q + 3'(issue) + 3'(head_use) - 3'(form_b);
+      inflight_q <= inflight_q + 3'(issue) + 3'(head_use) - 3'(word_done);
     end
   end
 
@@ -279,7 +313,7 @@ module lane_feed
     end
     for (int b = 0; b < 4; b++) begin
       ce_ce[b] = (issue && (word[1:0] == 2'(b))) || (head_issue && (head_first[1:0] == 2'(b)));
-      tm_ce[b] = (issue && current.data && (word[1:0] == 2'(b))) || (head_issue && (head_first[1:0] == 2'(b)));
+      tm_ce[b] = (issue && current.info.sym.data && (word[1:0] == 2'(b))) || (head_issue && (head_first[1:0] == 2'(b)));
     end
   end
 
@@ -304,14 +338,15 @@ module lane_feed
   assign ce_reads_one = pending_q == 3'd1;
   assign ce_read_word = active_q ? word_q : 11'd0;
 
-  // Read data arrives two cycles later; the word gives two pairs
+  // Read data arrives two cycles later; a data word gives two pairs, a legacy word only its first, because the
+  // second pair of a legacy word holds no tone at 4m and so nothing that is summed or traced
   always_ff @(posedge clk) begin
     if (rst) begin
       read_q <= '0;
       pair_b_q <= 1'b0;
     end else begin
       read_q <= {read_q[0], issue};
-      pair_b_q <= read_q[1] || head_use;
+      pair_b_q <= (read_q[1] && read_info_q[1].info.sym.data) || (head_use && handoff.info.sym.data);
     end
   end
 
@@ -331,6 +366,7 @@ module lane_feed
 
   assign form = read_q[1] || pair_b_q || head_use;
   assign form_b = pair_b_q;
+  assign word_done = form && (pair_b_q || !form_info.info.sym.data);
   assign form_first = !pair_b_q && (head_use || read_first_q[1]);
   assign form_word = pair_b_q ? pair_word_q : (head_use ? 10'(first_word(handoff)) : read_word_q[1]);
   assign form_cb_bank = pair_b_q ? pair_cb_bank_q : read_cb_bank_q[1];
@@ -378,7 +414,7 @@ module lane_feed
       bin = form_word[5:0];
       r = 7'(signed'({1'b0, bin})) - 7'sd32;
       abs_r = r[6] ? 6'(-r) : r[5:0];
-      if (form_info.data) begin
+      if (form_info.info.sym.data) begin
         ru[i] = entry[7:0];
         modulation[i] = entry[14:11];
         if (entry[10:8] == TYPE_DATA) begin
@@ -390,12 +426,12 @@ module lane_feed
         end
       end else begin
         ru[i] = LEGACY_RU;
-        modulation[i] = (form_info.legacy_index < 4'd4) ? 4'd0 : {2'b00, form_info.sig_mod};
+        modulation[i] = (form_info.info.sym.legacy_index < 4'd4) ? 4'd0 : {2'b00, form_info.info.sym.sig_mod};
         kind[i] = KIND_PASS;
         if (!form_b && (i == 0)) begin
           if ((abs_r >= 6'd1) && (abs_r <= 6'd26) && (abs_r != 6'd7) && (abs_r != 6'd21)) begin
             kind[i] = KIND_SLICE;
-          end else if (((abs_r == 6'd27) || (abs_r == 6'd28)) && (form_info.legacy_index >= 4'd2)) begin
+          end else if (((abs_r == 6'd27) || (abs_r == 6'd28)) && (form_info.info.sym.legacy_index >= 4'd2)) begin
             kind[i] = KIND_SLICE;
           end
         end
@@ -448,8 +484,8 @@ module lane_feed
       fe_h[i] = h_word[32 * (2 * int'(form_b) + i) +: 32];
       fe_mod[i] = modulation[i];
       fe_kind[i] = kind[i];
-      fe_tag[i] = {trace[i], form_b && (form_word == 10'd1023), form_info.data, run_start[i], ru[i], tone[i]};
-      run_key[i] = {form_info.parity, form_info.seq, ru[i]};
+      fe_tag[i] = {trace[i], word_done && (form_word == 10'd1023), form_info.info.sym.data, run_start[i], ru[i], tone[i]};
+      run_key[i] = {form_info.info.sym.parity, form_info.info.sym.seq, ru[i]};
     end
   end
 

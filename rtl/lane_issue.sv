@@ -3,7 +3,9 @@
 // pair also waits while a frame end ahead of it has not been taken by the accumulators.
 module lane_issue
   import evm_pkg::*;
-(
+#(
+  parameter int BUNDLES = BUNDLE_DEPTH
+) (
   input  logic                              clk,
   input  logic                              rst,
 
@@ -52,7 +54,9 @@ module lane_issue
   // Conditions of the pop
   assign phasors_ready = phasor_count >= needed;
   assign bundle_pair = hd_tag[0][TAG_TRACE] || hd_tag[1][TAG_TRACE] || last_pair;
-  assign bundle_room = !bundle_pair || (32'(bundle_count) + 32'(reserved_q) + 2 <= BUNDLE_DEPTH);
+  // A pair whose pair_done is high is already in bundle_count or gone, so it leaves the reservation at once.
+  // Counting it twice for that cycle stalls a traced pair now and then with the six bundles of one lane.
+  assign bundle_room = !bundle_pair || (32'(bundle_count) + 32'(reserved_q) + 2 <= BUNDLES + 32'(pair_done));
   assign symrec_room = !last_pair || (32'(symrec_count) + 2 <= SYMREC_DEPTH);
   assign ru_new = data_pair ? 4'(needed) : 4'd0;
   assign ru_room = 32'(ru_reserved_q) + 32'(ru_new) <= RU_SUM_DEPTH;

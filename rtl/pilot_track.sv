@@ -45,8 +45,8 @@ module pilot_track
   output logic                              busy
 );
 
-  localparam int PILOT_DEPTH = 6;
-  localparam int PILOT_WIDTH = 81;
+  localparam int PILOT_DEPTH = 4;
+  localparam int PILOT_WIDTH = 80;
   localparam int TAG_WIDTH = 13;
   localparam int OPEN_SUMS = 4;
 
@@ -60,7 +60,6 @@ module pilot_track
     logic        last;
     logic [3:0]  seq;
     logic        parity;
-    logic        spare;
   } pilot_t;
 
   typedef struct packed {
@@ -75,6 +74,8 @@ module pilot_track
   pilot_t [2:0]                 candidate;
   logic [2:0]                   candidate_push;
   logic [2:0][PILOT_WIDTH-1:0]  candidate_bits;
+  logic [2:0]                   candidate_push_q;
+  logic [2:0][PILOT_WIDTH-1:0]  candidate_bits_q;
   logic [PILOT_WIDTH-1:0]       queue_head_bits;
   pilot_t                       queue_head;
   logic                         queue_valid;
@@ -155,7 +156,6 @@ module pilot_track
       candidate[i].h = ce_word[32 * (2 * int'(s1_beat[0]) + i) +: 32];
       candidate[i].seq = s1_seq;
       candidate[i].parity = s1_parity;
-      candidate[i].spare = 1'b0;
       if (s1_field == FIELD_LEGACY) begin
         candidate_push[i] = s1_valid && s1_sliced && (i == 0) && legacy_pilot;
         candidate[i].negate = legacy_negate;
@@ -177,6 +177,20 @@ module pilot_track
     end
   end
 
+  // The pilots of a beat are registered before the queue, which keeps the tone-map decode and the queue's slot
+  // selection in separate cycles
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_push_q <= '0;
+    end else begin
+      candidate_push_q <= candidate_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_bits_q <= candidate_bits;
+  end
+
   small_fifo #(
     .WIDTH  (PILOT_WIDTH),
     .DEPTH  (PILOT_DEPTH),
@@ -184,8 +198,8 @@ module pilot_track
   ) u_pilot_queue (
     .clk         (clk),
     .rst         (rst),
-    .push        (candidate_push),
-    .push_data   (candidate_bits),
+    .push        (candidate_push_q),
+    .push_data   (candidate_bits_q),
     .pop         (queue_valid),
     .head        (queue_head_bits),
     .head_valid  (queue_valid),
@@ -452,7 +466,7 @@ module pilot_track
     end
   end
 
-  assign busy = queue_valid || side_busy || marker_pending_q || calc_in_valid_q || (calc_inflight_q != '0) || rmw_head_valid
+  assign busy = queue_valid || (candidate_push_q != '0) || side_busy || marker_pending_q || calc_in_valid_q || (calc_inflight_q != '0) || rmw_head_valid
                 || (rmw_state_q != 2'd0);
 
 endmodule

@@ -4,7 +4,10 @@
 // res_ready only steers multiplexers.
 module result_out
   import evm_pkg::*;
-(
+#(
+  parameter int BUNDLES = BUNDLE_DEPTH,
+  localparam int BW = $clog2(BUNDLES + 1)
+) (
   input  logic                              clk,
   input  logic                              rst,
 
@@ -35,6 +38,7 @@ module result_out
   logic [103:0] stored;
   logic         stored_valid;
   logic         bundle_store;
+  logic [BW-1:0] stored_count;
   logic [107:0] symrec;
   logic         symrec_valid;
   logic [4:0]   done_q;
@@ -60,7 +64,7 @@ module result_out
 
   small_fifo #(
     .WIDTH  (104),
-    .DEPTH  (BUNDLE_DEPTH),
+    .DEPTH  (BUNDLES),
     .PUSHES (1)
   ) u_bundles (
     .clk         (clk),
@@ -70,7 +74,7 @@ module result_out
     .pop         (take && finish && stored_valid),
     .head        (stored),
     .head_valid  (stored_valid),
-    .count       (bundle_count),
+    .count       (stored_count),
     .entries     (),
     .entry_valid ()
   );
@@ -97,7 +101,8 @@ module result_out
   assign bundle_valid = stored_valid || bundle_push;
   assign bundle_store = bundle_push && (stored_valid || !(take && finish));
 
-  assign bundle_free = bundle_count < ($clog2(BUNDLE_DEPTH+1))'(BUNDLE_DEPTH);
+  assign bundle_count = ($clog2(BUNDLE_DEPTH+1))'(stored_count);
+  assign bundle_free = stored_count < BW'(BUNDLES);
 
   // Beats of the head bundle: lane 0 trace, lane 1 trace, the two record beats, then a frame record
   assign wanted = {bundle[103], bundle[100], bundle[100], bundle[102], bundle[101]};

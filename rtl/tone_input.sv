@@ -4,6 +4,9 @@
 // the beats that must wait.
 module tone_input
   import evm_pkg::*;
+#(
+  parameter int LANES = 2
+)
 (
   input  logic        clk,
   input  logic        rst,
@@ -72,6 +75,7 @@ module tone_input
 );
 
   logic        ready_q;
+  logic        block_pace;
   logic        accept;
   logic        start_marks;
   logic        start_good;
@@ -91,8 +95,13 @@ module tone_input
   logic        cb_next;
   logic        interlock_next;
   logic        first_data_next;
-  logic [9:0]  word_next;
-  logic        word_allowed;
+  logic [10:0] beat_step;
+  logic        allowed_step;
+  logic        allowed_stay;
+  logic [10:0] cb_base;
+  logic        full_reserve;
+  logic        full_stay;
+  logic        word_ok;
   logic        block_cb;
   logic        block_interlock;
   logic        block_readout;
@@ -203,21 +212,34 @@ module tone_input
   assign cb_next = symbol_end_now ? cb_after_end : (cb_symbol && !ev_start);
   assign interlock_next = symbol_end_now ? interlock_after_end : (ev_start || interlock_symbol);
   assign first_data_next = symbol_end_now ? first_data_after_end : (first_data_symbol && !ev_start);
-  assign word_next = beat_next[10:1];
 
   // Address interlock: the first beat of word k waits until the lanes have read CE word k - INTERLOCK_SLACK of the
   // previous symbol, which bounds the estimator writes that must wait for the lanes.
-  assign word_allowed = ce_reads_clear || (ce_reads_one && ((ce_read_word + 11'(INTERLOCK_SLACK)) > {1'b0, word_next}));
+  function automatic logic word_allowed(input logic [9:0] word);
+    return ce_reads_clear || (ce_reads_one && ((ce_read_word + 11'(INTERLOCK_SLACK)) > {1'b0, word}));
+  endfunction
 
-  assign block_cb = in_frame_next && cb_next && !beat_next[0] && (cb_count_next >= 11'(CB_WORDS));
-  assign block_interlock = in_frame_next && !ev_start && interlock_next && !beat_next[0] && !word_allowed;
+  // Both outcomes of the beat at the port are prepared from registers, so tone_valid only selects between them
+  assign beat_step = beat_q + 11'd1;
+  assign allowed_step = word_allowed(beat_step[10:1]);
+  assign allowed_stay = word_allowed(beat_q[10:1]);
+  assign cb_base = cb_count_q - 11'(cb_read) - 11'(cb_skipped);
+  assign full_reserve = (cb_base + 11'd1) >= 11'(CB_WORDS);
+  assign full_stay = cb_base >= 11'(CB_WORDS);
+  assign word_ok = ev_beat ? allowed_step : allowed_stay;
+
+  assign block_cb = in_frame_next && cb_next && !beat_next[0] && (reserve ? full_reserve : full_stay);
+  assign block_interlock = in_frame_next && !ev_start && interlock_next && !beat_next[0] && !word_ok;
   assign block_readout = in_frame_next && first_data_next && (beat_next == 11'd0) && readout_pending;
+
+  // One lane analyzes one tone per cycle, so with LANES = 1 the port takes at most one beat in two cycles
+  assign block_pace = (LANES == 1) && accept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= !block_next && !block_cb && !block_interlock && !block_readout;
+      ready_q <= !block_next && !block_cb && !block_interlock && !block_readout && !block_pace;
     end
   end
 

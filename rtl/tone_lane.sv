@@ -1,46 +1,52 @@
 // One tone lane: equalizer, prefetch FIFO and the derotate-slice back end.
 //
-// The front end equalizes each tone as it arrives (Z = Y conj(H) / P_H in Q12, through a normalized
-// reciprocal of P_H) and queues it in a FIFO of FIFO_DEPTH tones. A tone's tag and modulation go into its
-// slot when it is accepted and its Z when it leaves the equalizer, so the tag never rides through the
-// divider. The back end pops the head with its RU phasor and returns the decision, the error and its power
-// a fixed number of cycles later. Unused tones (kind 2) carry P_Y in place of Z, and pass tones keep order.
+// The front end equalizes each tone (Z = Y conj(H) / P_H in Q12) into a FIFO of FIFO_DEPTH tones, whose rows take
+// a tone's tag and modulation when it is accepted and its Z, or P_Y for an unused tone, when it leaves the
+// equalizer. The back end pops the head with its RU phasor and returns the decision, the error and its power a fixed
+// number of cycles later. With PAIRED set, one lane serves both tones of each pair on successive cycles, keeps
+// pairs in its rows and returns both results of a pair together.
 module tone_lane #(
-  parameter int TAGW = 24
+  parameter int TAGW = 24,
+  parameter bit PAIRED = 1'b0,
+  parameter bit ODD_TONES = 1'b0
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
   input  logic fe_valid,
   output logic fe_ready,
-  input  logic [31:0] fe_y,
-  input  logic [31:0] fe_h,
-  input  logic [3:0] fe_mod,
-  input  logic [1:0] fe_kind,
-  input  logic [TAGW-1:0] fe_tag,
+  input  logic [PAIRED:0][31:0] fe_y,
+  input  logic [PAIRED:0][31:0] fe_h,
+  input  logic [PAIRED:0][3:0] fe_mod,
+  input  logic [PAIRED:0][1:0] fe_kind,
+  input  logic [PAIRED:0][TAGW-1:0] fe_tag,
   output logic hd_valid,
-  output logic [TAGW-1:0] hd_tag,
+  output logic [PAIRED:0][TAGW-1:0] hd_tag,
   input  logic be_go,
-  input  logic [31:0] be_phasor,
+  input  logic [PAIRED:0][31:0] be_phasor,
   output logic out_valid,
-  output logic [TAGW-1:0] out_tag,
-  output logic [1:0] out_kind,
-  output logic out_zero,
-  output logic [11:0] out_e_i,
-  output logic [11:0] out_e_q,
-  output logic [7:0] out_d_i,
-  output logic [7:0] out_d_q,
-  output logic [23:0] out_e_pow,
-  output logic [31:0] out_y_pow
+  output logic [PAIRED:0][TAGW-1:0] out_tag,
+  output logic [PAIRED:0][1:0] out_kind,
+  output logic [PAIRED:0] out_zero,
+  output logic [PAIRED:0][11:0] out_e_i,
+  output logic [PAIRED:0][11:0] out_e_q,
+  output logic [PAIRED:0][7:0] out_d_i,
+  output logic [PAIRED:0][7:0] out_d_q,
+  output logic [PAIRED:0][23:0] out_e_pow,
+  output logic [PAIRED:0][31:0] out_y_pow
 );
 
   import evm_pkg::*;
 
+  localparam int WAYS = PAIRED ? 2 : 1;
   localparam int FIFO_DEPTH = 40;
+  localparam int ROWS = FIFO_DEPTH / WAYS;
+  localparam int COUNT_BITS = $clog2(ROWS + 1);
   localparam int DIV_STAGES = 8;
   localparam int EQ_LATENCY = 4 + DIV_STAGES + 2;
   localparam int BACK_LATENCY = 6;
   localparam int DIV_LAST = 2 + DIV_STAGES;
-  localparam int SIDE_WIDTH = TAGW + 4;
+  localparam int MOD_BITS = 3;
 
   // FIFO codes: kind 0, 1 and 2, and 3 for a kind-1 tone with P_H = 0
   localparam logic [1:0] CODE_PASS = 2'd0;
@@ -48,23 +54,124 @@ module tone_lane #(
   localparam logic [1:0] CODE_POWER = 2'd2;
   localparam logic [1:0] CODE_ZERO = 2'd3;
 
+  // Tag bits kept per tone, and the position of a kept bit among them
+  function automatic logic [TAGW-1:0] head_mask(input bit odd);
+    head_mask = odd ? TAGW'(TAG_HEAD_ODD) : TAGW'(TAG_HEAD_EVEN);
+  endfunction
+
+  function automatic logic [TAGW-1:0] result_mask(input bit odd);
+    result_mask = odd ? TAGW'(TAG_RESULT_ODD) : TAGW'(TAG_RESULT_EVEN);
+  endfunction
+
+  function automatic int bits_below(input logic [TAGW-1:0] mask, input int position);
+    bits_below = 0;
+    for (int i = 0; i < position; i++) begin
+      bits_below = bits_below + int'(mask[i]);
+    end
+  endfunction
+
   logic accept;
   logic pop;
+  logic pop_q;
+  logic advance;
   logic z_write;
+  logic z_way;
+  logic row_done;
   logic [33:0] z_entry;
+  logic [COUNT_BITS-1:0] reserved;
+  logic [COUNT_BITS-1:0] complete;
 
   assign accept = fe_valid & fe_ready;
+
+  // Tone into the equalizer
+
+  logic tone_valid;
+  logic tone_way;
+  logic [31:0] tone_y;
+  logic [31:0] tone_h;
+  logic [1:0] tone_kind;
+
+  if (PAIRED) begin : g_staging
+    // The first tone of a pair goes straight in and the pair is held for its second. A pair that arrives in
+    // the next cycle replaces it, which leaves the held register full for two cycles.
+    logic [1:0] staged_q;
+    logic held_clk;
+    logic [1:0][31:0] held_y_q;
+    logic [1:0][31:0] held_h_q;
+    logic [1:0][1:0] held_kind_q;
+
+    clock_gate u_held_gate (
+      .clk     (clk),
+      .en      (accept),
+      .test_en (test_en),
+      .gclk    (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_y_q <= fe_y;
+      held_h_q <= fe_h;
+      held_kind_q <= fe_kind;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        staged_q <= 2'd0;
+      end else begin
+        case (staged_q)
+          2'd0: staged_q <= accept ? 2'd1 : 2'd0;
+          2'd1: staged_q <= accept ? 2'd2 : 2'd0;
+          default: staged_q <= 2'd1;
+        endcase
+      end
+    end
+
+    always_comb begin
+      case (staged_q)
+        2'd0: begin
+          tone_y = fe_y[0];
+          tone_h = fe_h[0];
+          tone_kind = fe_kind[0];
+        end
+        2'd1: begin
+          tone_y = held_y_q[1];
+          tone_h = held_h_q[1];
+          tone_kind = held_kind_q[1];
+        end
+        default: begin
+          tone_y = held_y_q[0];
+          tone_h = held_h_q[0];
+          tone_kind = held_kind_q[0];
+        end
+      endcase
+    end
+
+    assign tone_valid = accept || (staged_q != 2'd0);
+    assign tone_way = staged_q == 2'd1;
+    assign fe_ready = ~rst & (reserved != COUNT_BITS'(ROWS)) & (staged_q != 2'd2);
+  end else begin : g_direct
+    assign tone_valid = accept;
+    assign tone_way = 1'b0;
+    assign tone_y = fe_y[0];
+    assign tone_h = fe_h[0];
+    assign tone_kind = fe_kind[0];
+    assign fe_ready = ~rst & (reserved != COUNT_BITS'(ROWS));
+  end
 
   // Equalizer
 
   logic [EQ_LATENCY-1:1] eq_valid_q;
+  logic [EQ_LATENCY-1:1] eq_way_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       eq_valid_q <= '0;
     end else begin
-      eq_valid_q <= {eq_valid_q[EQ_LATENCY-2:1], accept};
+      eq_valid_q <= {eq_valid_q[EQ_LATENCY-2:1], tone_valid};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    eq_way_q <= {eq_way_q[EQ_LATENCY-2:1], tone_way};
   end
 
   // Stage 0: input registers. Unused tones take Y in place of H, so both P_H and the real part of N
@@ -74,9 +181,9 @@ module tone_lane #(
   logic [1:0] kind_in_q;
 
   always_ff @(posedge clk) begin
-    y_q <= fe_y;
-    h_q <= fe_kind == 2'd2 ? fe_y : fe_h;
-    kind_in_q <= fe_kind;
+    y_q <= tone_y;
+    h_q <= tone_kind == KIND_UNUSED ? tone_y : tone_h;
+    kind_in_q <= tone_kind;
   end
 
   // Stage 1: carry-save P_H and N = Y conj(H), coarse bit length of H
@@ -211,8 +318,8 @@ module tone_lane #(
 
   always_comb begin
     case (kind_q[2])
-      2'd1: code = power_zero ? CODE_ZERO : CODE_SLICE;
-      2'd2: code = CODE_POWER;
+      KIND_SLICE: code = power_zero ? CODE_ZERO : CODE_SLICE;
+      KIND_UNUSED: code = CODE_POWER;
       default: code = CODE_PASS;
     endcase
   end
@@ -355,6 +462,8 @@ module tone_lane #(
   assign equalized_i = shift_saturate(scaled_i_q, shift_q);
   assign equalized_q = shift_saturate(scaled_q_q, shift_q);
   assign z_write = eq_valid_q[EQ_LATENCY-1];
+  assign z_way = PAIRED ? eq_way_q[EQ_LATENCY-1] : 1'b0;
+  assign row_done = z_write && (z_way == PAIRED);
 
   always_comb begin
     if (code_q[DIV_LAST+2] == CODE_POWER) begin
@@ -366,115 +475,271 @@ module tone_lane #(
 
   // FIFO
 
-  logic [SIDE_WIDTH-1:0] side_mem [0:FIFO_DEPTH-1];
-  logic [33:0] data_mem [0:FIFO_DEPTH-1];
-  logic [FIFO_DEPTH-1:0] write_slot;
-  logic [FIFO_DEPTH-1:0] z_slot;
-  logic [FIFO_DEPTH-1:0] read_slot;
-  logic [FIFO_DEPTH-1:0] next_slot;
-  logic [5:0] reserved;
-  logic [5:0] complete;
-  logic [SIDE_WIDTH-1:0] side_entry;
-  logic [SIDE_WIDTH-1:0] head_side;
-  logic [33:0] head_data;
-  logic [SIDE_WIDTH-1:0] side_read;
-  logic [33:0] data_read;
+  logic [ROWS-1:0] write_slot;
+  logic [ROWS-1:0] z_slot;
+  logic [ROWS-1:0] read_slot;
+  logic [ROWS-1:0] next_slot;
+  logic side_take;
+  logic side_load;
+  logic side_clk [ROWS];
+  logic data_clk [ROWS][WAYS];
+  logic head_side_clk;
 
-  assign side_entry = {fe_tag, fe_mod};
   assign pop = be_go & hd_valid;
-  assign next_slot = {read_slot[FIFO_DEPTH-2:0], read_slot[FIFO_DEPTH-1]};
+  assign next_slot = {read_slot[ROWS-2:0], read_slot[ROWS-1]};
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < FIFO_DEPTH; i++) begin
-      if (accept && write_slot[i]) begin
-        side_mem[i] <= side_entry;
+  // A paired lane keeps the popped pair in its head for one more cycle, for the second tone's back end.
+  if (PAIRED) begin : g_hold_head
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pop_q <= 1'b0;
+      end else begin
+        pop_q <= pop;
       end
-      if (z_write && z_slot[i]) begin
-        data_mem[i] <= z_entry;
-      end
+    end
+
+    assign advance = pop_q;
+  end else begin : g_pop_head
+    assign pop_q = 1'b0;
+    assign advance = pop;
+  end
+
+  // Row write gates
+  for (genvar i = 0; i < ROWS; i++) begin : g_row_gate
+    clock_gate u_side_gate (
+      .clk     (clk),
+      .en      (accept && write_slot[i]),
+      .test_en (test_en),
+      .gclk    (side_clk[i])
+    );
+
+    for (genvar w = 0; w < WAYS; w++) begin : g_data
+      clock_gate u_data_gate (
+        .clk     (clk),
+        .en      (z_write && (z_way == w) && z_slot[i]),
+        .test_en (test_en),
+        .gclk    (data_clk[i][w])
+      );
     end
   end
 
   // Slot pointers and counts
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_slot <= FIFO_DEPTH'(1);
-      z_slot <= FIFO_DEPTH'(1);
-      read_slot <= FIFO_DEPTH'(1);
+      write_slot <= ROWS'(1);
+      z_slot <= ROWS'(1);
+      read_slot <= ROWS'(1);
       reserved <= '0;
       complete <= '0;
     end else begin
       if (accept) begin
-        write_slot <= {write_slot[FIFO_DEPTH-2:0], write_slot[FIFO_DEPTH-1]};
+        write_slot <= {write_slot[ROWS-2:0], write_slot[ROWS-1]};
       end
-      if (z_write) begin
-        z_slot <= {z_slot[FIFO_DEPTH-2:0], z_slot[FIFO_DEPTH-1]};
+      if (row_done) begin
+        z_slot <= {z_slot[ROWS-2:0], z_slot[ROWS-1]};
       end
-      if (pop) begin
+      if (advance) begin
         read_slot <= next_slot;
       end
-      reserved <= reserved + 6'(accept) - 6'(pop);
-      complete <= complete + 6'(z_write) - 6'(pop);
+      reserved <= reserved + COUNT_BITS'(accept) - COUNT_BITS'(advance);
+      complete <= complete + COUNT_BITS'(row_done) - COUNT_BITS'(advance);
     end
   end
 
-  // Head register, always equal to the slot at read_slot
-  always_comb begin
-    side_read = '0;
-    data_read = '0;
-    for (int i = 0; i < FIFO_DEPTH; i++) begin
-      side_read = side_read | ({SIDE_WIDTH{next_slot[i]}} & side_mem[i]);
-      data_read = data_read | ({34{next_slot[i]}} & data_mem[i]);
+  // The head registers always equal the row at read_slot. A row written while it is the head, or in the
+  // cycle that it becomes the head, is taken from the write.
+  assign side_take = accept && (reserved == COUNT_BITS'(advance));
+  assign side_load = advance || (accept && (reserved == '0));
+
+  clock_gate u_head_side_gate (
+    .clk     (clk),
+    .en      (side_load),
+    .test_en (test_en),
+    .gclk    (head_side_clk)
+  );
+
+  logic [MOD_BITS-1:0] head_mod [WAYS];
+  logic [33:0] head_data [WAYS];
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_way
+    localparam bit ODD = ODD_TONES ^ (w == 1);
+    localparam logic [TAGW-1:0] HEAD_MASK = head_mask(ODD);
+    localparam logic [TAGW-1:0] RESULT_MASK = result_mask(ODD);
+    localparam logic [TAGW-1:0] KEEP_MASK = HEAD_MASK | RESULT_MASK;
+    localparam int KEEP_BITS = bits_below(KEEP_MASK, TAGW);
+    localparam int RESULT_BITS = bits_below(RESULT_MASK, TAGW);
+
+    logic [KEEP_BITS-1:0] tag_entry;
+    logic [MOD_BITS-1:0] mod_entry;
+    logic [KEEP_BITS-1:0] tag_row [ROWS];
+    logic [MOD_BITS-1:0] mod_row [ROWS];
+    logic [33:0] data_row [ROWS];
+    logic [KEEP_BITS-1:0] tag_read;
+    logic [MOD_BITS-1:0] mod_read;
+    logic [33:0] data_read;
+    logic [KEEP_BITS-1:0] head_tag_q;
+    logic [MOD_BITS-1:0] head_mod_q;
+    logic [33:0] head_data_q;
+    logic [MOD_BITS-1:0] mod_next;
+    logic [33:0] data_next;
+    logic data_write;
+    logic data_take;
+    logic data_load;
+    logic mod_clk;
+    logic head_data_clk;
+    logic [RESULT_BITS-1:0] result_tag;
+    logic [RESULT_BITS-1:0] result_tag_q [1:BACK_LATENCY];
+
+    // Codes 7 to 15 slice as BPSK, like code 0
+    assign mod_entry = fe_mod[w] > 4'd6 ? '0 : fe_mod[w][MOD_BITS-1:0];
+
+    for (genvar b = 0; b < TAGW; b++) begin : g_tag
+      if (KEEP_MASK[b]) begin : g_kept
+        assign tag_entry[bits_below(KEEP_MASK, b)] = fe_tag[w][b];
+      end
+      if (HEAD_MASK[b]) begin : g_head
+        assign hd_tag[w][b] = head_tag_q[bits_below(KEEP_MASK, b)];
+      end else begin : g_head_zero
+        assign hd_tag[w][b] = 1'b0;
+      end
+      if (RESULT_MASK[b]) begin : g_result
+        assign result_tag[bits_below(RESULT_MASK, b)] = head_tag_q[bits_below(KEEP_MASK, b)];
+        assign out_tag[w][b] = result_tag_q[BACK_LATENCY][bits_below(RESULT_MASK, b)];
+      end else begin : g_result_zero
+        assign out_tag[w][b] = 1'b0;
+      end
+    end
+
+    // Rows
+    for (genvar i = 0; i < ROWS; i++) begin : g_row
+      logic [KEEP_BITS-1:0] tag_q;
+      logic [MOD_BITS-1:0] mod_q;
+      logic [33:0] data_q;
+
+      always_ff @(posedge side_clk[i]) begin
+        tag_q <= tag_entry;
+        mod_q <= mod_entry;
+      end
+
+      always_ff @(posedge data_clk[i][w]) begin
+        data_q <= z_entry;
+      end
+
+      assign tag_row[i] = tag_q;
+      assign mod_row[i] = mod_q;
+      assign data_row[i] = data_q;
+    end
+
+    always_comb begin
+      tag_read = '0;
+      mod_read = '0;
+      data_read = '0;
+      for (int i = 0; i < ROWS; i++) begin
+        tag_read = tag_read | ({KEEP_BITS{next_slot[i]}} & tag_row[i]);
+        mod_read = mod_read | ({MOD_BITS{next_slot[i]}} & mod_row[i]);
+        data_read = data_read | ({34{next_slot[i]}} & data_row[i]);
+      end
+    end
+
+    // Head of this way
+    assign data_write = z_write && (z_way == w);
+    assign data_take = data_write && (complete == COUNT_BITS'(advance));
+
+    always_ff @(posedge head_side_clk) begin
+      head_tag_q <= side_take ? tag_entry : tag_read;
+    end
+
+    // The first way's modulation and data take the second way's at a paired pop, so the back end reads one way.
+    if (PAIRED && w == 0) begin : g_shift
+      assign mod_next = pop ? head_mod[1] : (side_take ? mod_entry : mod_read);
+      assign data_next = pop ? head_data[1] : (data_take ? z_entry : data_read);
+      assign data_load = advance || (data_write && (complete == '0)) || pop;
+
+      clock_gate u_head_mod_gate (
+        .clk     (clk),
+        .en      (side_load || pop),
+        .test_en (test_en),
+        .gclk    (mod_clk)
+      );
+    end else begin : g_stay
+      assign mod_next = side_take ? mod_entry : mod_read;
+      assign data_next = data_take ? z_entry : data_read;
+      assign data_load = advance || (data_write && (complete == '0));
+      assign mod_clk = head_side_clk;
+    end
+
+    always_ff @(posedge mod_clk) begin
+      head_mod_q <= mod_next;
+    end
+
+    clock_gate u_head_data_gate (
+      .clk     (clk),
+      .en      (data_load),
+      .test_en (test_en),
+      .gclk    (head_data_clk)
+    );
+
+    always_ff @(posedge head_data_clk) begin
+      head_data_q <= data_next;
+    end
+
+    assign head_mod[w] = head_mod_q;
+    assign head_data[w] = head_data_q;
+
+    // Result tags, taken from the head in the cycle of the pair's last tone
+    always_ff @(posedge clk) begin
+      result_tag_q[1] <= result_tag;
+      for (int i = 2; i <= BACK_LATENCY; i++) begin
+        result_tag_q[i] <= result_tag_q[i-1];
+      end
     end
   end
 
+  assign hd_valid = (complete != '0) && !pop_q;
+
+  // The feed's credits and pacing must leave room for every pair that it sends
   always_ff @(posedge clk) begin
-    if (pop) begin
-      if (accept && reserved == 6'd1) begin
-        head_side <= side_entry;
-      end else begin
-        head_side <= side_read;
-      end
-      if (z_write && complete == 6'd1) begin
-        head_data <= z_entry;
-      end else begin
-        head_data <= data_read;
-      end
-    end else begin
-      if (accept && reserved == 6'd0) begin
-        head_side <= side_entry;
-      end
-      if (z_write && complete == 6'd0) begin
-        head_data <= z_entry;
-      end
+    if (!rst) begin
+      assert (!fe_valid || fe_ready) else $error("tone_lane: a tone arrived with no room for it");
     end
   end
-
-  assign fe_ready = ~rst & (reserved != 6'(FIFO_DEPTH));
-  assign hd_valid = complete != 6'd0;
-  assign hd_tag = head_side[SIDE_WIDTH-1:4];
 
   // Back end
 
   logic [BACK_LATENCY:1] back_valid_q;
-  logic [TAGW-1:0] back_tag_q [1:BACK_LATENCY];
   logic [1:0] back_code_q [1:BACK_LATENCY];
   logic [31:0] power_pass_q [1:BACK_LATENCY];
+  logic [31:0] slot_phasor;
+  logic [33:0] slot_data;
+  logic [MOD_BITS-1:0] slot_mod;
+
+  assign slot_data = head_data[0];
+  assign slot_mod = head_mod[0];
+
+  if (PAIRED) begin : g_second_phasor
+    logic [31:0] phasor_q;
+
+    always_ff @(posedge clk) begin
+      phasor_q <= be_phasor[PAIRED];
+    end
+
+    assign slot_phasor = pop_q ? phasor_q : be_phasor[0];
+  end else begin : g_first_phasor
+    assign slot_phasor = be_phasor[0];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       back_valid_q <= '0;
     end else begin
-      back_valid_q <= {back_valid_q[BACK_LATENCY-1:1], pop};
+      back_valid_q <= {back_valid_q[BACK_LATENCY-1:1], advance};
     end
   end
 
   always_ff @(posedge clk) begin
-    back_tag_q[1] <= head_side[SIDE_WIDTH-1:4];
-    back_code_q[1] <= head_data[33:32];
-    power_pass_q[1] <= head_data[31:0];
+    back_code_q[1] <= slot_data[33:32];
+    power_pass_q[1] <= slot_data[31:0];
     for (int i = 2; i <= BACK_LATENCY; i++) begin
-      back_tag_q[i] <= back_tag_q[i-1];
       back_code_q[i] <= back_code_q[i-1];
       power_pass_q[i] <= power_pass_q[i-1];
     end
@@ -494,8 +759,8 @@ module tone_lane #(
     .WIDTH(33),
     .ADDEND(33'd8192)
   ) u_rotate_real (
-    .a({be_phasor[31:16], be_phasor[15:0]}),
-    .b({head_data[31:16], head_data[15:0]}),
+    .a({slot_phasor[31:16], slot_phasor[15:0]}),
+    .b({slot_data[31:16], slot_data[15:0]}),
     .negate(2'b00),
     .addend('0),
     .sum(rotate_real_sum),
@@ -510,8 +775,8 @@ module tone_lane #(
     .WIDTH(33),
     .ADDEND(33'd8192)
   ) u_rotate_imag (
-    .a({be_phasor[31:16], be_phasor[15:0]}),
-    .b({head_data[15:0], head_data[31:16]}),
+    .a({slot_phasor[31:16], slot_phasor[15:0]}),
+    .b({slot_data[15:0], slot_data[31:16]}),
     .negate(2'b10),
     .addend('0),
     .sum(rotate_imag_sum),
@@ -522,14 +787,14 @@ module tone_lane #(
   logic [32:0] rotate_real_carry_q;
   logic [32:0] rotate_imag_sum_q;
   logic [32:0] rotate_imag_carry_q;
-  logic [3:0] mod_q [1:2];
+  logic [MOD_BITS-1:0] mod_q [1:2];
 
   always_ff @(posedge clk) begin
     rotate_real_sum_q <= rotate_real_sum;
     rotate_real_carry_q <= rotate_real_carry;
     rotate_imag_sum_q <= rotate_imag_sum;
     rotate_imag_carry_q <= rotate_imag_carry;
-    mod_q[1] <= head_side[3:0];
+    mod_q[1] <= slot_mod;
     mod_q[2] <= mod_q[1];
   end
 
@@ -549,7 +814,7 @@ module tone_lane #(
   always_ff @(posedge clk) begin
     derotated_i_q <= round14_sat16(rotate_real_sum_q + rotate_real_carry_q);
     derotated_q_q <= round14_sat16(rotate_imag_sum_q + rotate_imag_carry_q);
-    gain_q <= grid_gain(mod_q[1]);
+    gain_q <= grid_gain({1'b0, mod_q[1]});
   end
 
   // Stage 3: carry-save u = W G + 2^13, slicer limits
@@ -598,7 +863,7 @@ module tone_lane #(
   logic [5:0] edge_q;
   logic bpsk_q;
 
-  assign grid_edge = grid_max(mod_q[2]);
+  assign grid_edge = grid_max({1'b0, mod_q[2]});
 
   always_ff @(posedge clk) begin
     grid_real_sum_q <= grid_real_sum;
@@ -606,7 +871,7 @@ module tone_lane #(
     grid_imag_sum_q <= grid_imag_sum;
     grid_imag_carry_q <= grid_imag_carry;
     edge_q <= grid_edge[5:0];
-    bpsk_q <= mod_q[2] == 4'd0 || mod_q[2] >= 4'd7;
+    bpsk_q <= mod_q[2] == '0;
   end
 
   // Stage 4: slice and error. The three sums are u, u - 256 (L - 1) and u + 256 (L - 1) before the shift
@@ -696,15 +961,41 @@ module tone_lane #(
     energy_q <= energy_sum_q + energy_carry_q;
   end
 
+  // Results of the tone that left the back end in this cycle
+  logic [97:0] slot_result;
+  logic [97:0] result [WAYS];
+
+  assign slot_result = {back_code_q[BACK_LATENCY], power_pass_q[BACK_LATENCY], error_i_q[BACK_LATENCY],
+                        error_q_q[BACK_LATENCY], point_i_q[BACK_LATENCY], point_q_q[BACK_LATENCY], energy_q};
+
+  // The first tone of a pair leaves one cycle ahead of the second and waits for it.
+  if (PAIRED) begin : g_first_result
+    logic [97:0] first_q;
+
+    always_ff @(posedge clk) begin
+      first_q <= slot_result;
+    end
+
+    assign result[0] = first_q;
+    assign result[1] = slot_result;
+  end else begin : g_one_result
+    assign result[0] = slot_result;
+  end
+
   assign out_valid = back_valid_q[BACK_LATENCY];
-  assign out_tag = back_tag_q[BACK_LATENCY];
-  assign out_kind = back_code_q[BACK_LATENCY] == CODE_ZERO ? CODE_SLICE : back_code_q[BACK_LATENCY];
-  assign out_zero = back_code_q[BACK_LATENCY] == CODE_ZERO;
-  assign out_e_i = error_i_q[BACK_LATENCY];
-  assign out_e_q = error_q_q[BACK_LATENCY];
-  assign out_d_i = point_i_q[BACK_LATENCY];
-  assign out_d_q = point_q_q[BACK_LATENCY];
-  assign out_e_pow = energy_q;
-  assign out_y_pow = power_pass_q[BACK_LATENCY];
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_out
+    logic [1:0] result_code;
+
+    assign result_code = result[w][97:96];
+    assign out_kind[w] = result_code == CODE_ZERO ? CODE_SLICE : result_code;
+    assign out_zero[w] = result_code == CODE_ZERO;
+    assign out_y_pow[w] = result[w][95:64];
+    assign out_e_i[w] = result[w][63:52];
+    assign out_e_q[w] = result[w][51:40];
+    assign out_d_i[w] = result[w][39:32];
+    assign out_d_q[w] = result[w][31:24];
+    assign out_e_pow[w] = result[w][23:0];
+  end
 
 endmodule

@@ -877,6 +877,8 @@ module evm_slice_tb;
     return 1'b0;
   endfunction
 
+  bit accepted_prev = 1'b0;
+
   always @(posedge clk) begin
     bit must_low;
     bit may_low;
@@ -907,16 +909,21 @@ module evm_slice_tb;
         must_low = 1'b1;
         why = "in the hold state";
       end
+      else if (lanes == 1 && accepted_prev && rst_n) begin
+        must_low = 1'b1;
+        why = "in the cycle after an accepted beat with one lane";
+      end
       if (must_low && tone_ready) fail({"tone_ready is high ", why});
       readout_wait = offer_data_first && tone_valid && offer_frame > 0
                      && (records_taken < offer_frame || cycle < record_done_cycle[offer_frame - 1] + 4);
       may_low = reset_window || ctrl_window || enable_low || hold_expected || access_window(REG_TM_DATA, 1'b0)
-                || readout_wait || lane_lag > 0;
+                || readout_wait || lane_lag > 0 || (lanes == 1 && accepted_prev);
       if (lane_lag > 0 && !(tone_valid && tone_ready)) lane_lag--;
       if (strict_ready && !tone_ready && !may_low)
         fail($sformatf("tone_ready is low with none of the specification's causes: beat %0d of the case offered (frame %0d symbol %0d beat %0d), %0d frame records taken, DMA ready",
                        offer_index, offer_track.frame, offer_track.sym, offer_track.pos, records_taken));
     end
+    accepted_prev = tone_valid && tone_ready;
   end
 
   // ------------------------------------------------------------------
