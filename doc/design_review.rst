@@ -4,7 +4,9 @@ Design review
 The architecture was reviewed before any design work by working concrete cases through it and recomputing its
 budgets. Rows R1 to R15 are the faults found there, and rows S1 to S3 come from a second review. Each row gives the
 failing case, its severity, the fix now in the specification (or the reason for none) and the testbench run or flow
-check that covers it. The testbench runs are named by their ``+test`` argument.
+check that covers it. The testbench runs are named by their ``+test`` argument, and all twelve pass on the RTL
+as committed. Rows W1 to W3 are weaknesses that the reference model, trial synthesis and placement showed later;
+they are open.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +138,24 @@ check that covers it. The testbench runs are named by their ``+test`` argument.
      - Unused tones are not equalized. Their raw power P_Y is summed and reported against the occupied tones' mean
        P_H (frame record beats 1 to 3).
      - unused
+   * - W1
+     - The extra legacy tones are estimated from L-SIG and RL-SIG as received, so the estimate carries those symbols'
+       common phase. U-SIG and EHT-SIG derotate by their own pilots' phase, which leaves the L-SIG/RL-SIG phase on
+       the extra tones as error (about -12 dB of U-SIG EVM with a random legacy phase, found by the reference model).
+     - Serious
+     - Open. The fix is to derotate the L-SIG and RL-SIG samples by their symbol's phasor before they are averaged,
+       which moves that estimate to lane time. The cases keep the legacy phase drift under 0.02 rad per symbol.
+     - legacy (with the small drift only)
+   * - W2
+     - Trial synthesis gave 163,309 cells at LANES = 2 against the plan's 50,000 (each lane about 34,300 cells for
+       about 16 wide products and a 40-tone FIFO), over the size check's 150,000.
+     - Serious
+     - LANES = 1 (124,310 cells), so a symbol takes 4,096 cycles and the locked throughput goal of 2,048 is missed;
+       it stands as an open item.
+     - runs T1 and P1; workload
+   * - W3
+     - Placed timing at the slow corner is -883.5 ps: the per-RU sum adds 64 bits, detects saturation and raises
+       the interrupt in one cycle from a macro at the far end of the arm, and wide queue selects drive 400 loads.
+     - Serious
+     - Open: pipeline those paths in the RTL and map adders with ABC's speed script.
+     - run P1

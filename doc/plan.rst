@@ -213,8 +213,38 @@ because every training symbol is scaled by 1/N, with rounding, before it is adde
 Access schedules
 ~~~~~~~~~~~~~~~~
 
-The per-group slot tables follow from the RTL design, and they are listed here group by group with the stream
-that owns each even and odd cycle, for reads and for writes.
+The input side owns the even cycles of every shared group and the lanes the odd ones. The table gives who uses
+each slot, as the RTL is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Even cycles
+     - Odd cycles
+   * - CB
+     - ``tone_input`` writes one word per two cycles
+     - ``lane_feed`` reads one word per two cycles (per four with LANES = 1)
+   * - CE
+     - ``input_fetch`` reads the word of the next beat ahead for the tracker and the estimator; estimator writes take
+       the same slot when the banks differ, and give way to the read when they do not
+     - ``lane_feed`` reads the word that goes with each CB word
+   * - TM
+     - the input side's read-ahead, the clearing sweep, and an APB access while no frame is active
+     - ``lane_feed`` reads the word that goes with each CB word
+   * - ES
+     - ``accum`` reads a word of per-tone sums (two pairs make a word), and the readout reads
+     - ``accum`` writes the word back, and the readout writes zero
+   * - RU bank 0
+     - ``pilot_track`` reads and writes a phasor half (read-modify-write)
+     - ``phasor_fetch`` reads the phasor of each run of one RU
+   * - RU bank 1
+     - ``accum`` only: each run's sum is queued at its end and added into the RU's word; the readout reads one word
+       per cycle and clears it
+     - as the even cycles
+
+With one ``accum`` stream on ES and RU bank 1 the slots are shared in time rather than by owner, so a read and its
+write-back never meet another request.
 
 Latency and throughput
 ----------------------
@@ -229,7 +259,29 @@ lanes' front end equalizes ahead into its FIFO and only derotation and slicing w
 Latency budget
 ~~~~~~~~~~~~~~
 
-The stage-by-stage budget follows from the RTL pipeline depths, and it is listed here against the 40-cycle bound.
+The fixed depths come from the arithmetic modules' latency constants, and the total was measured at the ports by
+the testbench's latency run. The rest of the measured total is spent in the input register, the RU sum, the phasor
+table or its bypass, the issue of the head pair and the result formatter, which were not timed one by one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Pilot product Y conj(H) p (``PILOT_PRODUCT_LATENCY``)
+     - 2
+   * - Phasor: bit length, shift, power, square root, reciprocal, scaling (``PHASOR_LATENCY``)
+     - 20
+   * - Back end: derotation, grid gain, slicer, error (``LANE_BACK_LATENCY``; one more with the paired lane)
+     - 6 (7)
+   * - Input register, RU sum, phasor table or bypass, issue, result formatter
+     - the remainder
+   * - Measured total, latency case (bench ``+test=latency``)
+     - 31 with LANES = 2, 36 with LANES = 1
+
+With LANES = 1 the lane takes one tone per cycle, so the tones ahead of a symbol's first sliced tone cost twice the
+cycles; the measured total keeps 4 cycles of margin for a first data tone at tone 12, as in the latency case. A
+tone map whose first sliced tone lies further in would read more.
 
 Throughput
 ~~~~~~~~~~
@@ -241,6 +293,12 @@ as ``symbol_cycles``, the cycles from the first accepted beat to the last divide
 several back-to-back frames with the DMA always ready and the trace off. With ``LANES = 1`` a beat would be taken
 every second cycle and a symbol would take 4,096 cycles. The locked throughput goal of 2,048 is set for
 ``LANES = 2``, and it follows the lane count chosen at trial synthesis.
+
+Trial synthesis (run T1 in runs/) gave 163,309 cells at LANES = 2, over the size check's 150,000 and far from the
+planned 50,000, so the block is built with LANES = 1 (124,310 cells in run P1). One tone lane then serves both tones
+of every pair, one tone per cycle, the input takes at most one beat in two cycles, and the workload run reads
+``symbol_cycles`` 4,096. The locked goal of 2,048 stands as an open item, since it was set for the planned two
+lanes.
 
 Channel-estimate interlock and frame-end readout
 ------------------------------------------------
