@@ -94,7 +94,7 @@ picture:
 	python3 scripts/layout_picture.py $(BUILD_DIR)/layout_dump.txt $(BUILD_DIR)/layout.png
 
 # The landing checks
-ci: model-check function ci-place early check-floorplan
+ci: model-check xcheck function ci-place early check-floorplan
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -122,7 +122,7 @@ to ``apb_clk`` (10 ns), which is asynchronous to ``clk``.
 
 Both streams follow the usual valid/ready rules: a source holds its beat and ``valid`` until the beat is taken,
 and ``ready`` may change in any cycle. The slice never lowers ``res_valid`` or changes ``res_data`` before the beat
-is taken.
+is taken, and ``res_last`` is low while ``res_valid`` is low.
 
 Port timing is referenced to the mean arrival of ``clk`` at the slice's registers, because the FFT engine's tree
 and ours are matched at the handoff. A tone input changes at most 330 ps after that mean edge, a result output must

@@ -190,7 +190,7 @@ module result_out
 
   assign res_valid = out_valid_q;
   assign res_data = out_data_q;
-  assign res_last = out_last_q;
+  assign res_last = out_valid_q && out_last_q;
   assign ev_frame_done = out_valid_q && res_ready && out_frame_end_q;
   assign busy = stored_valid || out_valid_q || skid_valid_q;
 
