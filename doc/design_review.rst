@@ -5,7 +5,7 @@ The architecture was reviewed before any design work by working concrete cases t
 budgets. Rows R1 to R15 are the faults found there, and rows S1 to S3 come from a second review. Each row gives the
 failing case, its severity, the fix now in the specification (or the reason for none) and the testbench run or flow
 check that covers it. The testbench runs are named by their ``+test`` argument, and all twelve pass on the RTL
-as committed. Rows W1 to W3 are weaknesses that the reference model, trial synthesis and placement showed later;
+as committed. Rows W1 to W4 are weaknesses that the reference model, trial synthesis and placement showed later;
 they are open.
 
 .. list-table::
@@ -159,3 +159,12 @@ they are open.
      - Serious
      - Open: pipeline those paths in the RTL and map adders with ABC's speed script.
      - run P1
+   * - W4
+     - With LANES = 1 the lane steps one tone per cycle through the unused tones ahead of a symbol's first data tone,
+       so the data-field latency is about 24 cycles plus that tone's index: 38 for tone 14, 40 for tone 16, 44 for
+       tone 20 (measured on variants of the latency case). A tone map whose lowest RU starts above tone 16 misses
+       the 40-cycle bound.
+     - Serious
+     - Open. The fix is to let the lane pass tones that need no phasor before the phasor arrives, or to start the
+       symbol's front end at its first occupied tone.
+     - latency (RU 0 at tone 16, exactly 40 cycles)

@@ -185,6 +185,7 @@ class FrameSpec:
     full_scale: bool = False
     phase_spread: float = 0.25
     ru_phases: dict = None
+    ru_gains: dict = None
     legacy_phases: list = None
     per_tone_snr: bool = False
     leakage_tones: tuple = ()
@@ -227,10 +228,10 @@ def build_frame(spec, config, tone_map):
         leakage[tone] = amplitude * (0.05 * math.exp(-(distance - 1) / 4.0) + 0.003)
 
     sent = {"legacy": [], "data": [], "channel": channel, "amplitude": amplitude,
-            "legacy_phases": [], "ru_phases": []}
+            "legacy_phases": [], "ru_phases": [], "pilot_parts": []}
     symbols = []
 
-    def receive(values, phase_of=None, leak=False):
+    def receive(values, phase_of=None, leak=False, gain_of=None, pilot_parts=None):
         tones = []
         for tone in range(model.TONES):
             value = values.get(tone)
@@ -239,9 +240,15 @@ def build_frame(spec, config, tone_map):
                 continue
             rotation = cmath.exp(1j * phase_of(tone)) if phase_of else 1.0
             received = amplitude * channel[tone] * value * rotation
+            if gain_of:
+                received *= gain_of(tone)
             if leak and tone in leakage:
                 received += leakage[tone] * cmath.exp(1j * rng.uniform(-math.pi, math.pi))
-            received += source.gauss_complex(sigma[tone])
+            noise = source.gauss_complex(sigma[tone])
+            # Pilot signal and noise apart, so that a gain search can rebuild the pilot sums
+            if pilot_parts is not None and tone_map.kind(tone) in (model.TYPE_PILOT, model.TYPE_LAST_PILOT):
+                pilot_parts[tone] = (received, noise)
+            received += noise
             tones.append(quantize(received))
         return tones
 
@@ -321,7 +328,12 @@ def build_frame(spec, config, tone_map):
                 values[tone] = 0.0
         sent["data"].append(points)
         sent["ru_phases"].append(phases)
-        symbols.append(receive(values, lambda tone, phases=phases: phases.get(tone_map.ru_of(tone), 0.0), leak=True))
+        gains = {ru: spec.ru_gains.get((index, ru), 1.0) for ru in tone_map.rus} if spec.ru_gains else None
+        parts = {}
+        sent["pilot_parts"].append(parts)
+        symbols.append(receive(values, lambda tone, phases=phases: phases.get(tone_map.ru_of(tone), 0.0), leak=True,
+                               gain_of=(lambda tone, gains=gains: gains.get(tone_map.ru_of(tone), 1.0)) if gains else None,
+                               pilot_parts=parts))
 
     beats = []
     last_symbol = len(symbols) - 1
@@ -336,6 +348,58 @@ def build_frame(spec, config, tone_map):
                 frame_end=int(number == last_symbol and pair == model.BEATS_PER_SYMBOL - 1),
                 data=data))
     return beats, sent
+
+
+def near_integer_quotient(root, margin=32):
+    """True when (2^30 - 1) / root lies within margin / root of an integer."""
+    remainder = ((1 << 30) - 1) % root
+    return remainder < margin or root - remainder <= margin
+
+
+def phasor_root(pilot_sum):
+    largest = max(abs(pilot_sum[0]), abs(pilot_sum[1]))
+    if largest == 0:
+        return 0
+    bits = largest.bit_length()
+    if bits < 15:
+        norm = [value << (15 - bits) for value in pilot_sum]
+    else:
+        norm = [value >> (bits - 15) for value in pilot_sum]
+    return math.isqrt(norm[0] ** 2 + norm[1] ** 2)
+
+
+def tune_pilot_gains(spec, config, tone_map, registers, step=1e-5, reach=20000):
+    """Per-RU gains of the data symbols, each moved from a random start until the RU's phasor divides by a
+    root r whose reciprocal has a remainder near 0 or r, where a division step error shows."""
+    rng = random.Random(spec.seed + 50000)
+    beats, sent = build_frame(spec, config, tone_map)
+    estimate = model.EvmSlice(registers)
+    estimate.run(beats)
+    gains = {}
+    for index in range(spec.data_symbols):
+        polarity = model.POLARITY[(config.legacy_symbols + index) % 127]
+        parts = sent["pilot_parts"][index]
+        for ru in sorted(tone_map.rus):
+            pilots = [(parts[tone], estimate.channel(tone), polarity * tone_map.sign(tone) < 0)
+                      for tone in tone_map.rus[ru]["pilots"]]
+            start = rng.uniform(0.9, 1.1)
+            gains[(index, ru)] = start
+            for offset in range(reach):
+                gain = start + (offset // 2 + 1) * step * (1 if offset % 2 else -1)
+                total_i = 0
+                total_q = 0
+                for (signal, noise), channel, negate in pilots:
+                    received = signal
+                    received *= gain
+                    received += noise
+                    product = model.pilot_product(quantize(received), channel, negate)
+                    total_i += product[0]
+                    total_q += product[1]
+                root = phasor_root((total_i, total_q))
+                if root and near_integer_quotient(root):
+                    gains[(index, ru)] = gain
+                    break
+    return gains
 
 
 def symbol_offset(config, field_kind, index):
@@ -663,15 +727,24 @@ def case_workload():
     return case
 
 
+def latency_map(seed):
+    """The workload map with RU 0 four tones shorter at its low edge, so the first data tone is tone 16."""
+    tone_map = workload_map(seed, unallocated=(0,))
+    tone_map.place(0, [segment_tones(SEGMENT_CENTRES[0])[4:]], 6, pilot_count=16)
+    return tone_map
+
+
 def case_latency():
-    tone_map = workload_map(101)
+    tone_map = latency_map(101)
     case = new_case("latency",
-                    "One frame with symbol records on and the trace on tones 8 to 40, a short window that "
-                    "holds the first sliced tone of every legacy and data symbol (tone 24 in L-SIG and "
-                    "RL-SIG, the extra tone 16 in U-SIG and EHT-SIG, tone 12 in the data field).",
+                    "One frame of four data symbols with symbol records on and the trace on tones 8 to 40, a "
+                    "short window that holds the first sliced tone of every legacy and data symbol (tone 24 in "
+                    "L-SIG and RL-SIG, the extra tone 16 in U-SIG and EHT-SIG, tone 16 in the data field). "
+                    "RU 0 starts at tone 16 rather than 12, because the lanes reach the first data tone later "
+                    "when more tones precede it.",
                     tone_map, [cfg(1, 5, 2, sig=1), RESET_CFG, RESET_CFG, RESET_CFG],
                     CTRL_ENABLE | CTRL_SYM_REC | CTRL_TRACE, trace=(40 << 16) | 8)
-    add_frame(case, FrameSpec(port=0, data_symbols=3, seed=2001, snr_db=40.0, ru_snr_db={0: 46.0}), tone_map)
+    add_frame(case, FrameSpec(port=0, data_symbols=4, seed=2001, snr_db=40.0, ru_snr_db={0: 46.0}), tone_map)
     return case
 
 
@@ -681,12 +754,18 @@ def case_ofdma():
                     "Two OFDMA frames: 26-tone RUs of every modulation (and modulation code 12, sliced "
                     "as BPSK), a 484+242 MRU split around another 242-tone RU (RU 40 around RU 41), four "
                     "RUs of two pieces each that are open at once (RUs 50 to 53), a 52+26 MRU and "
-                    "106-tone RUs of BPSK to 4096-QAM. Every RU has its own phase in every data symbol. "
-                    "Symbol records on.",
+                    "106-tone RUs of BPSK to 4096-QAM. Every RU has its own phase and gain in every data "
+                    "symbol. Symbol records on.",
                     tone_map, [cfg(1, 5, 2, sig=1), cfg(2, 5, 4, sig=0), RESET_CFG, RESET_CFG],
                     CTRL_ENABLE | CTRL_SYM_REC)
-    add_frame(case, FrameSpec(port=0, data_symbols=3, seed=3001, snr_db=46.0, phase_spread=0.6), tone_map)
-    add_frame(case, FrameSpec(port=1, data_symbols=2, seed=3002, snr_db=42.0, phase_spread=0.6), tone_map)
+    for port, data_symbols, seed, snr in ((0, 3, 3001, 46.0), (1, 2, 3002, 42.0)):
+        spec = FrameSpec(port=port, data_symbols=data_symbols, seed=seed, snr_db=snr, phase_spread=0.6)
+        spec.ru_gains = tune_pilot_gains(spec, port_config(case.registers.port_cfg[port]), tone_map, case.registers)
+        spec.label = "every RU with its own gain in each data symbol"
+        add_frame(case, spec, tone_map)
+    case.notes.append("Each RU's gain in each data symbol (0.9 to 1.1) is moved in steps of 1e-5 until the "
+                      "root r of its phasor leaves (2^30 - 1) / r within 32 / r of an integer, so the "
+                      "phasor's reciprocal is exercised where its last division steps decide the quotient.")
     return case
 
 
