@@ -204,7 +204,9 @@ the input takes at most one beat in two cycles. ``tone_ready`` is low in these c
   the previous symbol (the address interlock; with LANES = 2 this happens only under result backpressure),
 * at the first beat of a frame's first data symbol, until the previous frame's readout has finished,
 * in the hold state (see ``CTRL.hold_en``),
-* for the cycles in which a tone-map access from APB is carried out (only while no frame is active).
+* for the cycles in which a tone-map access from APB is carried out (only while no frame is active),
+* while five or more finished symbols or frame ends wait for the lanes, which happens only with bursts of aborted
+  frames whose records cannot keep up.
 
 Results
 -------
@@ -437,7 +439,8 @@ symbol. Every ``TM_DATA`` access, read or write, advances ``TM_ADDR`` by 2 and w
 while ``frame_active`` is high ends with ``apb_slverr``, sets ``ERR.tm_refused`` and changes neither the map nor
 ``TM_ADDR``. A tone map loaded with the slice idle is used by every following frame.
 
-``hold_en``: when it is 1, the slice enters the hold state as the last beat of each frame is accepted. It sets
+``hold_en``: when it is 1, the slice enters the hold state as the last beat of each frame is accepted (an aborted
+frame does not enter it). It sets
 ``STATUS.hold`` and ``IRQ_STAT.hold``, keeps ``tone_ready`` low, and counts as not active once the lanes have
 finished the frame, so software can load the next link's map. Writing ``CTRL.release`` leaves the hold state.
 Frames sharing one map leave ``hold_en`` at 0.
@@ -490,7 +493,9 @@ The tone map holds one 16-bit entry per tone and describes the data field. It su
    * - 15
      - training sign s_k: 0 for +1, 1 for -1 (EHT-LTF training sign and pilot sign)
 
-Occupied tones are those of type 1, 2 or 3. An RU's pilots are summed until its last pilot, which must come
+Occupied tones are those of type 1, 2 or 3. A map must also keep the pilot tracker's pace: at most one pilot per
+beat on average (a burst may fill a queue of four), last pilots of RUs at least four cycles apart on average, and
+RU index 255 left out of the data field, since the legacy fields use its phasor entry. An RU's pilots are summed until its last pilot, which must come
 after its other pilots in tone order. At most four RUs may have pilot sums open at once (an RU is open from its
 first pilot to its last); a fifth sets ``ru_overflow``, and its pilots are left out. The pieces of a multiple RU
 share one RU index. An RU with data tones must have a last pilot.
