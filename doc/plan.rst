@@ -222,29 +222,30 @@ each slot, as the RTL is built.
    * - Group
      - Even cycles
      - Odd cycles
-   * - CB
-     - ``tone_input`` writes one word per two cycles
-     - ``lane_feed`` reads one word per two cycles (per four with LANES = 1)
-   * - CE
-     - ``input_fetch`` reads the word of the next beat ahead for the tracker and the estimator; estimator writes take
-       the same slot when the banks differ, and give way to the read when they do not
-     - ``lane_feed`` reads the word that goes with each CB word
+   * - CB (bank = word mod 5)
+     - Input: write one word
+     - Lanes: read one word, including the early read of a symbol's first word
+   * - CE (bank = word mod 4)
+     - Input: read-ahead read, and an estimator write to another bank in the same cycle; the write waits one even
+       slot when the banks match
+     - Lanes: read one word
    * - TM
-     - the input side's read-ahead, the clearing sweep, and an APB access while no frame is active
-     - ``lane_feed`` reads the word that goes with each CB word
-   * - ES
-     - ``accum`` reads a word of per-tone sums (two pairs make a word), and the readout reads
-     - ``accum`` writes the word back, and the readout writes zero
+     - Input: read-ahead during a frame, or the APB access with no frame active (read, then write two even slots
+       later)
+     - Lanes: read one word (data symbols)
+   * - ES (``accum`` only)
+     - Per-tone read; readout read
+     - Per-tone write three cycles after its read; readout clear of the word just read
    * - RU bank 0
-     - ``pilot_track`` reads and writes a phasor half (read-modify-write)
-     - ``phasor_fetch`` reads the phasor of each run of one RU
-   * - RU bank 1
-     - ``accum`` only: each run's sum is queued at its end and added into the RU's word; the readout reads one word
-       per cycle and clears it
-     - as the even cycles
+     - Tracker: read, then write two cycles later (one update per four cycles at most)
+     - Phasor lookup reads
+   * - RU bank 1 (``accum`` only)
+     - Run-sum read
+     - Run-sum write three cycles after the read
 
-With one ``accum`` stream on ES and RU bank 1 the slots are shared in time rather than by owner, so a read and its
-write-back never meet another request.
+During the 256 cycles after a core reset the sweep writes all ES and RU bank 1 banks in every cycle and reads all TM
+banks to count the occupied tones. During a readout RU bank 1 is read in every cycle for the per-RU beats and then
+cleared one word per cycle while the per-tone sums go out.
 
 Latency and throughput
 ----------------------
@@ -259,29 +260,39 @@ lanes' front end equalizes ahead into its FIFO and only derotation and slicing w
 Latency budget
 ~~~~~~~~~~~~~~
 
-The fixed depths come from the arithmetic modules' latency constants, and the total was measured at the ports by
-the testbench's latency run. The rest of the measured total is spent in the input register, the RU sum, the phasor
-table or its bypass, the issue of the head pair and the result formatter, which were not timed one by one.
+The phasor path binds when the RU's last pilot comes in the symbol's last beat. Its depths, from the RTL with
+LANES = 2, are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
+   * - Step after the last beat is accepted
      - Cycles
+   * - Input register S1, pilot register, pilot queue
+     - 3
    * - Pilot product Y conj(H) p (``PILOT_PRODUCT_LATENCY``)
      - 2
+   * - Open-sum table, phasor input
+     - 1
    * - Phasor: bit length, shift, power, square root, reciprocal, scaling (``PHASOR_LATENCY``)
      - 20
-   * - Back end: derotation, grid gain, slicer, error (``LANE_BACK_LATENCY``; one more with the paired lane)
-     - 6 (7)
-   * - Input register, RU sum, phasor table or bypass, issue, result formatter
-     - the remainder
-   * - Measured total, latency case (bench ``+test=latency``)
-     - 31 with LANES = 2, 36 with LANES = 1
+   * - Capture into the phasor queue (the table write is bypassed)
+     - 1
+   * - Back end: derotation, grid gain, slicer, error (``LANE_BACK_LATENCY``; 7 with the paired lane)
+     - 6
+   * - Output register
+     - 1
+   * - Total
+     - 34
+
+The equalizer does not add to it, because the front end reads a symbol's first word early and equalizes ahead into
+the lane's FIFO (1 cycle of handoff, up to 3 for the read, 14 for the equalizer, then 1 cycle per pair ahead of the
+first sliced tone). The testbench's latency run measured 31 cycles worst with LANES = 2 and 40 with LANES = 1 on
+its case, whose first data tone is tone 16.
 
 With LANES = 1 the lane takes one tone per cycle, so the tones ahead of a symbol's first sliced tone cost twice the
-cycles; the measured total keeps 4 cycles of margin for a first data tone at tone 12, as in the latency case. A
-tone map whose first sliced tone lies further in would read more.
+cycles, about 24 plus the index of the first data tone, so a tone map whose lowest RU starts above tone 16 misses
+the bound (review row W4).
 
 Throughput
 ~~~~~~~~~~
