@@ -287,7 +287,7 @@ LANES = 2, are:
 
 The equalizer does not add to it, because the front end reads a symbol's first word early and equalizes ahead into
 the lane's FIFO (1 cycle of handoff, up to 3 for the read, 14 for the equalizer, then 1 cycle per pair ahead of the
-first sliced tone). The testbench's latency run measured 31 cycles worst with LANES = 2 and 40 with LANES = 1 on
+first sliced tone). The testbench's latency run measured 33 cycles worst with LANES = 2 and 40 with LANES = 1 on
 its case, whose first data tone is tone 16.
 
 With LANES = 1 the lane takes one tone per cycle, so the tones ahead of a symbol's first sliced tone cost twice the

@@ -30,7 +30,7 @@ throughput goal of 2,048 cycles per symbol, set for two lanes, is missed and lis
 |---|---|---|---|
 | Core clock, slow corner | 941 ps, slack >= 0 | -883.5 ps after placement, ideal clocks | P1 |
 | Throughput (`symbol_cycles`) | 2,048 (set for LANES = 2) | 4,096 with LANES = 1 | bench `+test=workload` |
-| Latency, last beat to first sliced tone at the ports | 40 cycles | 36 worst | bench `+test=latency` |
+| Latency, last beat to first sliced tone at the ports | 40 cycles | 40 worst (first data tone at 16); grows with that index, review row W4 | bench `+test=latency` |
 | Standard cells at synthesis | 100,000 planned, 150,000 at most | 124,310 | P1 |
 | Utilization over the L | 54% at floorplan | 53.7% (H 220.32 um, W 440.64 um) | P1 |
 | Tone pins from the notch's inner corner | about 40 um | 37.8 um farthest | P1 |
