@@ -39,7 +39,7 @@ throughput goal of 2,048 cycles per symbol, set for two lanes, is missed and lis
 | Skew, insertion delay | 80 ps, 350 ps | not run: no clock tree | |
 | Hold buffers | under 10% of cell area | not run: no clock tree | |
 | Static IR drop | 3% per rail | not run: no routed layout | |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 17 of 20 | CI `function` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (the runs took 41 s together, over the 40 s aim) | CI `function` |
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
