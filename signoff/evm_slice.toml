@@ -3,10 +3,14 @@
 include = ["signoff/evm_slice.limits.toml", "signoff/evm_slice.power.toml"]
 design = "design.json"
 
+# Build folder of the run under judgement (-D run=NAME)
+[vars]
+run = "evm_slice"
+
 [files]
-synth = "build/evm_slice/synth.v"
-odb = "build/evm_slice/final.odb"
-gds = "build/evm_slice/final.gds"
+synth = "build/$run/synth.v"
+odb = "build/$run/final.odb"
+gds = "build/$run/final.gds"
 
 # SRAM macros from the kit
 [[macro]]
@@ -27,7 +31,7 @@ sdc = ["constraints/shift.sdc"]
 # Bump feed points, written by scripts/power_sources.tcl
 [[rebuilt]]
 committed = "signoff/evm_slice.power.toml"
-built = "build/evm_slice/power_sources.toml"
+built = "build/$run/power_sources.toml"
 
 # Scan
 [[inserted]]
