@@ -8,6 +8,7 @@
     "rtl/clock_gate.sv",
     "rtl/evm_slice.sv",
     "rtl/frame_control.sv",
+    "rtl/head_fifo.sv",
     "rtl/input_fetch.sv",
     "rtl/isqrt_pipe.sv",
     "rtl/lane_feed.sv",
@@ -21,6 +22,7 @@
     "rtl/reg_core.sv",
     "rtl/result_out.sv",
     "rtl/small_fifo.sv",
+    "rtl/split_sum.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",
     "rtl/sync_2ff.sv",

@@ -74,28 +74,43 @@ module accum
   output logic                        busy
 );
 
+  localparam int READOUT_DEPTH = 6;
+
   handoff_t     head;
   logic         head_sym_rec;
   logic         pair;
   logic         raw_pair;
   logic         raw_last;
+  logic         r_valid_q;
+  logic [1:0][23:0] r_tag_q;
+  logic [1:0][1:0]  r_kind_q;
+  logic [1:0]   r_zero_q;
+  logic [1:0][23:0] r_e_pow_q;
+  logic [1:0][31:0] r_y_pow_q;
+  logic         r_data_q;
+  logic         r_sym_rec_q;
+  logic [3:0]   r_seq_q;
+  logic [7:0]   r_symbol_q;
   logic         p_valid_q;
   logic [1:0][23:0] p_tag_q;
   logic [1:0][1:0]  p_kind_q;
-  logic [1:0]   p_zero_q;
-  logic [1:0][23:0] p_e_pow_q;
   logic [24:0]  p_energy_q;
+  logic [1:0][23:0] p_tone_energy_q;
   logic [32:0]  p_power_q;
+  logic [1:0]   p_sliced_count_q;
+  logic [1:0]   p_skipped_count_q;
+  logic [1:0]   p_unused_count_q;
+  logic [24:0]  p_legacy_energy_q;
+  logic [1:0]   p_data_sliced_q;
   logic [1:0][23:0] raw_energy;
   logic [1:0]   raw_unused;
+  logic [1:0]   raw_sliced;
+  logic [1:0]   raw_skipped;
   logic         p_data_q;
   logic         p_sym_rec_q;
   logic [3:0]   p_seq_q;
   logic [7:0]   p_symbol_q;
   logic [1:0]   slice;
-  logic [1:0]   sliced;
-  logic [1:0]   skipped;
-  logic [1:0]   unused;
   logic [1:0]   traced;
   logic [1:0][23:0] energy;
   logic         data;
@@ -108,27 +123,34 @@ module accum
 
   logic [15:0]  sym_sliced_q;
   logic [15:0]  sym_skipped_q;
-  logic [63:0]  sym_energy_q;
+  logic [23:0]  sym_low_q;
+  logic [1:0]   sym_carry_q;
+  logic [11:0]  sym_high_q;
+  logic         sym_closed_q;
+  logic         sym_record_q;
   logic [15:0]  sym_sliced_next;
   logic [15:0]  sym_skipped_next;
-  logic [63:0]  sym_energy_next;
+  logic [25:0]  sym_low_sum;
 
-  logic [31:0]  data_sliced_q;
-  logic [31:0]  unused_count_q;
-  logic [63:0]  unused_power_q;
+  logic [31:0]  data_sliced;
+  logic [31:0]  unused_count_total;
+  logic [63:0]  unused_power;
+  logic [39:0]  legacy_energy;
+  logic         data_sums_clear;
+  logic         legacy_sums_clear;
+  logic         data_sliced_settled;
+  logic         unused_count_settled;
+  logic         unused_power_settled;
+  logic         legacy_energy_settled;
+  logic         sums_settled;
   logic [15:0]  legacy_sliced_q;
   logic [15:0]  skipped_q;
-  logic [63:0]  legacy_energy_q;
   logic         saturated_q;
   logic         zero_q;
   logic         overflow_q;
-  logic [64:0]  unused_sum;
-  logic [64:0]  legacy_sum;
-  logic [64:0]  symbol_sum;
   logic         unused_clip;
   logic         clip_now;
   logic         clip_q;
-  logic         legacy_clip;
 
   logic         frame_take;
   logic         es_idle;
@@ -140,9 +162,14 @@ module accum
   logic [3:0][23:0] es_pend_energy_q;
   logic [9:0]   es_pend_word_q;
   logic         es_read;
-  logic [1:0]   es_wait_q;
+  logic [3:0]   es_wait_q;
   logic [3:0][23:0] es_flight_energy_q;
   logic [9:0]   es_flight_word_q;
+  logic [127:0] es_data_q;
+  logic [3:0][23:0] es_add_energy_q;
+  logic [9:0]   es_add_word_q;
+  logic [3:0][15:0] es_half_q;
+  logic [3:0]   es_half_carry_q;
   logic         es_write_q;
   logic [9:0]   es_write_word_q;
   logic [127:0] es_write_data_q;
@@ -152,7 +179,11 @@ module accum
   // Per-RU runs
   logic         run_active_q;
   logic [7:0]   run_ru_q;
-  logic [39:0]  run_sum_q;
+  logic [35:0]  run_sum_q;
+  logic [1:0]   run_start;
+  logic [7:0]   run_ru_after;
+  logic [35:0]  run_sum_after;
+  logic [35:0]  run_sum_next;
   logic [2:0]   emit;
   logic [2:0][47:0] emit_data;
   logic [2:0]   emit_q;
@@ -160,11 +191,18 @@ module accum
   logic [47:0]  ru_head;
   logic         ru_head_valid;
   logic [2:0]   ru_count;
-  logic [1:0]   ru_state_q;
+  logic [2:0]   ru_state_q;
+  logic         ru_take;
   logic         ru_read;
   logic         ru_write;
+  logic [47:0]  ru_entry_q;
+  logic [63:0]  ru_data_q;
+  logic [3:0][16:0] ru_plain_q;
+  logic [3:0][16:0] ru_plus_q;
+  logic [63:0]  ru_chunks;
+  logic         ru_overflow;
+  logic         ru_clip;
   logic [63:0]  ru_sum_q;
-  logic [64:0]  ru_total;
 
   // Readout
   typedef enum logic [1:0] {
@@ -179,8 +217,8 @@ module accum
   logic [8:0]   read_ru_q;
   logic [10:0]  read_es_q;
   logic [8:0]   clear_ru_q;
-  logic [1:0]   ro_ru_wait_q;
-  logic [1:0]   ro_es_wait_q;
+  logic [2:0]   ro_ru_wait_q;
+  logic [2:0]   ro_es_wait_q;
   logic [1:0][1:0] ro_es_bank_q;
   logic         ro_clear_q;
   logic [9:0]   ro_clear_word_q;
@@ -224,34 +262,68 @@ module accum
     end
   end
 
-  // Stage P: the pair and its symbol, registered for the sums
+  // Stage R: the lane results and their symbol, registered as they arrive from the lanes
   always_ff @(posedge clk) begin
     if (rst) begin
-      p_valid_q <= 1'b0;
+      r_valid_q <= 1'b0;
     end else begin
-      p_valid_q <= raw_pair;
+      r_valid_q <= raw_pair;
     end
   end
 
   always_ff @(posedge clk) begin
     if (raw_pair) begin
-      p_tag_q <= out_tag;
-      p_kind_q <= out_kind;
-      p_zero_q <= out_zero;
-      p_e_pow_q <= out_e_pow;
-      p_data_q <= head.info.sym.data;
-      p_sym_rec_q <= head_sym_rec;
-      p_seq_q <= head.info.sym.seq;
-      p_symbol_q <= head.info.sym.symbol;
-      p_energy_q <= 25'(raw_energy[0]) + 25'(raw_energy[1]);
-      p_power_q <= (raw_unused[0] ? 33'(out_y_pow[0]) : 33'd0) + (raw_unused[1] ? 33'(out_y_pow[1]) : 33'd0);
+      r_tag_q <= out_tag;
+      r_kind_q <= out_kind;
+      r_zero_q <= out_zero;
+      r_e_pow_q <= out_e_pow;
+      r_y_pow_q <= out_y_pow;
+      r_data_q <= head.info.sym.data;
+      r_sym_rec_q <= head_sym_rec;
+      r_seq_q <= head.info.sym.seq;
+      r_symbol_q <= head.info.sym.symbol;
     end
+  end
+
+  // Stage P: counts and addends of the pair
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p_valid_q <= 1'b0;
+    end else begin
+      p_valid_q <= r_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_valid_q) begin
+      p_tag_q <= r_tag_q;
+      p_kind_q <= r_kind_q;
+      p_data_q <= r_data_q;
+      p_sym_rec_q <= r_sym_rec_q;
+      p_seq_q <= r_seq_q;
+      p_symbol_q <= r_symbol_q;
+      p_tone_energy_q <= raw_energy;
+      p_sliced_count_q <= 2'(raw_sliced[0]) + 2'(raw_sliced[1]);
+      p_skipped_count_q <= 2'(raw_skipped[0]) + 2'(raw_skipped[1]);
+    end
+  end
+
+  // Addends of the sums, zero in a cycle without a pair or outside their field, so the sums add every cycle
+  always_ff @(posedge clk) begin
+    p_energy_q <= r_valid_q ? (25'(raw_energy[0]) + 25'(raw_energy[1])) : 25'd0;
+    p_legacy_energy_q <= (r_valid_q && !r_data_q) ? (25'(raw_energy[0]) + 25'(raw_energy[1])) : 25'd0;
+    p_power_q <= r_valid_q ? ((raw_unused[0] ? 33'(r_y_pow_q[0]) : 33'd0) + (raw_unused[1] ? 33'(r_y_pow_q[1]) : 33'd0))
+                           : 33'd0;
+    p_data_sliced_q <= (r_valid_q && r_data_q) ? (2'(raw_sliced[0]) + 2'(raw_sliced[1])) : 2'd0;
+    p_unused_count_q <= r_valid_q ? (2'(raw_unused[0]) + 2'(raw_unused[1])) : 2'd0;
   end
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      raw_energy[i] = ((out_kind[i] == KIND_SLICE) && !out_zero[i]) ? out_e_pow[i] : 24'd0;
-      raw_unused[i] = head.info.sym.data && (out_kind[i] == KIND_UNUSED);
+      raw_sliced[i] = (r_kind_q[i] == KIND_SLICE) && !r_zero_q[i];
+      raw_skipped[i] = (r_kind_q[i] == KIND_SLICE) && r_zero_q[i];
+      raw_energy[i] = raw_sliced[i] ? r_e_pow_q[i] : 24'd0;
+      raw_unused[i] = r_data_q && (r_kind_q[i] == KIND_UNUSED);
     end
   end
 
@@ -262,79 +334,139 @@ module accum
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       slice[i] = p_kind_q[i] == KIND_SLICE;
-      sliced[i] = slice[i] && !p_zero_q[i];
-      skipped[i] = slice[i] && p_zero_q[i];
-      unused[i] = data && (p_kind_q[i] == KIND_UNUSED);
-      energy[i] = sliced[i] ? p_e_pow_q[i] : 24'd0;
+      energy[i] = p_tone_energy_q[i];
     end
   end
 
-  assign sliced_count = 2'(sliced[0]) + 2'(sliced[1]);
-  assign skipped_count = 2'(skipped[0]) + 2'(skipped[1]);
-  assign unused_count = 2'(unused[0]) + 2'(unused[1]);
+  assign sliced_count = p_sliced_count_q;
+  assign skipped_count = p_skipped_count_q;
+  assign unused_count = p_unused_count_q;
   assign pair_energy = p_energy_q;
   assign pair_power = p_power_q;
 
-  // Symbol sums, including the pair that ends the symbol
-  assign symbol_sum = 65'(sym_energy_q) + 65'(pair_energy);
+  // Symbol sums, including the pair that ends the symbol. A symbol's error power stays below 2^35 (4,096 tones of
+  // at most 2^23), so 36 bits hold it exactly and it never saturates. The upper bits take the low part's carry one
+  // cycle later, and the record's upper bits are filled in the cycle after the last pair.
   assign sym_sliced_next = sym_sliced_q + 16'(sliced_count);
   assign sym_skipped_next = sym_skipped_q + 16'(skipped_count);
-  assign sym_energy_next = symbol_sum[64] ? 64'hFFFF_FFFF_FFFF_FFFF : symbol_sum[63:0];
+  assign sym_low_sum = 26'(sym_low_q) + 26'(pair_energy);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sym_sliced_q <= '0;
       sym_skipped_q <= '0;
-      sym_energy_q <= '0;
-    end else if (pair) begin
-      if (last_pair) begin
-        sym_sliced_q <= '0;
-        sym_skipped_q <= '0;
-        sym_energy_q <= '0;
-      end else begin
-        sym_sliced_q <= sym_sliced_next;
-        sym_skipped_q <= sym_skipped_next;
-        sym_energy_q <= sym_energy_next;
+      sym_low_q <= '0;
+      sym_carry_q <= '0;
+      sym_high_q <= '0;
+      sym_closed_q <= 1'b0;
+    end else begin
+      sym_closed_q <= pair && last_pair;
+      sym_carry_q <= sym_low_sum[25:24];
+      sym_low_q <= (pair && last_pair) ? 24'd0 : sym_low_sum[23:0];
+      if (pair) begin
+        if (last_pair) begin
+          sym_sliced_q <= '0;
+          sym_skipped_q <= '0;
+        end else begin
+          sym_sliced_q <= sym_sliced_next;
+          sym_skipped_q <= sym_skipped_next;
+        end
       end
+      sym_high_q <= sym_closed_q ? 12'd0 : (sym_high_q + 12'(sym_carry_q));
     end
   end
 
   // Frame sums
-  assign unused_sum = 65'(unused_power_q) + 65'(pair_power);
-  assign legacy_sum = 65'(legacy_energy_q) + 65'(pair_energy);
-  assign unused_clip = pair && data && unused_sum[64];
-  assign legacy_clip = pair && !data && legacy_sum[64];
+  assign legacy_sums_clear = rst || frame_take;
+  assign data_sums_clear = rst || memory_done;
+
+  split_sum #(
+    .WIDTH    (40),
+    .LOW      (24),
+    .ADD      (25),
+    .CHUNK    (16),
+    .SATURATE (1'b0)
+  ) u_legacy_energy (
+    .clk       (clk),
+    .clear     (legacy_sums_clear),
+    .add       (1'b1),
+    .addend    (p_legacy_energy_q),
+    .value     (legacy_energy),
+    .settled   (legacy_energy_settled),
+    .overflow  (),
+    .saturated ()
+  );
+
+  split_sum #(
+    .WIDTH    (32),
+    .LOW      (16),
+    .ADD      (2),
+    .CHUNK    (16),
+    .SATURATE (1'b0)
+  ) u_data_sliced (
+    .clk       (clk),
+    .clear     (data_sums_clear),
+    .add       (1'b1),
+    .addend    (p_data_sliced_q),
+    .value     (data_sliced),
+    .settled   (data_sliced_settled),
+    .overflow  (),
+    .saturated ()
+  );
+
+  split_sum #(
+    .WIDTH    (32),
+    .LOW      (16),
+    .ADD      (2),
+    .CHUNK    (16),
+    .SATURATE (1'b0)
+  ) u_unused_count (
+    .clk       (clk),
+    .clear     (data_sums_clear),
+    .add       (1'b1),
+    .addend    (unused_count),
+    .value     (unused_count_total),
+    .settled   (unused_count_settled),
+    .overflow  (),
+    .saturated ()
+  );
+
+  split_sum #(
+    .WIDTH    (64),
+    .LOW      (32),
+    .ADD      (33),
+    .CHUNK    (16),
+    .SATURATE (1'b1)
+  ) u_unused_power (
+    .clk       (clk),
+    .clear     (data_sums_clear),
+    .add       (1'b1),
+    .addend    (pair_power),
+    .value     (unused_power),
+    .settled   (unused_power_settled),
+    .overflow  (unused_clip),
+    .saturated ()
+  );
+
+  assign sums_settled = legacy_energy_settled && data_sliced_settled && unused_count_settled && unused_power_settled;
 
   // The next frame's legacy fields can be summed while this frame's record waits, so those sums are copied at the
   // frame end. Its data symbols wait for the readout, so the data-field sums are read in place and cleared then.
+  // The legacy error power stays below 2^39 (15 symbols), so it never saturates.
   always_ff @(posedge clk) begin
-    if (rst || frame_take) begin
+    if (legacy_sums_clear) begin
       legacy_sliced_q <= '0;
       skipped_q <= '0;
-      legacy_energy_q <= '0;
     end else if (pair) begin
       skipped_q <= skipped_q + 16'(skipped_count);
       if (!data) begin
         legacy_sliced_q <= legacy_sliced_q + 16'(sliced_count);
-        legacy_energy_q <= legacy_sum[64] ? 64'hFFFF_FFFF_FFFF_FFFF : legacy_sum[63:0];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst || memory_done) begin
-      data_sliced_q <= '0;
-      unused_count_q <= '0;
-      unused_power_q <= '0;
-    end else if (pair && data) begin
-      data_sliced_q <= data_sliced_q + 32'(sliced_count);
-      unused_count_q <= unused_count_q + 32'(unused_count);
-      unused_power_q <= unused_sum[64] ? 64'hFFFF_FFFF_FFFF_FFFF : unused_sum[63:0];
-    end
-  end
-
   // Saturation is reported one cycle late, which keeps the sums' carry chains out of the event's path
-  assign clip_now = unused_clip || legacy_clip || (es_clip && es_wait_q[1]) || (ru_write && ru_total[64]);
+  assign clip_now = unused_clip || (es_clip && es_wait_q[3]) || ru_clip;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -345,7 +477,7 @@ module accum
   end
 
   assign ev_err_saturation = clip_q;
-  assign ev_err_zero = pair && (skipped != 2'b00);
+  assign ev_err_zero = pair && (skipped_count != 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst || frame_take) begin
@@ -375,17 +507,21 @@ module accum
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      sym_record_q <= 1'b0;
       symrec_push <= 1'b0;
       pair_done <= 1'b0;
     end else begin
-      symrec_push <= pair && last_pair && p_sym_rec_q;
+      sym_record_q <= pair && last_pair && p_sym_rec_q;
+      symrec_push <= sym_record_q;
       pair_done <= raw_pair && (out_tag[0][TAG_TRACE] || out_tag[1][TAG_TRACE] || raw_last);
     end
   end
 
   always_ff @(posedge clk) begin
     if (pair && last_pair) begin
-      symrec_data <= {p_symbol_q, data ? 4'd2 : 4'd1, sym_sliced_next, sym_skipped_next, sym_energy_next};
+      symrec_data <= {p_symbol_q, data ? 4'd2 : 4'd1, sym_sliced_next, sym_skipped_next, 40'd0, sym_low_sum[23:0]};
+    end else if (sym_closed_q) begin
+      symrec_data[63:24] <= 40'(sym_high_q + 12'(sym_carry_q));
     end
   end
 
@@ -415,18 +551,20 @@ module accum
 
   assign es_read = es_pend_q && !slot_odd && !sweep_active;
 
+  // The read data is registered as it arrives from the far ES banks, then each 32-bit sum is formed in two 16-bit
+  // halves with the carry registered between them. The word is written five cycles after its read, in an odd slot.
   always_ff @(posedge clk) begin
     if (rst) begin
       es_wait_q <= '0;
       es_write_q <= 1'b0;
     end else begin
-      es_wait_q <= {es_wait_q[0], es_read};
-      es_write_q <= es_wait_q[1];
+      es_wait_q <= {es_wait_q[2:0], es_read};
+      es_write_q <= es_wait_q[3];
     end
   end
 
-  // Reads leave at most every second cycle and each is summed two cycles later, so one register holds the word
-  // in flight
+  // Reads leave at most every second cycle and each stage holds its word for two cycles, so one register per
+  // stage is enough
   always_ff @(posedge clk) begin
     if (es_read) begin
       es_flight_energy_q <= es_pend_energy_q;
@@ -434,56 +572,76 @@ module accum
     end
   end
 
-  always_comb begin
-    es_clip = 1'b0;
-    for (int t = 0; t < 4; t++) begin
-      logic [32:0] total;
-      total = 33'(es_rdata[es_flight_word_q[1:0]][32 * t +: 32]) + 33'(es_flight_energy_q[t]);
-      es_sum[32 * t +: 32] = total[32] ? 32'hFFFF_FFFF : total[31:0];
-      es_clip = es_clip || total[32];
+  always_ff @(posedge clk) begin
+    if (ro_es_wait_q[1]) begin
+      es_data_q <= es_rdata[ro_es_bank_q[1]];
+    end else if (es_wait_q[1]) begin
+      es_data_q <= es_rdata[es_flight_word_q[1:0]];
     end
   end
 
   always_ff @(posedge clk) begin
     if (es_wait_q[1]) begin
+      es_add_energy_q <= es_flight_energy_q;
+      es_add_word_q <= es_flight_word_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (es_wait_q[2]) begin
+      for (int t = 0; t < 4; t++) begin
+        {es_half_carry_q[t], es_half_q[t]} <= 17'(es_data_q[32 * t +: 16]) + 17'(es_add_energy_q[t][15:0]);
+      end
+    end
+  end
+
+  always_comb begin
+    es_clip = 1'b0;
+    for (int t = 0; t < 4; t++) begin
+      logic [16:0] high;
+      high = 17'(es_data_q[32 * t + 16 +: 16]) + 17'(es_add_energy_q[t][23:16]) + 17'(es_half_carry_q[t]);
+      es_sum[32 * t +: 32] = high[16] ? 32'hFFFF_FFFF : {high[15:0], es_half_q[t]};
+      es_clip = es_clip || high[16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (es_wait_q[3]) begin
       es_write_data_q <= es_sum;
-      es_write_word_q <= es_flight_word_q;
+      es_write_word_q <= es_add_word_q;
     end
   end
 
   assign es_idle = !es_pend_q && (es_wait_q == '0) && !es_write_q;
 
-  // Runs of one RU: each run's sum is queued at its end, and the queue adds it into RU bank 1
+  // Runs of one RU: each run's sum is queued at its end, and the queue adds it into RU bank 1. A pair can close a
+  // run at either tone and the symbol's last pair closes the open one, so up to three sums leave per pair. A run
+  // lies within one symbol, so its sum stays below 2^35 and needs no saturation.
   always_comb begin
-    logic active;
-    logic [7:0] run_ru;
-    logic [39:0] run_sum;
-    int slot;
-    active = run_active_q;
-    run_ru = run_ru_q;
-    run_sum = run_sum_q;
-    emit = '0;
-    emit_data = '0;
-    slot = 0;
     for (int i = 0; i < 2; i++) begin
-      if (pair && data && slice[i] && p_tag_q[i][TAG_PHASOR_RUN]) begin
-        if (active) begin
-          emit[slot] = 1'b1;
-          emit_data[slot] = {run_ru, run_sum};
-          slot = slot + 1;
-        end
-        active = 1'b1;
-        run_ru = p_tag_q[i][19:12];
-        run_sum = 40'(energy[i]);
-      end else if (pair && data && active) begin
-        run_sum = run_sum + 40'(energy[i]);
-      end
+      run_start[i] = pair && data && slice[i] && p_tag_q[i][TAG_PHASOR_RUN];
     end
-    if (pair && data && last_pair && active) begin
-      emit[slot] = 1'b1;
-      emit_data[slot] = {run_ru, run_sum};
+    run_ru_after = run_ru_q;
+    if (run_start[1]) begin
+      run_ru_after = p_tag_q[1][19:12];
+    end else if (run_start[0]) begin
+      run_ru_after = p_tag_q[0][19:12];
     end
+    run_sum_next = run_sum_q + 36'(pair_energy);
+    if (run_start[1]) begin
+      run_sum_next = 36'(energy[1]);
+    end else if (run_start[0]) begin
+      run_sum_next = 36'(pair_energy);
+    end
+    run_sum_after = run_start[0] ? 36'(energy[0]) : (run_sum_q + 36'(energy[0]));
   end
+
+  assign emit[0] = run_start[0] && run_active_q;
+  assign emit[1] = run_start[1] && (run_active_q || run_start[0]);
+  assign emit[2] = pair && data && last_pair && (run_active_q || run_start[0] || run_start[1]);
+  assign emit_data[0] = {run_ru_q, 4'd0, run_sum_q};
+  assign emit_data[1] = {run_start[0] ? p_tag_q[0][19:12] : run_ru_q, 4'd0, run_sum_after};
+  assign emit_data[2] = {run_ru_after, 4'd0, run_sum_next};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -491,7 +649,7 @@ module accum
     end else if (pair && data) begin
       if (last_pair) begin
         run_active_q <= 1'b0;
-      end else if ((slice[0] && p_tag_q[0][TAG_PHASOR_RUN]) || (slice[1] && p_tag_q[1][TAG_PHASOR_RUN])) begin
+      end else if (run_start != 2'b00) begin
         run_active_q <= 1'b1;
       end
     end
@@ -499,15 +657,8 @@ module accum
 
   always_ff @(posedge clk) begin
     if (pair && data) begin
-      if (slice[1] && p_tag_q[1][TAG_PHASOR_RUN]) begin
-        run_ru_q <= p_tag_q[1][19:12];
-        run_sum_q <= 40'(energy[1]);
-      end else if (slice[0] && p_tag_q[0][TAG_PHASOR_RUN]) begin
-        run_ru_q <= p_tag_q[0][19:12];
-        run_sum_q <= 40'(energy[0]) + 40'(energy[1]);
-      end else begin
-        run_sum_q <= run_sum_q + 40'(pair_energy);
-      end
+      run_ru_q <= run_ru_after;
+      run_sum_q <= run_sum_next;
     end
   end
 
@@ -533,7 +684,7 @@ module accum
     .rst         (rst),
     .push        (emit_q),
     .push_data   (emit_data_q),
-    .pop         (ru_write),
+    .pop         (ru_take),
     .head        (ru_head),
     .head_valid  (ru_head_valid),
     .count       (ru_count),
@@ -541,30 +692,75 @@ module accum
     .entry_valid ()
   );
 
-  assign ru_read = (ru_state_q == 2'd0) && ru_head_valid && !slot_odd && !sweep_active;
-  assign ru_write = ru_state_q == 2'd3;
-  assign ru_total = 65'(ru_rdata) + 65'(ru_head[39:0]);
+  // RU bank 1 update: take the queue's head into a register in an odd slot, read in the even slot after it,
+  // register the read data as it arrives from the far bank, add the low half, then the upper halves with the
+  // carry, and write in the odd slot five cycles after the read
+  assign ru_take = (ru_state_q == 3'd0) && ru_head_valid && slot_odd && !sweep_active;
+  assign ru_read = ru_state_q == 3'd1;
+  assign ru_write = ru_state_q == 3'd6;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ru_state_q <= 2'd0;
-    end else if (ru_read || (ru_state_q != 2'd0)) begin
-      ru_state_q <= ru_state_q + 2'd1;
+    if (ru_take) begin
+      ru_entry_q <= ru_head;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ru_state_q == 2'd2) begin
-      ru_sum_q <= ru_total[64] ? 64'hFFFF_FFFF_FFFF_FFFF : ru_total[63:0];
+    if (rst) begin
+      ru_state_q <= 3'd0;
+    end else if (ru_write) begin
+      ru_state_q <= 3'd0;
+    end else if (ru_take || (ru_state_q != 3'd0)) begin
+      ru_state_q <= ru_state_q + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((ru_state_q == 3'd3) || ro_ru_wait_q[1]) begin
+      ru_data_q <= ru_rdata;
+    end
+  end
+
+  // The sum is formed by carry select: every 16-bit chunk is added with and without a carry in, then the chunks
+  // are chosen from the lowest up and the top carry saturates the word
+  always_ff @(posedge clk) begin
+    if (ru_state_q == 3'd4) begin
+      for (int k = 0; k < 4; k++) begin
+        logic [15:0] addend;
+        addend = 16'(ru_entry_q[39:0] >> (16 * k));
+        ru_plain_q[k] <= 17'(ru_data_q[16 * k +: 16]) + 17'(addend);
+        ru_plus_q[k] <= 17'(ru_data_q[16 * k +: 16]) + 17'(addend) + 17'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    logic carry;
+    carry = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      logic [16:0] chunk;
+      chunk = carry ? ru_plus_q[k] : ru_plain_q[k];
+      ru_chunks[16 * k +: 16] = chunk[15:0];
+      carry = chunk[16];
+    end
+    ru_overflow = carry;
+  end
+
+  assign ru_clip = (ru_state_q == 3'd5) && ru_overflow;
+
+  always_ff @(posedge clk) begin
+    if (ru_state_q == 3'd5) begin
+      ru_sum_q <= ru_overflow ? 64'hFFFF_FFFF_FFFF_FFFF : ru_chunks;
     end
   end
 
   assign ru_sum_done = ru_write;
-  assign ru_idle = !ru_head_valid && (ru_state_q == 2'd0) && !run_active_q && (emit_q == '0) && !p_valid_q;
+  assign ru_idle = !ru_head_valid && (ru_state_q == 3'd0) && !run_active_q && (emit_q == '0) && !p_valid_q && !r_valid_q;
 
   // Items: a symbol leaves with its last pair, a frame end once everything before it is summed
   assign frame_take = item_valid && head.frame_end && es_idle && ru_idle && (read_state_q == READ_IDLE)
-                      && !memory_busy_q && !ro_head_valid && (ro_es_wait_q == '0) && bundle_free && !sweep_active;
+                      && !memory_busy_q && !ro_head_valid && (ro_es_wait_q == '0) && bundle_free && !sweep_active
+                      && sums_settled && !sym_closed_q;
   assign item_pop = (raw_pair && raw_last) || frame_take;
   assign frame_retired = frame_take;
 
@@ -581,15 +777,15 @@ module accum
       snap_legacy_sliced_q <= legacy_sliced_q;
       snap_skipped_q <= skipped_q;
       snap_occupied_q <= occupied_count;
-      snap_legacy_energy_q <= legacy_energy_q;
+      snap_legacy_energy_q <= 64'(legacy_energy);
     end
   end
 
   always_comb begin
     case (header_q)
       3'd0: header_beat = {REC_FRAME, snap_port_q, 2'b00, snap_status_q, snap_data_symbols_q, snap_frame_number_q, 16'd0};
-      3'd1: header_beat = unused_power_q;
-      3'd2: header_beat = {unused_count_q, data_sliced_q};
+      3'd1: header_beat = unused_power;
+      3'd2: header_beat = {unused_count_total, data_sliced};
       3'd3: header_beat = snap_flat_sum_q;
       3'd4: header_beat = {snap_flat_max_q, snap_flat_min_q};
       3'd5: header_beat = {16'd0, snap_legacy_sliced_q, snap_skipped_q, snap_occupied_q};
@@ -597,11 +793,14 @@ module accum
     endcase
   end
 
-  // Readout: header, then RU bank 1 at one word per cycle, then ES at one word per two cycles
-  assign ro_inflight = 4'(ro_ru_wait_q[0]) + 4'(ro_ru_wait_q[1]) + 4'(ro_es_wait_q[0]) * 2 + 4'(ro_es_wait_q[1]) * 2;
-  assign ro_header_now = (read_state_q == READ_HEADER) && (32'(ro_count) + 1 <= 4);
-  assign ro_ru_read = (read_state_q == READ_RU) && (32'(ro_count) + 32'(ro_inflight) + 1 <= 4);
-  assign ro_es_read = (read_state_q == READ_ES) && !read_es_q[10] && !slot_odd && (32'(ro_count) + 32'(ro_inflight) + 2 <= 4);
+  // Readout: header, then RU bank 1 at one word per cycle, then ES at one word per two cycles. Read data is
+  // registered as it arrives from the far banks, so a read reaches the beat queue three cycles after it leaves.
+  assign ro_inflight = 4'(ro_ru_wait_q[0]) + 4'(ro_ru_wait_q[1]) + 4'(ro_ru_wait_q[2])
+                       + 4'(ro_es_wait_q[0]) * 2 + 4'(ro_es_wait_q[1]) * 2 + 4'(ro_es_wait_q[2]) * 2;
+  assign ro_header_now = (read_state_q == READ_HEADER) && (32'(ro_count) + 1 <= READOUT_DEPTH);
+  assign ro_ru_read = (read_state_q == READ_RU) && (32'(ro_count) + 32'(ro_inflight) + 1 <= READOUT_DEPTH);
+  assign ro_es_read = (read_state_q == READ_ES) && !read_es_q[10] && !slot_odd
+                      && (32'(ro_count) + 32'(ro_inflight) + 2 <= READOUT_DEPTH);
   assign ro_ru_clear = (read_state_q == READ_ES) && !clear_ru_q[8];
 
   always_ff @(posedge clk) begin
@@ -660,8 +859,8 @@ module accum
       ro_clear_q <= 1'b0;
       memory_busy_q <= 1'b0;
     end else begin
-      ro_ru_wait_q <= {ro_ru_wait_q[0], ro_ru_read};
-      ro_es_wait_q <= {ro_es_wait_q[0], ro_es_read};
+      ro_ru_wait_q <= {ro_ru_wait_q[1:0], ro_ru_read};
+      ro_es_wait_q <= {ro_es_wait_q[1:0], ro_es_read};
       ro_clear_q <= ro_es_read;
       if (frame_take) begin
         memory_busy_q <= 1'b1;
@@ -696,19 +895,19 @@ module accum
     ro_push_data[1] = '0;
     if (ro_header_now) begin
       ro_push[0] = 1'b1;
-    end else if (ro_ru_wait_q[1]) begin
+    end else if (ro_ru_wait_q[2]) begin
       ro_push[0] = 1'b1;
-      ro_push_data[0] = {1'b0, ru_rdata};
-    end else if (ro_es_wait_q[1]) begin
+      ro_push_data[0] = {1'b0, ru_data_q};
+    end else if (ro_es_wait_q[2]) begin
       ro_push = 2'b11;
-      ro_push_data[0] = {1'b0, es_rdata[ro_es_bank_q[1]][63:0]};
-      ro_push_data[1] = {beats_left_q == 12'd2, es_rdata[ro_es_bank_q[1]][127:64]};
+      ro_push_data[0] = {1'b0, es_data_q[63:0]};
+      ro_push_data[1] = {beats_left_q == 12'd2, es_data_q[127:64]};
     end
   end
 
   small_fifo #(
     .WIDTH  (65),
-    .DEPTH  (4),
+    .DEPTH  (READOUT_DEPTH),
     .PUSHES (2)
   ) u_readout (
     .clk         (clk),
@@ -760,7 +959,7 @@ module accum
   always_comb begin
     ru_ce = 1'b0;
     ru_we = 1'b0;
-    ru_addr = ru_head[47:40];
+    ru_addr = ru_entry_q[47:40];
     ru_wdata = ru_sum_q;
     if (sweep_active) begin
       ru_ce = 1'b1;
@@ -782,6 +981,6 @@ module accum
   end
 
   assign busy = !es_idle || !ru_idle || (read_state_q != READ_IDLE) || memory_busy_q || ro_head_valid
-                || bundle_push || symrec_push || pair_done || clip_q;
+                || bundle_push || sym_closed_q || sym_record_q || symrec_push || pair_done || clip_q || !sums_settled;
 
 endmodule

@@ -496,21 +496,19 @@ module lane_feed
   assign item_push = start_symbol || take_end;
   assign item_in = {cfg_sym_rec_en, handoff};
 
-  small_fifo #(
-    .WIDTH  ($bits(handoff_t) + 1),
-    .DEPTH  (ITEM_DEPTH),
-    .PUSHES (1)
+  // The head is a register, because the accumulators and the result stream decode it in the cycle of a pair
+  head_fifo #(
+    .WIDTH ($bits(handoff_t) + 1),
+    .DEPTH (ITEM_DEPTH)
   ) u_items (
-    .clk         (clk),
-    .rst         (rst),
-    .push        (item_push),
-    .push_data   (item_in),
-    .pop         (item_pop),
-    .head        (item),
-    .head_valid  (item_valid),
-    .count       (item_count),
-    .entries     (),
-    .entry_valid ()
+    .clk        (clk),
+    .rst        (rst),
+    .push       (item_push),
+    .push_data  (item_in),
+    .pop        (item_pop),
+    .head       (item),
+    .head_valid (item_valid),
+    .count      (item_count)
   );
 
   always_ff @(posedge clk) begin

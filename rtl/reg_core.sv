@@ -109,7 +109,13 @@ module reg_core
   logic [2:0]       irq_stat_clear;
   logic [2:0]       irq_stat_next;
   logic             irq_q;
-  logic [31:0]      frame_count_q;
+  logic [5:0]       event_q;
+  logic             frame_done_q;
+  logic             hold_q;
+  logic [15:0]      frame_count_low_q;
+  logic             frame_count_carry_q;
+  logic [15:0]      frame_count_high_q;
+  logic [31:0]      frame_count;
   logic [11:0]      trace_first_q;
   logic [11:0]      trace_last_q;
   logic [11:1]      tm_addr_q;
@@ -208,7 +214,7 @@ module reg_core
       WORD_ERR: read_value[5:0] = err_q;
       WORD_IRQ_EN: read_value[2:0] = irq_en_q;
       WORD_IRQ_STAT: read_value[2:0] = irq_stat_q;
-      WORD_FRAME_COUNT: read_value = frame_count_q;
+      WORD_FRAME_COUNT: read_value = frame_count;
       WORD_TRACE: read_value = {4'h0, trace_last_q, 4'h0, trace_first_q};
       WORD_TM_ADDR: read_value[11:1] = tm_addr_q;
       WORD_TM_DATA: read_value = '0;
@@ -247,13 +253,27 @@ module reg_core
     end
   end
 
+  // Event inputs
+  // Events from the far units are registered here first and counted one cycle later, which software cannot see.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_q <= '0;
+      frame_done_q <= 1'b0;
+      hold_q <= 1'b0;
+    end else begin
+      event_q <= {tm_refused, ev_err_ru_overflow, ev_err_zero, ev_err_saturation, ev_err_config, ev_err_marker};
+      frame_done_q <= ev_frame_done;
+      hold_q <= ev_hold;
+    end
+  end
+
   // Errors and interrupts
   // A clearing write and a new event on the same bit in one cycle leave the bit set.
-  assign err_set = {tm_refused, ev_err_ru_overflow, ev_err_zero, ev_err_saturation, ev_err_config, ev_err_marker};
+  assign err_set = event_q;
   assign err_clear = (write_strobe && (access_addr_q == WORD_ERR)) ? access_wdata_q[5:0] : 6'h00;
   assign err_next = (err_q & ~err_clear) | err_set;
 
-  assign irq_stat_set = {ev_hold, |err_set, ev_frame_done};
+  assign irq_stat_set = {hold_q, |err_set, frame_done_q};
   assign irq_stat_clear = (write_strobe && (access_addr_q == WORD_IRQ_STAT)) ? access_wdata_q[2:0] : 3'h0;
   assign irq_stat_next = (irq_stat_q & ~irq_stat_clear) | irq_stat_set;
   assign irq_en_next = (write_strobe && (access_addr_q == WORD_IRQ_EN)) ? access_wdata_q[2:0] : irq_en_q;
@@ -268,18 +288,27 @@ module reg_core
       err_q <= err_next;
       irq_en_q <= irq_en_next;
       irq_stat_q <= irq_stat_next;
-      irq_q <= |(irq_stat_next & irq_en_next);
+      irq_q <= |(irq_stat_q & irq_en_q);
     end
   end
 
-  // Frame counter
+  // Frame counter, in halves with the carry registered between them
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_count_q <= '0;
-    end else if (ev_frame_done) begin
-      frame_count_q <= frame_count_q + 32'd1;
+      frame_count_low_q <= '0;
+      frame_count_carry_q <= 1'b0;
+      frame_count_high_q <= '0;
+    end else begin
+      if (frame_done_q) begin
+        {frame_count_carry_q, frame_count_low_q} <= 17'(frame_count_low_q) + 17'd1;
+      end else begin
+        frame_count_carry_q <= 1'b0;
+      end
+      frame_count_high_q <= frame_count_high_q + 16'(frame_count_carry_q);
     end
   end
+
+  assign frame_count = {frame_count_high_q + 16'(frame_count_carry_q), frame_count_low_q};
 
   // Trace window
   always_ff @(posedge clk) begin

@@ -33,17 +33,30 @@ module result_out
   output logic                              busy
 );
 
-  logic [103:0] bundle;
-  logic         bundle_valid;
+  typedef struct packed {
+    logic        valid;
+    logic [63:0] data;
+    logic        last;
+    logic        frame_end;
+    logic        finish;
+    logic [4:0]  pick;
+  } beat_t;
+
   logic [103:0] stored;
   logic         stored_valid;
-  logic         bundle_store;
   logic [BW-1:0] stored_count;
+  logic         in_valid_q;
+  logic [103:0] in_data_q;
+  logic         live;
+  logic [103:0] held;
+  logic         held_valid;
+  logic         pop;
   logic [107:0] symrec;
   logic         symrec_valid;
   logic [4:0]   done_q;
-  logic [4:0]   wanted;
-  logic [4:0]   remaining;
+  beat_t        live_beat;
+  beat_t        held_beat;
+  beat_t        beat;
   logic [4:0]   pick;
   logic         finish;
   logic         take;
@@ -51,7 +64,6 @@ module result_out
   logic [63:0]  beat_data;
   logic         beat_last;
   logic         beat_frame_end;
-  logic [11:0]  tone_odd;
 
   logic         out_valid_q;
   logic [63:0]  out_data_q;
@@ -62,21 +74,61 @@ module result_out
   logic         skid_last_q;
   logic         skid_frame_end_q;
 
-  small_fifo #(
-    .WIDTH  (104),
-    .DEPTH  (BUNDLES),
-    .PUSHES (1)
+  // Beat of a bundle given the beats already sent: lane 0 trace, lane 1 trace, the two record beats, then a frame
+  // record
+  function automatic beat_t beat_of(input logic [103:0] bundle, input logic [4:0] done, input logic [107:0] record,
+                                    input logic record_valid, input logic [63:0] readout,
+                                    input logic readout_end, input logic readout_ready);
+    beat_t result;
+    logic [4:0] wanted;
+    logic [4:0] remaining;
+    logic [11:0] tone_odd;
+    wanted = {bundle[103], bundle[100], bundle[100], bundle[102], bundle[101]};
+    remaining = wanted & ~done;
+    result.pick = '0;
+    for (int p = 4; p >= 0; p--) begin
+      if (remaining[p]) begin
+        result.pick = 5'b00001 << p;
+      end
+    end
+    tone_odd = {bundle[99:89], 1'b1};
+    result.valid = remaining != '0;
+    result.data = {REC_TRACE, bundle[99:88], bundle[87:80], bundle[79:40]};
+    result.last = 1'b1;
+    result.frame_end = 1'b0;
+    result.finish = (remaining & ~result.pick) == '0;
+    if (result.pick[1]) begin
+      result.data = {REC_TRACE, tone_odd, bundle[87:80], bundle[39:0]};
+    end else if (result.pick[2]) begin
+      result.valid = record_valid;
+      result.data = {REC_SYMBOL, record[107:100], record[99:96], record[95:80], record[79:64], 16'd0};
+      result.last = 1'b0;
+    end else if (result.pick[3]) begin
+      result.data = record[63:0];
+    end else if (result.pick[4]) begin
+      result.valid = readout_ready;
+      result.data = readout;
+      result.last = readout_end;
+      result.frame_end = readout_end;
+      result.finish = readout_end;
+    end
+    return result;
+  endfunction
+
+  // Bundles wait in the queue behind an input register. The queue is written from that register alone, so the
+  // lanes' results reach only the input register and the output register.
+  head_fifo #(
+    .WIDTH (104),
+    .DEPTH (BUNDLES)
   ) u_bundles (
-    .clk         (clk),
-    .rst         (rst),
-    .push        (bundle_store),
-    .push_data   (bundle_data),
-    .pop         (take && finish && stored_valid),
-    .head        (stored),
-    .head_valid  (stored_valid),
-    .count       (stored_count),
-    .entries     (),
-    .entry_valid ()
+    .clk        (clk),
+    .rst        (rst),
+    .push       (in_valid_q),
+    .push_data  (in_data_q),
+    .pop        (pop),
+    .head       (stored),
+    .head_valid (stored_valid),
+    .count      (stored_count)
   );
 
   small_fifo #(
@@ -96,51 +148,43 @@ module result_out
     .entry_valid ()
   );
 
-  // A bundle that arrives to an empty queue is taken in its own cycle, and stored only if it is not finished then
-  assign bundle = stored_valid ? stored : bundle_data;
-  assign bundle_valid = stored_valid || bundle_push;
-  assign bundle_store = bundle_push && (stored_valid || !(take && finish));
+  // The oldest bundle is the queue's head, then the input register, then a bundle arriving now. A bundle that
+  // arrives to an empty queue is taken in its own cycle, which keeps the trace beat's latency.
+  assign held = stored_valid ? stored : in_data_q;
+  assign held_valid = stored_valid || in_valid_q;
+  assign live = !held_valid;
 
-  assign bundle_count = ($clog2(BUNDLE_DEPTH+1))'(stored_count);
-  assign bundle_free = stored_count < BW'(BUNDLES);
+  assign held_beat = beat_of(held, done_q, symrec, symrec_valid, readout_data, readout_last, readout_valid);
+  assign live_beat = beat_of(bundle_data, 5'd0, symrec, symrec_valid, readout_data, readout_last, readout_valid);
+  assign beat = live ? live_beat : held_beat;
 
-  // Beats of the head bundle: lane 0 trace, lane 1 trace, the two record beats, then a frame record
-  assign wanted = {bundle[103], bundle[100], bundle[100], bundle[102], bundle[101]};
-  assign remaining = wanted & ~done_q;
+  assign pick = beat.pick;
+  assign finish = beat.finish;
+  assign beat_valid = (held_valid && held_beat.valid) || (live && bundle_push && live_beat.valid);
+  assign beat_data = beat.data;
+  assign beat_last = beat.last;
+  assign beat_frame_end = beat.frame_end;
 
-  always_comb begin
-    pick = '0;
-    for (int p = 4; p >= 0; p--) begin
-      if (remaining[p]) begin
-        pick = 5'b00001 << p;
-      end
+  // The pop sees only the held bundle; the input register enters the queue and leaves it in one cycle when it is
+  // the oldest and finishes
+  assign pop = held_valid && held_beat.valid && !skid_valid_q && held_beat.finish;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= bundle_push && !(live && take && finish);
     end
   end
 
-  assign tone_odd = {bundle[99:89], 1'b1};
-
-  always_comb begin
-    beat_valid = bundle_valid && (remaining != '0);
-    beat_data = {REC_TRACE, bundle[99:88], bundle[87:80], bundle[79:40]};
-    beat_last = 1'b1;
-    beat_frame_end = 1'b0;
-    finish = (remaining & ~pick) == '0;
-    if (pick[1]) begin
-      beat_data = {REC_TRACE, tone_odd, bundle[87:80], bundle[39:0]};
-    end else if (pick[2]) begin
-      beat_valid = bundle_valid && symrec_valid;
-      beat_data = {REC_SYMBOL, symrec[107:100], symrec[99:96], symrec[95:80], symrec[79:64], 16'd0};
-      beat_last = 1'b0;
-    end else if (pick[3]) begin
-      beat_data = symrec[63:0];
-    end else if (pick[4]) begin
-      beat_valid = bundle_valid && readout_valid;
-      beat_data = readout_data;
-      beat_last = readout_last;
-      beat_frame_end = readout_last;
-      finish = readout_last;
+  always_ff @(posedge clk) begin
+    if (bundle_push) begin
+      in_data_q <= bundle_data;
     end
   end
+
+  assign bundle_count = ($clog2(BUNDLE_DEPTH+1))'(stored_count) + ($clog2(BUNDLE_DEPTH+1))'(in_valid_q);
+  assign bundle_free = bundle_count < ($clog2(BUNDLE_DEPTH+1))'(BUNDLES);
 
   assign take = beat_valid && !skid_valid_q;
   assign readout_take = take && pick[4];
@@ -192,6 +236,6 @@ module result_out
   assign res_data = out_data_q;
   assign res_last = out_valid_q && out_last_q;
   assign ev_frame_done = out_valid_q && res_ready && out_frame_end_q;
-  assign busy = stored_valid || out_valid_q || skid_valid_q;
+  assign busy = stored_valid || in_valid_q || out_valid_q || skid_valid_q;
 
 endmodule
