@@ -19,6 +19,7 @@
     "rtl/pilot_product.sv",
     "rtl/pilot_track.sv",
     "rtl/recip_div.sv",
+    "rtl/shift_fifo.sv",
     "rtl/reg_core.sv",
     "rtl/result_out.sv",
     "rtl/small_fifo.sv",

@@ -1,9 +1,9 @@
-// Channel estimator. Each training beat adds rnd(c Y K_N, 16) per component to the estimate of its two tones
-// (stages A to C), the two beats of a word are joined and, on the last symbol of a 2x EHT-LTF, the odd tones are
-// filled from their even neighbours (stage F, which may wait for the next word's first tone). Finished words go
-// through a short queue to the CE port; a word of the first L-LTF or EHT-LTF symbol leaves the queue only after
-// the lanes have read that word for the previous symbol. On the last EHT-LTF symbol the final values also feed
-// the flatness sums.
+// Channel estimator. Each training beat is registered on arrival (stage R) and adds rnd(c Y K_N, 16) per
+// component to the estimate of its two tones (stages A to C), the two beats of a word are joined and, on the last
+// symbol of a 2x EHT-LTF, the odd tones are filled from their even neighbours (stage F, which may wait for the next
+// word's first tone). Finished words go through a short queue to the CE port; a word of the first L-LTF or
+// EHT-LTF symbol leaves the queue only after the lanes have read that word for the previous symbol. On the last
+// EHT-LTF symbol the final values also feed the flatness sums.
 module chan_est
   import evm_pkg::*;
 (
@@ -45,7 +45,23 @@ module chan_est
   output logic         busy
 );
 
-  localparam int QUEUE_DEPTH = INTERLOCK_SLACK + 2;
+  localparam int QUEUE_DEPTH = INTERLOCK_SLACK + 3;
+
+  // Stage R: the beat and its words as they arrive
+  logic                  r_valid_q;
+  logic                  r_abort_q;
+  logic [63:0]           r_data_q;
+  logic [10:0]           r_beat_q;
+  logic                  r_symbol_end_q;
+  logic [1:0]            r_field_q;
+  logic                  r_first_q;
+  logic                  r_last_ltf_q;
+  logic [3:0]            r_count_q;
+  logic                  r_ltf2x_q;
+  logic                  r_p_neg_q;
+  logic                  r_interlock_q;
+  logic [63:0]           r_tm_word_q;
+  logic [127:0]          r_ce_word_q;
 
   // Stage A: the sample, 43 times it and its training sign
   logic                  a_valid_q;
@@ -130,14 +146,14 @@ module chan_est
   logic                  head_lock;
   logic [9:0]            head_word;
   logic                  head_allowed;
+  logic                  written_q;
 
   // Flatness
-  logic [133:0]          flat_in;
-  logic [133:0]          flat_head;
+  logic [1:0][67:0]      flat_in;
+  logic [1:0]            flat_push;
+  logic [67:0]           flat_head;
   logic                  flat_head_valid;
-  logic [1:0]            flat_count;
-  logic                  flat_phase_q;
-  logic                  flat_take;
+  logic [2:0]            flat_count;
   logic                  p_valid_q;
   logic [1:0][31:0]      flat_tone;
   logic [1:0][31:0]      power_sum;
@@ -148,7 +164,8 @@ module chan_est
   logic                  p_first_q;
   logic                  p_last_q;
   logic                  s_valid_q;
-  logic [1:0][31:0]      s_power_q;
+  logic [1:0][31:0]      s_low_q;
+  logic [1:0][31:0]      s_high_q;
   logic [1:0]            s_occ_q;
   logic                  s_first_q;
   logic                  s_last_q;
@@ -159,13 +176,21 @@ module chan_est
   logic [31:0]           t_min_q;
   logic                  t_first_q;
   logic                  t_last_q;
-  logic [63:0]           work_sum_q;
+  logic [31:0]           work_low_q;
+  logic [31:0]           work_high_q;
+  logic [31:0]           work_above_q;
+  logic                  work_carry_q;
   logic [31:0]           work_max_q;
   logic [31:0]           work_min_q;
-  logic [63:0]           sum_base;
+  logic [31:0]           low_base;
+  logic [31:0]           high_base;
+  logic                  carry_base;
   logic [31:0]           max_base;
   logic [31:0]           min_base;
-  logic [63:0]           sum_new;
+  logic [32:0]           low_new;
+  logic [31:0]           high_new;
+  logic [31:0]           above_new;
+  logic [1:0]            increment;
   logic [31:0]           max_new;
   logic [31:0]           min_new;
   logic                  commit_q;
@@ -188,49 +213,77 @@ module chan_est
     return total[16:1];
   endfunction
 
-  // Stage S1: training plan of the two tones of the beat
-  logic [1:0]       s1_trained;
-  logic [1:0]       s1_cneg;
-  logic [1:0]       s1_occ;
-  logic [1:0][7:0]  s1_ru;
-  logic [1:0][15:0] s1_entry;
-  logic [5:0]       s1_bin;
-  logic signed [6:0] s1_r;
-  logic [5:0]       s1_abs_r;
-  logic             s1_word_write;
-  logic             s1_legacy_tone;
+  // Stage R
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_valid_q <= 1'b0;
+      r_abort_q <= 1'b0;
+    end else begin
+      r_valid_q <= s1_valid && s1_estimate;
+      r_abort_q <= s1_abort;
+    end
+  end
 
-  assign s1_bin = s1_beat[6:1];
-  assign s1_r = 7'(signed'({1'b0, s1_bin})) - 7'sd32;
-  assign s1_abs_r = s1_r[6] ? 6'(-s1_r) : s1_r[5:0];
-  assign s1_legacy_tone = !s1_beat[0];
+  always_ff @(posedge clk) begin
+    if (s1_valid && s1_estimate) begin
+      r_data_q <= s1_data;
+      r_beat_q <= s1_beat;
+      r_symbol_end_q <= s1_symbol_end;
+      r_field_q <= s1_field;
+      r_first_q <= s1_first;
+      r_last_ltf_q <= s1_last_ltf;
+      r_count_q <= s1_count;
+      r_ltf2x_q <= s1_ltf2x;
+      r_p_neg_q <= s1_p_neg;
+      r_interlock_q <= s1_interlock;
+      r_tm_word_q <= tm_word;
+      r_ce_word_q <= ce_word;
+    end
+  end
+
+  // Training plan of the two tones of the beat
+  logic [1:0]       r_trained;
+  logic [1:0]       r_cneg;
+  logic [1:0]       r_occ;
+  logic [1:0][7:0]  r_ru;
+  logic [1:0][15:0] r_entry;
+  logic [5:0]       r_bin;
+  logic signed [6:0] r_r;
+  logic [5:0]       r_abs_r;
+  logic             r_word_write;
+  logic             r_legacy_tone;
+
+  assign r_bin = r_beat_q[6:1];
+  assign r_r = 7'(signed'({1'b0, r_bin})) - 7'sd32;
+  assign r_abs_r = r_r[6] ? 6'(-r_r) : r_r[5:0];
+  assign r_legacy_tone = !r_beat_q[0];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      s1_entry[i] = tm_word[16 * (2 * int'(s1_beat[0]) + i) +: 16];
-      s1_occ[i] = (s1_entry[i][10:8] == TYPE_DATA) || (s1_entry[i][10:8] == TYPE_PILOT)
-                  || (s1_entry[i][10:8] == TYPE_LAST_PILOT);
-      s1_ru[i] = s1_entry[i][7:0];
-      s1_trained[i] = 1'b0;
-      s1_cneg[i] = 1'b0;
-      case (s1_field)
+      r_entry[i] = r_tm_word_q[16 * (2 * int'(r_beat_q[0]) + i) +: 16];
+      r_occ[i] = (r_entry[i][10:8] == TYPE_DATA) || (r_entry[i][10:8] == TYPE_PILOT)
+                 || (r_entry[i][10:8] == TYPE_LAST_PILOT);
+      r_ru[i] = r_entry[i][7:0];
+      r_trained[i] = 1'b0;
+      r_cneg[i] = 1'b0;
+      case (r_field_q)
         FIELD_LLTF: begin
-          s1_trained[i] = (i == 0) && s1_legacy_tone && (s1_abs_r >= 6'd1) && (s1_abs_r <= 6'd26);
-          s1_cneg[i] = s1_trained[i] && LLTF_NEGATIVE[6'(s1_r + 7'sd26)];
+          r_trained[i] = (i == 0) && r_legacy_tone && (r_abs_r >= 6'd1) && (r_abs_r <= 6'd26);
+          r_cneg[i] = r_trained[i] && LLTF_NEGATIVE[6'(r_r + 7'sd26)];
         end
         FIELD_ELTF: begin
-          s1_trained[i] = s1_occ[i] && !(s1_ltf2x && (i == 1));
-          s1_cneg[i] = s1_p_neg ^ s1_entry[i][15];
+          r_trained[i] = r_occ[i] && !(r_ltf2x_q && (i == 1));
+          r_cneg[i] = r_p_neg_q ^ r_entry[i][15];
         end
         default: begin
-          s1_trained[i] = (i == 0) && s1_legacy_tone && ((s1_abs_r == 6'd27) || (s1_abs_r == 6'd28));
-          s1_cneg[i] = s1_r != 7'sd28;
+          r_trained[i] = (i == 0) && r_legacy_tone && ((r_abs_r == 6'd27) || (r_abs_r == 6'd28));
+          r_cneg[i] = r_r != 7'sd28;
         end
       endcase
     end
   end
 
-  assign s1_word_write = (s1_field != FIELD_LEGACY) || (s1_abs_r == 6'd27) || (s1_abs_r == 6'd28);
+  assign r_word_write = (r_field_q != FIELD_LEGACY) || (r_abs_r == 6'd27) || (r_abs_r == 6'd28);
 
   // Stage A: the sample, and 43 times it for N = 6
   function automatic logic [21:0] times43(input logic [15:0] sample);
@@ -243,43 +296,51 @@ module chan_est
     if (rst) begin
       a_valid_q <= 1'b0;
     end else begin
-      a_valid_q <= s1_valid && s1_estimate;
+      a_valid_q <= r_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s1_valid) begin
+    if (r_valid_q) begin
       for (int i = 0; i < 2; i++) begin
-        a_i_q[i] <= s1_data[32 * i +: 16];
-        a_q_q[i] <= s1_data[32 * i + 16 +: 16];
-        a_i43_q[i] <= times43(s1_data[32 * i +: 16]);
-        a_q43_q[i] <= times43(s1_data[32 * i + 16 +: 16]);
-        a_old_q[i] <= ce_word[32 * (2 * int'(s1_beat[0]) + i) +: 32];
-        a_ru_q[i] <= s1_ru[i];
+        a_i_q[i] <= r_data_q[32 * i +: 16];
+        a_q_q[i] <= r_data_q[32 * i + 16 +: 16];
+        a_i43_q[i] <= times43(r_data_q[32 * i +: 16]);
+        a_q43_q[i] <= times43(r_data_q[32 * i + 16 +: 16]);
+        a_old_q[i] <= r_ce_word_q[32 * (2 * int'(r_beat_q[0]) + i) +: 32];
+        a_ru_q[i] <= r_ru[i];
       end
-      a_trained_q <= s1_trained;
-      a_cneg_q <= s1_cneg;
-      a_occ_q <= s1_occ;
-      a_zero_q <= s1_first && (s1_field != FIELD_LEGACY);
-      a_add_q <= !s1_first;
-      a_count_q <= s1_count;
-      a_word_q <= s1_beat[10:1];
-      a_half_q <= s1_beat[0];
-      a_write_q <= s1_word_write;
-      a_fill_q <= s1_last_ltf && s1_ltf2x;
-      a_flat_q <= s1_last_ltf;
-      a_end_q <= s1_symbol_end;
-      a_lock_q <= s1_interlock;
+      a_trained_q <= r_trained;
+      a_cneg_q <= r_cneg;
+      a_occ_q <= r_occ;
+      a_zero_q <= r_first_q && (r_field_q != FIELD_LEGACY);
+      a_add_q <= !r_first_q;
+      a_count_q <= r_count_q;
+      a_word_q <= r_beat_q[10:1];
+      a_half_q <= r_beat_q[0];
+      a_write_q <= r_word_write;
+      a_fill_q <= r_last_ltf_q && r_ltf2x_q;
+      a_flat_q <= r_last_ltf_q;
+      a_end_q <= r_symbol_end_q;
+      a_lock_q <= r_interlock_q;
     end
   end
 
   // Stage B: rnd(c Y K_N, 16), with 10923 = 43 x 254 + 1 for N = 6
+  // The negation is folded into the rows (-x = ~x + 1), so the product, its sign and the rounding constant take
+  // a single carry-propagate add.
   function automatic logic [16:0] average_term(input logic [15:0] sample, input logic [21:0] sample43,
                                                input logic negate, input logic [3:0] count);
+    logic [31:0] high;
+    logic [31:0] low;
+    logic [31:0] plain;
     logic signed [31:0] product;
     logic signed [17:0] wide;
-    product = (32'(signed'(sample43)) <<< 8) - (32'(signed'(sample43)) <<< 1) + 32'(signed'(sample));
-    product = (negate ? -product : product) + 32'sd32768;
+    high = 32'(signed'(sample43)) << 8;
+    low = 32'(signed'(sample43)) << 1;
+    plain = 32'(signed'(sample));
+    product = (high ^ {32{negate}}) + (low ^ {32{!negate}}) + (plain ^ {32{negate}})
+              + (negate ? 32'd32770 : 32'd32769);
     wide = negate ? -18'(signed'(sample)) : 18'(signed'(sample));
     case (count)
       4'd2: return 17'((wide + 18'sd1) >>> 1);
@@ -407,7 +468,7 @@ module chan_est
   end
 
   always_ff @(posedge clk) begin
-    if (rst || s1_abort) begin
+    if (rst || r_abort_q) begin
       f_valid_q <= 1'b0;
     end else if (word_complete) begin
       f_valid_q <= 1'b1;
@@ -433,61 +494,66 @@ module chan_est
   // Write queue and the address interlock
   assign queue_in = {f_lock_q, f_word_q, filled};
 
-  small_fifo #(
+  // The head leaves a flop, because its word and data run straight to the far CE banks. A written word leaves
+  // the queue one cycle late, so the port's late handshake drives one flop rather than every entry, and the
+  // queue holds one entry more to cover that cycle. The input side writes only in even cycles, so no write slot
+  // is lost.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_q <= 1'b0;
+    end else begin
+      written_q <= est_write_done;
+    end
+  end
+
+  shift_fifo #(
     .WIDTH  (139),
     .DEPTH  (QUEUE_DEPTH),
     .PUSHES (1)
   ) u_write_queue (
-    .clk         (clk),
-    .rst         (rst),
-    .push        (f_release && f_write_q),
-    .push_data   (queue_in),
-    .pop         (est_write_done),
-    .head        (queue_head),
-    .head_valid  (queue_valid),
-    .count       (queue_count),
-    .entries     (),
-    .entry_valid ()
+    .clk        (clk),
+    .rst        (rst),
+    .push       (f_release && f_write_q),
+    .push_data  (queue_in),
+    .pop        (written_q),
+    .head       (queue_head),
+    .head_valid (queue_valid),
+    .count      (queue_count)
   );
 
   assign head_lock = queue_head[138];
   assign head_word = queue_head[137:128];
   assign head_allowed = !head_lock || ce_reads_clear || (ce_reads_one && (ce_read_word > {1'b0, head_word}));
 
-  assign est_write = queue_valid && head_allowed;
+  assign est_write = queue_valid && head_allowed && !written_q;
   assign est_write_word = head_word;
   assign est_write_data = queue_head[127:0];
 
-  // Flatness: two tones per cycle from the final words of the last EHT-LTF symbol
-  assign flat_in = {f_word_q == 10'd0, f_end_q, f_occ_q, filled};
+  // Flatness: two tones per cycle from the final words of the last EHT-LTF symbol. Each word enters the queue as
+  // two pairs, so the head pair leaves a flop and needs no select.
+  assign flat_in[0] = {f_word_q == 10'd0, 1'b0, f_occ_q[1:0], filled[1], filled[0]};
+  assign flat_in[1] = {1'b0, f_end_q, f_occ_q[3:2], filled[3], filled[2]};
+  assign flat_push = {2{f_release && f_flat_q}};
 
-  small_fifo #(
-    .WIDTH  (134),
-    .DEPTH  (2),
-    .PUSHES (1)
+  shift_fifo #(
+    .WIDTH  (68),
+    .DEPTH  (4),
+    .PUSHES (2)
   ) u_flat_queue (
-    .clk         (clk),
-    .rst         (rst),
-    .push        (f_release && f_flat_q),
-    .push_data   (flat_in),
-    .pop         (flat_take),
-    .head        (flat_head),
-    .head_valid  (flat_head_valid),
-    .count       (flat_count),
-    .entries     (),
-    .entry_valid ()
+    .clk        (clk),
+    .rst        (rst),
+    .push       (flat_push),
+    .push_data  (flat_in),
+    .pop        (flat_head_valid),
+    .head       (flat_head),
+    .head_valid (flat_head_valid),
+    .count      (flat_count)
   );
-
-  assign flat_take = flat_head_valid && flat_phase_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      flat_phase_q <= 1'b0;
       p_valid_q <= 1'b0;
     end else begin
-      if (flat_head_valid) begin
-        flat_phase_q <= !flat_phase_q;
-      end
       p_valid_q <= flat_head_valid;
     end
   end
@@ -512,7 +578,7 @@ module chan_est
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      flat_tone[i] = flat_head[64 * int'(flat_phase_q) + 32 * i +: 32];
+      flat_tone[i] = flat_head[32 * i +: 32];
     end
   end
 
@@ -521,10 +587,10 @@ module chan_est
       for (int i = 0; i < 2; i++) begin
         p_sum_q[i] <= power_sum[i];
         p_carry_q[i] <= power_carry[i];
-        p_occ_q[i] <= flat_head[128 + 2 * int'(flat_phase_q) + i];
+        p_occ_q[i] <= flat_head[64 + i];
       end
-      p_first_q <= flat_head[133] && !flat_phase_q;
-      p_last_q <= flat_head[132] && flat_phase_q;
+      p_first_q <= flat_head[67];
+      p_last_q <= flat_head[66];
     end
   end
 
@@ -539,7 +605,10 @@ module chan_est
   always_ff @(posedge clk) begin
     if (p_valid_q) begin
       for (int i = 0; i < 2; i++) begin
-        s_power_q[i] <= p_sum_q[i] + p_carry_q[i];
+        logic [31:0] power;
+        power = p_sum_q[i] + p_carry_q[i];
+        s_low_q[i] <= p_occ_q[i] ? power : 32'd0;
+        s_high_q[i] <= p_occ_q[i] ? power : 32'hFFFF_FFFF;
       end
       s_occ_q <= p_occ_q;
       s_first_q <= p_first_q;
@@ -547,7 +616,8 @@ module chan_est
     end
   end
 
-  // Stage T: the pair's sum, largest and smallest over its occupied tones
+  // Stage T: the pair's sum, largest and smallest over its occupied tones. Stage S has already put an empty tone
+  // out of the way (zero for the sum and the largest, all ones for the smallest).
   always_ff @(posedge clk) begin
     if (rst) begin
       t_valid_q <= 1'b0;
@@ -558,32 +628,37 @@ module chan_est
 
   always_ff @(posedge clk) begin
     if (s_valid_q) begin
-      t_sum_q <= (s_occ_q[0] ? 33'(s_power_q[0]) : 33'd0) + (s_occ_q[1] ? 33'(s_power_q[1]) : 33'd0);
+      t_sum_q <= 33'(s_low_q[0]) + 33'(s_low_q[1]);
       t_any_q <= s_occ_q != 2'b00;
-      if (s_occ_q == 2'b11) begin
-        t_max_q <= (s_power_q[1] > s_power_q[0]) ? s_power_q[1] : s_power_q[0];
-        t_min_q <= (s_power_q[1] < s_power_q[0]) ? s_power_q[1] : s_power_q[0];
-      end else begin
-        t_max_q <= s_occ_q[1] ? s_power_q[1] : s_power_q[0];
-        t_min_q <= s_occ_q[1] ? s_power_q[1] : s_power_q[0];
-      end
+      t_max_q <= (s_low_q[1] > s_low_q[0]) ? s_low_q[1] : s_low_q[0];
+      t_min_q <= (s_high_q[1] < s_high_q[0]) ? s_high_q[1] : s_high_q[0];
       t_first_q <= s_first_q;
       t_last_q <= s_last_q;
     end
   end
 
+  // The 64-bit sum is kept as two halves, and the low half's carry reaches the high half one pair later. The
+  // high half is also kept plus one, so the last carry only selects between the two at the commit.
   always_comb begin
-    sum_base = t_first_q ? 64'd0 : work_sum_q;
+    low_base = t_first_q ? 32'd0 : work_low_q;
+    high_base = t_first_q ? 32'd0 : work_high_q;
+    carry_base = !t_first_q && work_carry_q;
     max_base = t_first_q ? 32'd0 : work_max_q;
     min_base = t_first_q ? 32'hFFFF_FFFF : work_min_q;
-    sum_new = sum_base + 64'(t_sum_q);
+    low_new = 33'(low_base) + 33'(t_sum_q[31:0]);
+    increment = 2'(t_sum_q[32]) + 2'(carry_base);
+    high_new = high_base + 32'(increment);
+    above_new = high_base + 32'(3'(increment) + 3'd1);
     max_new = (t_any_q && (t_max_q > max_base)) ? t_max_q : max_base;
     min_new = (t_any_q && (t_min_q < min_base)) ? t_min_q : min_base;
   end
 
   always_ff @(posedge clk) begin
     if (t_valid_q) begin
-      work_sum_q <= sum_new;
+      work_low_q <= low_new[31:0];
+      work_carry_q <= low_new[32];
+      work_high_q <= high_new;
+      work_above_q <= above_new;
       work_max_q <= max_new;
       work_min_q <= min_new;
     end
@@ -603,7 +678,7 @@ module chan_est
       flat_max_q <= '0;
       flat_min_q <= 32'hFFFF_FFFF;
     end else if (commit_q) begin
-      flat_sum_q <= work_sum_q;
+      flat_sum_q <= {work_carry_q ? work_above_q : work_high_q, work_low_q};
       flat_max_q <= work_max_q;
       flat_min_q <= work_min_q;
     end
@@ -615,7 +690,7 @@ module chan_est
 
   // A 2x word waiting in stage F for the next word's first tone may let the clock gate close: that tone arrives
   // through S1, which opens the gate again.
-  assign busy = a_valid_q || b_valid_q || c_valid_q || f_release || queue_valid
+  assign busy = r_valid_q || r_abort_q || written_q || a_valid_q || b_valid_q || c_valid_q || f_release || queue_valid
                 || flat_head_valid || p_valid_q || s_valid_q || t_valid_q || commit_q;
 
 endmodule

@@ -2,8 +2,8 @@
 //
 // S is normalized so that its larger component has 15 magnitude bits, its power goes through an integer
 // square root and a reciprocal, and the normalized sum is scaled by that reciprocal. The final multiply
-// starts in the last divider stage on the 15 quotient bits known there and adds the last bit in the output
-// stage. A zero sum gives (16384, 0).
+// runs in the last divider stage on the 15 quotient bits known there, and the last bit joins it there as one
+// more carry-save row, so the output stage holds only the carry-propagate add. A zero sum gives (16384, 0).
 module phasor_calc #(
   parameter int TAGW = 9
 ) (
@@ -98,8 +98,8 @@ module phasor_calc #(
   // Normalize to 15 magnitude bits
   logic [54:0] scaled_i;
   logic [54:0] scaled_q;
-  logic [15:0] normal_i [1:LAST];
-  logic [15:0] normal_q [1:LAST];
+  logic [15:0] normal_i [1:LAST-1];
+  logic [15:0] normal_q [1:LAST-1];
 
   assign scaled_i = signed'({sum_i_q, 15'b0}) >>> length_q;
   assign scaled_q = signed'({sum_q_q, 15'b0}) >>> length_q;
@@ -108,7 +108,7 @@ module phasor_calc #(
     normal_i[1] <= scaled_i[15:0];
     normal_q[1] <= scaled_q[15:0];
     zero_q[1] <= length_q == 6'd0;
-    for (int i = 2; i <= LAST; i++) begin
+    for (int i = 2; i < LAST; i++) begin
       normal_i[i] <= normal_i[i-1];
       normal_q[i] <= normal_q[i-1];
     end
@@ -148,7 +148,7 @@ module phasor_calc #(
   // Root and reciprocal
   logic [15:0] root;
   logic [15:1] reciprocal_early;
-  logic [15:0] reciprocal;
+  logic        reciprocal_last;
 
   isqrt_pipe u_sqrt (
     .clk(clk),
@@ -162,7 +162,8 @@ module phasor_calc #(
     .clk(clk),
     .divisor(root),
     .quotient_early(reciprocal_early),
-    .quotient(reciprocal)
+    .quotient_last(reciprocal_last),
+    .quotient()
   );
 
   // Scale by the reciprocal, upper 15 bits first
@@ -170,10 +171,6 @@ module phasor_calc #(
   logic [32:0] scale_carry_i;
   logic [32:0] scale_sum_q;
   logic [32:0] scale_carry_q;
-  logic [32:0] scale_sum_i_q;
-  logic [32:0] scale_carry_i_q;
-  logic [32:0] scale_sum_q_q;
-  logic [32:0] scale_carry_q_q;
 
   mul_csa #(
     .TERMS(1),
@@ -207,24 +204,32 @@ module phasor_calc #(
     .carry(scale_carry_q)
   );
 
-  always_ff @(posedge clk) begin
-    scale_sum_i_q <= scale_sum_i;
-    scale_carry_i_q <= scale_carry_i;
-    scale_sum_q_q <= scale_sum_q;
-    scale_carry_q_q <= scale_carry_q;
-  end
-
-  // Last quotient bit, round and saturate
-  function automatic logic [15:0] finish(input logic [32:0] sum, input logic [32:0] carry, input logic [15:0] normal,
-                                         input logic last_bit);
+  // Last quotient bit as a third row: 2 (sum + carry) + last_bit x normal
+  function automatic logic [67:0] compress(input logic [32:0] sum, input logic [32:0] carry, input logic [15:0] normal,
+                                           input logic last_bit);
     logic [33:0] third;
     logic [33:0] partial;
     logic [33:0] carried;
-    logic [33:0] total;
-    logic [17:0] shifted;
     third = {34{last_bit}} & 34'(signed'(normal));
     partial = {sum, 1'b0} ^ {carry, 1'b0} ^ third;
     carried = {({sum[31:0], 1'b0} & {carry[31:0], 1'b0}) | ({sum[31:0], 1'b0} & third[32:0]) | ({carry[31:0], 1'b0} & third[32:0]), 1'b0};
+    compress = {carried, partial};
+  endfunction
+
+  logic [33:0] partial_i_q;
+  logic [33:0] carried_i_q;
+  logic [33:0] partial_q_q;
+  logic [33:0] carried_q_q;
+
+  always_ff @(posedge clk) begin
+    {carried_i_q, partial_i_q} <= compress(scale_sum_i, scale_carry_i, normal_i[LAST-1], reciprocal_last);
+    {carried_q_q, partial_q_q} <= compress(scale_sum_q, scale_carry_q, normal_q[LAST-1], reciprocal_last);
+  end
+
+  // Round and saturate
+  function automatic logic [15:0] finish(input logic [33:0] partial, input logic [33:0] carried);
+    logic [33:0] total;
+    logic [17:0] shifted;
     total = partial + carried;
     shifted = total[33:16];
     if (shifted[17:15] == 3'b000 || shifted[17:15] == 3'b111) begin
@@ -238,8 +243,8 @@ module phasor_calc #(
   logic [15:0] phasor_q;
   logic [31:0] phasor_q_reg;
 
-  assign phasor_i = finish(scale_sum_i_q, scale_carry_i_q, normal_i[LAST], reciprocal[0]);
-  assign phasor_q = finish(scale_sum_q_q, scale_carry_q_q, normal_q[LAST], reciprocal[0]);
+  assign phasor_i = finish(partial_i_q, carried_i_q);
+  assign phasor_q = finish(partial_q_q, carried_q_q);
 
   always_ff @(posedge clk) begin
     if (zero_q[LAST]) begin

@@ -80,6 +80,7 @@ module pilot_track
   pilot_t                       queue_head;
   logic                         queue_valid;
   logic [2:0]                   queue_count;
+  logic                         queue_pop;
   logic [5:0]                   bin;
   logic                         legacy_pilot;
   logic                         legacy_negate;
@@ -98,8 +99,16 @@ module pilot_track
   logic [OPEN_SUMS-1:0]         left_valid_q;
   logic [OPEN_SUMS-1:0][7:0]    left_ru_q;
   logic                         overflow_q;
-  logic [OPEN_SUMS-1:0]         open_hit;
-  logic [OPEN_SUMS-1:0]         left_hit;
+  logic [OPEN_SUMS-1:0]         open_valid_d;
+  logic [OPEN_SUMS-1:0][7:0]    open_ru_d;
+  logic [OPEN_SUMS-1:0]         left_valid_d;
+  logic [OPEN_SUMS-1:0][7:0]    left_ru_d;
+  logic [OPEN_SUMS-1:0]         open_hit_d;
+  logic [OPEN_SUMS-1:0]         left_hit_d;
+  logic [OPEN_SUMS-1:0]         open_hit_q;
+  logic [OPEN_SUMS-1:0]         left_hit_q;
+  logic [7:0]                   next_ru;
+  logic                         overflow_event_q;
   logic                         any_open_hit;
   logic                         any_left_hit;
   logic [1:0]                   open_index;
@@ -191,21 +200,22 @@ module pilot_track
     candidate_bits_q <= candidate_bits;
   end
 
-  small_fifo #(
+  // The head leaves a flop, because the product's partial products follow it in the same cycle
+  assign queue_pop = queue_valid;
+
+  shift_fifo #(
     .WIDTH  (PILOT_WIDTH),
     .DEPTH  (PILOT_DEPTH),
     .PUSHES (3)
   ) u_pilot_queue (
-    .clk         (clk),
-    .rst         (rst),
-    .push        (candidate_push_q),
-    .push_data   (candidate_bits_q),
-    .pop         (queue_valid),
-    .head        (queue_head_bits),
-    .head_valid  (queue_valid),
-    .count       (queue_count),
-    .entries     (),
-    .entry_valid ()
+    .clk        (clk),
+    .rst        (rst),
+    .push       (candidate_push_q),
+    .push_data  (candidate_bits_q),
+    .pop        (queue_pop),
+    .head       (queue_head_bits),
+    .head_valid (queue_valid),
+    .count      (queue_count)
   );
 
   assign queue_head = queue_head_bits;
@@ -246,18 +256,15 @@ module pilot_track
   assign pilot_now = side_out.valid && !side_out.marker;
   assign marker_now = side_out.valid && side_out.marker;
 
+  // Which sums the pilot in side_out meets was found a cycle earlier, against the table as this cycle leaves it
   always_comb begin
     open_index = '0;
     free_index = '0;
     free_found = 1'b0;
     left_free_index = '0;
     left_free_found = 1'b0;
-    for (int e = 0; e < OPEN_SUMS; e++) begin
-      open_hit[e] = open_valid_q[e] && (open_ru_q[e] == side_out.ru);
-      left_hit[e] = left_valid_q[e] && (left_ru_q[e] == side_out.ru);
-    end
     for (int e = OPEN_SUMS - 1; e >= 0; e--) begin
-      if (open_hit[e]) begin
+      if (open_hit_q[e]) begin
         open_index = 2'(e);
       end
       if (!open_valid_q[e]) begin
@@ -271,35 +278,86 @@ module pilot_track
     end
   end
 
-  assign any_open_hit = |open_hit;
-  assign any_left_hit = |left_hit;
-  assign base_i = any_open_hit ? open_si_q[open_index] : 40'd0;
-  assign base_q = any_open_hit ? open_sq_q[open_index] : 40'd0;
+  assign any_open_hit = |open_hit_q;
+  assign any_left_hit = |left_hit_q;
+
+  // Open entries hold distinct RUs, so at most one hit bit is set
+  always_comb begin
+    base_i = '0;
+    base_q = '0;
+    for (int e = 0; e < OPEN_SUMS; e++) begin
+      base_i = base_i | ({40{open_hit_q[e]}} & open_si_q[e]);
+      base_q = base_q | ({40{open_hit_q[e]}} & open_sq_q[e]);
+    end
+  end
+
   assign sum_i = base_i + 40'(signed'(product_i));
   assign sum_q = base_q + 40'(signed'(product_q));
   assign overflow_now = pilot_now && !any_open_hit && !any_left_hit && !free_found;
   assign emit = pilot_now && side_out.last;
   assign emit_zero = any_left_hit || overflow_now;
 
-  always_ff @(posedge clk) begin
-    if (rst || marker_now) begin
-      open_valid_q <= '0;
-      left_valid_q <= '0;
-    end else if (pilot_now) begin
+  // Next state of the RU tags
+  always_comb begin
+    open_valid_d = open_valid_q;
+    left_valid_d = left_valid_q;
+    open_ru_d = open_ru_q;
+    left_ru_d = left_ru_q;
+    if (pilot_now) begin
       if (any_open_hit) begin
         if (side_out.last) begin
-          open_valid_q[open_index] <= 1'b0;
+          open_valid_d[open_index] = 1'b0;
         end
-      end else if (!any_left_hit) begin
+      end else begin
         if (free_found) begin
-          if (!side_out.last) begin
-            open_valid_q[free_index] <= 1'b1;
+          open_ru_d[free_index] = side_out.ru;
+        end else begin
+          left_ru_d[left_free_index] = side_out.ru;
+        end
+        if (!any_left_hit) begin
+          if (free_found) begin
+            if (!side_out.last) begin
+              open_valid_d[free_index] = 1'b1;
+            end
+          end else if (left_free_found) begin
+            left_valid_d[left_free_index] = 1'b1;
           end
-        end else if (left_free_found) begin
-          left_valid_q[left_free_index] <= 1'b1;
         end
       end
     end
+    if (rst || marker_now) begin
+      open_valid_d = '0;
+      left_valid_d = '0;
+    end
+  end
+
+  // Hits of the next pilot
+  assign next_ru = side_q[PILOT_PRODUCT_LATENCY - 2].ru;
+
+  always_comb begin
+    for (int e = 0; e < OPEN_SUMS; e++) begin
+      open_hit_d[e] = open_valid_d[e] && (open_ru_d[e] == next_ru);
+      left_hit_d[e] = left_valid_d[e] && (left_ru_d[e] == next_ru);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_valid_q <= '0;
+      left_valid_q <= '0;
+      open_hit_q <= '0;
+      left_hit_q <= '0;
+    end else begin
+      open_valid_q <= open_valid_d;
+      left_valid_q <= left_valid_d;
+      open_hit_q <= open_hit_d;
+      left_hit_q <= left_hit_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    open_ru_q <= open_ru_d;
+    left_ru_q <= left_ru_d;
   end
 
   always_ff @(posedge clk) begin
@@ -308,11 +366,8 @@ module pilot_track
         open_si_q[open_index] <= sum_i;
         open_sq_q[open_index] <= sum_q;
       end else if (free_found) begin
-        open_ru_q[free_index] <= side_out.ru;
         open_si_q[free_index] <= sum_i;
         open_sq_q[free_index] <= sum_q;
-      end else begin
-        left_ru_q[left_free_index] <= side_out.ru;
       end
     end
   end
@@ -325,7 +380,16 @@ module pilot_track
     end
   end
 
-  assign ev_err_ru_overflow = overflow_now;
+  // The event leaves a register, since the sum table's hit logic is already deep
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overflow_event_q <= 1'b0;
+    end else begin
+      overflow_event_q <= overflow_now;
+    end
+  end
+
+  assign ev_err_ru_overflow = overflow_event_q;
 
   // Phasor of a closed RU, or the token at the end of a symbol
   always_ff @(posedge clk) begin
@@ -467,6 +531,6 @@ module pilot_track
   end
 
   assign busy = queue_valid || (candidate_push_q != '0) || side_busy || marker_pending_q || calc_in_valid_q || (calc_inflight_q != '0) || rmw_head_valid
-                || (rmw_state_q != 2'd0);
+                || (rmw_state_q != 2'd0) || overflow_event_q;
 
 endmodule

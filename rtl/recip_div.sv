@@ -3,7 +3,8 @@
 // A non-restoring division: each step adds or subtracts the divisor by the sign of the partial remainder,
 // and since the dividend is all ones every step shifts in a 1. The second step of a stage computes both
 // the add and the subtract and picks one by the first step's sign. The first stage takes three quotient
-// bits because its first step only subtracts the divisor from a constant.
+// bits because its first step only subtracts the divisor from a constant. The last quotient bit is also given
+// straight from the final step, before its register, for a caller that folds it into its own stage.
 //
 // The divisor must exceed (2^NUMERATOR_BITS - 1) / 2^16 so that the quotient fits in 16 bits.
 module recip_div #(
@@ -12,6 +13,7 @@ module recip_div #(
   input  logic clk,
   input  logic [15:0] divisor,
   output logic [15:1] quotient_early,
+  output logic        quotient_last,
   output logic [15:0] quotient
 );
 
@@ -86,6 +88,8 @@ module recip_div #(
         remainder_q[stage] <= remainder_out;
         divisor_q[stage] <= divisor_in;
       end
+    end else begin : g_last
+      assign quotient_last = bits_out[0];
     end
   end
 
