@@ -120,6 +120,8 @@ module frame_control
   logic         parity_q;
   logic [15:0]  frame_number_q;
   logic [15:0]  next_number_q;
+  logic         number_step_q;
+  logic [15:0]  number_now;
   logic [1:0]   frame_port_q;
   logic         flat_valid_q;
   logic         two_lltf_q;
@@ -152,6 +154,18 @@ module frame_control
   handoff_t             end_desc;
   handoff_t             bad_desc;
   logic [3:0]           queue_count;
+  logic [1:0]           push_q;
+  logic [1:0][$bits(handoff_t)-1:0] push_data_q;
+  logic                 head_valid_q;
+  handoff_t             head_q;
+  logic                 head_free;
+  logic                 older_valid;
+  handoff_t             older;
+  logic                 direct;
+  logic                 stored_pop;
+  logic [1:0]           store_push;
+  handoff_t             stored_head;
+  logic [3:0]           stored_count;
 
   logic [3:0]   open_frames_q;
   logic [3:0]   readouts_q;
@@ -257,6 +271,7 @@ module frame_control
       lfsr_q <= 7'h7F;
       parity_q <= 1'b0;
       next_number_q <= '0;
+      number_step_q <= 1'b0;
       flat_valid_q <= 1'b0;
     end else begin
       if (ev_start) begin
@@ -274,9 +289,8 @@ module frame_control
         frame_q <= FRAME_IDLE;
       end
 
-      if (ev_start || ev_start_aborted) begin
-        next_number_q <= next_number_q + 16'd1;
-      end
+      next_number_q <= number_now;
+      number_step_q <= ev_start || ev_start_aborted;
 
       if ((ev_abort && sliced_now) || (ev_symbol_end && sliced_now)) begin
         seq_q <= seq_q + 4'd1;
@@ -303,7 +317,7 @@ module frame_control
   // Frame constants, copied at the first beat
   always_ff @(posedge clk) begin
     if (ev_start) begin
-      frame_number_q <= next_number_q;
+      frame_number_q <= number_now;
       frame_port_q <= port;
       two_lltf_q <= start_cfg[0];
       legacy_count_q <= start_legacy;
@@ -312,6 +326,9 @@ module frame_control
       sig_mod_q <= start_cfg[17:16];
     end
   end
+
+  // Frame numbers are counted a cycle after each start, because the start is decoded from the port
+  assign number_now = next_number_q + 16'(number_step_q);
 
   // State flags for the port decode
   assign in_frame = frame_q == FRAME_RUN;
@@ -401,7 +418,7 @@ module frame_control
     bad_desc = '0;
     bad_desc.frame_end = 1'b1;
     bad_desc.info.frame.port = port;
-    bad_desc.info.frame.frame_number = next_number_q;
+    bad_desc.info.frame.frame_number = number_now;
     bad_desc.info.frame.status = ev_config_error ? 3'b101 : 3'b011;
   end
 
@@ -423,6 +440,66 @@ module frame_control
     end
   end
 
+  // The lane side sees the queue's oldest entry in head_q. Descriptors are registered in push_q before they
+  // enter the queue, because the events come straight from the tone port. Only a descriptor that finds
+  // everything empty goes straight to head_q, so that the symbol start loses no cycle.
+  assign head_free = !head_valid_q || handoff_pop;
+  assign older_valid = (stored_count != '0) || (push_q != 2'b00);
+  assign direct = head_free && !older_valid && push[0];
+
+  always_comb begin
+    if (stored_count != '0) begin
+      older = stored_head;
+    end else if (push_q[0]) begin
+      older = handoff_t'(push_data_q[0]);
+    end else begin
+      older = handoff_t'(push_data_q[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid_q <= 1'b0;
+    end else if (head_free) begin
+      head_valid_q <= older_valid || push[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      head_q <= older_valid ? older : handoff_t'(push_data[0]);
+    end
+  end
+
+  assign handoff = head_q;
+  assign handoff_valid = head_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_q <= 2'b00;
+    end else begin
+      push_q <= {push[1], push[0] && !direct};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_data_q <= push_data;
+  end
+
+  // Registered descriptors that the head does not take
+  assign stored_pop = head_free && (stored_count != '0);
+
+  always_comb begin
+    store_push = push_q;
+    if (head_free && (stored_count == '0)) begin
+      if (push_q[0]) begin
+        store_push[0] = 1'b0;
+      end else begin
+        store_push[1] = 1'b0;
+      end
+    end
+  end
+
   small_fifo #(
     .WIDTH  ($bits(handoff_t)),
     .DEPTH  (DESC_DEPTH),
@@ -430,15 +507,17 @@ module frame_control
   ) u_handoff (
     .clk         (clk),
     .rst         (rst),
-    .push        (push),
-    .push_data   (push_data),
-    .pop         (handoff_pop),
-    .head        (handoff),
-    .head_valid  (handoff_valid),
-    .count       (queue_count),
+    .push        (store_push),
+    .push_data   (push_data_q),
+    .pop         (stored_pop),
+    .head        (stored_head),
+    .head_valid  (),
+    .count       (stored_count),
     .entries     (),
     .entry_valid ()
   );
+
+  assign queue_count = stored_count + 4'(head_valid_q) + 4'(push_q[0]) + 4'(push_q[1]);
 
   // Frames in flight and readouts owed
   assign frame_ends = 2'(ev_frame_end) + 2'(ev_abort) + 2'(ev_start_aborted);

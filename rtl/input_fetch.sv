@@ -40,8 +40,10 @@ module input_fetch
 );
 
   logic [9:0]            reference_q;
+  logic [9:0]            reference_next;
   logic [9:0]            next_q;
-  logic [9:0]            distance;
+  logic [9:0]            next_word;
+  logic [9:0]            distance_q;
   logic                  read_now;
   logic                  write_now;
   logic [1:0]            land_q;
@@ -53,28 +55,32 @@ module input_fetch
 
   assign s1_word = s1_beat[10:1];
 
-  // Position of the stream
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reference_q <= '0;
-    end else if (s1_valid) begin
-      reference_q <= s1_word;
+  // Position of the stream. The distance between the two is a register of its own, so that the memory enables do
+  // not wait for the subtraction.
+  assign reference_next = s1_valid ? s1_word : reference_q;
+  assign read_now = active && !slot_odd && !s1_frame_start && (distance_q <= 10'd3) && (distance_q != 10'd0);
+
+  // A frame starts three words ahead: the first L-LTF symbol needs no words, and the lead then holds at full rate.
+  always_comb begin
+    next_word = next_q;
+    if (s1_frame_start) begin
+      next_word = 10'd3;
+    end else if (read_now) begin
+      next_word = next_q + 10'd1;
+    end else if (active && ((distance_q == 10'd0) || (distance_q > 10'd512))) begin
+      next_word = reference_q + 10'd3;
     end
   end
 
-  assign distance = next_q - reference_q;
-  assign read_now = active && !slot_odd && !s1_frame_start && (distance <= 10'd3) && (distance != 10'd0);
-
-  // A frame starts three words ahead: the first L-LTF symbol needs no words, and the lead then holds at full rate.
   always_ff @(posedge clk) begin
     if (rst) begin
+      reference_q <= '0;
       next_q <= 10'd3;
-    end else if (s1_frame_start) begin
-      next_q <= 10'd3;
-    end else if (read_now) begin
-      next_q <= next_q + 10'd1;
-    end else if (active && ((distance == 10'd0) || (distance > 10'd512))) begin
-      next_q <= reference_q + 10'd3;
+      distance_q <= 10'd3;
+    end else begin
+      reference_q <= reference_next;
+      next_q <= next_word;
+      distance_q <= next_word - reference_next;
     end
   end
 

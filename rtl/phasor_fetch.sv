@@ -58,9 +58,35 @@ module phasor_fetch
   logic                      read_now;
   logic                      space;
 
+  logic [1:0]                run_push_q;
+  logic [1:0][12:0]          run_key_q;
+  logic [4:0]                queued;
+  logic [4:0]                run_count_q;
+
   logic [PHASOR_DEPTH-1:0][31:0] phasor_q;
   logic [2:0]                phasor_count_q;
+  logic [1:0]                phasor_read_q;
+  logic [1:0]                phasor_write;
+  logic [3:0][31:0]          phasor_ahead;
+  logic [1:0][31:0]          phasor_out_q;
   logic [2:0]                taken;
+
+  // Runs are registered on arrival, since they come from the far end of the feed's read pipeline. The count that
+  // the feed sees is a register as well, which cannot include the feed's pushes of this cycle, so it assumes two.
+  // It may therefore read up to two above the runs queued, which costs the feed at most two queue entries.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      run_push_q <= 2'b00;
+      run_count_q <= '0;
+    end else begin
+      run_push_q <= run_push;
+      run_count_q <= queued + 5'(run_push_q[0]) + 5'(run_push_q[1]) + 5'd2 - 5'(found && space);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    run_key_q <= run_key;
+  end
 
   small_fifo #(
     .WIDTH  (13),
@@ -69,15 +95,17 @@ module phasor_fetch
   ) u_runs (
     .clk         (clk),
     .rst         (rst),
-    .push        (run_push),
-    .push_data   (run_key),
+    .push        (run_push_q),
+    .push_data   (run_key_q),
     .pop         (found && space),
     .head        (run_head),
     .head_valid  (head_valid),
-    .count       (run_count),
+    .count       (queued),
     .entries     (),
     .entry_valid ()
   );
+
+  assign run_count = run_count_q;
 
   assign head = run_head;
   assign head_parity = head[12];
@@ -139,30 +167,49 @@ module phasor_fetch
   assign ru_ce = read_now;
   assign ru_addr = head_ru;
 
-  // Phasor queue, two may leave in one cycle
+  // Phasor queue, two may leave in one cycle. It is a ring, so that a take moves only the read pointer, and the
+  // two phasors at the read pointer are copied into output registers. The issue decides the take late in the
+  // cycle, so every position that it can move to is prepared beforehand.
   assign taken = 3'(phasor_take[0]) + 3'(phasor_take[1]);
+  assign phasor_write = phasor_read_q + phasor_count_q[1:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       phasor_count_q <= '0;
+      phasor_read_q <= '0;
     end else begin
       phasor_count_q <= phasor_count_q - taken + 3'(found && space);
+      phasor_read_q <= phasor_read_q + taken[1:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < PHASOR_DEPTH; e++) begin
-      if ((found && space) && (3'(e) == phasor_count_q - taken)) begin
-        phasor_q[e] <= found_value;
-      end else if (32'(e) + 32'(taken) < PHASOR_DEPTH) begin
-        phasor_q[e] <= phasor_q[e + int'(taken)];
+    if (found && space) begin
+      phasor_q[phasor_write] <= found_value;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if ((found && space) && (phasor_count_q[1:0] == 2'(k))) begin
+        phasor_ahead[k] = found_value;
+      end else begin
+        phasor_ahead[k] = phasor_q[phasor_read_q + 2'(k)];
       end
     end
   end
 
-  assign phasor[0] = phasor_q[0];
-  assign phasor[1] = phasor_q[1];
+  always_ff @(posedge clk) begin
+    case (taken)
+      3'd0: phasor_out_q <= {phasor_ahead[1], phasor_ahead[0]};
+      3'd1: phasor_out_q <= {phasor_ahead[2], phasor_ahead[1]};
+      default: phasor_out_q <= {phasor_ahead[3], phasor_ahead[2]};
+    endcase
+  end
+
+  assign phasor[0] = phasor_out_q[0];
+  assign phasor[1] = phasor_out_q[1];
   assign phasor_count = phasor_count_q;
-  assign busy = head_valid || (phasor_count_q != '0) || (read_wait_q != '0);
+  assign busy = head_valid || (run_push_q != 2'b00) || (phasor_count_q != '0) || (read_wait_q != '0);
 
 endmodule

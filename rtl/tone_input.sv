@@ -89,8 +89,11 @@ module tone_input
   logic        frame_end_now;
 
   logic        reserve;
+  logic        cb_read_q;
+  logic [2:0]  cb_skipped_q;
   logic [10:0] cb_count_q;
   logic [10:0] cb_count_next;
+  logic [10:0] cb_freed;
   logic [10:0] symbol_reserved_q;
   logic        cb_next;
   logic        interlock_next;
@@ -98,7 +101,6 @@ module tone_input
   logic [10:0] beat_step;
   logic        allowed_step;
   logic        allowed_stay;
-  logic [10:0] cb_base;
   logic        full_reserve;
   logic        full_stay;
   logic        word_ok;
@@ -180,10 +182,31 @@ module tone_input
     end
   end
 
-  // CB space, counted in words reserved by their first beat
+  // CB space, counted in words reserved by their first beat. Words freed by the lanes are registered first,
+  // because they come from the far side, so the space they free is seen one cycle later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cb_read_q <= 1'b0;
+      cb_skipped_q <= '0;
+    end else begin
+      cb_read_q <= cb_read;
+      cb_skipped_q <= cb_skipped;
+    end
+  end
+
+  // Every outcome is formed from registers, and the beat at the port only selects one
   assign reserve = ev_beat && cb_symbol && !beat_q[0];
-  assign cb_count_next = cb_count_q + 11'(reserve) - 11'(cb_read) - 11'(cb_skipped)
-                         - ((ev_abort && cb_symbol) ? symbol_reserved_q : 11'd0);
+  assign cb_freed = cb_count_q - 11'(cb_read_q) - 11'(cb_skipped_q);
+
+  always_comb begin
+    if (ev_abort && cb_symbol) begin
+      cb_count_next = cb_freed - symbol_reserved_q;
+    end else if (reserve) begin
+      cb_count_next = cb_freed + 11'd1;
+    end else begin
+      cb_count_next = cb_freed;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -223,9 +246,8 @@ module tone_input
   assign beat_step = beat_q + 11'd1;
   assign allowed_step = word_allowed(beat_step[10:1]);
   assign allowed_stay = word_allowed(beat_q[10:1]);
-  assign cb_base = cb_count_q - 11'(cb_read) - 11'(cb_skipped);
-  assign full_reserve = (cb_base + 11'd1) >= 11'(CB_WORDS);
-  assign full_stay = cb_base >= 11'(CB_WORDS);
+  assign full_reserve = (cb_freed + 11'd1) >= 11'(CB_WORDS);
+  assign full_stay = cb_freed >= 11'(CB_WORDS);
   assign word_ok = ev_beat ? allowed_step : allowed_stay;
 
   assign block_cb = in_frame_next && cb_next && !beat_next[0] && (reserve ? full_reserve : full_stay);

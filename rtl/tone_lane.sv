@@ -80,8 +80,33 @@ module tone_lane #(
   logic [33:0] z_entry;
   logic [COUNT_BITS-1:0] reserved;
   logic [COUNT_BITS-1:0] complete;
+  logic [COUNT_BITS-1:0] first_done;
 
-  assign accept = fe_valid & fe_ready;
+  // Input register: the feed forms its tones straight from the memory read data, at the far end of its decode
+  logic in_valid_q;
+  logic [PAIRED:0][31:0] in_y_q;
+  logic [PAIRED:0][31:0] in_h_q;
+  logic [PAIRED:0][3:0] in_mod_q;
+  logic [PAIRED:0][1:0] in_kind_q;
+  logic [PAIRED:0][TAGW-1:0] in_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= fe_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_y_q <= fe_y;
+    in_h_q <= fe_h;
+    in_mod_q <= fe_mod;
+    in_kind_q <= fe_kind;
+    in_tag_q <= fe_tag;
+  end
+
+  assign accept = in_valid_q & fe_ready;
 
   // Tone into the equalizer
 
@@ -108,9 +133,9 @@ module tone_lane #(
     );
 
     always_ff @(posedge held_clk) begin
-      held_y_q <= fe_y;
-      held_h_q <= fe_h;
-      held_kind_q <= fe_kind;
+      held_y_q <= in_y_q;
+      held_h_q <= in_h_q;
+      held_kind_q <= in_kind_q;
     end
 
     always_ff @(posedge clk) begin
@@ -128,9 +153,9 @@ module tone_lane #(
     always_comb begin
       case (staged_q)
         2'd0: begin
-          tone_y = fe_y[0];
-          tone_h = fe_h[0];
-          tone_kind = fe_kind[0];
+          tone_y = in_y_q[0];
+          tone_h = in_h_q[0];
+          tone_kind = in_kind_q[0];
         end
         2'd1: begin
           tone_y = held_y_q[1];
@@ -151,9 +176,9 @@ module tone_lane #(
   end else begin : g_direct
     assign tone_valid = accept;
     assign tone_way = 1'b0;
-    assign tone_y = fe_y[0];
-    assign tone_h = fe_h[0];
-    assign tone_kind = fe_kind[0];
+    assign tone_y = in_y_q[0];
+    assign tone_h = in_h_q[0];
+    assign tone_kind = in_kind_q[0];
     assign fe_ready = ~rst & (reserved != COUNT_BITS'(ROWS));
   end
 
@@ -407,23 +432,26 @@ module tone_lane #(
     scale_carry_q_q <= scale_carry_q;
   end
 
-  // Stage 12: add the last quotient bit, N R + 2^(b+2) in 49 bits
-  logic [48:0] scaled_i;
-  logic [48:0] scaled_q;
-  logic [48:0] scaled_i_q;
-  logic [48:0] scaled_q_q;
+  // Stage 12: add the last quotient bit, N R + 2^(b+2) in 49 bits. The add is split at bit 24 into a low half
+  // and two high halves, for a carry in of 0 and of 1, and stage 13 selects the high half by the low half's carry.
+  logic [74:0] scaled_i;
+  logic [74:0] scaled_q;
+  logic [74:0] scaled_i_q;
+  logic [74:0] scaled_q_q;
   logic [5:0] shift_q;
 
-  function automatic logic [48:0] add_three(input logic [47:0] sum, input logic [47:0] carry, input logic [48:0] third);
+  function automatic logic [74:0] add_three(input logic [47:0] sum, input logic [47:0] carry, input logic [48:0] third);
     logic [48:0] first;
     logic [48:0] second;
     logic [48:0] partial;
     logic [48:0] carried;
+    logic [25:0] high_plus;
     first = {sum, 1'b0};
     second = {carry, 1'b0};
     partial = first ^ second ^ third;
     carried = {(first[47:0] & second[47:0]) | (first[47:0] & third[47:0]) | (second[47:0] & third[47:0]), 1'b0};
-    add_three = partial + carried;
+    high_plus = {partial[48:24], 1'b1} + {carried[48:24], 1'b1};
+    add_three = {high_plus[25:1], partial[48:24] + carried[48:24], {1'b0, partial[23:0]} + {1'b0, carried[23:0]}};
   endfunction
 
   logic [31:0] power_hold_q;
@@ -458,9 +486,13 @@ module tone_lane #(
 
   logic [15:0] equalized_i;
   logic [15:0] equalized_q;
+  logic [48:0] joined_i;
+  logic [48:0] joined_q;
 
-  assign equalized_i = shift_saturate(scaled_i_q, shift_q);
-  assign equalized_q = shift_saturate(scaled_q_q, shift_q);
+  assign joined_i = {scaled_i_q[24] ? scaled_i_q[74:50] : scaled_i_q[49:25], scaled_i_q[23:0]};
+  assign joined_q = {scaled_q_q[24] ? scaled_q_q[74:50] : scaled_q_q[49:25], scaled_q_q[23:0]};
+  assign equalized_i = shift_saturate(joined_i, shift_q);
+  assign equalized_q = shift_saturate(joined_q, shift_q);
   assign z_write = eq_valid_q[EQ_LATENCY-1];
   assign z_way = PAIRED ? eq_way_q[EQ_LATENCY-1] : 1'b0;
   assign row_done = z_write && (z_way == PAIRED);
@@ -531,6 +563,7 @@ module tone_lane #(
       read_slot <= ROWS'(1);
       reserved <= '0;
       complete <= '0;
+      first_done <= '0;
     end else begin
       if (accept) begin
         write_slot <= {write_slot[ROWS-2:0], write_slot[ROWS-1]};
@@ -543,6 +576,7 @@ module tone_lane #(
       end
       reserved <= reserved + COUNT_BITS'(accept) - COUNT_BITS'(advance);
       complete <= complete + COUNT_BITS'(row_done) - COUNT_BITS'(advance);
+      first_done <= first_done + COUNT_BITS'(z_write && !z_way) - COUNT_BITS'(advance);
     end
   end
 
@@ -583,6 +617,7 @@ module tone_lane #(
     logic [MOD_BITS-1:0] mod_next;
     logic [33:0] data_next;
     logic data_write;
+    logic [COUNT_BITS-1:0] way_done;
     logic data_take;
     logic data_load;
     logic mod_clk;
@@ -591,11 +626,11 @@ module tone_lane #(
     logic [RESULT_BITS-1:0] result_tag_q [1:BACK_LATENCY];
 
     // Codes 7 to 15 slice as BPSK, like code 0
-    assign mod_entry = fe_mod[w] > 4'd6 ? '0 : fe_mod[w][MOD_BITS-1:0];
+    assign mod_entry = in_mod_q[w] > 4'd6 ? '0 : in_mod_q[w][MOD_BITS-1:0];
 
     for (genvar b = 0; b < TAGW; b++) begin : g_tag
       if (KEEP_MASK[b]) begin : g_kept
-        assign tag_entry[bits_below(KEEP_MASK, b)] = fe_tag[w][b];
+        assign tag_entry[bits_below(KEEP_MASK, b)] = in_tag_q[w][b];
       end
       if (HEAD_MASK[b]) begin : g_head
         assign hd_tag[w][b] = head_tag_q[bits_below(KEEP_MASK, b)];
@@ -643,17 +678,23 @@ module tone_lane #(
 
     // Head of this way
     assign data_write = z_write && (z_way == w);
-    assign data_take = data_write && (complete == COUNT_BITS'(advance));
+    assign way_done = (w == 0) ? first_done : complete;
+    assign data_take = data_write && (way_done == COUNT_BITS'(advance));
 
     always_ff @(posedge head_side_clk) begin
       head_tag_q <= side_take ? tag_entry : tag_read;
     end
 
     // The first way's modulation and data take the second way's at a paired pop, so the back end reads one way.
+    // A pair pops as soon as its first way is equalized, and its second way, which always follows one cycle
+    // later, is then taken from the equalizer output.
     if (PAIRED && w == 0) begin : g_shift
+      logic [33:0] second_data;
+
+      assign second_data = (z_write && z_way && (complete == '0)) ? z_entry : head_data[1];
       assign mod_next = pop ? head_mod[1] : (side_take ? mod_entry : mod_read);
-      assign data_next = pop ? head_data[1] : (data_take ? z_entry : data_read);
-      assign data_load = advance || (data_write && (complete == '0)) || pop;
+      assign data_next = pop ? second_data : (data_take ? z_entry : data_read);
+      assign data_load = advance || (data_write && (way_done == '0)) || pop;
 
       clock_gate u_head_mod_gate (
         .clk     (clk),
@@ -664,7 +705,7 @@ module tone_lane #(
     end else begin : g_stay
       assign mod_next = side_take ? mod_entry : mod_read;
       assign data_next = data_take ? z_entry : data_read;
-      assign data_load = advance || (data_write && (complete == '0));
+      assign data_load = advance || (data_write && (way_done == '0));
       assign mod_clk = head_side_clk;
     end
 
@@ -695,12 +736,12 @@ module tone_lane #(
     end
   end
 
-  assign hd_valid = (complete != '0) && !pop_q;
+  assign hd_valid = (first_done != '0) && !pop_q;
 
   // The feed's credits and pacing must leave room for every pair that it sends
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!fe_valid || fe_ready) else $error("tone_lane: a tone arrived with no room for it");
+      assert (!in_valid_q || fe_ready) else $error("tone_lane: a tone arrived with no room for it");
     end
   end
 
