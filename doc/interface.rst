@@ -186,7 +186,8 @@ high only on beat 2,047 of a data symbol. Every violation below sets ``ERR.marke
 An aborted frame is ended as if its last complete symbol had been its last: the symbols whose 2,048 beats were all
 accepted before the offending beat are analyzed in full, the partial symbol is discarded, and the frame record is
 sent with ``aborted`` set. Beats that follow, up to the next ``tone_frame_start`` with ``tone_sym_start``, are
-accepted and dropped, and set no further error. A frame aborted at its first beat still sends a frame record with no symbols.
+accepted and dropped, and set no further error. A frame aborted at its first beat still sends a frame record with no
+symbols.
 
 When ``tone_ready`` is low
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -199,7 +200,8 @@ the input takes at most one beat in two cycles. ``tone_ready`` is low in these c
 * during the core reset and for the 256-cycle clearing sweep after it (``STATUS.clearing``),
 * with LANES = 1, in the cycle after an accepted beat,
 * while ``CTRL.enable`` is 0 and no frame is in progress (a frame in progress runs to its end),
-* while the circular buffer is full, that is, the input is 1.25 symbols ahead of the tone lanes,
+* while the circular buffer is full, that is, the input is 1.25 symbols ahead of the tone lanes, and in the cycle
+  after the lanes free a word of a full buffer, since the input counts a freed word one cycle late,
 * when the channel estimator's next write would reach a channel-estimate word that the lanes have not yet read for
   the previous symbol (the address interlock; with LANES = 2 this happens only under result backpressure),
 * at the first beat of a frame's first data symbol, until the previous frame's readout has finished,
@@ -337,10 +339,11 @@ Frame record (type 1), after the frame's last data symbol, 2,311 beats:
      - 31:0, 63:32
      - per-tone error-power sums of tones 2j and 2j+1 in beat 263 + j (data symbols)
 
-Reading the record out clears the per-tone and per-RU sums. E carries 16 fractional bits, so an RU's EVM (as a
-power ratio) is its sum divided by 65,536 x its data tones x D x A_mod, where A_mod is the constellation's average
-power on the slicer's grid (table below), and a tone's EVM is its sum divided by 65,536 x D x A_mod. The unused-tone level relative to the occupied tones is (beat 1 / beat 2 high half)
-divided by (beat 3 / occupied tones). Spectral flatness is read from beats 3 to 5.
+Reading the record out clears the per-tone and per-RU sums. E carries 16 fractional bits, so an RU's EVM (as a power
+ratio) is its sum divided by 65,536 x its data tones x D x A_mod, where A_mod is the constellation's average power
+on the slicer's grid (table below), and a tone's EVM is its sum divided by 65,536 x D x A_mod. The unused-tone level
+relative to the occupied tones is (beat 1 / beat 2 high half) divided by (beat 3 / occupied tones). Spectral
+flatness is read from beats 3 to 5.
 
 Latency. With no backpressure on either stream and the trace covering the symbol's first sliced tone, its trace
 beat is offered on ``res_data`` at most 40 cycles after the cycle in which the symbol's last beat is accepted. The
@@ -357,18 +360,18 @@ Details that the tables leave open:
   0xFFFFFFFF. The occupied-tone count always comes from the tone map.
 * The pilots of a fifth open RU are left out for the whole symbol, and its phasor is (16384, 0).
 
-Frame timing. The readout of a frame takes about 3,400 cycles with the DMA ready (2,311 beats, with the per-tone
-sums read and cleared at one word per two cycles and bank). It runs while the next frame's
-training and legacy fields arrive. The next frame's first data symbol waits at the input until it has finished.
+Frame timing. The readout of a frame sends its 2,311 beats at one per cycle with the DMA ready, apart from a few
+cycles between the header, the per-RU sums and the per-tone sums. It runs while the next frame's training and legacy
+fields arrive. The next frame's first data symbol waits at the input until it has finished.
 
 Registers
 ---------
 
 All registers are 32 bits and live in the core domain. An access takes a few cycles of each clock. An access to an
 address not listed ends with ``apb_slverr`` after the same few cycles, and an access while the APB domain sees the
-core in reset ends with ``apb_slverr`` in the first cycle of its access phase. Either has no effect, and every access
-that ends with ``apb_slverr`` reads 0. Writes to read-only registers end normally and change nothing. Bits not
-listed read 0 and ignore writes.
+core in reset ends with ``apb_slverr`` in the first cycle of its access phase. Either has no effect, and every
+access that ends with ``apb_slverr`` reads 0. Writes to read-only registers end normally and change nothing. Bits
+not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -440,15 +443,18 @@ while ``frame_active`` is high ends with ``apb_slverr``, sets ``ERR.tm_refused``
 ``TM_ADDR``. A tone map loaded with the slice idle is used by every following frame.
 
 ``hold_en``: when it is 1, the slice enters the hold state as the last beat of each frame is accepted (an aborted
-frame does not enter it). It sets
-``STATUS.hold`` and ``IRQ_STAT.hold``, keeps ``tone_ready`` low, and counts as not active once the lanes have
-finished the frame, so software can load the next link's map. Writing ``CTRL.release`` leaves the hold state.
-Frames sharing one map leave ``hold_en`` at 0.
+frame does not enter it). It sets ``STATUS.hold`` and ``IRQ_STAT.hold``, keeps ``tone_ready`` low, and counts as not
+active once the lanes have finished the frame, so software can load the next link's map. Writing ``CTRL.release``
+leaves the hold state. Frames sharing one map leave ``hold_en`` at 0.
 
-``FRAME_COUNT`` wraps at 2^32. ``IRQ_STAT.frame_done`` is set as the last beat of a frame record is taken,
-``IRQ_STAT.error`` on every error event (also when its ``ERR`` bit was set already), and ``IRQ_STAT.hold`` on entry to the hold state. ``apb_irq`` follows the OR of ``IRQ_STAT`` and
-``IRQ_EN`` through a two-flop synchronizer, so it rises and falls two to three ``apb_clk`` cycles after the core
-event or the clearing write.
+``FRAME_COUNT`` wraps at 2^32. ``IRQ_STAT.frame_done`` is set when the last beat of a frame record is taken,
+``IRQ_STAT.error`` on every error event (also when its ``ERR`` bit was set already), and ``IRQ_STAT.hold`` on entry
+to the hold state. The core registers every event before it counts it, so ``ERR``, ``IRQ_STAT`` and
+``FRAME_COUNT`` show an event from the second ``clk`` cycle after the cycle in which it occurs (for
+``frame_done``, the cycle in which the last beat is taken). The core's interrupt level is the OR of ``IRQ_STAT`` and
+``IRQ_EN``, registered one ``clk`` cycle after those registers change, and ``apb_irq`` follows it through a
+two-flop synchronizer. ``apb_irq`` therefore changes at the second or third ``apb_clk`` edge after that level, which
+is at most three ``clk`` cycles after the event or the register write that causes it.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -464,7 +470,8 @@ Where requests meet
        waits and sees the map after the access.
    * - ``PORT_CFG`` write and a frame start in the same core cycle
      - The frame uses the old value.
-   * - ``ERR`` or ``IRQ_STAT`` clearing write and a new event on the same bit in the same core cycle
+   * - ``ERR`` or ``IRQ_STAT`` clearing write and a new event on the same bit that reaches the register in the same
+       core cycle
      - The bit stays set.
    * - Channel-estimator write and a lane read of the same word (new L-LTF or first EHT-LTF against the previous
        symbol)
@@ -494,11 +501,16 @@ The tone map holds one 16-bit entry per tone and describes the data field. It su
      - training sign s_k: 0 for +1, 1 for -1 (EHT-LTF training sign and pilot sign)
 
 Occupied tones are those of type 1, 2 or 3. A map must also keep the pilot tracker's pace: at most one pilot per
-beat on average (a burst may fill a queue of four), last pilots of RUs at least four cycles apart on average, and
-RU index 255 left out of the data field, since the legacy fields use its phasor entry. An RU's pilots are summed until its last pilot, which must come
-after its other pilots in tone order. At most four RUs may have pilot sums open at once (an RU is open from its
-first pilot to its last); a fifth sets ``ru_overflow``, and its pilots are left out. The pieces of a multiple RU
-share one RU index. An RU with data tones must have a last pilot.
+beat on average (a burst may fill a queue of four), last pilots of RUs at least four cycles apart on average, and RU
+index 255 left out of the data field, since the legacy fields use its phasor entry. An RU's pilots are summed until
+its last pilot, which must come after its other pilots in tone order. At most four RUs may have pilot sums open at
+once (an RU is open from its first pilot to its last); a fifth sets ``ru_overflow``, and its pilots are left out.
+The pieces of a multiple RU share one RU index. An RU with data tones must have a last pilot.
+
+The per-RU sums set a pace of their own. A run is a series of data tones of one RU, in tone order, with no data
+tone of another RU between them, and each run's error sum takes eight cycles to be added into its RU's sum, with at
+most four waiting. Runs that start less than 8 x LANES tones apart on average therefore slow the lanes, and
+``tone_ready`` then falls when the circular buffer fills.
 
 .. list-table::
    :header-rows: 1
@@ -626,8 +638,8 @@ Accumulators
 
 In the data field, every sliced tone adds E to its 32-bit per-tone sum and to its RU's 64-bit sum, and every unused
 tone (types 0 and 4 to 7) adds P_Y to the unused-tone sum. Sums saturate at their largest value, which sets
-``ERR.saturation`` and the frame's status bit. Legacy-field tones add E only to the legacy error power and the symbol
-record. The clearing sweep after a core reset and every frame readout set the per-tone and per-RU sums to 0.
+``ERR.saturation`` and the frame's status bit. Legacy-field tones add E only to the legacy error power and the
+symbol record. The clearing sweep after a core reset and every frame readout set the per-tone and per-RU sums to 0.
 
 Resets
 ------
@@ -658,8 +670,8 @@ domain, and each domain also sees the other's reset through a two-flop synchroni
 
 An access in progress when ``rst_n`` falls can end with ``apb_slverr`` after the core has carried it out. Only a
 tone-map write keeps that effect, since every register is reset. ``apb_ready`` and ``apb_slverr`` stay low from the
-third ``apb_clk`` edge after ``apb_rst_n`` falls, so an access can still end in the first two cycles of an APB reset.
-``apb_irq`` follows the core's interrupt level and is not cleared by an APB reset.
+third ``apb_clk`` edge after ``apb_rst_n`` falls, so an access can still end in the first two cycles of an APB
+reset. ``apb_irq`` follows the core's interrupt level and is not cleared by an APB reset.
 
 The first access after a release is carried out normally: an APB access that starts in the first ``apb_clk`` cycle
 after ``apb_rst_n`` rises waits (``apb_ready`` low) until the core has seen the release, and a tone beat offered in

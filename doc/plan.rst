@@ -133,8 +133,10 @@ Memories, clock gates and synchronizers sit behind wrappers, so that no unit ins
 
 Every pipeline is cut for 941 ps at SS, which allows about 18 to 20 gate levels per stage. A 16 by 16 multiply
 takes two stages (partial products, then the carry-propagate add), the reciprocal and square-root pipelines take at
-most two quotient or root bits per stage, and barrel shifts get a stage of their own. Datapath registers have no
-reset. Valid bits, pointers and control state always have one.
+most two quotient or root bits per stage, and barrel shifts get a stage of their own. Wide sums are split into
+parts of 16 to 32 bits, with the carry registered between parts or chosen by carry select, so a running sum settles
+a few cycles after its last add. The accumulators take a frame's sums for its record only once they have settled.
+Datapath registers have no reset. Valid bits, pointers and control state always have one.
 
 Memories
 --------
@@ -210,6 +212,12 @@ tone-symbols. A reference-power sum of 32 bits would wrap after a few symbols, w
 summed and the reference follows from the tone count, the modulation and D. Each CE component stays within 16 bits
 because every training symbol is scaled by 1/N, with rounding, before it is added.
 
+Sums that cover one symbol or the legacy fields only are kept narrower than their 64-bit record fields. A symbol
+adds at most 4,096 x 2^23 = 2^35, so the symbol record's error power and each run's sum for RU bank 1 take 36 bits.
+The legacy error power covers at most 15 legacy symbols, below 2^39, and takes 40 bits. None of these can saturate,
+and the record carries them zero-extended. The per-tone, per-RU and unused-tone sums keep their full widths and
+saturate as the interface specification states.
+
 Access schedules
 ~~~~~~~~~~~~~~~~
 
@@ -235,13 +243,19 @@ each slot, as the RTL is built.
      - Lanes: read one word (data symbols)
    * - ES (``accum`` only)
      - Per-tone read; readout read
-     - Per-tone write three cycles after its read; readout clear of the word just read
+     - Per-tone write five cycles after its read; readout clear of the word just read
    * - RU bank 0
      - Tracker: read, then write two cycles later (one update per four cycles at most)
      - Phasor lookup reads
    * - RU bank 1 (``accum`` only)
      - Run-sum read
-     - Run-sum write three cycles after the read
+     - Run-sum write five cycles after the read
+
+Per-tone words are read at most every second cycle, so up to three are in flight at once, each in its own bank.
+An RU bank 1 update takes the oldest run sum from its queue in an odd cycle, reads in the even cycle after it and
+writes five cycles after the read, so RU bank 1 takes one run sum per eight cycles at most. The queue holds four
+sums, and the lanes hold back a pair that would leave more than four run sums owed. Runs that start less than
+8 x LANES tones apart on average therefore slow the lanes, and nothing is lost.
 
 During the 256 cycles after a core reset the sweep writes all ES and RU bank 1 banks in every cycle and reads all TM
 banks to count the occupied tones. During a readout RU bank 1 is read in every cycle for the per-RU beats and then
@@ -254,8 +268,10 @@ The latency bound is defined at the ports (interface specification, Results). Wi
 stream, the trace beat of a symbol's first sliced tone is offered on ``res_data`` at most 40 cycles after the
 cycle in which the symbol's last beat is accepted. The bound covers the pilot tracker's whole phase computation:
 the last pilot's product, the RU sum, the phasor (power, reciprocal square root, scaling), the table write or its
-bypass, derotation, slicing, the error and the result formatter. Equalization is not in the path, because the
-lanes' front end equalizes ahead into its FIFO and only derotation and slicing wait for the phasor.
+bypass, derotation, slicing, the error and the result formatter. The lanes' front end equalizes ahead into its
+FIFO, so only derotation and slicing wait for the phasor. Equalization still adds a second path, because the front
+end starts a symbol only once it has been handed over, and the tones ahead of the first sliced tone pass the lanes
+first.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -285,10 +301,15 @@ LANES = 2, are:
    * - Total
      - 34
 
-The equalizer does not add to it, because the front end reads a symbol's first word early and equalizes ahead into
-the lane's FIFO (1 cycle of handoff, up to 3 for the read, 14 for the equalizer, then 1 cycle per pair ahead of the
-first sliced tone). The testbench's latency run measured 33 cycles worst with LANES = 2 and 40 with LANES = 1 on
-its case, whose first data tone is tone 16.
+The front-end path with LANES = 2 takes 1 cycle of handoff, up to 3 for the read of the symbol's first word (none
+when the feed was idle and has read that word ahead), 1 for the lane's input register and 14 for the equalizer, so
+the symbol's first pair pops at most 19 cycles after the last beat. One pair follows in each cycle, so the trace
+beat of a first sliced tone k is offered about 26 + k/2 cycles after the last beat, 34 for tone 16, which matches
+the phasor path. A tone map whose first sliced tone lies above about tone 28 makes this path exceed the bound.
+
+The testbench's latency run measured 34 cycles worst with LANES = 2 and 40 with LANES = 1 on its case, whose first
+data tone is tone 16. No RU of that case closes its pilot sum in a symbol's last beats, so the run measures the
+front-end path, and the phasor path's 34 cycles are counted from the RTL only.
 
 With LANES = 1 the lane takes one tone per cycle, so the tones ahead of a symbol's first sliced tone cost twice the
 cycles, about 24 plus the index of the first data tone, so a tone map whose lowest RU starts above tone 16 misses
@@ -317,9 +338,9 @@ Channel-estimate interlock and frame-end readout
 The L-LTF and the first EHT-LTF rewrite CE words that the lanes still read for the previous symbol. At full rate
 the lanes' front end reads CE word k of the previous symbol no later than two cycles after beat 2k of the new
 symbol is accepted. This is the prefetch rule. The estimator's write of word k needs both beats of the word (2k and
-2k+1) and passes at least an input register and the scaling multiply, so it comes three or more cycles after beat
-2k. At full rate every such read therefore comes before the write, and nothing stalls. In the steady state the
-front end is in fact far earlier, by about as many cycles as its FIFO holds tones.
+2k+1) and passes at least the input register, the estimator's own input register and the scaling multiply, so it
+comes four or more cycles after beat 2k. At full rate every such read therefore comes before the write, and nothing
+stalls. In the steady state the front end is in fact far earlier, by about as many cycles as its FIFO holds tones.
 
 Under result backpressure the lanes stop, the front end stops with its FIFO full, and the input goes on while CB
 has room. The address interlock then compares the estimator's next CE write with the front end's next read for the
@@ -328,10 +349,11 @@ words in increasing order, so one comparison of word indices is enough. The inte
 which the workload run checks through ``symbol_cycles``.
 
 The readout of a frame sends 7 header beats, 256 RU beats and 2,048 per-tone beats, 2,311 beats in all, one per
-cycle with the DMA ready. ES is read and cleared at one word per two cycles, which is exactly the rate of two
-tones per beat. The readout runs while the next frame's training and legacy fields arrive. These are at least
-1 + 2 + 1 = 4 symbols (8,192 cycles) before the first data symbol, and 7 symbols (14,336 cycles) in a frame with
-L-SIG, RL-SIG, two U-SIG symbols and one EHT-SIG symbol. At full rate the readout is therefore done more than
+cycle with the DMA ready, apart from a few cycles where it moves from one part to the next. ES is read and cleared
+at one word per two cycles, which is exactly the rate of two tones per beat, and the readout queue is deep enough to
+cover the reads in flight. The readout runs while the next frame's training and legacy fields arrive. These are at
+least 1 + 2 + 1 = 4 symbols (8,192 cycles) before the first data symbol, and 7 symbols (14,336 cycles) in a frame
+with L-SIG, RL-SIG, two U-SIG symbols and one EHT-SIG symbol. At full rate the readout is therefore done more than
 5,800 cycles early, and only the data symbols touch ES and RU bank 1. If the DMA holds the readout back,
 ``tone_ready`` stays low at the first beat of the next frame's first data symbol until the readout has finished.
 
@@ -433,7 +455,8 @@ These are the only signals that pass between the two clocks.
      - Set before the acknowledge toggles, sampled after the synchronized acknowledge has changed
    * - Interrupt level
      - ``clk`` to ``apb_clk``
-     - ``sync_2ff`` in the APB domain, so ``apb_irq`` moves two to three ``apb_clk`` cycles after the core event
+     - ``sync_2ff`` in the APB domain, so ``apb_irq`` moves at the second or third ``apb_clk`` edge after the core's
+       interrupt register
    * - Core reset flag
      - ``clk`` to ``apb_clk``
      - ``sync_2ff`` in the APB domain
