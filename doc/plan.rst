@@ -294,7 +294,7 @@ LANES = 2, are:
      - 20
    * - Capture into the phasor queue (the table write is bypassed)
      - 1
-   * - Back end: derotation, grid gain, slicer, error (``LANE_BACK_LATENCY``; 7 with the paired lane)
+   * - Back end: derotation, grid gain, slicer, error (6 cycles, 7 with the paired lane)
      - 6
    * - Output register
      - 1

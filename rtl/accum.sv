@@ -84,7 +84,6 @@ module accum
   logic         r_valid_q;
   logic [1:0][23:0] r_tag_q;
   logic [1:0][1:0]  r_kind_q;
-  logic [1:0]   r_zero_q;
   logic [1:0][23:0] r_e_pow_q;
   logic [1:0][31:0] r_y_pow_q;
   logic         r_data_q;
@@ -93,14 +92,21 @@ module accum
   logic [7:0]   r_symbol_q;
   logic         p_valid_q;
   logic [1:0][23:0] p_tag_q;
-  logic [1:0][1:0]  p_kind_q;
   logic [24:0]  p_energy_q;
   logic [1:0][23:0] p_tone_energy_q;
-  logic [32:0]  p_power_q;
+  logic [1:0][16:0] p_power_half_q;
+  logic [32:0]  q_power_q;
+  logic         q_valid_q;
+  logic [1:0]   r_sliced_q;
+  (* keep *) logic [1:0] r_energy_gate_q;
+  logic [1:0]   r_skipped_q;
+  logic [1:0]   r_unused_q;
+  logic [1:0]   p_run_start_q;
   logic [1:0]   p_sliced_count_q;
   logic [1:0]   p_skipped_count_q;
   logic [1:0]   p_unused_count_q;
-  logic [24:0]  p_legacy_energy_q;
+  logic [1:0][12:0] p_legacy_half_q;
+  logic [24:0]  q_legacy_energy_q;
   logic [1:0]   p_data_sliced_q;
   logic [1:0][23:0] raw_energy;
   logic [1:0]   raw_unused;
@@ -110,7 +116,6 @@ module accum
   logic         p_sym_rec_q;
   logic [3:0]   p_seq_q;
   logic [7:0]   p_symbol_q;
-  logic [1:0]   slice;
   logic [1:0]   traced;
   logic [1:0][23:0] energy;
   logic         data;
@@ -179,14 +184,16 @@ module accum
   // Per-RU runs
   logic         run_active_q;
   logic [7:0]   run_ru_q;
-  logic [35:0]  run_sum_q;
+  logic [36:0]  run_sum_q;
   logic [1:0]   run_start;
   logic [7:0]   run_ru_after;
-  logic [35:0]  run_sum_after;
-  logic [35:0]  run_sum_next;
+  logic [36:0]  run_sum_after;
+  logic [36:0]  run_sum_next;
   logic [2:0]   emit;
-  logic [2:0][47:0] emit_data;
+  logic [2:0][44:0] emit_split;
   logic [2:0]   emit_q;
+  logic [2:0][44:0] emit_split_q;
+  logic [2:0]   emit_push_q;
   logic [2:0][47:0] emit_data_q;
   logic [47:0]  ru_head;
   logic         ru_head_valid;
@@ -262,7 +269,8 @@ module accum
     end
   end
 
-  // Stage R: the lane results and their symbol, registered as they arrive from the lanes
+  // Stage R: the lane results and their symbol, registered as they arrive from the lanes. The energy gate is a
+  // kept copy of r_sliced_q, because the two 25-bit sums behind it are the stage's longest paths.
   always_ff @(posedge clk) begin
     if (rst) begin
       r_valid_q <= 1'b0;
@@ -275,13 +283,18 @@ module accum
     if (raw_pair) begin
       r_tag_q <= out_tag;
       r_kind_q <= out_kind;
-      r_zero_q <= out_zero;
       r_e_pow_q <= out_e_pow;
       r_y_pow_q <= out_y_pow;
       r_data_q <= head.info.sym.data;
       r_sym_rec_q <= head_sym_rec;
       r_seq_q <= head.info.sym.seq;
       r_symbol_q <= head.info.sym.symbol;
+      for (int i = 0; i < 2; i++) begin
+        r_sliced_q[i] <= (out_kind[i] == KIND_SLICE) && !out_zero[i];
+        r_energy_gate_q[i] <= (out_kind[i] == KIND_SLICE) && !out_zero[i];
+        r_skipped_q[i] <= (out_kind[i] == KIND_SLICE) && out_zero[i];
+        r_unused_q[i] <= head.info.sym.data && (out_kind[i] == KIND_UNUSED);
+      end
     end
   end
 
@@ -297,7 +310,6 @@ module accum
   always_ff @(posedge clk) begin
     if (r_valid_q) begin
       p_tag_q <= r_tag_q;
-      p_kind_q <= r_kind_q;
       p_data_q <= r_data_q;
       p_sym_rec_q <= r_sym_rec_q;
       p_seq_q <= r_seq_q;
@@ -311,20 +323,41 @@ module accum
   // Addends of the sums, zero in a cycle without a pair or outside their field, so the sums add every cycle
   always_ff @(posedge clk) begin
     p_energy_q <= r_valid_q ? (25'(raw_energy[0]) + 25'(raw_energy[1])) : 25'd0;
-    p_legacy_energy_q <= (r_valid_q && !r_data_q) ? (25'(raw_energy[0]) + 25'(raw_energy[1])) : 25'd0;
-    p_power_q <= r_valid_q ? ((raw_unused[0] ? 33'(r_y_pow_q[0]) : 33'd0) + (raw_unused[1] ? 33'(r_y_pow_q[1]) : 33'd0))
-                           : 33'd0;
+    p_legacy_half_q[0] <= (r_valid_q && !r_data_q) ? (13'(raw_energy[0][11:0]) + 13'(raw_energy[1][11:0])) : 13'd0;
+    p_legacy_half_q[1] <= (r_valid_q && !r_data_q) ? (13'(raw_energy[0][23:12]) + 13'(raw_energy[1][23:12])) : 13'd0;
+    p_power_half_q[0] <= r_valid_q ? ((raw_unused[0] ? 17'(r_y_pow_q[0][15:0]) : 17'd0)
+                                      + (raw_unused[1] ? 17'(r_y_pow_q[1][15:0]) : 17'd0)) : 17'd0;
+    p_power_half_q[1] <= r_valid_q ? ((raw_unused[0] ? 17'(r_y_pow_q[0][31:16]) : 17'd0)
+                                      + (raw_unused[1] ? 17'(r_y_pow_q[1][31:16]) : 17'd0)) : 17'd0;
     p_data_sliced_q <= (r_valid_q && r_data_q) ? (2'(raw_sliced[0]) + 2'(raw_sliced[1])) : 2'd0;
     p_unused_count_q <= r_valid_q ? (2'(raw_unused[0]) + 2'(raw_unused[1])) : 2'd0;
+    for (int i = 0; i < 2; i++) begin
+      p_run_start_q[i] <= r_valid_q && r_data_q && (r_kind_q[i] == KIND_SLICE) && r_tag_q[i][TAG_PHASOR_RUN];
+    end
   end
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      raw_sliced[i] = (r_kind_q[i] == KIND_SLICE) && !r_zero_q[i];
-      raw_skipped[i] = (r_kind_q[i] == KIND_SLICE) && r_zero_q[i];
-      raw_energy[i] = raw_sliced[i] ? r_e_pow_q[i] : 24'd0;
-      raw_unused[i] = r_data_q && (r_kind_q[i] == KIND_UNUSED);
+      raw_sliced[i] = r_sliced_q[i];
+      raw_skipped[i] = r_skipped_q[i];
+      raw_energy[i] = r_energy_gate_q[i] ? r_e_pow_q[i] : 24'd0;
+      raw_unused[i] = r_unused_q[i];
     end
+  end
+
+  // Stage Q: the unused-tone power and the legacy error power of the pair, joined from the halves summed in
+  // stage P
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      q_valid_q <= 1'b0;
+    end else begin
+      q_valid_q <= p_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    q_power_q <= {p_power_half_q[1] + 17'(p_power_half_q[0][16]), p_power_half_q[0][15:0]};
+    q_legacy_energy_q <= {p_legacy_half_q[1] + 13'(p_legacy_half_q[0][12]), p_legacy_half_q[0][11:0]};
   end
 
   assign pair = p_valid_q;
@@ -333,7 +366,6 @@ module accum
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      slice[i] = p_kind_q[i] == KIND_SLICE;
       energy[i] = p_tone_energy_q[i];
     end
   end
@@ -342,7 +374,7 @@ module accum
   assign skipped_count = p_skipped_count_q;
   assign unused_count = p_unused_count_q;
   assign pair_energy = p_energy_q;
-  assign pair_power = p_power_q;
+  assign pair_power = q_power_q;
 
   // Symbol sums, including the pair that ends the symbol. A symbol's error power stays below 2^35 (4,096 tones of
   // at most 2^23), so 36 bits hold it exactly and it never saturates. The upper bits take the low part's carry one
@@ -382,7 +414,7 @@ module accum
 
   split_sum #(
     .WIDTH    (40),
-    .LOW      (24),
+    .LOW      (16),
     .ADD      (25),
     .CHUNK    (16),
     .SATURATE (1'b0)
@@ -390,7 +422,7 @@ module accum
     .clk       (clk),
     .clear     (legacy_sums_clear),
     .add       (1'b1),
-    .addend    (p_legacy_energy_q),
+    .addend    (q_legacy_energy_q),
     .value     (legacy_energy),
     .settled   (legacy_energy_settled),
     .overflow  (),
@@ -433,7 +465,7 @@ module accum
 
   split_sum #(
     .WIDTH    (64),
-    .LOW      (32),
+    .LOW      (16),
     .ADD      (33),
     .CHUNK    (16),
     .SATURATE (1'b1)
@@ -617,9 +649,23 @@ module accum
   // Runs of one RU: each run's sum is queued at its end, and the queue adds it into RU bank 1. A pair can close a
   // run at either tone and the symbol's last pair closes the open one, so up to three sums leave per pair. A run
   // lies within one symbol, so its sum stays below 2^35 and needs no saturation.
+  // A run sum is kept as two 18-bit halves plus the low half's carry, {high, carry, low}, worth
+  // {high, low} + carry * 2^18, so no add spans more than 18 bits. The carry is folded in before the queue.
+  function automatic logic [36:0] run_add(input logic [36:0] base, input logic [24:0] addend);
+    logic [18:0] low;
+    logic [17:0] high;
+    low = 19'(base[17:0]) + 19'(addend[17:0]);
+    high = base[36:19] + 18'(addend[24:18]) + 18'(base[18]);
+    return {high, low[18], low[17:0]};
+  endfunction
+
+  function automatic logic [36:0] run_start_value(input logic [24:0] value);
+    return {18'(value[24:18]), 1'b0, value[17:0]};
+  endfunction
+
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      run_start[i] = pair && data && slice[i] && p_tag_q[i][TAG_PHASOR_RUN];
+      run_start[i] = p_run_start_q[i];
     end
     run_ru_after = run_ru_q;
     if (run_start[1]) begin
@@ -627,21 +673,21 @@ module accum
     end else if (run_start[0]) begin
       run_ru_after = p_tag_q[0][19:12];
     end
-    run_sum_next = run_sum_q + 36'(pair_energy);
+    run_sum_next = run_add(run_sum_q, pair_energy);
     if (run_start[1]) begin
-      run_sum_next = 36'(energy[1]);
+      run_sum_next = run_start_value(25'(energy[1]));
     end else if (run_start[0]) begin
-      run_sum_next = 36'(pair_energy);
+      run_sum_next = run_start_value(pair_energy);
     end
-    run_sum_after = run_start[0] ? 36'(energy[0]) : (run_sum_q + 36'(energy[0]));
+    run_sum_after = run_start[0] ? run_start_value(25'(energy[0])) : run_add(run_sum_q, 25'(energy[0]));
   end
 
   assign emit[0] = run_start[0] && run_active_q;
   assign emit[1] = run_start[1] && (run_active_q || run_start[0]);
   assign emit[2] = pair && data && last_pair && (run_active_q || run_start[0] || run_start[1]);
-  assign emit_data[0] = {run_ru_q, 4'd0, run_sum_q};
-  assign emit_data[1] = {run_start[0] ? p_tag_q[0][19:12] : run_ru_q, 4'd0, run_sum_after};
-  assign emit_data[2] = {run_ru_after, 4'd0, run_sum_next};
+  assign emit_split[0] = {run_ru_q, run_sum_q};
+  assign emit_split[1] = {run_start[0] ? p_tag_q[0][19:12] : run_ru_q, run_sum_after};
+  assign emit_split[2] = {run_ru_after, run_sum_next};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -662,17 +708,23 @@ module accum
     end
   end
 
-  // Run sums go to the queue one cycle later
+  // Run sums go to the queue two cycles later, after the carry is folded in
   always_ff @(posedge clk) begin
     if (rst) begin
       emit_q <= '0;
+      emit_push_q <= '0;
     end else begin
       emit_q <= emit;
+      emit_push_q <= emit_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    emit_data_q <= emit_data;
+    emit_split_q <= emit_split;
+    for (int k = 0; k < 3; k++) begin
+      emit_data_q[k] <= {emit_split_q[k][44:37], 4'd0, emit_split_q[k][36:19] + 18'(emit_split_q[k][18]),
+                         emit_split_q[k][17:0]};
+    end
   end
 
   small_fifo #(
@@ -682,7 +734,7 @@ module accum
   ) u_ru_sums (
     .clk         (clk),
     .rst         (rst),
-    .push        (emit_q),
+    .push        (emit_push_q),
     .push_data   (emit_data_q),
     .pop         (ru_take),
     .head        (ru_head),
@@ -755,7 +807,8 @@ module accum
   end
 
   assign ru_sum_done = ru_write;
-  assign ru_idle = !ru_head_valid && (ru_state_q == 3'd0) && !run_active_q && (emit_q == '0) && !p_valid_q && !r_valid_q;
+  assign ru_idle = !ru_head_valid && (ru_state_q == 3'd0) && !run_active_q && (emit_q == '0) && (emit_push_q == '0)
+                   && !q_valid_q && !p_valid_q && !r_valid_q;
 
   // Items: a symbol leaves with its last pair, a frame end once everything before it is summed
   assign frame_take = item_valid && head.frame_end && es_idle && ru_idle && (read_state_q == READ_IDLE)

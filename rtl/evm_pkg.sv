@@ -154,8 +154,6 @@ package evm_pkg;
   localparam logic [23:0] TAG_RESULT_ODD = 24'h9F_F000;
 
   // Arithmetic latencies in cycles
-  localparam int LANE_EQ_LATENCY = 14;
-  localparam int LANE_BACK_LATENCY = 6;
   localparam int PHASOR_LATENCY = 20;
   localparam int PILOT_PRODUCT_LATENCY = 2;
 

@@ -96,11 +96,9 @@ module lane_feed
   logic [1:0][2:0] read_cb_bank_q;
   logic           pair_b_q;
   logic [9:0]     pair_word_q;
-  logic [2:0]     pair_cb_bank_q;
   logic           form;
   logic           form_b;
   logic [9:0]     form_word;
-  logic [2:0]     form_cb_bank;
   handoff_t       form_info;
   handoff_t [1:0] read_info_q;
   handoff_t       pair_info_q;
@@ -118,12 +116,22 @@ module lane_feed
   logic           head_use;
   logic           pipe_empty;
   logic [10:0]    head_position;
+  logic [1:0][10:0] start_position;
   logic [1:0]     read_first_q;
   logic           first_pending_q;
   logic           form_first;
   logic           word_done;
   logic [1:0]     head_word_q;
   logic           room_after;
+  logic [7:0]     measure;
+  logic [3:0]     measure_step;
+  logic [8:0]     fits;
+  logic [8:0]     fits_after;
+  logic [2:0]     inflight_next;
+  logic           lane_room_q;
+  logic           lane_room_after_q;
+  logic signed [5:0] run_limit_q;
+  logic signed [5:0] run_limit_after_q;
   logic [2:0]     pace_q;
   logic           head_paced;
   logic           head_hold;
@@ -215,7 +223,12 @@ module lane_feed
     end
   end
 
-  // Word to read: the stored position, or the new symbol's first word (its second after a head start)
+  // Word to read: the stored position, or the new symbol's first word (its second after a head start). Both
+  // start positions are formed from the handoff alone, and head_use only selects.
+  assign start_position[0] = cb_advance(handoff.info.sym.cb_bank, handoff.info.sym.cb_addr, 4'(first_word(handoff)));
+  assign start_position[1] = cb_advance(handoff.info.sym.cb_bank, handoff.info.sym.cb_addr,
+                                        4'(first_word(handoff)) + 4'd1);
+
   always_comb begin
     current = symbol_q;
     word = word_q;
@@ -224,15 +237,40 @@ module lane_feed
     if (start_symbol) begin
       current = handoff;
       word = 11'(first_word(handoff)) + 11'(head_use);
-      {addr, bank} = cb_advance(handoff.info.sym.cb_bank, handoff.info.sym.cb_addr, 4'(first_word(handoff)) + 4'(head_use));
+      {addr, bank} = start_position[head_use];
     end
   end
 
-  // Space in the lanes and the run queue for every tone on its way
-  assign room = (32'(occupancy_q) + 32'(inflight_q) * 2 + 2 <= CREDIT)
-                && (32'(run_count) + 32'(inflight_q) * 4 + 4 <= RUN_QUEUE_DEPTH);
-  assign room_after = (32'(occupancy_q) + (32'(inflight_q) + 32'(head_use)) * 2 + 2 <= CREDIT)
-                      && (32'(run_count) + (32'(inflight_q) + 32'(head_use)) * 4 + 4 <= RUN_QUEUE_DEPTH);
+  // Space in the lanes and the run queue for every tone on its way. The lane side is decided a cycle ahead: the
+  // compare is made for each possible change of occupancy plus twice the reads in flight, and this cycle's moves
+  // only select, so no arithmetic stands before the symbol start and the read issue.
+  assign measure = 8'(occupancy_q) + 8'(inflight_q) * 2;
+  assign measure_step = 4'(form) + 4'(!pair_popped) + 4'(issue) * 2 + 4'(head_use) * 2 + 4'(!word_done) * 2;
+  assign inflight_next = inflight_q + 3'(issue) + 3'(head_use) - 3'(word_done);
+
+  always_comb begin
+    for (int j = 0; j < 9; j++) begin
+      fits[j] = int'(measure) + j - 1 <= CREDIT;
+      fits_after[j] = int'(measure) + j + 1 <= CREDIT;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_room_q <= 1'b1;
+      lane_room_after_q <= 1'b1;
+      run_limit_q <= 6'(RUN_QUEUE_DEPTH - 4);
+      run_limit_after_q <= 6'(RUN_QUEUE_DEPTH - 8);
+    end else begin
+      lane_room_q <= fits[measure_step];
+      lane_room_after_q <= fits_after[measure_step];
+      run_limit_q <= 6'(RUN_QUEUE_DEPTH - 4) - 6'(inflight_next) * 4;
+      run_limit_after_q <= 6'(RUN_QUEUE_DEPTH - 8) - 6'(inflight_next) * 4;
+    end
+  end
+
+  assign room = lane_room_q && (signed'({1'b0, run_count}) <= run_limit_q);
+  assign room_after = head_use ? (lane_room_after_q && (signed'({1'b0, run_count}) <= run_limit_after_q)) : room;
   assign issue = (active_q || start_symbol) && slot_odd && room_after && issue_paced;
 
   // A single lane takes a pair every second cycle, so with LANES = 1 the first pairs of two words form at least
@@ -361,16 +399,16 @@ module lane_feed
     read_cb_bank_q[0] <= bank;
     read_cb_bank_q[1] <= read_cb_bank_q[0];
     pair_word_q <= head_use ? 10'(first_word(handoff)) : read_word_q[1];
-    pair_cb_bank_q <= read_cb_bank_q[1];
   end
 
+  // A head start forms its pair only while no read is on its way, so the pair's source is chosen by registers
+  // alone and head_use, which comes late, gates only the valid
   assign form = read_q[1] || pair_b_q || head_use;
   assign form_b = pair_b_q;
   assign word_done = form && (pair_b_q || !form_info.info.sym.data);
-  assign form_first = !pair_b_q && (head_use || read_first_q[1]);
-  assign form_word = pair_b_q ? pair_word_q : (head_use ? 10'(first_word(handoff)) : read_word_q[1]);
-  assign form_cb_bank = pair_b_q ? pair_cb_bank_q : read_cb_bank_q[1];
-  assign form_info = pair_b_q ? pair_info_q : (head_use ? handoff : read_info_q[1]);
+  assign form_first = !pair_b_q && (!read_q[1] || read_first_q[1]);
+  assign form_word = pair_b_q ? pair_word_q : (read_q[1] ? read_word_q[1] : 10'(first_word(handoff)));
+  assign form_info = pair_b_q ? pair_info_q : (read_q[1] ? read_info_q[1] : handoff);
 
   // The second pair comes from a copy, because an input-side read of the same bank in the even slot after ours
   // replaces the read data in the cycle the second pair is formed.
@@ -391,14 +429,14 @@ module lane_feed
       y_word = {y_high_q, 64'd0};
       h_word = {h_high_q, 64'd0};
       m_word = {m_high_q, 32'd0};
-    end else if (head_use) begin
+    end else if (read_q[1]) begin
+      y_word = cb_rdata[read_cb_bank_q[1]];
+      h_word = ce_rdata[read_word_q[1][1:0]];
+      m_word = tm_rdata[read_word_q[1][1:0]];
+    end else begin
       y_word = head_y_q;
       h_word = head_h_q;
       m_word = head_m_q;
-    end else begin
-      y_word = cb_rdata[form_cb_bank];
-      h_word = ce_rdata[form_word[1:0]];
-      m_word = tm_rdata[form_word[1:0]];
     end
   end
 

@@ -900,57 +900,91 @@ module tone_lane #(
   logic [31:0] grid_real_carry_q;
   logic [31:0] grid_imag_sum_q;
   logic [31:0] grid_imag_carry_q;
+  logic [39:0] grid_real_fold_q;
+  logic [39:0] grid_imag_fold_q;
   logic [6:0] grid_edge;
   logic [5:0] edge_q;
   logic bpsk_q;
 
   assign grid_edge = grid_max({1'b0, mod_q[2]});
 
+  // Upper ten bits of u with the offset subtracted and added, each as a carry-save pair
+  function automatic logic [39:0] edge_fold(input logic [9:0] sum, input logic [9:0] carry,
+                                            input logic [5:0] edge_point);
+    logic [9:0] down;
+    logic [9:0] up;
+    down = ~{4'b0, edge_point};
+    up = {4'b0, edge_point};
+    edge_fold = {sum ^ carry ^ down, ((sum & carry) | (sum & down) | (carry & down)) << 1 | 10'd1,
+                 sum ^ carry ^ up, ((sum & carry) | (sum & up) | (carry & up)) << 1};
+  endfunction
+
   always_ff @(posedge clk) begin
     grid_real_sum_q <= grid_real_sum;
     grid_real_carry_q <= grid_real_carry;
     grid_imag_sum_q <= grid_imag_sum;
     grid_imag_carry_q <= grid_imag_carry;
+    grid_real_fold_q <= edge_fold(grid_real_sum[31:22], grid_real_carry[31:22], grid_edge[5:0]);
+    grid_imag_fold_q <= edge_fold(grid_imag_sum[31:22], grid_imag_carry[31:22], grid_edge[5:0]);
     edge_q <= grid_edge[5:0];
     bpsk_q <= mod_q[2] == '0;
   end
 
   // Stage 4: slice and error. The three sums are u, u - 256 (L - 1) and u + 256 (L - 1) before the shift
-  // by 14, so a clamped point takes its error straight from its own sum.
-  function automatic logic [11:0] shift14_sat12(input logic [31:0] value);
-    if (value[31:25] == 7'b0000000 || value[31:25] == 7'b1111111) begin
-      shift14_sat12 = value[25:14];
-    end else begin
-      shift14_sat12 = value[31] ? 12'h800 : 12'h7ff;
-    end
-  endfunction
-
-  function automatic logic [19:0] slice_axis(input logic [31:0] sum, input logic [31:0] carry, input logic [5:0] edge_point);
-    logic [31:0] offset;
-    logic [31:0] grid;
-    logic [31:0] above;
-    logic [31:0] below;
-    logic [8:0] level;
-    logic [8:0] half;
-    logic [7:0] point;
+  // by 14, so a clamped point takes its error straight from its own sum. BPSK's Q axis takes u itself.
+  // Bits 21:0 of u, u - offset and u + offset are equal, because the offset is a multiple of 2^22, so one 22-bit
+  // add forms them. Their upper ten bits G, G - L + 1 and G + L - 1 come from three short adds of carry-save
+  // pairs, the offset folded in by stage 3, and are worked out for both carries out of the low add, which then
+  // only selects. The signs of the last two stand in for the level compares. For an odd edge they differ from
+  // the compares at G = L - 1 and G = -L only, where the clamped and the inner point give the same result.
+  function automatic logic [19:0] slice_axis(input logic [31:0] sum, input logic [31:0] carry, input logic [39:0] fold,
+                                             input logic [5:0] edge_point, input logic bpsk);
+    logic [22:0] low;
+    logic [1:0][7:0] point;
+    logic [1:0][3:0] upper;
+    logic [1:0] clamp;
+    logic [1:0] clamp_negative;
     logic [11:0] error;
-    offset = {4'b0, edge_point, 22'b0};
-    grid = sum + carry;
-    above = sum + carry - offset;
-    below = sum + carry + offset;
-    level = grid[31:23];
-    half = {3'b0, edge_point} + 9'd1;
-    if (signed'(level) >= signed'({1'b0, half[8:1]})) begin
-      point = {2'b0, edge_point};
-      error = shift14_sat12(above);
-    end else if (signed'(level) < -signed'({1'b0, half[8:1]})) begin
-      point = -{2'b0, edge_point};
-      error = shift14_sat12(below);
-    end else begin
-      point = {level[6:0], 1'b1};
-      error = {{4{~grid[22]}}, grid[21:14]};
+    low = 23'(sum[21:0]) + 23'(carry[21:0]);
+    for (int c = 0; c < 2; c++) begin
+      logic [9:0] grid;
+      logic [9:0] above;
+      logic [9:0] below;
+      logic at_least;
+      logic less;
+      grid = sum[31:22] + carry[31:22] + 10'(c);
+      above = fold[39:30] + fold[29:20] + 10'(c);
+      below = fold[19:10] + fold[9:0] + 10'(c);
+      at_least = !grid[9] && !above[9];
+      less = below[9];
+      if (bpsk) begin
+        point[c] = 8'd0;
+        upper[c] = grid[3:0];
+        clamp[c] = (grid[9:3] != 7'b0000000) && (grid[9:3] != 7'b1111111);
+        clamp_negative[c] = grid[9];
+      end else if (at_least) begin
+        point[c] = {2'b0, edge_point};
+        upper[c] = above[3:0];
+        clamp[c] = (above[9:3] != 7'b0000000) && (above[9:3] != 7'b1111111);
+        clamp_negative[c] = above[9];
+      end else if (less) begin
+        point[c] = -{2'b0, edge_point};
+        upper[c] = below[3:0];
+        clamp[c] = (below[9:3] != 7'b0000000) && (below[9:3] != 7'b1111111);
+        clamp_negative[c] = below[9];
+      end else begin
+        point[c] = {grid[7:1], 1'b1};
+        upper[c] = {4{~grid[0]}};
+        clamp[c] = 1'b0;
+        clamp_negative[c] = 1'b0;
+      end
     end
-    slice_axis = {point, error};
+    if (clamp[low[22]]) begin
+      error = clamp_negative[low[22]] ? 12'h800 : 12'h7ff;
+    end else begin
+      error = {upper[low[22]], low[21:14]};
+    end
+    slice_axis = {point[low[22]], error};
   endfunction
 
   logic [19:0] sliced_i;
@@ -960,8 +994,8 @@ module tone_lane #(
   logic [7:0] point_i_q [4:BACK_LATENCY];
   logic [7:0] point_q_q [4:BACK_LATENCY];
 
-  assign sliced_i = slice_axis(grid_real_sum_q, grid_real_carry_q, edge_q);
-  assign sliced_q = bpsk_q ? {8'd0, shift14_sat12(grid_imag_sum_q + grid_imag_carry_q)} : slice_axis(grid_imag_sum_q, grid_imag_carry_q, edge_q);
+  assign sliced_i = slice_axis(grid_real_sum_q, grid_real_carry_q, grid_real_fold_q, edge_q, 1'b0);
+  assign sliced_q = slice_axis(grid_imag_sum_q, grid_imag_carry_q, grid_imag_fold_q, edge_q, bpsk_q);
 
   always_ff @(posedge clk) begin
     {point_i_q[4], error_i_q[4]} <= sliced_i;
