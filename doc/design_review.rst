@@ -5,8 +5,8 @@ The architecture was reviewed before any design work by working concrete cases t
 budgets. Rows R1 to R15 are the faults found there, and rows S1 to S3 come from a second review. Each row gives the
 failing case, its severity, the fix now in the specification (or the reason for none) and the testbench run or flow
 check that covers it. The testbench runs are named by their ``+test`` argument, and all twelve pass on the RTL
-as committed. Rows W1 to W4 are weaknesses that the reference model, trial synthesis and placement showed later;
-they are open.
+as committed. Rows W1 to W5 are weaknesses that the reference model, trial synthesis, placement and the mutant
+runs showed later, and they are open.
 
 .. list-table::
    :header-rows: 1
@@ -154,11 +154,14 @@ they are open.
        it stands as an open item.
      - runs T1 and P1; workload
    * - W3
-     - Placed timing at the slow corner is -883.5 ps: the per-RU sum adds 64 bits, detects saturation and raises
-       the interrupt in one cycle from a macro at the far end of the arm, and wide queue selects drive 400 loads.
+     - Placed timing at the slow corner was -883.5 ps (run P1): the per-RU sum added 64 bits, detected saturation
+       and raised the interrupt in one cycle from a macro at the far end of the arm, and wide queue selects drove
+       400 loads.
      - Serious
-     - Open: pipeline those paths in the RTL and map adders with ABC's speed script.
-     - run P1
+     - Two rounds of pipelining (split sums with registered carries, FIFO heads in registers, registered inputs
+       between units) took it to -147.9 ps (run P3). Open: the equalizer's and derotator's multiplies, the pilot
+       phasor's reciprocal and the run queue's read still miss by 100 to 150 ps after placement.
+     - runs P1 and P3
    * - W4
      - With LANES = 1 the lane steps one tone per cycle through the unused tones ahead of a symbol's first data tone,
        so the data-field latency is about 24 cycles plus that tone's index: 38 for tone 14, 40 for tone 16, 44 for
@@ -168,3 +171,12 @@ they are open.
      - Open. The fix is to let the lane pass tones that need no phasor before the phasor arrives, or to start the
        symbol's front end at its first occupied tone.
      - latency (RU 0 at tone 16, exactly 40 cycles)
+   * - W5
+     - The address interlock holds back only the first symbol of a training field. While the lanes are slow on the
+       previous symbol's last words, the next symbol's unlocked CE writes queue up behind the locked ones. A probe
+       on a scratch copy saw the 7-entry CE write queue take a push while full, with a tone map of 1-tone runs that
+       breaks the RU pace rule; the queue's count then wraps and queued estimate words are lost.
+     - Serious
+     - Open. No legal case has reached more than 4 entries so far, and nothing in the write path stops the input
+       while the queue is full. A fix would hold tone_ready low while the queue has no free entry.
+     - none yet (a deterministic res_ready stall at the first EHT-LTF was tried and did not fill the queue)
