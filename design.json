@@ -4,6 +4,8 @@
     "rtl/evm_pkg.sv",
     "rtl/accum.sv",
     "rtl/apb_bridge.sv",
+    "rtl/booth_csa.sv",
+    "rtl/booth_recode.sv",
     "rtl/chan_est.sv",
     "rtl/clock_gate.sv",
     "rtl/evm_slice.sv",
@@ -22,6 +24,7 @@
     "rtl/shift_fifo.sv",
     "rtl/reg_core.sv",
     "rtl/result_out.sv",
+    "rtl/run_queue.sv",
     "rtl/small_fifo.sv",
     "rtl/split_sum.sv",
     "rtl/sram_256x128.sv",

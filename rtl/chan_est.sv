@@ -156,13 +156,19 @@ module chan_est
   logic [2:0]            flat_count;
   logic                  p_valid_q;
   logic [1:0][31:0]      flat_tone;
-  logic [1:0][31:0]      power_sum;
-  logic [1:0][31:0]      power_carry;
-  logic [1:0][31:0]      p_sum_q;
-  logic [1:0][31:0]      p_carry_q;
+  logic [1:0][1:0][31:0] power_sum;
+  logic [1:0][1:0][31:0] power_carry;
+  logic [1:0][1:0][31:0] p_sum_q;
+  logic [1:0][1:0][31:0] p_carry_q;
   logic [1:0]            p_occ_q;
   logic                  p_first_q;
   logic                  p_last_q;
+  logic                  q_valid_q;
+  logic [1:0][31:0]      q_sum_q;
+  logic [1:0][31:0]      q_carry_q;
+  logic [1:0]            q_occ_q;
+  logic                  q_first_q;
+  logic                  q_last_q;
   logic                  s_valid_q;
   logic [1:0][31:0]      s_low_q;
   logic [1:0][31:0]      s_high_q;
@@ -182,14 +188,13 @@ module chan_est
   logic                  work_carry_q;
   logic [31:0]           work_max_q;
   logic [31:0]           work_min_q;
-  logic [31:0]           low_base;
+  logic [32:0]           low_new;
+  logic [31:0]           high_new;
+  logic [31:0]           above_new;
   logic [31:0]           high_base;
   logic                  carry_base;
   logic [31:0]           max_base;
   logic [31:0]           min_base;
-  logic [32:0]           low_new;
-  logic [31:0]           high_new;
-  logic [31:0]           above_new;
   logic [1:0]            increment;
   logic [31:0]           max_new;
   logic [31:0]           min_new;
@@ -558,22 +563,25 @@ module chan_est
     end
   end
 
-  // P_H in two stages: carry-save I^2 + Q^2, then the carry-propagate add
+  // P_H in three stages: I^2 and Q^2 each in carry-save form, the four rows reduced to two, then the
+  // carry-propagate add
   for (genvar i = 0; i < 2; i++) begin : g_power
-    mul_csa #(
-      .TERMS    (2),
-      .A_WIDTH  (16),
-      .B_WIDTH  (16),
-      .B_SIGNED (1'b1),
-      .WIDTH    (32)
-    ) u_power (
-      .a      ({flat_tone[i][31:16], flat_tone[i][15:0]}),
-      .b      ({flat_tone[i][31:16], flat_tone[i][15:0]}),
-      .negate (2'b00),
-      .addend ('0),
-      .sum    (power_sum[i]),
-      .carry  (power_carry[i])
-    );
+    for (genvar c = 0; c < 2; c++) begin : g_square
+      mul_csa #(
+        .TERMS    (1),
+        .A_WIDTH  (16),
+        .B_WIDTH  (16),
+        .B_SIGNED (1'b1),
+        .WIDTH    (32)
+      ) u_square (
+        .a      (flat_tone[i][16 * c +: 16]),
+        .b      (flat_tone[i][16 * c +: 16]),
+        .negate (1'b0),
+        .addend ('0),
+        .sum    (power_sum[i][c]),
+        .carry  (power_carry[i][c])
+      );
+    end
   end
 
   always_comb begin
@@ -596,23 +604,56 @@ module chan_est
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s_valid_q <= 1'b0;
+      q_valid_q <= 1'b0;
     end else begin
-      s_valid_q <= p_valid_q;
+      q_valid_q <= p_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (p_valid_q) begin
       for (int i = 0; i < 2; i++) begin
-        logic [31:0] power;
-        power = p_sum_q[i] + p_carry_q[i];
-        s_low_q[i] <= p_occ_q[i] ? power : 32'd0;
-        s_high_q[i] <= p_occ_q[i] ? power : 32'hFFFF_FFFF;
+        logic [31:0] x;
+        logic [31:0] y;
+        logic [31:0] z;
+        logic [31:0] half_sum;
+        logic [31:0] half_carry;
+        x = p_sum_q[i][0];
+        y = p_carry_q[i][0];
+        z = p_sum_q[i][1];
+        half_sum = x ^ y ^ z;
+        half_carry = {(x[30:0] & y[30:0]) | (x[30:0] & z[30:0]) | (y[30:0] & z[30:0]), 1'b0};
+        x = half_sum;
+        y = half_carry;
+        z = p_carry_q[i][1];
+        q_sum_q[i] <= x ^ y ^ z;
+        q_carry_q[i] <= {(x[30:0] & y[30:0]) | (x[30:0] & z[30:0]) | (y[30:0] & z[30:0]), 1'b0};
       end
-      s_occ_q <= p_occ_q;
-      s_first_q <= p_first_q;
-      s_last_q <= p_last_q;
+      q_occ_q <= p_occ_q;
+      q_first_q <= p_first_q;
+      q_last_q <= p_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_valid_q <= 1'b0;
+    end else begin
+      s_valid_q <= q_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (q_valid_q) begin
+      for (int i = 0; i < 2; i++) begin
+        logic [31:0] power;
+        power = q_sum_q[i] + q_carry_q[i];
+        s_low_q[i] <= q_occ_q[i] ? power : 32'd0;
+        s_high_q[i] <= q_occ_q[i] ? power : 32'hFFFF_FFFF;
+      end
+      s_occ_q <= q_occ_q;
+      s_first_q <= q_first_q;
+      s_last_q <= q_last_q;
     end
   end
 
@@ -639,13 +680,13 @@ module chan_est
 
   // The 64-bit sum is kept as two halves, and the low half's carry reaches the high half one pair later. The
   // high half is also kept plus one, so the last carry only selects between the two at the commit.
+  // A first pair starts the low half from its own sum, so the first flag selects after that add
   always_comb begin
-    low_base = t_first_q ? 32'd0 : work_low_q;
     high_base = t_first_q ? 32'd0 : work_high_q;
     carry_base = !t_first_q && work_carry_q;
     max_base = t_first_q ? 32'd0 : work_max_q;
     min_base = t_first_q ? 32'hFFFF_FFFF : work_min_q;
-    low_new = 33'(low_base) + 33'(t_sum_q[31:0]);
+    low_new = t_first_q ? {1'b0, t_sum_q[31:0]} : 33'(work_low_q) + 33'(t_sum_q[31:0]);
     increment = 2'(t_sum_q[32]) + 2'(carry_base);
     high_new = high_base + 32'(increment);
     above_new = high_base + 32'(3'(increment) + 3'd1);
@@ -691,6 +732,6 @@ module chan_est
   // A 2x word waiting in stage F for the next word's first tone may let the clock gate close: that tone arrives
   // through S1, which opens the gate again.
   assign busy = r_valid_q || r_abort_q || written_q || a_valid_q || b_valid_q || c_valid_q || f_release || queue_valid
-                || flat_head_valid || p_valid_q || s_valid_q || t_valid_q || commit_q;
+                || flat_head_valid || p_valid_q || q_valid_q || s_valid_q || t_valid_q || commit_q;
 
 endmodule

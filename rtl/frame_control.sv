@@ -176,7 +176,8 @@ module frame_control
   logic         sweep_q;
   logic [7:0]   sweep_count_q;
   logic         sweep_next;
-  logic [1:0]   sweep_read_q;
+  logic [2:0]   sweep_read_q;
+  logic [15:0]  sweep_hit_q;
   logic [4:0]   sweep_found;
 
   tm_state_t    tm_state_q;
@@ -666,23 +667,30 @@ module frame_control
     if (rst) begin
       sweep_read_q <= '0;
     end else begin
-      sweep_read_q <= {sweep_read_q[0], sweep_q};
+      sweep_read_q <= {sweep_read_q[1:0], sweep_q};
+    end
+  end
+
+  // The read data comes from the far TM banks, so each entry's flag is registered before the count
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < 4; e++) begin
+        sweep_hit_q[4 * b + e] <= occupied(tm_rdata_bank[b][16 * e +: 16]);
+      end
     end
   end
 
   always_comb begin
     sweep_found = '0;
-    for (int b = 0; b < 4; b++) begin
-      for (int e = 0; e < 4; e++) begin
-        sweep_found = sweep_found + 5'(occupied(tm_rdata_bank[b][16 * e +: 16]));
-      end
+    for (int i = 0; i < 16; i++) begin
+      sweep_found = sweep_found + 5'(sweep_hit_q[i]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       occupied_q <= '0;
-    end else if (sweep_read_q[1]) begin
+    end else if (sweep_read_q[2]) begin
       occupied_q <= occupied_q + 16'(sweep_found);
     end else if (tm_access_write) begin
       occupied_q <= occupied_q + 16'(occupied(tm_merged_q[tm_index[1] * 32 +: 16]))

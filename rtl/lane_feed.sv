@@ -79,6 +79,7 @@ module lane_feed
   logic [7:0]     cb_addr_q;
   logic [6:0]     occupancy_q;
   logic [2:0]     inflight_q;
+  logic [10:0]    ce_read_word_q;
   logic           issue;
   logic           room;
   logic           start_symbol;
@@ -296,13 +297,32 @@ module lane_feed
     end
   end
 
+  // The next word is formed for each source ahead of the selects, and the interlock's word is a register of
+  // its own, because the estimator compares it in the cycle that it writes the CE memory.
+  logic [10:0] word_next;
+  logic last_word;
+
+  always_comb begin
+    if (!start_symbol) begin
+      word_next = issue ? word_q + 11'd1 : word_q;
+    end else if (head_use) begin
+      word_next = issue ? 11'(first_word(handoff)) + 11'd2 : 11'(first_word(handoff)) + 11'd1;
+    end else begin
+      word_next = issue ? 11'(first_word(handoff)) + 11'd1 : 11'(first_word(handoff));
+    end
+  end
+
+  assign last_word = !start_symbol && (word_q == 11'd1023);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active_q <= 1'b0;
       word_q <= '0;
+      ce_read_word_q <= '0;
     end else if (start_symbol || issue) begin
-      active_q <= !(issue && (word == 11'd1023));
-      word_q <= word + 11'(issue);
+      active_q <= !(issue && last_word);
+      word_q <= word_next;
+      ce_read_word_q <= (issue && last_word) ? 11'd0 : word_next;
     end
   end
 
@@ -323,14 +343,35 @@ module lane_feed
     end
   end
 
+  function automatic logic [10:0] cb_step(input logic [10:0] position);
+    if (position[2:0] == 3'd4) begin
+      return {position[10:3] + 8'd1, 3'd0};
+    end
+    return {position[10:3], position[2:0] + 3'd1};
+  endfunction
+
+  logic [10:0] stored_position;
+  logic [10:0] position_now;
+  logic [10:0] position_step;
+
+  assign stored_position = {cb_addr_q, cb_bank_q};
+
+  always_comb begin
+    if (!start_symbol) begin
+      position_now = stored_position;
+      position_step = cb_step(stored_position);
+    end else if (head_use) begin
+      position_now = start_position[1];
+      position_step = cb_step(start_position[1]);
+    end else begin
+      position_now = start_position[0];
+      position_step = cb_step(start_position[0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start_symbol || issue) begin
-      cb_bank_q <= bank;
-      cb_addr_q <= addr;
-      if (issue) begin
-        cb_bank_q <= (bank == 3'd4) ? 3'd0 : bank + 3'd1;
-        cb_addr_q <= (bank == 3'd4) ? addr + 8'd1 : addr;
-      end
+      {cb_addr_q, cb_bank_q} <= issue ? position_step : position_now;
     end
   end
 
@@ -362,7 +403,7 @@ module lane_feed
   assign cb_skipped = start_symbol ? first_word(handoff) : 3'd0;
 
   // CE progress on handed-off symbols, for the estimator's interlock
-  assign symbol_read_done = issue && (word == 11'd1023);
+  assign symbol_read_done = issue && last_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -374,7 +415,7 @@ module lane_feed
 
   assign ce_reads_clear = pending_q == 3'd0;
   assign ce_reads_one = pending_q == 3'd1;
-  assign ce_read_word = active_q ? word_q : 11'd0;
+  assign ce_read_word = ce_read_word_q;
 
   // Read data arrives two cycles later; a data word gives two pairs, a legacy word only its first, because the
   // second pair of a legacy word holds no tone at 4m and so nothing that is summed or traced

@@ -117,32 +117,56 @@ module phasor_calc #(
     end
   end
 
-  // Power of the normalized sum
-  logic [31:0] power_sum;
-  logic [31:0] power_carry;
-  logic [31:0] power_sum_q;
-  logic [31:0] power_carry_q;
+  // Power of the normalized sum, one square per tree to keep the trees shallow
+  logic [1:0][31:0] power_sum;
+  logic [1:0][31:0] power_carry;
+  logic [1:0][31:0] power_sum_q;
+  logic [1:0][31:0] power_carry_q;
   logic [31:0] power_q;
 
-  mul_csa #(
-    .TERMS(2),
-    .A_WIDTH(16),
-    .B_WIDTH(16),
-    .B_SIGNED(1'b1),
-    .WIDTH(32)
-  ) u_power (
-    .a({normal_q[1], normal_i[1]}),
-    .b({normal_q[1], normal_i[1]}),
-    .negate(2'b00),
-    .addend('0),
-    .sum(power_sum),
-    .carry(power_carry)
-  );
+  for (genvar c = 0; c < 2; c++) begin : g_power
+    logic [15:0] component;
+    assign component = c == 0 ? normal_i[1] : normal_q[1];
+
+    mul_csa #(
+      .TERMS(1),
+      .A_WIDTH(16),
+      .B_WIDTH(16),
+      .B_SIGNED(1'b1),
+      .WIDTH(32)
+    ) u_square (
+      .a(component),
+      .b(component),
+      .negate(1'b0),
+      .addend('0),
+      .sum(power_sum[c]),
+      .carry(power_carry[c])
+    );
+  end
+
+  // Four rows to two, then the carry-propagate add
+  logic [31:0] power_row [0:3];
+
+  always_comb begin
+    logic [31:0] x;
+    logic [31:0] y;
+    logic [31:0] z;
+    x = power_sum_q[0];
+    y = power_carry_q[0];
+    z = power_sum_q[1];
+    power_row[0] = x ^ y ^ z;
+    power_row[1] = {(x[30:0] & y[30:0]) | (x[30:0] & z[30:0]) | (y[30:0] & z[30:0]), 1'b0};
+    x = power_row[0];
+    y = power_row[1];
+    z = power_carry_q[1];
+    power_row[2] = x ^ y ^ z;
+    power_row[3] = {(x[30:0] & y[30:0]) | (x[30:0] & z[30:0]) | (y[30:0] & z[30:0]), 1'b0};
+  end
 
   always_ff @(posedge clk) begin
     power_sum_q <= power_sum;
     power_carry_q <= power_carry;
-    power_q <= power_sum_q + power_carry_q;
+    power_q <= power_row[2] + power_row[3];
   end
 
   // Root and reciprocal

@@ -88,21 +88,18 @@ module phasor_fetch
     run_key_q <= run_key;
   end
 
-  small_fifo #(
-    .WIDTH  (13),
-    .DEPTH  (RUN_QUEUE_DEPTH),
-    .PUSHES (2)
+  run_queue #(
+    .WIDTH (13),
+    .DEPTH (RUN_QUEUE_DEPTH)
   ) u_runs (
-    .clk         (clk),
-    .rst         (rst),
-    .push        (run_push_q),
-    .push_data   (run_key_q),
-    .pop         (found && space),
-    .head        (run_head),
-    .head_valid  (head_valid),
-    .count       (queued),
-    .entries     (),
-    .entry_valid ()
+    .clk        (clk),
+    .rst        (rst),
+    .push       (run_push_q),
+    .push_data  (run_key_q),
+    .pop        (found && space),
+    .head       (run_head),
+    .head_valid (head_valid),
+    .count      (queued)
   );
 
   assign run_count = run_count_q;

@@ -96,6 +96,8 @@ module pilot_track
   logic [OPEN_SUMS-1:0][7:0]    open_ru_q;
   logic [OPEN_SUMS-1:0][39:0]   open_si_q;
   logic [OPEN_SUMS-1:0][39:0]   open_sq_q;
+  logic [OPEN_SUMS-1:0]         open_ci_q;
+  logic [OPEN_SUMS-1:0]         open_cq_q;
   logic [OPEN_SUMS-1:0]         left_valid_q;
   logic [OPEN_SUMS-1:0][7:0]    left_ru_q;
   logic                         overflow_q;
@@ -120,12 +122,26 @@ module pilot_track
   logic [39:0]                  sum_q;
   logic [39:0]                  base_i;
   logic [39:0]                  base_q;
+  logic                         base_ci;
+  logic                         base_cq;
+  logic [39:0]                  term_i;
+  logic [39:0]                  term_q;
+  logic [20:0]                  low_i;
+  logic [20:0]                  low_q;
+  logic                         carry_i;
+  logic                         carry_q;
   logic                         pilot_now;
   logic                         marker_now;
   logic                         emit;
   logic                         emit_zero;
   logic                         overflow_now;
 
+  logic                         fold_valid_q;
+  logic [39:0]                  fold_i_q;
+  logic [39:0]                  fold_q_q;
+  logic                         fold_ci_q;
+  logic                         fold_cq_q;
+  logic [TAG_WIDTH-1:0]         fold_tag_q;
   logic                         calc_in_valid_q;
   logic [39:0]                  calc_in_i_q;
   logic [39:0]                  calc_in_q_q;
@@ -285,14 +301,26 @@ module pilot_track
   always_comb begin
     base_i = '0;
     base_q = '0;
+    base_ci = 1'b0;
+    base_cq = 1'b0;
     for (int e = 0; e < OPEN_SUMS; e++) begin
       base_i = base_i | ({40{open_hit_q[e]}} & open_si_q[e]);
       base_q = base_q | ({40{open_hit_q[e]}} & open_sq_q[e]);
+      base_ci = base_ci | (open_hit_q[e] & open_ci_q[e]);
+      base_cq = base_cq | (open_hit_q[e] & open_cq_q[e]);
     end
   end
 
-  assign sum_i = base_i + 40'(signed'(product_i));
-  assign sum_q = base_q + 40'(signed'(product_q));
+  // Each sum is kept as two 20-bit halves, and the carry out of the low half enters the high half with the next
+  // pilot of the RU, so no add is wider than 20 bits. The sum is entry + carry x 2^20.
+  assign term_i = 40'(signed'(product_i));
+  assign term_q = 40'(signed'(product_q));
+  assign low_i = {1'b0, base_i[19:0]} + {1'b0, term_i[19:0]};
+  assign low_q = {1'b0, base_q[19:0]} + {1'b0, term_q[19:0]};
+  assign sum_i = {base_i[39:20] + term_i[39:20] + {19'b0, base_ci}, low_i[19:0]};
+  assign sum_q = {base_q[39:20] + term_q[39:20] + {19'b0, base_cq}, low_q[19:0]};
+  assign carry_i = low_i[20];
+  assign carry_q = low_q[20];
   assign overflow_now = pilot_now && !any_open_hit && !any_left_hit && !free_found;
   assign emit = pilot_now && side_out.last;
   assign emit_zero = any_left_hit || overflow_now;
@@ -365,9 +393,13 @@ module pilot_track
       if (any_open_hit) begin
         open_si_q[open_index] <= sum_i;
         open_sq_q[open_index] <= sum_q;
+        open_ci_q[open_index] <= carry_i;
+        open_cq_q[open_index] <= carry_q;
       end else if (free_found) begin
         open_si_q[free_index] <= sum_i;
         open_sq_q[free_index] <= sum_q;
+        open_ci_q[free_index] <= carry_i;
+        open_cq_q[free_index] <= carry_q;
       end
     end
   end
@@ -391,20 +423,33 @@ module pilot_track
 
   assign ev_err_ru_overflow = overflow_event_q;
 
-  // Phasor of a closed RU, or the token at the end of a symbol
+  // Phasor of a closed RU, or the token at the end of a symbol. The last carry is folded into the high half
+  // one cycle later.
   always_ff @(posedge clk) begin
     if (rst) begin
+      fold_valid_q <= 1'b0;
       calc_in_valid_q <= 1'b0;
     end else begin
-      calc_in_valid_q <= emit;
+      fold_valid_q <= emit;
+      calc_in_valid_q <= fold_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      calc_in_i_q <= emit_zero ? 40'd0 : sum_i;
-      calc_in_q_q <= emit_zero ? 40'd0 : sum_q;
-      calc_in_tag_q <= {side_out.parity, side_out.seq, side_out.ru};
+      fold_i_q <= emit_zero ? 40'd0 : sum_i;
+      fold_q_q <= emit_zero ? 40'd0 : sum_q;
+      fold_ci_q <= !emit_zero && carry_i;
+      fold_cq_q <= !emit_zero && carry_q;
+      fold_tag_q <= {side_out.parity, side_out.seq, side_out.ru};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fold_valid_q) begin
+      calc_in_i_q <= {fold_i_q[39:20] + {19'b0, fold_ci_q}, fold_i_q[19:0]};
+      calc_in_q_q <= {fold_q_q[39:20] + {19'b0, fold_cq_q}, fold_q_q[19:0]};
+      calc_in_tag_q <= fold_tag_q;
     end
   end
 
@@ -435,7 +480,7 @@ module pilot_track
     if (rst) begin
       drain_q <= '0;
     end else if (emit) begin
-      drain_q <= 5'(PHASOR_LATENCY + 1);
+      drain_q <= 5'(PHASOR_LATENCY + 2);
     end else if (drain_q != '0) begin
       drain_q <= drain_q - 5'd1;
     end
@@ -530,7 +575,7 @@ module pilot_track
     end
   end
 
-  assign busy = queue_valid || (candidate_push_q != '0) || side_busy || marker_pending_q || calc_in_valid_q || (calc_inflight_q != '0) || rmw_head_valid
+  assign busy = queue_valid || (candidate_push_q != '0) || side_busy || marker_pending_q || fold_valid_q || calc_in_valid_q || (calc_inflight_q != '0) || rmw_head_valid
                 || (rmw_state_q != 2'd0) || overflow_event_q;
 
 endmodule

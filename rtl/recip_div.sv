@@ -1,8 +1,9 @@
 // Pipelined reciprocal floor((2^NUMERATOR_BITS - 1) / divisor) with a 16-bit quotient.
 //
 // A non-restoring division: each step adds or subtracts the divisor by the sign of the partial remainder,
-// and since the dividend is all ones every step shifts in a 1. The second step of a stage computes both
-// the add and the subtract and picks one by the first step's sign. The first stage takes three quotient
+// and since the dividend is all ones every step shifts in a 1. A middle stage forms both of its steps straight
+// from its input remainder r: the first step 2r + 1 -/+ v gives only the sign, and the second step is picked
+// from 4r + 3 -/+ v and 4r + 3 -/+ 3v, so no adder waits on another. The first stage takes three quotient
 // bits because its first step only subtracts the divisor from a constant. The last quotient bit is also given
 // straight from the final step, before its register, for a caller that folds it into its own stage.
 //
@@ -33,6 +34,7 @@ module recip_div #(
 
   logic [16:0] remainder_q [0:STAGES-2];
   logic [15:0] divisor_q [0:STAGES-2];
+  logic [16:0] triple_q [0:STAGES-3];
   logic [15:0] bits_q [0:STAGES-1];
 
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
@@ -71,12 +73,23 @@ module recip_div #(
     // Closing step of the stage, both ways
     if (stage == STAGES - 1) begin : g_single
       assign remainder_out = remainder_mid;
-    end else begin : g_select
+    end else if (stage == 0) begin : g_select
       logic [16:0] remainder_add;
       logic [16:0] remainder_sub;
       assign remainder_add = step(remainder_mid, 1'b1, divisor_in);
       assign remainder_sub = step(remainder_mid, 1'b0, divisor_in);
       assign remainder_out = remainder_mid[16] ? remainder_add : remainder_sub;
+    end else begin : g_select
+      // Both results are exact modulo 2^17, and the one picked lies in [-v, v)
+      logic negative;
+      logic [16:0] quadruple;
+      logic [16:0] remainder_near;
+      logic [16:0] remainder_far;
+      assign negative = remainder_in[16];
+      assign quadruple = {remainder_in[14:0], 2'b11};
+      assign remainder_near = quadruple + ({1'b0, divisor_in} ^ {17{~negative}}) + {16'b0, ~negative};
+      assign remainder_far = quadruple + (triple_q[stage-1] ^ {17{~negative}}) + {16'b0, ~negative};
+      assign remainder_out = (remainder_mid[16] == negative) ? remainder_far : remainder_near;
     end
 
     always_ff @(posedge clk) begin
@@ -90,6 +103,17 @@ module recip_div #(
       end
     end else begin : g_last
       assign quotient_last = bits_out[0];
+    end
+
+    // Three times the divisor for the middle stages
+    if (stage == 0) begin : g_triple
+      always_ff @(posedge clk) begin
+        triple_q[0] <= {divisor_in, 1'b0} + 17'(divisor_in);
+      end
+    end else if (stage < STAGES - 2) begin : g_triple
+      always_ff @(posedge clk) begin
+        triple_q[stage] <= triple_q[stage-1];
+      end
     end
   end
 

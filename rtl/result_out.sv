@@ -6,7 +6,8 @@ module result_out
   import evm_pkg::*;
 #(
   parameter int BUNDLES = BUNDLE_DEPTH,
-  localparam int BW = $clog2(BUNDLES + 1)
+  localparam int BW = $clog2(BUNDLES + 1),
+  localparam int CW = $clog2(BUNDLE_DEPTH + 1)
 ) (
   input  logic                              clk,
   input  logic                              rst,
@@ -46,6 +47,10 @@ module result_out
   logic         stored_valid;
   logic [BW-1:0] stored_count;
   logic         in_valid_q;
+  logic         in_valid_next;
+  logic [CW-1:0] count_next;
+  logic [CW-1:0] count_q;
+  logic         free_q;
   logic [103:0] in_data_q;
   logic         live;
   logic [103:0] held;
@@ -168,12 +173,13 @@ module result_out
   // The pop sees only the held bundle; the input register enters the queue and leaves it in one cycle when it is
   // the oldest and finishes
   assign pop = held_valid && held_beat.valid && !skid_valid_q && held_beat.finish;
+  assign in_valid_next = bundle_push && !(live && take && finish);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid_q <= 1'b0;
     end else begin
-      in_valid_q <= bundle_push && !(live && take && finish);
+      in_valid_q <= in_valid_next;
     end
   end
 
@@ -183,8 +189,22 @@ module result_out
     end
   end
 
-  assign bundle_count = ($clog2(BUNDLE_DEPTH+1))'(stored_count) + ($clog2(BUNDLE_DEPTH+1))'(in_valid_q);
-  assign bundle_free = bundle_count < ($clog2(BUNDLE_DEPTH+1))'(BUNDLES);
+  // The count and the free flag leave registers, formed from the queue's next state, because they steer the
+  // accumulators' and the lanes' item logic far away
+  assign count_next = CW'(stored_count) + CW'(in_valid_q) - CW'(pop) + CW'(in_valid_next);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_q <= '0;
+      free_q <= 1'b1;
+    end else begin
+      count_q <= count_next;
+      free_q <= count_next < CW'(BUNDLES);
+    end
+  end
+
+  assign bundle_count = count_q;
+  assign bundle_free = free_q;
 
   assign take = beat_valid && !skid_valid_q;
   assign readout_take = take && pick[4];

@@ -200,15 +200,39 @@ module tone_lane #(
   end
 
   // Stage 0: input registers. Unused tones take Y in place of H, so both P_H and the real part of N
-  // become P_Y.
+  // become P_Y. H is also Booth recoded here, which takes the recoding and its fanout out of stage 1.
   logic [31:0] y_q;
   logic [31:0] h_q;
   logic [1:0] kind_in_q;
+  logic [31:0] h_in;
+  logic [1:0][7:0] h_one;
+  logic [1:0][7:0] h_two;
+  logic [1:0][7:0] h_sign;
+
+  assign h_in = tone_kind == KIND_UNUSED ? tone_y : tone_h;
+
+  for (genvar t = 0; t < 2; t++) begin : g_h_digits
+    booth_recode #(
+      .WIDTH(16)
+    ) u_recode (
+      .value(h_in[16*t +: 16]),
+      .one(h_one[t]),
+      .two(h_two[t]),
+      .sign(h_sign[t])
+    );
+  end
+
+  logic [1:0][7:0] h_one_q;
+  logic [1:0][7:0] h_two_q;
+  logic [1:0][7:0] h_sign_q;
 
   always_ff @(posedge clk) begin
     y_q <= tone_y;
-    h_q <= tone_kind == KIND_UNUSED ? tone_y : tone_h;
+    h_q <= h_in;
     kind_in_q <= tone_kind;
+    h_one_q <= h_one;
+    h_two_q <= h_two;
+    h_sign_q <= h_sign;
   end
 
   // Stage 1: carry-save P_H and N = Y conj(H), coarse bit length of H
@@ -221,47 +245,47 @@ module tone_lane #(
   logic [14:0] ones;
   logic [3:0] coarse;
 
-  mul_csa #(
+  booth_csa #(
     .TERMS(2),
     .A_WIDTH(16),
-    .B_WIDTH(16),
-    .B_SIGNED(1'b1),
+    .DIGITS(8),
     .WIDTH(32)
   ) u_power (
     .a({h_q[31:16], h_q[15:0]}),
-    .b({h_q[31:16], h_q[15:0]}),
+    .one(h_one_q),
+    .two(h_two_q),
+    .sign(h_sign_q),
     .negate(2'b00),
-    .addend('0),
     .sum(power_sum),
     .carry(power_carry)
   );
 
-  mul_csa #(
+  booth_csa #(
     .TERMS(2),
     .A_WIDTH(16),
-    .B_WIDTH(16),
-    .B_SIGNED(1'b1),
+    .DIGITS(8),
     .WIDTH(33)
   ) u_real (
     .a({y_q[31:16], y_q[15:0]}),
-    .b({h_q[31:16], h_q[15:0]}),
+    .one(h_one_q),
+    .two(h_two_q),
+    .sign(h_sign_q),
     .negate(2'b00),
-    .addend('0),
     .sum(real_sum),
     .carry(real_carry)
   );
 
-  mul_csa #(
+  booth_csa #(
     .TERMS(2),
     .A_WIDTH(16),
-    .B_WIDTH(16),
-    .B_SIGNED(1'b1),
+    .DIGITS(8),
     .WIDTH(33)
   ) u_imag (
     .a({y_q[15:0], y_q[31:16]}),
-    .b({h_q[31:16], h_q[15:0]}),
+    .one(h_one_q),
+    .two(h_two_q),
+    .sign(h_sign_q),
     .negate(2'b10),
-    .addend('0),
     .sum(imag_sum),
     .carry(imag_carry)
   );
@@ -792,34 +816,49 @@ module tone_lane #(
   logic [32:0] rotate_imag_sum;
   logic [32:0] rotate_imag_carry;
 
-  mul_csa #(
+  logic [1:0][7:0] z_one;
+  logic [1:0][7:0] z_two;
+  logic [1:0][7:0] z_sign;
+
+  for (genvar t = 0; t < 2; t++) begin : g_z_digits
+    booth_recode #(
+      .WIDTH(16)
+    ) u_recode (
+      .value(slot_data[16*t +: 16]),
+      .one(z_one[t]),
+      .two(z_two[t]),
+      .sign(z_sign[t])
+    );
+  end
+
+  booth_csa #(
     .TERMS(2),
     .A_WIDTH(16),
-    .B_WIDTH(16),
-    .B_SIGNED(1'b1),
+    .DIGITS(8),
     .WIDTH(33),
     .ADDEND(33'd8192)
   ) u_rotate_real (
     .a({slot_phasor[31:16], slot_phasor[15:0]}),
-    .b({slot_data[31:16], slot_data[15:0]}),
+    .one(z_one),
+    .two(z_two),
+    .sign(z_sign),
     .negate(2'b00),
-    .addend('0),
     .sum(rotate_real_sum),
     .carry(rotate_real_carry)
   );
 
-  mul_csa #(
+  booth_csa #(
     .TERMS(2),
     .A_WIDTH(16),
-    .B_WIDTH(16),
-    .B_SIGNED(1'b1),
+    .DIGITS(8),
     .WIDTH(33),
     .ADDEND(33'd8192)
   ) u_rotate_imag (
     .a({slot_phasor[31:16], slot_phasor[15:0]}),
-    .b({slot_data[15:0], slot_data[31:16]}),
+    .one({z_one[0], z_one[1]}),
+    .two({z_two[0], z_two[1]}),
+    .sign({z_sign[0], z_sign[1]}),
     .negate(2'b10),
-    .addend('0),
     .sum(rotate_imag_sum),
     .carry(rotate_imag_carry)
   );
