@@ -20,15 +20,15 @@ CONSTRAINTS := $(wildcard $(dir $(SDC_FUNC))*)
 OPENROAD := openroad -no_init -no_splash -exit
 FLOW_COMMON := flow/setup.tcl flow/common.tcl
 
-# Each stage logs to BUILD_DIR and appends its wall time to BUILD_DIR/runtime.txt
+# Each stage logs to BUILD_DIR and appends its wall time and peak memory to BUILD_DIR/runtime.txt
 define timed
 	@mkdir -p $(BUILD_DIR)
 	@start=$$(date +%s); \
-	$(1) > $(BUILD_DIR)/$(2).log 2>&1 || { tail -30 $(BUILD_DIR)/$(2).log; exit 1; }; \
-	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/runtime.txt
+	/usr/bin/time -f %M -o $(BUILD_DIR)/$(2).memory $(1) > $(BUILD_DIR)/$(2).log 2>&1 || { tail -30 $(BUILD_DIR)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s $$(( $$(tail -1 $(BUILD_DIR)/$(2).memory) / 1024 )) MB" | tee -a $(BUILD_DIR)/runtime.txt
 endef
 
-.PHONY: synth floorplan scan global place ci-place clean ci function early check-floorplan xcheck model-check cases picture FORCE
+.PHONY: synth floorplan scan global place cts grt route final gds views cell-mix check-floorplan-final signoff-command signoff ci-place clean ci function early check-floorplan xcheck model-check cases picture FORCE
 
 # Settings that change a stage's result without touching a file are kept in files of their own
 $(BUILD_DIR)/lanes.setting $(BUILD_DIR)/outline.setting: FORCE
@@ -43,7 +43,7 @@ global: $(BUILD_DIR)/global.odb
 place: $(BUILD_DIR)/placed.odb
 
 $(BUILD_DIR)/synth.v: $(DESIGN_JSON) $(RTL) $(BUILD_DIR)/lanes.setting flow/setup.tcl flow/synth.tcl
-	$(call timed,TMPDIR=/tmp yosys -c flow/synth.tcl,synth)
+	$(call timed,env TMPDIR=/tmp yosys -c flow/synth.tcl,synth)
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(BUILD_DIR)/outline.setting $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl
 	$(call timed,$(OPENROAD) flow/floorplan.tcl,floorplan)
@@ -57,13 +57,120 @@ $(BUILD_DIR)/global.odb: $(BUILD_DIR)/scan.odb $(CONSTRAINTS) $(FLOW_COMMON) flo
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/global.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl
 	$(call timed,$(OPENROAD) flow/place.tcl,place)
 
+# Clock tree
+# SETUP_REPAIR=0 leaves setup alone after the tree (hold and design rules are always repaired)
+export SETUP_REPAIR ?= 1
+# Hold target above zero, in ps, at both corners
+export HOLD_MARGIN ?= 10
+
+cts: $(BUILD_DIR)/cts.odb
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl
+	$(call timed,$(OPENROAD) flow/cts.tcl,cts)
+
+# Routing, final database and GDS
+export PYTHON_EXE ?= python3
+DESIGN := evm_slice
+
+grt: $(BUILD_DIR)/grt.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/cts.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/global_route.tcl
+	$(call timed,$(OPENROAD) flow/global_route.tcl,global_route)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/grt.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl
+	$(call timed,$(OPENROAD) flow/route.tcl,route)
+
+# The DEF, netlist and SPEF are written in the same session as final.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl
+	$(call timed,$(OPENROAD) flow/final.tcl,final)
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py
+	$(call timed,$(PYTHON_EXE) flow/gds.py $(DESIGN) $(BUILD_DIR)/final.def $@,gds)
+
+# Hand-off views
+VIEWS := $(BUILD_DIR)/views
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc)
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(CONSTRAINTS) $(FLOW_COMMON) flow/views_timing.tcl
+	$(call timed,env VIEW_CORNER=$* $(OPENROAD) flow/views_timing.tcl,views_$*)
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD_DIR)/final.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/views_sdc.tcl
+	$(call timed,env VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl,views_$*)
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD_DIR)/final.odb $(FLOW_COMMON) flow/views_lef.tcl
+	$(call timed,$(OPENROAD) flow/views_lef.tcl,views_lef)
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(BUILD_DIR)/final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).spef: $(BUILD_DIR)/final.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# The project's own layout checks
+# Each runs on the final database with its extracted parasitics by default. CHECK_ODB=.../cts.odb
+# with CHECK_SPEF empty runs the clock checks on the tree stage, with wires estimated from placement.
+CHECK_ODB ?= $(BUILD_DIR)/final.odb
+CHECK_SPEF ?= $(BUILD_DIR)/final.spef
+CHECK_STAGE = $(basename $(notdir $(CHECK_ODB)))
+
+clock-tree-report-%:
+	ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) MODE=$* REPORT=$(BUILD_DIR)/clock_tree_$(CHECK_STAGE)_$*.rpt \
+	  $(OPENROAD) scripts/clock_tree_report.tcl
+
+clock-slew-%:
+	ODB=$(CHECK_ODB) SPEF=$(CHECK_SPEF) MODE=$* REPORT=$(BUILD_DIR)/clock_slew_$(CHECK_STAGE)_$*.rpt \
+	  $(OPENROAD) scripts/clock_slew.tcl
+
+cell-mix:
+	ODB=$(CHECK_ODB) REPORT=$(BUILD_DIR)/cell_mix.rpt $(OPENROAD) scripts/cell_mix.tcl
+
+check-floorplan-final:
+	ODB=$(CHECK_ODB) STAGE=placed OUTLINE=$(BUILD_DIR)/outline.mk REPORT=$(BUILD_DIR)/check_floorplan_final.rpt \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+$(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/final.odb scripts/power_sources.tcl
+	ODB=$< OUTPUT=$@ $(OPENROAD) scripts/power_sources.tcl
+
+# Sign-off: every stage to GDS and the views, then the sign-off command and the project's own
+# scripts. Each check runs to its verdict whatever the others gave, and the target fails if any did.
+SIGNOFF_RUN = $(notdir $(BUILD_DIR))
+OWN_CHECKS := scan-shift xcheck check-floorplan-final clock-tree-report-func clock-tree-report-shift \
+  clock-slew-func clock-slew-shift cell-mix
+
+SIGNOFF_CHECKS ?= signoff-command $(OWN_CHECKS)
+
+signoff-command: $(BUILD_DIR)/final.gds $(BUILD_DIR)/power_sources.toml
+	signoff run $(SIGNOFF_CONFIG) -D run=$(SIGNOFF_RUN) -j $(NUM_THREADS) --out build/signoff/$(SIGNOFF_RUN)
+
+signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/power_sources.toml views
+	@failed=0; summary=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	  summary="$$summary$$verdict $$check\n"; \
+	done; \
+	printf "\nSign-off verdicts of $(BUILD_DIR):\n$$summary" | tee $(BUILD_DIR)/signoff_verdicts.txt; \
+	exit $$failed
+
 # CI: synthesis to global placement, then the checks that stop a landing
 ci-place: $(BUILD_DIR)/global.odb $(FLOW_COMMON) flow/check_place.tcl
 	$(call timed,$(OPENROAD) flow/check_place.tcl,check_place)
 
 # Function: lock, design.json, the testbench on the RTL and the mutants
 SIGNOFF_CONFIG := signoff/evm_slice.toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(NUM_THREADS) --out build/signoff/function
 
@@ -98,3 +205,15 @@ ci: model-check xcheck function ci-place early check-floorplan
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Scan shift simulation through every chain, on the final database unless SCAN_ODB names another
+SCAN_ODB ?= $(BUILD_DIR)/final.odb
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+
+.PHONY: scan-shift scan-shift-bad
+scan-shift:
+	ODB=$(SCAN_ODB) CHAINS=$(SCAN_CHAINS) SCAN_WORK=$(BUILD_DIR)/scan_shift SCAN_THREADS=$(NUM_THREADS) tests/scan/run.sh
+
+# The same check on a copy of the netlist with chains 3 and 9 broken, which must fail on those two
+scan-shift-bad:
+	ODB=$(SCAN_ODB) CHAINS=$(SCAN_CHAINS) SCAN_WORK=$(BUILD_DIR)/scan_shift SCAN_THREADS=$(NUM_THREADS) tests/scan/bad_input.sh

@@ -56,6 +56,26 @@ proc read_constraints {} {
   if {$failed} { error $message }
 }
 
+# Legalizes new and resized cells around a built tree. The tree's buffers and gates are locked
+# meanwhile, because thousands of hold buffers otherwise push some of them 100 um away.
+proc legalize_around_tree {} {
+  set locked {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  if {![llength $locked]} { error "no clock net is marked as one, so the tree would not be held in place" }
+  puts "legalize: [llength $locked] tree cells held in place"
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
 proc report_stage {stage} {
   set report $::build_dir/$stage.rpt
   report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $report

@@ -69,8 +69,9 @@ proc corner_libraries {corner folder} {
 set odb [setting ODB build/evm_slice/final.odb]
 set mode [setting MODE func]
 set corners [setting CORNERS "SS TT FF"]
-# Without SPEF_DIR (a folder of CORNER.spef files) the wires are estimated from placement, and the reports say so.
-set spef_dir [setting SPEF_DIR ""]
+# Without SPEF the wires are estimated from placement, and the reports say so. The kit has one set of
+# RC rules, so one SPEF serves every corner.
+set spef [setting SPEF ""]
 set sdc constraints/$mode.sdc
 foreach file [list $odb $sdc] {
     if {![file exists $file]} {
@@ -96,27 +97,27 @@ file delete -force $scratch
 set ::clock_tree_built 1
 read_sdc $sdc
 
-if {$spef_dir ne ""} {
-    set parasitics "extracted ($spef_dir)"
-    foreach corner $corners {
-        set spef $spef_dir/$corner.spef
-        if {![file exists $spef]} {
-            fail "$spef is missing"
-        }
-        # A flat layout's names hold slashes, so an extractor may write the SPEF with another divider.
-        set input [open $spef]
-        set divider /
-        while {[gets $input line] >= 0} {
-            if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-        }
-        close $input
-        sta::set_path_divider $divider
-        read_spef -corner $corner $spef
-        sta::set_path_divider /
+if {$spef ne ""} {
+    if {![file exists $spef]} {
+        fail "$spef is missing"
     }
+    set parasitics "extracted ($spef)"
+    # A flat layout's names hold slashes, so an extractor may write the SPEF with another divider.
+    set input [open $spef]
+    set divider /
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+    }
+    close $input
+    sta::set_path_divider $divider
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    sta::set_path_divider /
 } else {
-    set parasitics "estimated from placement"
+    set parasitics "estimated from placement, clock wires on M5"
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 sta::worst_slack_cmd max

@@ -1,0 +1,309 @@
+# Clock tree, SRAM clock pins and post-tree repair
+source flow/common.tcl
+open_stage placed
+read_constraints
+set_dont_use $repair_dont_use
+
+set block [ord::get_db_block]
+
+# Clock wires are estimated on M5 (19 ohm/um), where the router puts the trunks. The platform's
+# clock default of 51 ohm/um makes the builder add levels that the routed tree does not need.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the tree
+# Left on the net, the builder would balance the macros on a tree of their own, apart from the
+# flops. They are hung back on the register tree once it is built.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach pin [get_pins -of_objects [get_nets [$clock_net getName]]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clock_pins [list $pin $iterm]
+  }
+}
+if {![llength $macro_clock_pins]} { error "no SRAM clock pin on net [$clock_net getName]" }
+foreach entry $macro_clock_pins { [lindex $entry 1] disconnect }
+puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off [$clock_net getName]"
+
+# Clock gates
+# An ICGx1 that drives a whole unit's tree gave 270 ps of slew and 130 ps of delay at its output,
+# and the builder then padded every other branch to match. Gates with more than 60 sinks get the
+# strongest gate of the kit before the tree is built.
+set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  if {$sinks > 61} {
+    $inst swapMaster $strong_gate
+    puts "cts: [$inst getName] drives [expr {$sinks - 1}] sinks and becomes [$strong_gate getName]"
+  }
+}
+
+# Trees of clk and apb_clk
+# The clock gates stay in the tree. With the strong gates, SLVT buffers took the flops' mean
+# insertion at the slow corner from 503 to 415 ps against LVT ones, for 2% of the cells. Dummy loads are off: the builder
+# picks them from the fast corner's Liberty, whose cells have no physical master in this session
+# (CTS-0118).
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clock pins back on the register tree
+# The plan hangs every macro 30 to 40 ps ahead of the flops' mean at the slow corner, so that the
+# short flop-to-SRAM hold paths are met by clock-to-output and wire instead of buffers. A tap
+# early enough is seldom near a macro's clock pin, which sits at the far end of its 84 um side.
+# Each macro therefore gets two buffers of its own: one beside the tap, so that the tree only
+# sees one more input pin, and one beside the clock pin, so that the wire between them carries
+# a light load and its slew stays low.
+set sram_lead 35.0
+set lead_window 5.0
+
+# The timer finds arrivals only on demand, so the property query comes first: without it the
+# path iterator of a pin that no report has reached yet is empty.
+proc clock_arrival {pin corner} {
+  get_property $pin arrival_max_rise
+  set arrival ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> scene] && $scene eq $corner} {
+        set time [expr {[$path arrival] * 1e12}]
+        if {$arrival eq "" || $time > $arrival} { set arrival $time }
+      }
+    }
+    $paths finish
+  }
+  if {$arrival eq ""} { error "no clk arrival at [get_full_name $pin] ($corner)" }
+  return $arrival
+}
+
+proc pin_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} { error "[get_full_name $pin] has no shape" }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# A flop behind a clock gate whose enable is tied high gets no rising edge in OpenSTA (the kit's
+# gate model), and is left out of the mean.
+proc flop_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[catch { clock_arrival $pin slow } arrival]} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# Taps of the ungated tree: every input on a net from the port down through the tree's buffers
+proc tree_taps {net_name} {
+  set taps {}
+  set nets [list [get_nets $net_name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "input" || [sta::sta_to_db_pin $pin] eq "NULL"} continue
+      set cell [get_cells -of_objects $pin]
+      if {[string match sram_clock_* [get_full_name $cell]]} continue
+      lappend taps [list [sta::sta_to_db_net $net] {*}[pin_xy $pin] [clock_arrival $pin slow]]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        foreach output [get_pins -of_objects $cell] {
+          if {[get_property $output direction] eq "output"} { lappend nets [get_nets -of_objects $output] }
+        }
+      }
+    }
+  }
+  return $taps
+}
+
+# The tap whose arrival, carried through both buffers and the wire between them, lands nearest
+# the aim. Taps beyond the reach are left out, to keep that wire short.
+set reach 150.0
+proc best_tap {taps x y aim} {
+  set best ""
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $::reach} continue
+    set landing [expr {$arrival + $::chain_delay + $::wire_delay * $distance}]
+    set cost [expr {abs($landing - $aim) + 0.02 * $distance}]
+    if {$best eq "" || $cost < [lindex $best 1]} { set best [list $tap $cost $distance] }
+  }
+  if {$best eq ""} { error "no tree tap within $::reach um of ($x, $y)" }
+  return $best
+}
+
+# Pin buffers by strength, for the last trim
+set pin_masters {}
+foreach name {BUFx3 BUFx4 BUFx6f BUFx8 BUFx12} {
+  lappend pin_masters [[ord::get_db] findMaster ${name}_ASAP7_75t_SL]
+}
+set tap_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+
+set sram_buffers {}
+set index 0
+foreach entry $macro_clock_pins {
+  lassign $entry pin iterm
+  lassign [pin_xy $pin] pin_x pin_y
+  set box [[$iterm getInst] getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set x [expr {$pin_x < $middle ? $pin_x - 1.5 : $pin_x + 1.5}]
+  set strength [expr {[llength $pin_masters] - 1}]
+  set pin_buffer [odb::dbInst_create $block [lindex $pin_masters $strength] sram_clock_pin_$index]
+  set tap_buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
+  foreach {net_name driver load} [list sram_clock_$index $pin_buffer $iterm sram_clock_feed_$index $tap_buffer [$pin_buffer findITerm A]] {
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    $load connect $net
+  }
+  $pin_buffer setLocation [um $x] [um [expr {$pin_y - 0.5}]]
+  $pin_buffer setPlacementStatus PLACED
+  $tap_buffer setPlacementStatus PLACED
+  dict set sram_buffers $index [dict create tap_buffer $tap_buffer pin_buffer $pin_buffer pin $pin x $x y $pin_y \
+    strength $strength]
+  incr index
+}
+
+# Measures every macro, keeps each one's best tap and strength so far, and returns the misses.
+# The chain's delay and its wire delay per um are fitted over all macros.
+proc measure_macros {} {
+  set missed {}
+  set points {}
+  dict for {index entry} $::sram_buffers {
+    set at_macro [clock_arrival [dict get $entry pin] slow]
+    lassign [dict get $entry tap] tap_arrival distance
+    lappend points [list $distance [expr {$at_macro - $tap_arrival}]]
+    dict set entry landing $at_macro
+    set error [expr {abs($at_macro - $::aim)}]
+    if {![dict exists $entry best] || $error < [lindex [dict get $entry best] 0]} {
+      dict set entry best [list $error [dict get $entry tap] [dict get $entry tap_net] [dict get $entry tap_xy] \
+        [dict get $entry strength]]
+    }
+    dict set ::sram_buffers $index $entry
+    if {$error > $::lead_window} { lappend missed $index }
+  }
+  set count [llength $points]
+  set sum_d 0.0; set sum_y 0.0; set sum_dd 0.0; set sum_dy 0.0
+  foreach point $points {
+    lassign $point d y
+    set sum_d [expr {$sum_d + $d}]; set sum_y [expr {$sum_y + $y}]
+    set sum_dd [expr {$sum_dd + $d * $d}]; set sum_dy [expr {$sum_dy + $d * $y}]
+  }
+  set spread [expr {$count * $sum_dd - $sum_d * $sum_d}]
+  if {$spread > 1e-6} {
+    set ::wire_delay [expr {max(0.0, ($count * $sum_dy - $sum_d * $sum_y) / $spread)}]
+  }
+  set ::chain_delay [expr {($sum_y - $::wire_delay * $sum_d) / $count}]
+  return $missed
+}
+
+proc move_tap {index tap_net tap_xy} {
+  set entry [dict get $::sram_buffers $index]
+  set tap_buffer [dict get $entry tap_buffer]
+  set input [$tap_buffer findITerm A]
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  $input connect $tap_net
+  $tap_buffer setLocation [um [expr {[lindex $tap_xy 0] + 0.5}]] [um [lindex $tap_xy 1]]
+}
+
+# Taps
+# The tree's arrivals are read once: the macros' chains load it with one buffer input each.
+set chain_delay 70.0
+set wire_delay 0.2
+set aim [expr {[flop_mean] - $sram_lead}]
+set taps [tree_taps [$clock_net getName]]
+set missed [dict keys $sram_buffers]
+for {set round 0} {$round < 3 && [llength $missed]} {incr round} {
+  foreach index $missed {
+    set entry [dict get $sram_buffers $index]
+    lassign [best_tap $taps [dict get $entry x] [dict get $entry y] $aim] tap cost distance
+    lassign $tap tap_net tap_x tap_y tap_arrival
+    move_tap $index $tap_net [list $tap_x $tap_y]
+    dict set sram_buffers $index tap [list $tap_arrival $distance]
+    dict set sram_buffers $index tap_net $tap_net
+    dict set sram_buffers $index tap_xy [list $tap_x $tap_y]
+  }
+  estimate_parasitics -placement
+  set aim [expr {[flop_mean] - $sram_lead}]
+  set missed [measure_macros]
+  puts [format "cts: tap round %d, %d SRAM clock pins outside %.0f ps of %.1f ps (chain %.1f ps + %.2f ps/um)" \
+    $round [llength $missed] $lead_window $aim $chain_delay $wire_delay]
+}
+
+# Trim
+# A macro still early gets a weaker pin buffer, one still late a stronger one.
+for {set round 0} {$round < 3 && [llength $missed]} {incr round} {
+  foreach index $missed {
+    set entry [dict get $sram_buffers $index]
+    set strength [dict get $entry strength]
+    set strength [expr {[dict get $entry landing] < $aim ? max(0, $strength - 1) : min([llength $pin_masters] - 1, $strength + 1)}]
+    [dict get $entry pin_buffer] swapMaster [lindex $pin_masters $strength]
+    dict set sram_buffers $index strength $strength
+  }
+  estimate_parasitics -placement
+  set missed [measure_macros]
+  puts [format "cts: trim round %d, %d SRAM clock pins outside %.0f ps of %.1f ps" $round [llength $missed] $lead_window $aim]
+}
+
+# Each macro goes back to the best tap and strength that it had
+dict for {index entry} $sram_buffers {
+  lassign [dict get $entry best] error tap tap_net tap_xy strength
+  move_tap $index $tap_net $tap_xy
+  [dict get $entry pin_buffer] swapMaster [lindex $pin_masters $strength]
+  dict set sram_buffers $index strength $strength
+  dict set sram_buffers $index tap $tap
+}
+estimate_parasitics -placement
+set missed [measure_macros]
+dict for {index entry} $sram_buffers {
+  puts [format "cts: %s at %.1f ps, %.1f ps ahead of the flops' mean, from %s over %.0f um, %s" \
+    [get_full_name [dict get $entry pin]] [dict get $entry landing] [expr {$aim + $sram_lead - [dict get $entry landing]}] \
+    [[dict get $entry tap_net] getName] [lindex [dict get $entry tap] 1] [[[dict get $entry pin_buffer] getMaster] getName]]
+}
+puts [format "cts: %d SRAM clock pins outside %.0f ps of their aim" [llength $missed] $lead_window]
+
+# Legal placement of the tree
+detailed_placement
+
+# Timing with the built tree
+# The SDC is read again so that port budgets count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Repair
+# The functional SDC holds scan_en at 0, so the timer checks neither slew nor load on it and
+# its 20,000 scan flops stayed on one net. The case analysis is lifted while design rules are
+# repaired, so that the enable gets its buffer tree, and set again afterwards.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Setup repair can be skipped (SETUP_REPAIR=0) on a run that only proves the back end. Hold is
+# repaired after it, at both corners, so that no setup move undoes a hold buffer.
+if {[setting SETUP_REPAIR 1]} {
+  repair_timing -setup -repair_tns 100
+}
+set hold_margin [setting HOLD_MARGIN 10]
+repair_timing -hold -hold_margin $hold_margin
+
+# Legal placement
+legalize_around_tree
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew -setup -scenes slow > $build_dir/cts_skew.rpt
+report_clock_skew -hold -scenes fast >> $build_dir/cts_skew.rpt
+report_stage cts
+save_stage cts

@@ -1,0 +1,56 @@
+# Global routing, repair on its parasitics, and fill
+source flow/common.tcl
+open_stage cts
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $repair_dont_use
+
+# Layers
+# M8 and M9 carry only the supply. Clock nets stay on M4 and above, where the tree was estimated.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Global route
+# Any overflow that is left after the congestion iterations stops the stage here, with the
+# congestion report written, so that a crowded placement never reaches the detailed router.
+global_route -congestion_report_file $build_dir/congestion.rpt -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# Repair on global-route parasitics
+# The placement estimate misses the detours of the routed wires, so design rules and hold are
+# repaired again, and setup where SETUP_REPAIR allows. The cells that repair adds or moves are
+# legalized and their nets routed again incrementally.
+repair_design
+global_route -start_incremental
+legalize_around_tree
+global_route -end_incremental -congestion_report_file $build_dir/congestion_design.rpt
+
+estimate_parasitics -global_routing
+if {[setting SETUP_REPAIR 1]} {
+  repair_timing -setup -repair_tns 100
+}
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
+global_route -start_incremental
+legalize_around_tree
+global_route -end_incremental -congestion_report_file $build_dir/congestion_timing.rpt
+
+estimate_parasitics -global_routing
+report_stage repaired_route
+
+# Fill
+# Decaps go in first, in every gap wide enough, and plain fillers close the rest. Both sit in
+# the rows before detailed routing, so that no wire has to make way for them later. Each Vt
+# flavour needs its own fill, because a gap takes the implant of the cells beside it.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# The global routes are kept in the database as guides for the detailed router
+save_stage grt

@@ -1,0 +1,37 @@
+# Detailed routing
+source flow/common.tcl
+open_stage grt
+set ::clock_tree_built 1
+read_constraints
+
+# Detailed route
+# The layers come from set_routing_layers, which the router reads (its own layer options are
+# deprecated and stop it).
+set_routing_layers -signal $signal_layers -clock $clock_layers
+if {![grt::have_routes]} { error "grt.odb holds no global routes" }
+detailed_route \
+  -output_drc $build_dir/route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+# The kit's LEF states no antenna rules and it has no diode cell, so this check can only confirm
+# that there is nothing to repair.
+set antenna_violations [check_antennas -report_file $build_dir/route_antennas.rpt]
+if {$antenna_violations} { error "$antenna_violations antenna violations, and the kit has no diode" }
+
+if {![design_is_routed]} { error "nets are left unrouted" }
+
+# Violations left by the router: its own count, and the records of its report, which should agree
+set violations [drt::detailed_route_num_drvs]
+set records 0
+if {[file exists $build_dir/route_drc.rpt]} {
+  set handle [open $build_dir/route_drc.rpt]
+  set records [regexp -all {violation type:} [read $handle]]
+  close $handle
+}
+set handle [open $build_dir/route.rpt w]
+puts $handle "drc_violations $violations"
+puts $handle "drc_report_records $records"
+puts $handle "antenna_violations $antenna_violations"
+close $handle
+save_stage route
