@@ -40,3 +40,36 @@ record says otherwise; area is standard-cell area.
      - 132,025
      - 19,612
      - p1_placement.rst
+   * - P3
+     - 9f06ed1
+     - detailed placement
+     - -147.9
+     - -106
+     - -22.5 (ideal clocks)
+     - not routed
+     - not routed
+     - 130,901
+     - 19,949
+     - p3_placement.rst
+   * - P3 (tree)
+     - 9f06ed1
+     - clock tree, hold repaired
+     - -205.7
+     - -72.7
+     - -66.9
+     - not routed
+     - not routed
+     - 147,336
+     - 21,822
+     - c3_clock_tree.rst
+   * - P3 (route)
+     - 9f06ed1
+     - global route; repair stopped
+     - -359.5 (global-route parasitics)
+     - -59.4
+     - not measured
+     - 0
+     - not routed
+     - 144,404
+     - not measured
+     - c3_clock_tree.rst

@@ -3,6 +3,9 @@
 include = ["signoff/evm_slice.limits.toml", "signoff/evm_slice.power.toml"]
 design = "design.json"
 
+# About 130,000 cells flat, so every tool gets four times its usual time
+patience = 4
+
 # Build folder of the run under judgement (-D run=NAME)
 [vars]
 run = "evm_slice"
