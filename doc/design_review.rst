@@ -24,7 +24,7 @@ runs showed later, and they are open.
      - Serious
      - The lanes' front end reads CE ahead through its FIFO, no later than two cycles after beat 2k for word k, and
        the first symbol of every average is written without a read. Nothing stalls at full rate.
-     - workload (``symbol_cycles`` over every symbol of back-to-back frames)
+     - workload (``symbol_cycles`` over every symbol of back-to-back frames, 4,096 per symbol with LANES = 1)
    * - R2
      - With the trace on, the DMA holds ``res_ready`` low while the lanes finish a frame's last data symbol. The next
        L-LTF keeps arriving and the estimator overwrites CE words that the lanes have not read yet.
@@ -80,14 +80,15 @@ runs showed later, and they are open.
      - Serious
      - A single macro at each end faces inward with three pairs between, four channels in 189.8 um. If H is under
        189.8 um, one column of each arm moves into the corner region.
-     - Floorplan check in CI (macros inside the L, orientation, pins facing a channel of at least 14 um)
+     - Floorplan check in CI (macros inside the L, orientation, pins facing a channel of at least 14 um); it passes
+       on run P3 at H = 222.48 um
    * - R10
      - At 1.76 W/mm2 on average and 2.2 W/mm2 over the corner region, bumps 50 um apart with one feed point each
        scale to 3.0 to 3.6% static IR drop, against a 3% limit.
      - Serious
      - Each bump feeds every M9 strap of its net under its 16 um pad, the M8 and M9 straps are about 1.6 um wide,
        and the grid is checked against the workload's power before it is frozen.
-     - Sign-off IR check with the bump feeds
+     - Sign-off IR check with the bump feeds; not run yet, since no layout has reached a whole sign-off run
    * - R11
      - The lock's ceiling of 100,000 cells lets synthesis reach three times the estimate.
      - Serious
@@ -105,7 +106,8 @@ runs showed later, and they are open.
      - Minor
      - No change to the lock. The project's clock-tree report measures skew and insertion across flops and SRAM
        clock pins per macro group and corner, and ``make signoff`` fails on a miss.
-     - Clock-tree report per macro group, seen to fail once on a bad input
+     - Clock-tree report per macro group; on the tree of run C3 it fails at 183.3 ps of skew and 558.5 ps of
+       insertion at the slow corner
    * - R14
      - With ``LANES = 1`` the workload measures 4,096 cycles per symbol and fails the locked goal of 2,048.
      - Minor

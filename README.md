@@ -15,10 +15,13 @@ table is [doc/design_review.rst](doc/design_review.rst), and the integration not
 
 ## Status
 
-The design is not signed off. The RTL is complete at full size (LANES = 1, all 19 macros) and passes its
-testbench, and the flow reaches detailed placement. Placed timing is far from closed, and the clock tree, routing,
-GDS, hand-off views and a whole `signoff run` have not been run yet. RTL freeze has not been declared. Every open
-item stands in [signoff/pending](signoff/pending) with its figure or reason.
+The design is not signed off, and RTL freeze has not been declared. The RTL is complete at full size (LANES = 1,
+all 19 macros) and passes its testbench. Three rounds of pipelining took placed timing at the slow corner from
+-883.5 ps (run P1) to -147.9 ps (run P3), against a target of -47 ps at placement. The flow now runs through the
+clock tree, global and detailed routing, fill, GDS and the hand-off views, and `make signoff` runs every stage, the
+sign-off command and the project's own scripts. The clock tree misses its skew and insertion targets by a wide
+margin (run C3), so the RTL is not frozen: the remaining timing misses still call for RTL changes. Every open item
+stands in [signoff/pending](signoff/pending) with its figure or reason.
 
 LANES is 1. Trial synthesis at the planned LANES = 2 gave 163,309 cells (run T1), over the size check's 150,000;
 one lane gives 124,310 (run P1), the count nearest 50,000. A symbol then takes 4,096 cycles, so the specification's
@@ -28,18 +31,22 @@ throughput goal of 2,048 cycles per symbol, set for two lanes, is missed and lis
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 941 ps, slack >= 0 | -883.5 ps after placement, ideal clocks | P1 |
+| Core clock, slow corner | 941 ps, slack >= 0 | -147.9 ps after placement (ideal clocks), -205.7 ps after the tree | P3, C3 |
+| Hold, fast corner | slack >= 0 | -66.9 ps after the tree's hold repair | C3 |
 | Throughput (`symbol_cycles`) | 2,048 (set for LANES = 2) | 4,096 with LANES = 1 | bench `+test=workload` |
 | Latency, last beat to first sliced tone at the ports | 40 cycles | 40 worst (first data tone at 16); grows with that index, review row W4 | bench `+test=latency` |
-| Standard cells at synthesis | 100,000 planned, 150,000 at most | 124,310 | P1 |
-| Utilization over the L | 54% at floorplan | 53.7% (H 220.32 um, W 440.64 um) | P1 |
+| Standard cells at synthesis | 100,000 planned, 150,000 at most | 123,290 | P3 |
+| Utilization over the L | 54% at floorplan | 53.0% (H 222.48 um, W 444.96 um) | P3 |
 | Tone pins from the notch's inner corner | about 40 um | 37.8 um farthest | P1 |
-| Scan chains | 16, 0 to 14 on `clk`, 15 on `apb_clk` | 16 stitched, one clock each | P1 |
-| SLVT share | at most 25% of cells | 1.6% after placement | P1 |
-| Skew, insertion delay | 80 ps, 350 ps | not run: no clock tree | |
-| Hold buffers | under 10% of cell area | not run: no clock tree | |
-| Static IR drop | 3% per rail | not run: no routed layout | |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 (the runs took 41 s together, over the 40 s aim) | CI `function` |
+| Scan chains | 16, 0 to 14 on `clk`, 15 on `apb_clk` | 16 stitched, one clock each; all 16 shift correctly in simulation | P1 |
+| Core skew, flops and SRAM clock pins | 80 ps | 183.3 ps at SS | C3 |
+| Insertion delay | 350 ps | 558.5 ps at SS | C3 |
+| Hold buffers | under 10% of cell area | 4.07% after the tree | C3 |
+| SLVT share | at most 25% of cells | 4.29% after the tree | C3 |
+| Static IR drop | 3% per rail | not run: no signed-off layout | |
+| Global route overflow | 0 | 0 | C3 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.2% of branches | CI `function` |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 17 of 20 | CI `function` |
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
@@ -56,11 +63,16 @@ CI runs `.ci/run`, which calls:
     make ci
 
 That runs the reference model's self-check, the four-state Icarus run (tests/xcheck), `signoff run
-signoff/evm_slice.toml --only lock,design,bench,mutants`, the flow through global placement with its landing checks
+signoff/evm_slice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its landing checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` on the
 globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to
-the floorplan and scan targets. `make place` continues to detailed placement with repair. There is no `make
-signoff` yet, because the flow ends at placement.
+the floorplan and scan targets. Outside CI, `make place`, `make cts`, `make grt`, `make route`, `make final`
+and `make gds` continue stage by stage, `make views` writes the hand-off views (GDS, LEF, Liberty for the slow,
+typical and fast corners, the scan-inserted netlist, SPEF and the SDC of each mode) under build/evm_slice/views,
+and `make signoff` rebuilds everything from a clean checkout to GDS and then runs `signoff run
+signoff/evm_slice.toml` with the project's own scripts: the scan shift simulation (`make scan-shift`), the
+four-state run, the floorplan and outline check on the final database, skew and insertion per macro group, clock
+slew and the cell mix. Each gives its own verdict, and the target fails if any fails.
 
 ## Layout of the repository
 
@@ -71,8 +83,9 @@ signoff` yet, because the flow ends at placement.
 | model/ | Bit-true reference model, case generator and model self-check |
 | tests/cases/ | Generated test cases (written by `model/gen_cases.py`) |
 | tests/xcheck/ | Four-state Icarus check of the control outputs after reset |
+| tests/scan/ | Scan shift simulation through every chain of a database's netlist |
 | constraints/ | SDC by mode (`func`, `shift`) |
-| flow/ | Tcl flow: synthesis, floorplan, macros, pins, power grid, scan, placement |
+| flow/ | Tcl flow: synthesis, floorplan, macros, pins, power grid, scan, placement, clock tree, routing, final database, GDS and views |
 | scripts/ | The project's own checks (floorplan and scan targets, clock tree per macro group, clock slew, cell mix) |
 | signoff/ | Sign-off configuration, the locked limits and the open items |
 | doc/ | Specification, interface, review table, integration notes |
