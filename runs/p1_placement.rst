@@ -47,3 +47,5 @@ in ``repair_design``.
 Fix. Register the RU bank read data and the sum's carry in separate stages and raise the saturation event a cycle
 later; turn the wide queue selects into registered head entries; map adders with ABC's speed script. The target of
 a slack better than -47 ps at placement is not met in this run.
+
+The placed layout is in layout_p1_placed.png (macros dark, standard cells coloured by unit).

@@ -58,5 +58,13 @@ An earlier attempt, P2, placed the RTL after the first round only. Its repair_de
 5,656 failing endpoints on the run queue and the CE write queue's wide enables; it was stopped in repair_timing
 once the second round had been committed, so it has no placed figures.
 
-Not met: the target of a placed worst slack better than -47 ps. A third round on the listed paths aims at +200 ps
-in the logic-only measure.
+A third round on the listed paths (commit 87a316f) was placed as P4. Its repair_design ended at -757.2 ps with 4,738
+failing endpoints (P3: -942.9 ps and 5,338 at the same point), and the run was stopped in repair_timing to leave
+memory for the detailed routing of run R1, so it has no placed figure. A second copy of P4 synthesized with ABC's
+speed script had about 22,000 more nets (149,543 against 127,537) and was stopped in repair_design for the same reason.
+
+Not met: the target of a placed worst slack better than -47 ps.
+
+The placed layout is in layout_p3_placed.png (``make picture``; macros dark, standard cells coloured by unit, the
+notch empty at the top right). Most logic sits in the southwest quarter, so words from the macros at the ends of
+the southeast arm travel 200 to 300 um to it.

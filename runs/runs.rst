@@ -73,3 +73,14 @@ record says otherwise; area is standard-cell area.
      - 144,404
      - not measured
      - c3_clock_tree.rst
+   * - R1
+     - P1's netlist
+     - global route; detailed route stopped on memory
+     - -1,236.8 (global-route parasitics)
+     - -3,712
+     - -16.5
+     - 0
+     - 38,596 after iteration 0
+     - 148,929
+     - 21,508
+     - r1_first_route.rst

@@ -6,7 +6,7 @@ common phase from its pilots, equalizes, derotates and slices every tone up to 4
 per-RU, unused-tone and flatness results to the capture DMA. It is one flat ASAP7 block at 941 ps (SS, 0.63 V,
 100 C) with 19 SRAM macros in an L-shaped outline, configured over APB.
 
-![Placed layout of run P1: macros dark, standard cells coloured by unit, the notch empty at the top right](runs/layout_placed.png)
+![Placed layout of run P3: macros dark, standard cells coloured by unit, the notch empty at the top right](runs/layout_p3_placed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (units, memories, pipeline, floorplan, clocking, power) with
 [doc/interface.rst](doc/interface.rst) (ports, registers, records and the arithmetic of every result). The review
@@ -16,10 +16,13 @@ table is [doc/design_review.rst](doc/design_review.rst), and the integration not
 ## Status
 
 The design is not signed off, and RTL freeze has not been declared. The RTL is complete at full size (LANES = 1,
-all 19 macros) and passes its testbench. Three rounds of pipelining took placed timing at the slow corner from
--883.5 ps (run P1) to -147.9 ps (run P3), against a target of -47 ps at placement. The flow now runs through the
+all 19 macros) and passes its testbench. Two rounds of pipelining took placed timing at the slow corner from
+-883.5 ps (run P1) to -147.9 ps (run P3), against a target of -47 ps at placement. A third round is in the RTL but
+has no placed figure yet. The flow has stages for the
 clock tree, global and detailed routing, fill, GDS and the hand-off views, and `make signoff` runs every stage, the
-sign-off command and the project's own scripts. The clock tree misses its skew and insertion targets by a wide
+sign-off command and the project's own scripts. Only the clock tree and global route have run on the design so far:
+detailed routing of the first netlist ran out of the machine's 47 GB in its second iteration (run R1), so there is
+no routed layout, GDS or whole sign-off run yet. The clock tree misses its skew and insertion targets by a wide
 margin (run C3), so the RTL is not frozen: the remaining timing misses still call for RTL changes. Every open item
 stands in [signoff/pending](signoff/pending) with its figure or reason.
 
