@@ -38,19 +38,5 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_timi
 estimate_parasitics -global_routing
 report_stage repaired_route
 
-# Fill
-# Decaps go in first, in every gap wide enough, and plain fillers close the rest. Both sit in
-# the rows before detailed routing, so that no wire has to make way for them later. Each Vt
-# flavour needs its own fill, because a gap takes the implant of the cells beside it.
-set fill_cells {}
-foreach flavour {L SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${name}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
 # The global routes are kept in the database as guides for the detailed router
 save_stage grt

@@ -9,10 +9,27 @@ read_constraints
 # deprecated and stop it).
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {![grt::have_routes]} { error "grt.odb holds no global routes" }
-detailed_route \
-  -output_drc $build_dir/route_drc.rpt \
-  -drc_report_iter_step 10 \
-  -verbose 1
+
+# The router takes about 0.3 MB a net, 46 GB for this block in its first pass and more after it,
+# on a machine of 47. DR_ITERATIONS caps its passes (1: the first pass only) for a run that
+# must fit; such a database keeps the violations of that pass.
+set route_args [list -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+if {[setting DR_ITERATIONS ""] ne ""} { lappend route_args -droute_end_iter $::env(DR_ITERATIONS) }
+detailed_route {*}$route_args
+
+# Fill
+# Decaps go in first, in every gap wide enough, and plain fillers close the rest. Each Vt flavour
+# needs its own fill, because a gap takes the implant of the cells beside it. The fill comes
+# after detailed routing, where it saves the router about 1 GB.
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
 
 # The kit's LEF states no antenna rules and it has no diode cell, so this check can only confirm
 # that there is nothing to repair.
