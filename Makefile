@@ -62,6 +62,8 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/global.odb $(CONSTRAINTS) $(FLOW_COMMON) f
 export SETUP_REPAIR ?= 1
 # Hold target above zero, in ps, at both corners
 export HOLD_MARGIN ?= 10
+# Detailed-routing passes; empty leaves the router's own limit
+export DR_ITERATIONS ?=
 
 cts: $(BUILD_DIR)/cts.odb
 
