@@ -1,4 +1,4 @@
-# Global routing, repair on its parasitics, and fill
+# Global routing and repair on its parasitics
 source flow/common.tcl
 open_stage cts
 set ::clock_tree_built 1

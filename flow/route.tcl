@@ -10,9 +10,9 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {![grt::have_routes]} { error "grt.odb holds no global routes" }
 
-# The router takes about 0.3 MB a net, 46 GB for this block in its first pass and more after it,
-# on a machine of 47. DR_ITERATIONS caps its passes (1: the first pass only) for a run that
-# must fit; such a database keeps the violations of that pass.
+# The router takes about 0.3 MB a net: this block peaked at 46.5 GB in its second pass, on a
+# machine of 47. DR_ITERATIONS stops it after that pass number (counted from 0) for a run that
+# must fit, and the database then keeps the violations that are left.
 set route_args [list -output_drc $build_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 if {[setting DR_ITERATIONS ""] ne ""} { lappend route_args -droute_end_iter $::env(DR_ITERATIONS) }
 detailed_route {*}$route_args

@@ -45,3 +45,38 @@ Not reached: the final database, GDS, hand-off views, the scan shift simulation 
 sign-off run. No figure of a routed layout exists yet. The next attempt routes the pipelined netlist (run P3 or
 later), whose placement needs far fewer repair buffers, and watches the first iteration's violation count and
 memory before going on.
+
+Routed pass
+-----------
+
+A fifth attempt, with ``DR_ITERATIONS=1`` (passes 0 and 1 only) and the fill placed after routing, finished in
+4,549 s at a peak of 46.5 GB and left 4,452 violations. The final stage, GDS (18 s) and the views (Liberty for the
+slow, typical and fast corners, one session each, about 95 s and 2.1 GB apiece; LEF; netlist; SPEF; SDC by mode)
+were then written. ``signoff run signoff/evm_slice.toml -D run=r1 --only timing,layout`` (1,859 s, 13.9 GB) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on R1
+   * - placement, macros, grid, antenna, corners, parasitics
+     - each passed its items, and failed only on its pending row
+   * - sdc, constrained, exceptions
+     - pass
+   * - routing
+     - open: 3,390 markers on a fresh check, 235 shorts, 0 opens
+   * - slack
+     - open: setup -1.164 ns slow, -0.746 ns typical, -0.522 ns fast; hold -23.1 ps fast (74 endpoints)
+   * - clocks
+     - open: port skew 167 ps at ``u_ru_ram[0].rdata[31]``, clock-pin slew at typical 179 ps against 60
+   * - electrical
+     - open: 142 pins over the slew limit at slow
+   * - power, ir
+     - open: the workload fails on R1's netlist, because R1 was synthesized before the RTL changes of this
+       session and the bench now checks the new behaviour; the layout is not the cause
+
+The project's scripts on the final database with its SPEF: skew 263.7 ps and insertion 614.6 ps at SS
+(``clock_tree_report`` fails), 1,354 clock pin edges over 90 ps (``clock_slew`` fails), hold buffers 4.32% of the
+area and SLVT 3.38% of the cells (``cell_mix`` passes). ``scripts/check_floorplan.tcl`` stops on a routed database
+(``dbWire getShapes`` does not exist in this OpenROAD), so the floorplan check has not run on the final database.
+This pass was not fully routed, so none of its figures stand as sign-off figures.

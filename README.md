@@ -20,9 +20,10 @@ all 19 macros) and passes its testbench. Two rounds of pipelining took placed ti
 -883.5 ps (run P1) to -147.9 ps (run P3), against a target of -47 ps at placement. A third round is in the RTL but
 has no placed figure yet. The flow has stages for the
 clock tree, global and detailed routing, fill, GDS and the hand-off views, and `make signoff` runs every stage, the
-sign-off command and the project's own scripts. Only the clock tree and global route have run on the design so far:
-detailed routing of the first netlist ran out of the machine's 47 GB in its second iteration (run R1), so there is
-no routed layout, GDS or whole sign-off run yet. The clock tree misses its skew and insertion targets by a wide
+sign-off command and the project's own scripts. On the first netlist (run R1) the full detailed route ran out of the
+machine's 47 GB, so it was stopped after two passes with 4,452 violations. That partly routed layout then reached
+GDS, the hand-off views and `signoff run --only timing,layout`. No fully routed layout or whole sign-off run exists
+yet. The clock tree misses its skew and insertion targets by a wide
 margin (run C3), so the RTL is not frozen: the remaining timing misses still call for RTL changes. Every open item
 stands in [signoff/pending](signoff/pending) with its figure or reason.
 
