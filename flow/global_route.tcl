@@ -34,12 +34,14 @@ global_route -start_incremental
 legalize_around_tree
 global_route -end_incremental -congestion_report_file $build_dir/congestion_design.rpt
 
-# Setup is repaired here only with SETUP_REPAIR_GRT=1. On run P3 it ran 30 minutes over 3,753
-# failing endpoints without finishing its first pass, so by default setup is left to the tree
-# stage's repair and to the ECO on the routed database.
+# Setup is repaired here too (SETUP_REPAIR_GRT=1, the default). The tree stage repairs on placement
+# wires, and the global routes' detours cost the current RTL 124 ps more (run S2: -53.2 ps after the
+# tree, -177.5 ps here unrepaired, 1,558 endpoints). On S2's database this repair took 215 s and left
+# +0.02 ps, and -3.9 ps once its cells were legalized and globally routed again (run S2r). GRT_SETUP_MARGIN (ps)
+# keeps a little in hand for the detailed routes' own detours.
 estimate_parasitics -global_routing
-if {[setting SETUP_REPAIR 1] && [setting SETUP_REPAIR_GRT 0]} {
-  repair_timing -setup -repair_tns 100
+if {[setting SETUP_REPAIR 1] && [setting SETUP_REPAIR_GRT 1]} {
+  repair_timing -setup -repair_tns 100 -setup_margin [setting GRT_SETUP_MARGIN 10]
 }
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
 global_route -start_incremental

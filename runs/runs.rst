@@ -207,7 +207,7 @@ record says otherwise; area is standard-cell area.
      - this table (run S2's tree)
    * - S2 (route)
      - the same run, global route with G7a's layers, repaired
-     - global route; then routing with 8 threads, unfinished at this commit
+     - global route; then routing with 8 threads, stopped unfinished by the session's end
      - -177.5 (global-route parasitics)
      - -51.5
      - +9.9
@@ -215,4 +215,16 @@ record says otherwise; area is standard-cell area.
      - not finished
      - 152,357
      - 23,803
-     - this table (the run goes on)
+     - this table (its router stopped with the session)
+   * - S2r
+     - the same database (S2's grt.odb)
+     - setup repair on global-route parasitics (runs/s2r_grt_setup.tcl, 4 threads), then hold repair
+       and incremental global route: 1,558 failing endpoints, 215 s of setup repair, 247 s in all
+     - -3.9 (global-route parasitics; +0.02 before the incremental route)
+     - -0.01
+     - +10.0
+     - none reported by the incremental route
+     - not routed
+     - 152,494
+     - 23,820
+     - this table; the flow repairs setup at global route from here on
