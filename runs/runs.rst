@@ -228,3 +228,15 @@ record says otherwise; area is standard-cell area.
      - 152,494
      - 23,820
      - this table; the flow repairs setup at global route from here on
+   * - S3 (route)
+     - b185a0a (the current RTL)
+     - make signoff from a clean clone, reusing S2's stages through the tree (content stamps unchanged);
+       global route with setup repair at 10 ps margin (1,960 endpoints), 1,173 s, 4.2 GB
+     - 0.0 (global-route parasitics)
+     - 0.0
+     - +9.9
+     - 0
+     - routing
+     - 152,555
+     - 23,830
+     - this table (the run goes on)
