@@ -166,7 +166,7 @@ timing-views: $(TIMING_VIEWS)
 
 $(VIEWS)/index.rst: $(VIEW_FILES) scripts/handoff_index.py FORCE
 	python3 scripts/handoff_index.py --views $(VIEWS) --run $(VIEWS_RUN) --commit "$$(git rev-parse HEAD)" \
-	  $$(git diff-index --quiet HEAD -- || echo --modified) --gds-limit-mb $(GDS_LIMIT_MB)
+	  $$(git diff-index --quiet HEAD -- . ':!runs/signoff.csv' || echo --modified) --gds-limit-mb $(GDS_LIMIT_MB)
 
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(CONSTRAINTS) $(FLOW_COMMON) flow/views_timing.tcl
 	$(call timed,env VIEW_CORNER=$* $(OPENROAD) flow/views_timing.tcl,views_$*)
@@ -250,8 +250,12 @@ OWN_CHECKS := scan-shift xcheck check-floorplan-final clock-tree-report-func clo
 # The hand-off views come last, because they take the IR drop from the sign-off report of the run
 SIGNOFF_CHECKS ?= signoff-command $(OWN_CHECKS) views
 
+# SIGNOFF_RECORD=1 (the default) writes the run's figures to runs/signoff.csv (signoff's --record), so a
+# whole run leaves its record in the checkout, and the views' index ignores that one change
+SIGNOFF_RECORD ?= 1
 signoff-command: $(BUILD_DIR)/final.gds $(BUILD_DIR)/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) -D run=$(SIGNOFF_RUN) -j $(NUM_THREADS) --out build/signoff/$(SIGNOFF_RUN)
+	signoff run $(SIGNOFF_CONFIG) -D run=$(SIGNOFF_RUN) -j $(NUM_THREADS) $(if $(filter 1,$(SIGNOFF_RECORD)),--record) \
+	  --out build/signoff/$(SIGNOFF_RUN)
 
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/power_sources.toml timing-views
 	@failed=0; summary=""; \
