@@ -52,6 +52,9 @@ export SETUP_REPAIR ?= 1
 # (run S2r: 1,558 endpoints from -177.5 to -3.9 ps in 4 minutes)
 export SETUP_REPAIR_GRT ?= 1
 export GRT_SETUP_MARGIN ?= 10
+# Design rules after setup repair at global route aim GRT_SLEW_MARGIN percent under the slew limit
+# (run S3's routed slews ran up to 25% over the global route's estimate)
+export GRT_SLEW_MARGIN ?= 20
 # Hold target above zero, in ps, at both corners
 export HOLD_MARGIN ?= 10
 
@@ -81,7 +84,7 @@ $(eval $(call stamp,scan,$(FLOW_COMMON) flow/scan.tcl,))
 $(eval $(call stamp,global_place,$(CONSTRAINTS) $(FLOW_COMMON) flow/global_place.tcl flow/stitch.tcl,GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN)))
 $(eval $(call stamp,place,$(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl,))
 $(eval $(call stamp,cts,$(CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl flow/clock_trunk.tcl,SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN)))
-$(eval $(call stamp,global_route,$(CONSTRAINTS) $(FLOW_COMMON) flow/global_route.tcl,SETUP_REPAIR=$(SETUP_REPAIR) SETUP_REPAIR_GRT=$(SETUP_REPAIR_GRT) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)))
+$(eval $(call stamp,global_route,$(CONSTRAINTS) $(FLOW_COMMON) flow/global_route.tcl,SETUP_REPAIR=$(SETUP_REPAIR) SETUP_REPAIR_GRT=$(SETUP_REPAIR_GRT) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)))
 $(eval $(call stamp,route,$(CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl,DR_FIRST_END=$(DR_FIRST_END) NUM_THREADS=$(NUM_THREADS)))
 $(eval $(call stamp,route_more,$(CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl flow/route_segments.sh flow/route_finish.tcl,DR_MORE_PASSES=$(DR_MORE_PASSES) DR_SEGMENTS=$(DR_SEGMENTS) NUM_THREADS=$(NUM_THREADS)))
 $(eval $(call stamp,eco,$(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl,ECO=$(ECO) SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN) ECO_DR_END=$(ECO_DR_END) NUM_THREADS=$(NUM_THREADS)))

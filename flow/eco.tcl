@@ -17,7 +17,10 @@ read_spef -corner slow $build_dir/eco_before.spef
 read_spef -corner fast $build_dir/eco_before.spef
 report_stage eco_before
 
-# Pins of every net and places of every cell before repair
+# Repair
+# The fill comes out first, so that the counts and the locked cells below are the logic's only.
+remove_fillers
+# Pins of every net and places of every cell before repair, without the fill
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -35,9 +38,7 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair
 # The global router follows the edits incrementally from the guides in the database.
-remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 repair_design

@@ -43,6 +43,14 @@ estimate_parasitics -global_routing
 if {[setting SETUP_REPAIR 1] && [setting SETUP_REPAIR_GRT 1]} {
   repair_timing -setup -repair_tns 100 -setup_margin [setting GRT_SETUP_MARGIN 10]
 }
+# Setup repair removes buffers that repair_design placed and resizes drivers, and pays no heed to the
+# slew limit. On run S3 this stage's database held 29 pins over the 320 ps limit on its own global-route
+# parasitics (512 ps at worst, weak drivers on 40 to 110 um nets through the macro channels), and
+# sign-off then read 237 pins over at SS. Design rules are repaired again after setup, before hold;
+# on S3's tree that left no pin over the limit on global-route parasitics (run G8). The routed wires
+# added up to 25% to the same pins' slew (S3: _175019_/A 330 ps here, 407 ps at sign-off), so this
+# repair aims GRT_SLEW_MARGIN percent under the limit.
+repair_design -slew_margin [setting GRT_SLEW_MARGIN 20]
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
 global_route -start_incremental
 legalize_around_tree
@@ -50,6 +58,10 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_timi
 
 estimate_parasitics -global_routing
 report_stage repaired_route
+set handle [open $build_dir/repaired_route.rpt a]
+puts $handle "max_slew_violations [sta::max_slew_violation_count]"
+puts $handle "max_capacitance_violations [sta::max_capacitance_violation_count]"
+close $handle
 
 # The global routes are kept in the database as guides for the detailed router
 save_stage grt

@@ -228,15 +228,54 @@ record says otherwise; area is standard-cell area.
      - 152,494
      - 23,820
      - this table; the flow repairs setup at global route from here on
-   * - S3 (route)
-     - b185a0a (the current RTL)
+   * - S3
+     - b185a0a, signed off at afa6beb (the current RTL)
      - make signoff from a clean clone, reusing S2's stages through the tree (content stamps unchanged);
-       global route with setup repair at 10 ps margin (1,960 endpoints), 1,173 s, 4.2 GB
-     - 0.0 (global-route parasitics)
-     - 0.0
-     - +9.9
+       global route with setup repair at 10 ps margin (1,960 endpoints), 1,173 s; detailed route passes 0 to 15 (12 to 14 skipped),
+       8,385 s, 37.7 GB; sign-off SIGNOFF FAIL (22 checks pass; drc and record failed only on rows with
+       nothing under them; open: routing, lvs, slack, clocks, electrical, rebuilt)
+     - 0.0 at global route; -46.9 at SS on the routed layout (sign-off)
+     - -11.77 (sign-off, SS)
+     - -7.3 at SS, -5.0 at FF (sign-off)
      - 0
-     - routing
+     - 4 router markers; the deck passes
      - 152,555
      - 23,830
-     - this table (the run goes on)
+     - runs/s3_make_signoff.rst
+   * - E1
+     - S3's routed database, flow/eco.tcl of b185a0a
+     - routed ECO (6 threads): extraction, repair_design (48 nets), setup repair (7 endpoints to +0.8 ps), hold
+       repair (634 endpoints, 730 buffers), 786 cells new or moved, 746 nets to route again; its router held
+       37.1 GB a tenth into pass 0, beside S3's sign-off, when a guard on free memory (under 2.5 GB) stopped it
+     - -46.9 before repair (OpenROAD's extraction)
+     - -11.77 before repair
+     - -6.8 before repair
+     - not applicable
+     - not finished
+     - not measured
+     - not measured
+     - this table
+   * - G8
+     - S3's tree (cts.odb), the global-route stage with design rules repaired again after setup repair
+     - global route (4 threads), 1,263 s: the second repair_design found 4 nets (29 pins) over the slew limit
+     - -2.2 (global-route parasitics)
+     - -0.003
+     - +9.9
+     - 0
+     - not routed
+     - 152,559
+     - 23,831
+     - this table; reloaded, its database holds no pin over the slew limit on global-route parasitics, where
+       S3's held 29 (512 ps at worst)
+   * - G9
+     - S3's tree, G8's stage with the second repair_design 20% under the slew limit and hold 20 ps beyond zero
+     - global route (4 threads): the second repair_design found 356 nets and put 421 buffers in 215 of them; hold
+       repair at 20 ps then found 20,527 endpoints (602 at 10 ps in S3), and the run was stopped there
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not routed
+     - not measured
+     - not measured
+     - this table; the hold margin stays 10 ps, the slew margin stays in the flow

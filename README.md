@@ -6,7 +6,7 @@ common phase from its pilots, equalizes, derotates and slices every tone up to 4
 per-RU, unused-tone and flatness results to the capture DMA. It is one flat ASAP7 block at 941 ps (SS, 0.63 V,
 100 C) with 19 SRAM macros in an L-shaped outline, configured over APB.
 
-![Final layout of run S1: macros dark, standard cells coloured by unit, fill grey, the notch empty at the top right](runs/layout_s1_final.png)
+![Final layout of run S3: macros dark, standard cells coloured by unit, fill grey, the notch empty at the top right](runs/layout_s3_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (units, memories, pipeline, floorplan, clocking, power) with
 [doc/interface.rst](doc/interface.rst) (ports, registers, records and the arithmetic of every result). The review
@@ -15,44 +15,55 @@ table is [doc/design_review.rst](doc/design_review.rst), and the integration not
 
 ## Status
 
-The design is not signed off: only a `make signoff` that ends SIGNOFF PASS is, and none has yet ended on the current
-RTL. The RTL is complete at full size (LANES = 1, all 19 macros) and passes its testbench. The one whole run that
-ended, S1, ran the third timing round's RTL with the first clock tree and stopped its router after two passes; its
-figures below are marked as such. Later stages were run one by one on the frozen RTL's databases: the clock tree of
-run C7 (copied gates, chains within one clock group) meets skew, insertion, clock slew, hold and port-register
-targets on placement wires and leaves setup at -1.0 ps, and the router of run R2 fits the machine with 11 GB to
-spare after the power grid's rail vias were thinned. Run S2, a whole `make signoff` of the current RTL, had reached
-the router when this commit was made. Every open item stands in [signoff/pending](signoff/pending) with its figure.
+The design is not signed off: only a `make signoff` that ends SIGNOFF PASS is. Run S3, the first whole `make signoff`
+of the current RTL (a clean clone of b185a0a, signed off at afa6beb, stages through the tree reused from run S2 by
+their content stamps), routed the block, wrote GDS and every hand-off view, and ended SIGNOFF FAIL: 22 of sign-off's
+checks passed, drc and record failed only on open rows that had nothing left under them (both rows are removed
+since), and routing, lvs, slack, clocks, electrical and rebuilt stayed open. Its record is
+[runs/s3_make_signoff.rst](runs/s3_make_signoff.rst), and its figures are in [runs/signoff.csv](runs/signoff.csv).
+Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 What is closed, and how:
 
-- Review rows W1, W4 (all but one kind of tone map), W5 to W7 and S4 to S6 have bench cases that pass on the RTL;
-  W8 is fixed on a scratch LANES = 2 copy. W1, W4 and W5 changed the RTL after the freeze, each because of a
-  failing case (below).
-- Sign-off's rtl check pairs every register by name: synthesis maps register arrays before it merges them, keeps the
-  state machines' encoding and names each flop before the purge (names probe on the current RTL's scan netlist:
-  23,808 registers proved, 99 left to random runs with no difference).
-- Static IR: with M9 at 2.0 um and M8 at half its pitch, sign-off's ir check on S1's placement reads VDD 1.92% and
-  VSS 2.38% (S1's grid: VSS 3.97%).
-- The detailed router fits the machine: 36.1 GB at most with 8 threads, 34.7 GB with 4 over two passes, on the
-  frozen RTL (run R2), after the power grid's 4.7 million rail cuts were thinned to one per 0.54 um.
+- Function: bench (16 of 16), coverage (99.2% of lines, 97.7% of branches), mutants (26 of 30, 18 of 20 in
+  control), gate-level simulation of the final netlist (24 of 24), equivalence and sign-off's rtl check (74,488
+  compare points; 105 rest on 20,000 random cycles) all pass on S3. Review rows W1, W4 (all but one kind of tone
+  map), W5 to W7 and S4 to S6 have bench cases that pass; W8 is fixed on a scratch LANES = 2 copy.
+- Layout: the deck's DRC passes on S3's GDS, and so do size, placement, macros, grid, corners, parasitics, sdc,
+  constrained, exceptions, crossings and structure. The project's floorplan and scan check passes on the final
+  database, and all 16 chains shift correctly in simulation of its netlist (23,672 flops).
+- Power: 165.4 mW on the workload at TT; static IR VDD 2.64% and VSS 2.70% against 3% (S3, sign-off's ir check).
+- Cell mix of the final layout: hold buffers 1.69% of cell area, SLVT 4.19% of cells (S3).
+- Goals: 4,096 cycles per symbol and a die of 98,995 um2.
+- The detailed router fits the machine and converges: S3 peaked at 37.7 GB with 8 threads and went from 40,478
+  violations after pass 0 to 4 after pass 11, in 2 hours 20 minutes.
 
 What is open, with its reason:
 
-- No routed layout of the current RTL and flow exists. Run S2, a `make signoff` from a clean clone of cf49ccf with
-  its build folder under the cache, placed the current RTL at 0.0 ps (141,429 cells) and built its tree with
-  -53.2 ps of setup left after repair (TNS -0.17 ns, hold +9.8 ps, 4,911 hold cells). Its global route had no
-  overflow and read -177.5 ps (TNS -51.5 ns) on global-route parasitics with setup not repaired there; it was routing
-  with 8 threads when this commit was made, and its stages stay saved for the next run. The figures of routing,
-  DRC, LVS, routed slack, clocks and electrical rules are S1's, on older RTL and an older tree.
+- Routing and LVS (S3): 4 router markers. Three are M4 spacings at the three pairs of `fakeram_256x64` that the
+  floorplan stacks without a gap: the upper macro's `rd_out[0]` pin lies 48 nm above the lower macro's edge, so no
+  wire can reach it clear of that macro's obstruction. The fourth is one M2 short between two signal nets, which LVS
+  reports too. A gap between stacked macros is a floorplan change, and a whole run from the floorplan takes about
+  five and a half hours here; it has not been made.
+- Slack and electrical (S3): setup -46.9 ps at SS (493 endpoints; +115.1 ps at TT), and 237 pins over the 320 ps
+  slew limit at SS. Both come from the global-route stage: its setup repair removed and resized drivers after
+  design rules were repaired, and its saved database already held 29 pins over the limit on its own parasitics
+  (512 ps at worst). Hold misses by 7.3 ps at SS and 5.0 ps at FF at `scan_in[14]`, after a 10 ps hold margin at
+  global route. The flow now repairs design rules again after setup, 20% under the slew limit (runs G8 and G9
+  judge that at global route); no routed run has checked it. A 20 ps hold margin there found 20,527 endpoints
+  (run G9) against 602 at 10 ps, so the margin stays at 10 ps and the scan-input miss stays open.
+- Clocks (S3): two clock pins at 77.0 ps against 60 ps at TT (`u_cb_ram[3].read_q`); the project's clock-tree
+  report reads 98.5 ps of skew and 359.0 ps of insertion at SS on the extracted layout, against 80 and 350 (C7 met
+  both on placement wires), and its clock-slew script finds 54 pin edges over the SDC's 90 ps at the inputs of
+  trunk buffers (148.3 ps at worst): the routed trunk wires are slower than the tree stage estimated.
+- The routed ECO (`make eco ECO=1`) does not fit the machine beside other work: run E1 repaired S3's routed
+  database on its extraction (48 nets for design rules, 7 setup endpoints to +0.8 ps, 634 hold endpoints with 730
+  buffers) and its router reached 37.1 GB at a tenth of its first pass while sign-off ran beside it, when a
+  guard on the machine's free memory stopped it. It has not been tried alone.
+- `rebuilt` and `record`: views/ and runs/signoff.csv hold S3's views and figures, and the flow has changed at
+  global route since, so the next run is expected to differ.
 - One tone-map kind misses the 40-cycle latency bound at 42 cycles (review row W4): one RU over every tone closing
   in the symbol's last beat, with a data tone in every word.
-- Setup on global-route parasitics: -177.5 ps (TNS -51.5 ns) on the current RTL (S2) and -268.6 ps on the frozen RTL
-  with C6's tree (G7a), against -53.2 and -104.8 ps after the trees' repair on placement wires. The flow repairs
-  setup after global route only with `SETUP_REPAIR_GRT=1`, which has not run on these databases.
-- Routing cannot be resumed in a new session on this machine: a continuation segment loads every routed wire into
-  each worker and held 33.8 GB about an eighth into its first pass (run R2). The routed ECO's router works the same
-  way. The flow routes every pass in one session, and the ECO is scripted but off by default (`ECO=0`) and not run.
 
 LANES is 1. Trial synthesis at the planned LANES = 2 gave 163,309 cells (run T1), over the size check's 150,000;
 one lane gives 124,310 (run P1), the count nearest 50,000. A symbol then takes 4,096 cycles, which is the
@@ -77,33 +88,33 @@ Makefile), and so are the bump feed points derived from it (signoff/evm_slice.po
 
 ## Targets and measured results
 
-Each figure names its run; the runs' records are in [runs/](runs/runs.rst). C7, G7 and R2 ran the frozen RTL; S1
-ran the third timing round's RTL.
+Each figure names its run; the runs' records are in [runs/](runs/runs.rst). S2 and S3 ran the current RTL (S3 is the
+whole make signoff, "sign-off" marks figures of its sign-off report); C7 ran the frozen RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock after placement, slow corner | 941 ps, within 47 ps | 0.0 ps on the current RTL, -0.9 ps at the freeze (ideal clocks) | P7, P6 |
-| Core clock, slow corner | slack >= 0 | -53.2 ps after the tree's repair on the current RTL (-1.0 ps on the frozen RTL); -268.6 ps on global-route parasitics with C6's tree; -406.8 ps on S1's routed layout | S2, C7, G7a, S1 |
-| Hold, fast corner | slack >= 0 | +9.8 ps after the tree's repair; +8.8 ps on global-route parasitics; -50.5 ps on S1's routed layout | S2 and C7, G7a, S1 |
+| Core clock, slow corner | slack >= 0 | -46.9 ps on the routed layout (493 endpoints; +115.1 ps at TT); 0.0 ps on global-route parasitics after setup repair there; -53.2 ps after the tree's repair | S3 (sign-off), S3, S2 |
+| Hold, every corner | slack >= 0 | -5.0 ps at FF, -7.3 ps at SS on the routed layout, all at `scan_in[14]`; +9.9 ps on global-route parasitics | S3 (sign-off), S3 |
 | Throughput (`symbol_cycles`) | 4,096 cycles per symbol with LANES = 1 | 4,096 | bench `+test=workload` |
-| Die area (`die_area_um2`) | 98,995 um2 | 98,994.7 um2 (H 222.48 um, W 444.96 um) | S1 |
+| Die area (`die_area_um2`) | 98,995 um2 | 98,994.7 um2 (H 222.48 um, W 444.96 um) | S3 (sign-off goals) |
 | Latency, last beat to first sliced tone at the ports | 40 cycles | 30 to 34 in the bench's four latency cases; 30 to 38 on scratch maps, 42 on one (review row W4) | bench `+test=latency` |
 | Standard cells at synthesis | 100,000 planned, 150,000 at most | 133,236 | synthesis of cf49ccf |
 | Utilization over the L | 54% at floorplan | 53.97% at the freeze, 55.18% now on the frozen outline | P6, cf49ccf |
 | Tone pins from the notch's inner corner | about 40 um | 37.8 um farthest | S1 |
-| Scan chains | 16, 0 to 14 on `clk`, 15 on `apb_clk` | 16, one clock each, 93 links between clock groups; all 16 shift correctly in simulation (23,144 flops) | C7 |
-| Core skew, flops and SRAM clock pins | 80 ps | 55.2 ps at SS (placement wires) | C7 |
-| Insertion delay | 350 ps | 335.1 ps at SS (placement wires) | C7 |
-| Clock pin slew | 90 ps (SDC), 60 ps at TT (sign-off) | none over 90 ps (worst 89.0 at FF); 38.1 ps at TT | C7 |
-| Port registers from the mean clock arrival | 47.05 ps | 7.0 ps worst | C7 |
-| Hold buffers | under 10% of cell area | 1.64% after the tree (5,132 cells; 4,911 on the current RTL) | C7, S2 |
-| SLVT share | at most 25% of cells | 4.23% after the tree | C7 |
-| Static IR drop | 3% per rail | VDD 1.92%, VSS 2.38% (S1's placement, the current grid) | IR probe on S1 |
-| Global route overflow | 0 | 0 | G7, G7a |
-| Detailed route violations | 0 | 43,876 after pass 0 and 5,126 after pass 1 (frozen RTL, G7); 38,644 after pass 0 on G7a's layers; 4,408 after S1's two passes | R2, S1 |
-| Detailed router's peak memory | 42 GB (47 GB less 5 GB) | 36.1 GB in pass 0 with 8 threads; 34.7 GB over passes 0 and 1 with 4 | R2 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.6% of branches (before the fixes since the freeze) | CI `function` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (survivors read in review rows M1 to M4) | CI `function` |
+| Scan chains | 16, 0 to 14 on `clk`, 15 on `apb_clk` | 16, one clock each; all 16 shift correctly in simulation of the final netlist (23,672 flops) | S3 |
+| Core skew, flops and SRAM clock pins | 80 ps | 98.5 ps at SS, 83.6 at TT, 76.7 at FF (extracted final layout); 55.2 ps at SS on placement wires (frozen RTL) | S3, C7 |
+| Insertion delay | 350 ps | 359.0 ps at SS, 293.2 at TT, 259.8 at FF (extracted); 335.1 ps on placement wires | S3, C7 |
+| Clock pin slew | 90 ps (SDC), 60 ps at TT (sign-off) | 77.0 ps at TT at `u_cb_ram[3].read_q` (2 of 23,672 pins over 60) | S3 (sign-off) |
+| Port registers from the mean clock arrival | 47.05 ps | 21.8 ps worst at SS (0 of 421 over) | S3 (sign-off) |
+| Hold buffers | under 10% of cell area | 1.69% of the final layout's cell area (5,540 cells, 403.9 um2) | S3 |
+| SLVT share | at most 25% of cells | 4.19% of the final layout's cells (6,394) | S3 |
+| Static IR drop | 3% per rail | VDD 2.64%, VSS 2.70% (18.9 mV) at 165.4 mW | S3 (sign-off) |
+| Global route overflow | 0 | 0 | S3 |
+| Detailed route violations | 0 | 4 after pass 11 (40,478 after pass 0, 4,680 after pass 1, 81 after pass 3); the deck's DRC passes | S3 |
+| Detailed router's peak memory | 42 GB (47 GB less 5 GB) | 37.7 GB with 8 threads | S3 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 97.7% of branches | S3 (sign-off) |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (survivors read in review rows M1 to M4) | S3 (sign-off) |
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
