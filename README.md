@@ -147,14 +147,16 @@ the LEF abstract, Liberty at SS, TT and FF, the clock-tree reports per macro gro
 rail and the tone pin table. `make copy-views` copies the LEF, Liberty and SDC into views/, which sign-off's rebuilt
 check holds equal to the build.
 
-`make signoff` rebuilds everything to GDS, runs `signoff run signoff/evm_slice.toml` and then the project's own
+`make signoff` rebuilds everything to GDS, runs `signoff run signoff/evm_slice.toml --record` (the run's figures go to
+runs/signoff.csv; `SIGNOFF_RECORD=0` leaves it out) and then the project's own
 scripts: the scan shift simulation (`make scan-shift`), the four-state run, the floorplan and outline check on the
 final database, skew and insertion per macro group, clock slew and the cell mix, and last the hand-off views, which
 take the IR drop from sign-off's report. Each gives its own verdict, and the target fails if any fails. The flow's
 thread count is `NUM_THREADS`, pinned at 8: the router's first pass peaked at 36.1 GB with 8 threads and 33.1 GB
-with 4 (run R2). Run S1 took 4 hours 57 minutes with `NUM_THREADS=8` on the older flow and peaked at 46.8 GB in the
-detailed router, on a machine of 47 GB with a swap file set up by hand. The router of run R2 stayed at 36.1 GB or
-less, and the swap file is switched off.
+with 4 (run R2), and run S3's whole route at 37.7 GB with no swap file. S3's stages from global route on took 20
+minutes (global route), 2 hours 20 minutes (detailed route), 4 minutes (fill, final database, GDS), 71 minutes
+(sign-off) and 30 minutes (the project's scripts and the views); placement and the tree, reused from run S2, took
+81 and 16 minutes there.
 
 ## Layout of the repository
 
