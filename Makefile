@@ -70,8 +70,9 @@ export DR_MORE_PASSES ?= 4
 export DR_SEGMENTS ?= 1
 # The routed ECO (make eco with ECO=1) repairs timing on the extracted routed database and routes the
 # nets it touched; its router's passes 0 to 2 route only those nets, and ECO_DR_END is its last pass.
-# That router loads every wire as a continuation does, so it is expected not to fit the machine on
-# this block and has not been run here: by default (ECO=0) the routed database passes on unchanged.
+# That router loads every wire as a continuation does, and on run S3's database it held 45.6 GB a fifth
+# into its first pass (run E2), so it does not fit the machine on this block: by default (ECO=0) the
+# routed database passes on unchanged.
 export ECO_DR_END ?= 6
 export ECO ?= 0
 

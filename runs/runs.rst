@@ -279,3 +279,16 @@ record says otherwise; area is standard-cell area.
      - not measured
      - not measured
      - this table; the hold margin stays 10 ps, the slew margin stays in the flow
+   * - E2
+     - S3's routed database, flow/eco.tcl of dcd4b3c
+     - routed ECO alone after the CI dry run (6 threads): the same repair as E1 (780 cells added, 786 new or
+       moved, 746 nets to route again); its router counted 1,597,975 violations at 20% of pass 0 and held
+       45.6 GB there, when it was stopped (0.9 GB of the machine left free)
+     - -46.9 before repair (OpenROAD's extraction)
+     - -11.77 before repair
+     - -6.8 before repair
+     - not applicable
+     - not finished
+     - not measured
+     - not measured
+     - this table; the routed ECO does not fit the machine on this block

@@ -219,4 +219,6 @@ What comes next
   cause found.
 - Floorplan: a gap between the stacked ``fakeram_256x64`` macros, for the three M4 markers. This reruns every stage,
   about five and a half hours here, so it goes with the next whole run.
-- The routed ECO alone on the machine, for the last misses, with its memory recorded per pass.
+- The routed ECO repairs S3's database but its router does not fit the machine (run E2: 45.6 GB at a fifth of
+  pass 0, with 1,597,975 violations counted there, which also points at a fault in the ECO's database that has
+  not been found), so the last misses have to be closed before routing.

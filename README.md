@@ -56,10 +56,12 @@ What is open, with its reason:
   report reads 98.5 ps of skew and 359.0 ps of insertion at SS on the extracted layout, against 80 and 350 (C7 met
   both on placement wires), and its clock-slew script finds 54 pin edges over the SDC's 90 ps at the inputs of
   trunk buffers (148.3 ps at worst): the routed trunk wires are slower than the tree stage estimated.
-- The routed ECO (`make eco ECO=1`) does not fit the machine beside other work: run E1 repaired S3's routed
-  database on its extraction (48 nets for design rules, 7 setup endpoints to +0.8 ps, 634 hold endpoints with 730
-  buffers) and its router reached 37.1 GB at a tenth of its first pass while sign-off ran beside it, when a
-  guard on the machine's free memory stopped it. It has not been tried alone.
+- The routed ECO (`make eco ECO=1`) does not fit the machine on this block. Its repair works: on S3's extracted
+  routed database it fixed 48 nets for design rules, 7 setup endpoints (to +0.8 ps) and 634 hold endpoints with
+  730 buffers (runs E1 and E2). Its router does not: run E2, alone on the machine, held 45.6 GB at a fifth of its
+  first pass and had counted 1,597,975 violations there, so it was stopped. That count also says the ECO's
+  database is not what the router expects, and the cause has not been found. Pre-route margins have to close
+  timing instead.
 - `rebuilt` and `record`: views/ and runs/signoff.csv hold S3's views and figures, and the flow has changed at
   global route since, so the next run is expected to differ.
 - One tone-map kind misses the 40-cycle latency bound at 42 cycles (review row W4): one RU over every tone closing
