@@ -207,7 +207,7 @@ record says otherwise; area is standard-cell area.
      - this table (run S2's tree)
    * - S2 (route)
      - the same run, global route with G7a's layers, repaired
-     - global route; then routing with 8 threads, stopped unfinished by the session's end
+     - global route; then routing with 8 threads, stopped unfinished in its first pass
      - -177.5 (global-route parasitics)
      - -51.5
      - +9.9
@@ -215,7 +215,7 @@ record says otherwise; area is standard-cell area.
      - not finished
      - 152,357
      - 23,803
-     - this table (its router stopped with the session)
+     - this table (its router was stopped in pass 0)
    * - S2r
      - the same database (S2's grt.odb)
      - setup repair on global-route parasitics (runs/s2r_grt_setup.tcl, 4 threads), then hold repair
