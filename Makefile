@@ -74,10 +74,12 @@ export HOLD_EXTRA_PORT ?= 30
 export DR_FIRST_END ?= 15
 export DR_MORE_PASSES ?= 4
 export DR_SEGMENTS ?= 1
-# The routed ECO (make eco with ECO=1) repairs timing on the extracted routed database and routes the
-# nets it touched; its router's passes 0 to 2 route only those nets, and ECO_DR_END is its last pass.
-# That router loads every wire as a continuation does, and on run S3's database it held 45.6 GB a fifth
-# into its first pass (run E2), so it does not fit the machine on this block and is off by default.
+# The routed ECO (make eco with ECO=1) repairs timing on the routed database, with the parasitics that
+# a session of their own extracted from it (flow/extract_route.tcl), and routes the nets it touched;
+# ECO_DR_END is its router's last pass. Runs E1 and E2 extracted in the ECO's own session, which drops
+# the router's patch shapes from the database: E2's router then counted 1,597,975 violations a fifth
+# into its first pass and held 45.6 GB. With the separate extraction no run has yet routed an ECO on
+# this block, so it stays off by default until one fits the machine.
 export ECO_DR_END ?= 6
 export ECO ?= 0
 # The metal-free ECO (ECO_VT=1, the default when ECO=0) swaps cells between their LVT and SLVT
@@ -102,7 +104,7 @@ $(eval $(call stamp,cts,$(CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl flow/clock_tr
 $(eval $(call stamp,global_route,$(CONSTRAINTS) $(FLOW_COMMON) flow/global_route.tcl,SETUP_REPAIR=$(SETUP_REPAIR) SETUP_REPAIR_GRT=$(SETUP_REPAIR_GRT) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_EXTRA_SRAM=$(HOLD_EXTRA_SRAM) HOLD_EXTRA_PORT=$(HOLD_EXTRA_PORT)))
 $(eval $(call stamp,route,$(CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl,DR_FIRST_END=$(DR_FIRST_END) NUM_THREADS=$(NUM_THREADS)))
 $(eval $(call stamp,route_more,$(CONSTRAINTS) $(FLOW_COMMON) flow/route.tcl flow/route_segments.sh flow/route_finish.tcl,DR_MORE_PASSES=$(DR_MORE_PASSES) DR_SEGMENTS=$(DR_SEGMENTS) NUM_THREADS=$(NUM_THREADS)))
-$(eval $(call stamp,eco,$(CONSTRAINTS) $(FLOW_COMMON) flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl,ECO=$(ECO) SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN) ECO_DR_END=$(ECO_DR_END) NUM_THREADS=$(NUM_THREADS) ECO_VT=$(ECO_VT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ECO_ROUNDS=$(ECO_ROUNDS)))
+$(eval $(call stamp,eco,$(CONSTRAINTS) $(FLOW_COMMON) flow/extract_route.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl,ECO=$(ECO) SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN) ECO_DR_END=$(ECO_DR_END) NUM_THREADS=$(NUM_THREADS) ECO_VT=$(ECO_VT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ECO_ROUNDS=$(ECO_ROUNDS)))
 $(eval $(call stamp,final,$(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl,))
 
 synth: $(BUILD_DIR)/synth.v
@@ -153,6 +155,7 @@ eco: $(BUILD_DIR)/eco.odb
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.inputs
 ifeq ($(ECO),1)
+	$(call timed,$(OPENROAD) flow/extract_route.tcl,eco_extract)
 	$(call timed,$(OPENROAD) flow/eco.tcl,eco)
 else ifeq ($(ECO_VT),1)
 	$(call timed,$(OPENROAD) flow/eco_vt.tcl,eco_vt)

@@ -9,12 +9,14 @@ read_constraints
 set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 
-# Routed parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_before.spef
-read_spef -corner slow $build_dir/eco_before.spef
-read_spef -corner fast $build_dir/eco_before.spef
+# Routed parasitics, extracted in a session of their own (flow/extract_route.tcl): extraction in
+# this session would drop the router's patch shapes from the database that the ECO edits, and the
+# ECO's router would then meet those patches' violations all over the block. Run E2 did that, and
+# its router counted 1,597,975 violations at a fifth of its first pass, in 45.6 GB.
+set spef $build_dir/route.spef
+if {![file exists $spef]} { error "no routed SPEF at $spef: run flow/extract_route.tcl first" }
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 report_stage eco_before
 
 # Repair
