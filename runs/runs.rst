@@ -507,3 +507,19 @@ record says otherwise; area is standard-cell area.
      - 154,275
      - not measured
      - this table
+   * - X1
+     - 0da013c's probe, on the ORFS gcd design for ASAP7 routed by the installed flow (not this block)
+     - a routed database read into OpenROAD: 16,985 wire codes with 507 patch rectangles before extract_parasitics
+       and 8,074 with none after it, in the same session. A mini ECO (hold repair at 30 ps, one buffer,
+       incremental global route, detailed_route to pass 6) then started its router from 5,524 violations with
+       the extraction in its own session, and from 4 (0 after pass 2) when it read the SPEF that a separate
+       session wrote. The routed ECO of this block (flow/eco.tcl) now reads the SPEF of flow/extract_route.tcl,
+       which explains run E2's 1,597,975 violations and 45.6 GB at a fifth of its first pass
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 0 after the ECO with the separate extraction
+     - not applicable
+     - not applicable
+     - this table
