@@ -365,14 +365,14 @@ foreach source [lrange $sources 1 end] {
 set copies [expr {[dict size $gate_copy_count] + [tcl::mathop::+ {*}[dict values $gate_copy_count]]}]
 puts "cts: [dict size $trunk_nets] trunk nets, [llength $tap_nets] taps, [dict size $gate_copy_count] gates in $copies copies, [llength $gated_nets] gated nets"
 
-# Trunk wires at twice the spacing on every layer, and wide on M4 to M7. The technology LEF's width
-# tables allow only 24 nm or 120 nm and up on M4 and M5, and 32 nm or 160 nm and up on M6 and M7: run
-# S5's 48 nm trunks (twice the default) broke the deck's width rules and left the router's markers, and
-# run S6's default-width trunks missed the clock targets on global-route wires (insertion 371.2 ps,
-# skew 90.4 ps at SS). Wider than 25 nm, a wire keeps 72 nm from its neighbours (the LEF's spacing
-# table), which the router applies beside the rule's doubled spacing. The builder's tree below the
-# taps keeps its own rules (it gives its root nets double spacing).
-create_ndr -name TRUNK_2S -spacing {*2} -width {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
+# Trunk wires at twice the spacing on every layer, at the default width. The technology LEF's width
+# tables allow only 24 nm or 120 nm and up on M4 and M5, and 32 nm or 160 nm and up on M6 and M7, so
+# run S5's 48 nm trunks (twice the default) broke the deck's width rules. Legal wide trunks stop the
+# global router: with 120 nm on M4 it ends at once with GRT-0228 (an edge's usage read 65,445, an
+# unsigned count gone below zero in the installed OpenROAD), on M6 and M7 alone it routes. The clock
+# nets instead run on M6 and M7 (flow/routing_layers.tcl), which keeps the trunks' resistance down.
+# The builder's tree below the taps keeps its own rules (it gives its root nets double spacing).
+create_ndr -name TRUNK_2S -spacing {*2}
 set trunk_rule [$block findNonDefaultRule TRUNK_2S]
 if {$trunk_rule eq "NULL"} { error "the rule TRUNK_2S was not created" }
 set ruled 0

@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
 }
 
 # The global router follows the edits incrementally from the guides in the database.
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/routing_layers.tcl
 global_route -start_incremental
 repair_design
 if {[setting SETUP_REPAIR 1]} {

@@ -6,8 +6,7 @@ read_constraints
 set_dont_use $repair_dont_use
 
 # Layers
-# M8 and M9 carry only the supply. Clock nets stay on M4 and above, where the tree was estimated.
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/routing_layers.tcl
 
 # M2 carries the pin access of every cell, and after the router's second pass on run R2 it held 2,817
 # of 5,126 violations, most of them end-of-line keep-outs. M2 and M3 keep more of their tracks

@@ -11,7 +11,7 @@ read_constraints
 
 # The layers come from set_routing_layers, which the router reads (its own layer options are
 # deprecated and stop it).
-set_routing_layers -signal $signal_layers -clock $clock_layers
+source flow/routing_layers.tcl
 if {![grt::have_routes]} { error "$from.odb holds no global routes" }
 
 set route_args [list -output_drc $build_dir/${to}_drc.rpt -verbose 1 -droute_end_iter [setting DR_END 1]]
