@@ -27,14 +27,20 @@ What S5 closed, against S3: setup at SS went from -46.9 ps at 493 endpoints to -
 237 pins to 71, and sign-off's clocks check passed (clock pin slew at TT within 60 ps, every port register within
 47.05 ps of the mean arrival), so its row is removed. The stacked macros' M4 markers are gone.
 
-What S5 broke, and the fixes since (not yet routed):
+What S5 broke, and the fixes since (run S7 carries them and has not yet been routed):
 
 - The trunks' rule TRUNK_2W2S gave them 48 nm wires, which no layer's width table allows (24 nm, or 120 nm and up).
   The router left 311 markers after 16 passes, 285 of them on trunk nets, and one short between two trunks; the
-  deck flagged their widths and bends. The trunks now run at twice the spacing only (commit f8edc27).
+  deck flagged their widths and bends. The trunks now run at twice the spacing at the default width (f8edc27). Legal
+  wide trunks (120 nm on M4 and M5) stop the global router at once (GRT-0228, run N1), so every clock net routes on
+  M6 and M7 instead, whose resistance per micron is 40% under M4's and M5's (commit bbb4df2).
 - The ECO stage saved its database after extracting parasitics, which drops the router's patch shapes. Sign-off's
   fresh routing check then counted 39,932 markers, nearly all corner spacings, and the deck 62,355 V1 enclosures. The
   ECO's swaps are now applied to the routed database in a session of their own (flow/eco_vt_apply.tcl).
+- The routed ECO with new cells ran out of memory (runs E1 and E2) because it extracted the parasitics in its own
+  session, which drops the router's patch shapes from the database (probe X1, on the kit's gcd design): its router
+  then met those patches' violations all over the block. The routed ECO now reads the SPEF of a separate extraction
+  session (commit 0da013c); it has not yet run on this block and stays off by default.
 - Hold misses by 12.2 ps at FF inside the tone lane (124 endpoints), where the row gates' branch clocks the row
   registers 78 ps after the lane's input registers; global route had repaired these paths to +9.0 ps on its own
   estimate.
@@ -43,8 +49,9 @@ Since S5 the clock tree is legalized before its taps are measured, and builder n
 a BUFx16f or a twin. With the wide trunks this met every clock target on global-route wires (run K9: insertion
 324.3 ps, skew 68.6 ps, clock slew 88.1 ps). With the trunks at the default width it does not: run S6, which placed
 the current RTL (0.0 ps at SS in 4,832 s) and built its tree and global route (setup 0.0 ps, hold +9.2 ps),
-reads 371.2 ps of insertion, 90.4 ps of skew and 148 pin edges over 90 ps on its global-route wires. The trunks
-need less resistance without an illegal width before S6 is routed.
+reads 371.2 ps of insertion, 90.4 ps of skew and 148 pin edges over 90 ps on its global-route wires. With the clock
+nets on M6 and M7, S7's tree reads 327.1 ps, 73.5 ps and no clock pin over 90 ps (71.8 ps at worst) on its global
+routes (probe N6, before the global-route stage's repair).
 
 What is closed, and how:
 
@@ -64,9 +71,9 @@ What is open, with its reason:
 - Slack and electrical (S5): setup -12.7 ps at SS from `tone_valid` into the input unit's beat counter (13
   endpoints), hold -12.2 ps at FF in the tone lane (124 endpoints), and 71 pins over the 320 ps slew limit at SS
   (379.2 ps at worst). The metal-free ECO took setup from -11.2 to +5.5 ps on OpenROAD's extraction and cannot add
-  hold delay; the routed ECO with new cells (`make eco ECO=1`) does not fit the machine on this block (runs E1 and
-  E2: its router held 45.6 GB a fifth into its first pass).
-- The clock tree at the default trunk width (run S6, above).
+  hold delay; the routed ECO with new cells (`make eco ECO=1`) ran out of memory on S3's database (runs E1 and E2),
+  from the cause above, and has not run on this block since its fix.
+- S7, the make signoff of the current flow, has reached its tree and global route and has not yet been routed.
 - The hand-off views of S5 stopped at the tone pin table: its input, written beside the floorplan database that S5
   reused, had been deleted from the build folder by hand. `rebuilt`: views/ holds S3's views, and the RTL and the flow have changed since. runs/signoff.csv holds S5's
   figures, which the next run of the current RTL is expected to miss by more than 2%.
@@ -152,8 +159,9 @@ are scripted but off, because they do not fit the machine on this block. `make e
 LVT and SLVT twins on the extracted routed database (flow/eco_vt.tcl), which changes no metal shape: LVT to SLVT on
 paths under +5 ps of setup slack at SS, undone where hold then misses, SLVT to LVT on hold misses where setup keeps
 20 ps. A second session (flow/eco_vt_apply.tcl) applies the swaps to the routed database, because extraction drops
-the router's patch shapes from the database it runs on. `make eco ECO=1` instead repairs timing with new cells and routes the nets it touched; it is off by default
-because its router does not fit the machine on this block. The clock checks run on a tree or global-route
+the router's patch shapes from the database it runs on. `make eco ECO=1` instead repairs timing with new cells, on the parasitics that a session of their own extracted
+from the routed database (flow/extract_route.tcl), and routes the nets it touched; it is off by default until a run
+on this block shows that its router fits the machine. The clock checks run on a tree or global-route
 database too (`CHECK_ODB=.../cts.odb CHECK_SPEF=`, and `CHECK_PARASITICS=global_routing` for grt.odb). `make views` writes the hand-off set
 under build/evm_slice/views, with an index naming each file, the run and the commit: GDS (compressed, or its SHA-256
 over 100 MB; `make gds` rebuilds it), the scan-inserted netlist with its chain list, SPEF, the SDC of each mode,
