@@ -1,9 +1,10 @@
 # Global routing and repair on its parasitics
 source flow/common.tcl
-open_stage cts
-set ::clock_tree_built 1
-read_constraints
-set_dont_use $repair_dont_use
+# The first global route runs before the timing views and constraints are read. With them loaded,
+# each of the router's extra congestion iterations took about 15 s on run S7's tree (clock nets on
+# M6 and M7, where the router gives up the double spacing of five clock nets one at a time, 246
+# iterations in all), against 0.4 s without them, so the stage would have spent an hour there.
+read_db $build_dir/cts.odb
 
 # Layers
 source flow/routing_layers.tcl
@@ -27,6 +28,13 @@ set_global_routing_layer_adjustment M5-M7 0.0
 # Any overflow that is left after the congestion iterations stops the stage here, with the
 # congestion report written, so that a crowded placement never reaches the detailed router.
 global_route -congestion_report_file $build_dir/congestion.rpt -congestion_iterations 50 -verbose
+
+# Timing views, parasitics and constraints for the repairs
+read_timing_views
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $repair_dont_use
 estimate_parasitics -global_routing
 report_stage global_route
 
