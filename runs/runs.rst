@@ -530,9 +530,9 @@ record says otherwise; area is standard-cell area.
      - N1 (120 nm on M4 and M5, the rule of e9448e1): stopped at once with GRT-0228, an edge's usage 65,445
        against 3,300, as the flow's own global route of S7 had. N2 (160 nm on M6 and M7 only): routes; insertion
        341.7 ps, skew 73.2 ps, 86 clock pin edges over 90 ps. N3 (120 nm on M5, 160 nm on M6 and M7): 336.4 ps,
-       79.8 ps, 60 edges. N4 (default widths, clock on M4 to M7, as S6): 341.7 ps, 63.1 ps, 86 edges (103.5 ps at
+       79.8 ps, 60 edges. N4 (default widths, clock on M4 to M7, as S6; probe DFLT in flow/routing_layers.tcl): 341.7 ps, 63.1 ps, 86 edges (103.5 ps at
        the tone lane's side gates, 99.6 ps at trunk line inputs). N5 (48 and 64 nm, the widths the deck forbids,
-       for reference): 330.0 ps, 72.7 ps, none over. N6 (default widths, clock nets on M6 and M7 only): 327.1 ps,
+       for reference): 330.0 ps, 72.7 ps, none over. N6 (default widths, clock nets on M6 and M7 only; probe C67 in flow/routing_layers.tcl): 327.1 ps,
        73.5 ps, none over (71.8 ps at worst); clock on M5 to M7 read 346.0 ps and 80.6 ps (skew over). The flow
        takes N6 (commit bbb4df2)
      - not timed
@@ -544,18 +544,20 @@ record says otherwise; area is standard-cell area.
      - 23,735
      - this table
    * - S7
-     - e9448e1 in a clean clone (make signoff, 8 threads), pulled to bbb4df2 before its tree stage ran again
+     - e9448e1 in a clean clone (make signoff, 8 threads), pulled to bbb4df2 before its tree stage ran again and to
+       d16bc3b before its global-route stage ran again
      - synthesis 134 s (18,487.50 um2, 23,576 flops, as S6); placement 6,243 s: -45.9 ps at SS (ideal clocks),
        hold -22.1 ps, 141,710 cells (S6 read 0.0 ps there on another machine); first tree 936 s with the 120 nm
-       trunk rule: 131 trunk nets on it, -37.4 ps after repair, hold +7.7 ps, 151,998 cells; the project's clock
-       checks on its placement wires: insertion 327.2 ps, skew 52.0 ps at SS, 35 pin edges over 90 ps (side
-       gates); its global route stopped at once with GRT-0228 (runs N1 to N6). The tree stage then ran again on
-       bbb4df2 and the run went on from there
-     - -45.9 after placement
-     - -0.21 after placement
-     - -22.1 before the tree
-     - not reached
-     - not routed
-     - 151,998 after the first tree
-     - 23,735
-     - this table
+       trunk rule, whose global route stopped at once with GRT-0228 (runs N1 to N6). Tree on bbb4df2 1,221 s:
+       -37.4 ps after repair, hold +7.7 ps, 151,998 cells. Global route on d16bc3b 2,764 s: no overflow, -212.0 ps
+       before repair, -2.3 ps after it (30 ps margin), hold +7.0 ps, no slew or capacitance violation. The
+       project's clock checks on its global-route wires: insertion 327.1 ps, skew 73.5 ps at SS (52.5 at TT, 45.8
+       at FF), clock slew 71.8 ps at worst: all pass. Detailed route running
+     - -2.3 (global-route parasitics)
+     - -0.004
+     - +7.0
+     - 0
+     - not finished
+     - 154,153
+     - 23,948
+     - s7_make_signoff.rst

@@ -73,7 +73,9 @@ What is open, with its reason:
   (379.2 ps at worst). The metal-free ECO took setup from -11.2 to +5.5 ps on OpenROAD's extraction and cannot add
   hold delay; the routed ECO with new cells (`make eco ECO=1`) ran out of memory on S3's database (runs E1 and E2),
   from the cause above, and has not run on this block since its fix.
-- S7, the make signoff of the current flow, has reached its tree and global route and has not yet been routed.
+- S7, the make signoff of the current flow ([runs/s7_make_signoff.rst](runs/s7_make_signoff.rst)), has passed its
+  tree and global route (every clock check passes on its global-route wires) and was in detailed route when this
+  README was last written; its routed figures are not in yet.
 - The hand-off views of S5 stopped at the tone pin table: its input, written beside the floorplan database that S5
   reused, had been deleted from the build folder by hand. `rebuilt`: views/ holds S3's views, and the RTL and the flow have changed since. runs/signoff.csv holds S5's
   figures, which the next run of the current RTL is expected to miss by more than 2%.
@@ -110,7 +112,7 @@ placed the current RTL, and C7 ran the frozen RTL.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock after placement, slow corner | 941 ps, within 47 ps | 0.0 ps on the current RTL, -0.9 ps at the freeze (ideal clocks) | S6, P6 |
-| Core clock, slow corner | slack >= 0 | -12.7 ps on the routed layout (13 endpoints, from `tone_valid`); 0.0 ps on global-route parasitics after setup repair there (S5 and S6) | S5 (sign-off), S5, S6 |
+| Core clock, slow corner | slack >= 0 | -12.7 ps on the routed layout (13 endpoints, from `tone_valid`); -2.3 ps on global-route parasitics after setup repair there (0.0 ps on S5 and S6) | S5 (sign-off), S7 |
 | Hold, every corner | slack >= 0 | -12.2 ps at FF on the routed layout (124 endpoints in the tone lane); +9.0 ps on global-route parasitics | S5 (sign-off), S5 |
 | Throughput (`symbol_cycles`) | 4,096 cycles per symbol with LANES = 1 | 4,096 | bench `+test=workload` |
 | Die area (`die_area_um2`) | 98,995 um2 | 98,994.7 um2 (H 222.48 um, W 444.96 um) | S5 (sign-off goals) |
@@ -119,9 +121,9 @@ placed the current RTL, and C7 ran the frozen RTL.
 | Utilization over the L | 54% at floorplan | 53.97% at the freeze, 55.17% now on the frozen outline | P6, S6 |
 | Tone pins from the notch's inner corner | about 40 um | 37.8 um farthest | S1 |
 | Scan chains | 16, 0 to 14 on `clk`, 15 on `apb_clk` | 16, one clock each; all 16 shift correctly in simulation of the final netlist (23,672 flops) | S3 |
-| Core skew, flops and SRAM clock pins | 80 ps | 88.4 ps at SS, 78.2 at TT, 74.5 at FF on S5's extracted layout; 68.6 ps on global-route wires with K9's tree and wide trunks; 90.4 ps there with trunks at the default width | S5, K9, S6 |
-| Insertion delay | 350 ps | 344.0 ps at SS on S5's extracted layout (K6's tree, wide trunks); 324.3 ps on global-route wires with K9's tree and wide trunks; 371.2 ps there with trunks at the default width | S5, K9, S6 |
-| Clock pin slew | 90 ps (SDC), 60 ps at TT (sign-off) | within 60 ps at TT on every clock pin (sign-off's clocks check passes) | S5 (sign-off) |
+| Core skew, flops and SRAM clock pins | 80 ps | 73.5 ps at SS, 52.5 at TT, 45.8 at FF on global-route wires (clock nets on M6 and M7); 88.4 ps at SS on S5's extracted layout (wide trunks) | S7 (global route), S5 |
+| Insertion delay | 350 ps | 327.1 ps at SS on global-route wires (clock nets on M6 and M7); 344.0 ps at SS on S5's extracted layout | S7 (global route), S5 |
+| Clock pin slew | 90 ps (SDC), 60 ps at TT (sign-off) | 71.8 ps at SS at worst on global-route wires (the project's clock slew check passes); within 60 ps at TT on every clock pin on S5's routed layout (sign-off's clocks check passes) | S7 (global route), S5 (sign-off) |
 | Port registers from the mean clock arrival | 47.05 ps | none over (sign-off's clocks check passes) | S5 (sign-off) |
 | Hold buffers | under 10% of cell area | 1.85% of the final layout's cell area (6,065 cells, 442.1 um2) | S5 |
 | SLVT share | at most 25% of cells | 4.57% of the final layout's cells (7,001) | S5 |
