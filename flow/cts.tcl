@@ -99,6 +99,18 @@ proc worst_slew {pin} {
   return $worst
 }
 
+# A name for a new instance or net that the database does not hold yet (Inst or Net). A leaf net
+# split above can be a builder net below too, so its twin's name may be taken (run S9).
+proc unique_name {kind base} {
+  set name $base
+  set count 2
+  while {[$::block find$kind $name] ne "NULL"} {
+    set name ${base}_$count
+    incr count
+  }
+  return $name
+}
+
 set spread_leaves {}
 foreach pin [all_registers -clock_pins] {
   if {[worst_slew $pin] <= $leaf_limit} continue
@@ -120,8 +132,8 @@ dict for {name net} $spread_leaves {
   }
   lassign [split_sinks $sinks 2] near far
   if {![llength $far]} continue
-  set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_twin]
-  set output [odb::dbNet_create $block ${name}_twin]
+  set twin [odb::dbInst_create $block [$driver getMaster] [unique_name Inst [$driver getName]_twin]]
+  set output [odb::dbNet_create $block [unique_name Net ${name}_twin]]
   $output setSigType CLOCK
   [$twin findITerm A] connect [[$driver findITerm A] getNet]
   [$twin findITerm Y] connect $output
@@ -201,8 +213,8 @@ foreach entry [lsort -integer -index 0 $builder_nets] {
   } else {
     lassign [split_sinks $loads 2] near far
     if {![llength $far]} continue
-    set twin [odb::dbInst_create $block $strong_buffer [$driver getName]_twin]
-    set output [odb::dbNet_create $block [$net getName]_twin]
+    set twin [odb::dbInst_create $block $strong_buffer [unique_name Inst [$driver getName]_twin]]
+    set output [odb::dbNet_create $block [unique_name Net [$net getName]_twin]]
     $output setSigType CLOCK
     [$twin findITerm A] connect [[$driver findITerm A] getNet]
     [$twin findITerm Y] connect $output
