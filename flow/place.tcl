@@ -12,10 +12,10 @@ estimate_parasitics -placement
 
 # The scan enable reaches all 23,600 scan flops on one net. The functional SDC holds it at 0, so
 # repair_design does not buffer it, but the timer seeds the port's driving cell against that load
-# again and again during the repair: on run S8, repair_design had not finished its first tenth
-# after 40 minutes. Its buffer tree is built first (21 s and 931 buffers in probe P4, after which
-# repair_design took 351 s). rsz::repair_net_cmd is the resizer's own per-net repair, the one that
-# repair_design applies to each driver.
+# again and again during the repair: on run S8 repair_design took 39 to 54 minutes. Its buffer
+# tree is built first (21 s and 931 buffers in probe P4, after which repair_design took 351 s at 4
+# threads, with the same resizes and buffers elsewhere). rsz::repair_net_cmd is the resizer's own
+# per-net repair, the one that repair_design applies to each driver.
 unset_case_analysis [get_ports scan_en]
 array set no_keys {}
 rsz::repair_net_cmd [get_nets scan_en] [rsz::check_max_wire_length [rsz::parse_max_wire_length no_keys] false] 0 0
