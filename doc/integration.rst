@@ -7,9 +7,10 @@ frame, with the origin at the outline's lower left corner, and holds nothing of 
 gives SIZE as the bounding rectangle and cuts every obstruction back to the L, so the notch is free for the engine.
 The tone input, ``clk`` and ``rst_n`` sit on the notch's two inner edges, next to its inner corner.
 
-These notes are written for the engineer who owns the FFT engine. The figures come from run S3, the first whole
-``make signoff`` of the current RTL, unless another run is named. S3 is not signed off (its routing, slack and
-clock-tree misses are listed in the README), so its figures are marked as S3 until a signed-off run replaces them.
+These notes are written for the engineer who owns the FFT engine. The figures come from run S9, the latest run of
+the current RTL and flow, routed to no violation and judged by sign-off in groups, unless another run is named. S9 is
+not signed off (no whole sign-off ran on it, and its setup and slew misses are listed in the README), so its figures
+are marked as S9 until a signed-off run replaces them.
 
 Tone-input pins
 ---------------
@@ -20,9 +21,9 @@ the way, and each reaches 0.25 um into our side of the edge. West-edge pins are 
 they pass over the northwest macros, and south-edge pins are on M5, or on M7 where an M5 strap takes the track. The
 order is fixed by the floorplan and does not change between runs, but the coordinates can move by a track.
 
-On run S3 the farthest tone pin is 37.8 um from the corner. The table below was written by
+On runs S3 and S9 the farthest tone pin is 37.8 um from the corner. The table below was written by
 ``scripts/handoff_tone_pins.tcl`` from run S3's final database (``make views`` puts it in the views as
-``evm_slice_tone_pins.rst``). The script fails if a pin has left the notch's edges or differs from the floorplan's
+``evm_slice_tone_pins.rst``), and the same script gave the same table, pin for pin, from run S9's final database. The script fails if a pin has left the notch's edges or differs from the floorplan's
 own list. Order counts outward from the inner corner along each edge, and the last column is the distance of the
 pin's centre from the corner along its edge.
 
@@ -118,11 +119,11 @@ taken midway between early and late arrival, which is the edge that a matched en
 registers. A tone input must therefore settle at our pin at most 330 ps after that mean edge, and must not change
 before it, and ``tone_ready`` leaves us early enough to give the engine 330 ps of the period before the next mean edge. The
 results to the DMA have 470 ps in the same way. In the SDC views every input and output delay names as its
-``-reference_pin`` the register clock pin whose arrival lies nearest that mean over all corners (on S3 within
-0.1 ps at every corner), and the header of each SDC gives the figures.
+``-reference_pin`` the register clock pin whose arrival lies nearest that mean over all corners (on S9 within
+0.1 ps at every corner, ``u_pilot_track.u_product.imag_q[9]``), and the header of each SDC gives the figures.
 
-Run S3, functional mode, on the extracted layout (``evm_slice_func.sdc`` and ``evm_slice_clock_tree_func.rpt`` of
-the views):
+Run S9, functional mode, on the extracted final layout (the header of the func SDC that ``flow/views_sdc.tcl``
+wrote, and ``scripts/clock_tree_report.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -133,20 +134,20 @@ the views):
      - Latest sink, the insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 292.1
-     - 260.5
-     - 359.0
-     - 98.5
+     - 272.0
+     - 245.5
+     - 318.4
+     - 72.9
    * - TT
-     - 235.3
-     - 209.6
-     - 293.2
-     - 83.6
+     - 216.8
+     - 196.9
+     - 248.3
+     - 51.4
    * - FF
-     - 206.7
-     - 183.1
-     - 259.8
-     - 76.7
+     - 188.7
+     - 171.3
+     - 217.6
+     - 46.3
    * - Target
      -
      -
@@ -157,13 +158,13 @@ The mean is the budgets' reference and counts flops only, midway between early a
 derates. The sink columns are late arrivals over flops and SRAM clock pins together, as the clock-tree report
 counts them per macro group (CB, CE, ES, TM, RU and the flops).
 
-S3 misses both tree targets at SS by a little (98.5 ps of skew and 359.0 ps of insertion, against 80 and 350) and
-skew at TT (83.6 ps), and meets both at FF. The flops alone spread over 81.8 ps at SS, and the SRAM clock pins arrive
-earliest (260.5 ps at ``u_ru_ram``). The same tree met both targets on placement wires (run C7, frozen RTL: 55.2 ps
-and 335.1 ps at SS); the routed trunk wires are slower than estimated. Until a routed run meets 350 ps, the engine's
-tree cannot simply be matched to ours, and the insertion of the final run is the figure to match.
+S9 meets both tree targets at every corner. The SRAM clock pins arrive earliest (245.5 ps at SS at ``u_ru_ram``),
+and the flops spread from 258.3 to 318.4 ps at SS. Run S3's routed tree, with the trunk wires that the flow has
+since replaced, read 98.5 ps of skew and 359.0 ps of insertion at SS. The insertion of the final run is the figure to
+match; until a signed-off run gives it, S9's is the estimate.
 
-The scan shift mode runs the same tree at 10 ns, and on S3 its SDC and clock-tree report give the same arrivals.
+The scan shift mode runs the same tree at 10 ns. On S3 its SDC and clock-tree report gave the same arrivals; S9's
+shift-mode figures were not written (its run stopped before the shift SDC).
 
 What the engine must do
 -----------------------
@@ -211,8 +212,8 @@ edge. APB is asynchronous to ``clk``, with 4.5 ns of its 10 ns period outside.
 Every flop is a scan flop, stitched into 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 on ``apb_clk``, so
 no chain mixes clocks. The scan flops have only an inverting output, so every flop inverts the data that it shifts.
 The chain list of the views gives each chain's clock, ports, length and flops in shift order, traced in the final
-database, and the list's generator fails if that trace differs from the list that the stitch step wrote. On run S3
-chains 0 to 14 hold 1,559 to 1,574 flops and chain 15 holds 88.
+database, and the list's generator fails if that trace differs from the list that the stitch step wrote. On run S9
+chains 0 to 14 hold 1,551 to 1,567 flops and chain 15 holds 88, 23,576 in all.
 
 Hand-off views
 --------------

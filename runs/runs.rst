@@ -561,3 +561,52 @@ record says otherwise; area is standard-cell area.
      - 154,153
      - 23,948
      - s7_make_signoff.rst
+   * - P4
+     - 0e48ee3's flow on run S8's globally placed database (a probe of the placement stage's repair)
+     - S8's own place stage (8 threads) spent 39 to 54 minutes in repair_design; a backtrace and a profile of a
+       one-thread copy showed the timer reducing the parasitics of the scan enable's net (23,645 loads, held at 0
+       by the functional SDC, so the resizer never buffers it) and re-seeding its driving cell after every move.
+       With the enable repaired first by the resizer's per-net repair (931 buffers in 21 s), repair_design took
+       351 s at 4 threads, with the same 1,383 resizes, 7,810 buffers in 2,211 nets and -686.6 ps after it. The
+       place stage buffers the enable first since af3a8f4. The whole stage then took 1,944 s at 6 threads (run S9)
+       and 2,893 s at 1 thread beside S9, to the same placement (-38.2 ps, 142,598 cells)
+     - -38.2 (ideal clocks, as S9)
+     - -0.19
+     - -21.9 (ideal clocks)
+     - not routed
+     - not routed
+     - 142,598
+     - 22,208
+     - this table
+   * - S8
+     - 0e48ee3 in a clean clone (make signoff, 8 threads), on a replaced machine with an empty cache
+     - synthesis 105 s, floorplan 41 s, scan 12 s, global placement 89 s (the same stage inputs as S9, which took
+       these databases over by their content stamps); stopped in the place stage's setup repair after probe P4 found
+       the cause of its slow repair_design
+     - not finished
+     - not finished
+     - not finished
+     - not routed
+     - not routed
+     - 133,441 at synthesis
+     - 18,488 at synthesis
+     - this table
+   * - S9
+     - S8's databases through global placement, then af3a8f4 (placement) and e655f0b (tree on), in a clean clone
+     - placement 1,944 s (6 threads): -38.2 ps at SS (ideal clocks), hold -21.9 ps, 142,598 cells. Tree 992 s:
+       -1.6 ps after repair, hold +9.6 ps, 151,600 cells. Global route 2,355 s: no overflow, -220.5 ps before
+       repair, -1.1 ps after it (30 ps margin), hold +8.8 ps, no slew or capacitance violation. The project's clock
+       checks on its global-route wires: insertion 325.8 ps, skew 67.7 ps at SS (50.9 at TT, 44.8 at FF), clock
+       slew 75.3 ps at worst: all pass. Detailed route with 12 threads 8,352 s, 39,857 MB peak: 40,710 violations after
+       pass 0, 4,747, 2,774, 94, 10, 10 and 0 after pass 6. Metal-free ECO 213 cells to SLVT; final database -1.6 ps
+       at SS and +2.8 ps at FF on OpenROAD's extraction. Clock checks on the extracted final layout (func): skew
+       72.9 ps, insertion 318.4 ps, clock slew 74.6 ps, pass. Sign-off in groups (--only): routing and lvs pass,
+       setup -1.6 ps at 4 endpoints, hold met, 18 pins over the slew limit
+     - -1.1 (global-route parasitics)
+     - -0.001
+     - +8.8
+     - 0
+     - 0 (router and sign-off's routing check)
+     - 153,751
+     - 23,914
+     - s9_make_signoff.rst

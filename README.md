@@ -6,7 +6,7 @@ common phase from its pilots, equalizes, derotates and slices every tone up to 4
 per-RU, unused-tone and flatness results to the capture DMA. It is one flat ASAP7 block at 941 ps (SS, 0.63 V,
 100 C) with 19 SRAM macros in an L-shaped outline, configured over APB.
 
-![Final layout of run S5: macros dark, standard cells coloured by unit, fill grey, the notch empty at the top right](runs/layout_s5_final.png)
+![Final layout of run S9: macros dark, standard cells coloured by unit, fill grey, the notch empty at the top right](runs/layout_s9_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (units, memories, pipeline, floorplan, clocking, power) with
 [doc/interface.rst](doc/interface.rst) (ports, registers, records and the arithmetic of every result). The review
@@ -22,6 +22,21 @@ metal-free ECO, and ended SIGNOFF FAIL: 22 checks passed, clocks and record fail
 nothing left under them (both rows are removed since), drc failed, and routing, lvs, slack, electrical and rebuilt
 stayed open. Its record is [runs/s5_make_signoff.rst](runs/s5_make_signoff.rst). Every
 open item stands in [signoff/pending](signoff/pending) with its figure.
+
+The current flow's latest run is S9 ([runs/s9_make_signoff.rst](runs/s9_make_signoff.rst)), on a replaced machine
+whose build cache was empty. Its placement took 1,944 s, where S7's took 6,243 s: the scan enable's 23,645 loads
+are now buffered before placement's repair (probe P4 of the run table found that the timer re-seeded the enable's
+driving cell against that load through the whole repair). S9's tree, global route and the project's clock checks
+on its global-route wires all pass their targets (insertion 325.8 ps, skew 67.7 ps, clock slew 75.3 ps at SS);
+S9 then routed with 12 threads to no violation after pass 6 (2 hours 19 minutes, 39.9 GB at peak; S5 left 311
+after pass 15), and its final database reads setup -1.6 ps at SS and hold +2.8 ps at FF on OpenROAD's extraction.
+The project's clock checks on its extracted final layout pass in mode func (skew 72.9 ps and insertion 318.4 ps at
+SS, clock slew 74.6 ps at worst). S9 has no whole sign-off: its `make signoff` was stopped after the timing views,
+and sign-off ran on its final database in groups (`--only`, so no verdict of sign-off), where routing and lvs passed on every item, hold passed at
+every corner in both modes, setup missed by 1.6 ps at 4 endpoints, and 18 pins read over the 320 ps slew limit
+(377.3 ps at worst). The clocks check failed on clock pin slew at TT: 72.5 ps against 60 ps on 12 pins, the worst
+on one leaf of 12 loads spread over 28 by 30 um that the tree stage did not split; every port register passed. The
+rows of routing and lvs are gone from signoff/pending, and clocks has a row again.
 
 What S5 closed, against S3: setup at SS went from -46.9 ps at 493 endpoints to -12.7 ps at 13, the slew misses from
 237 pins to 71, and sign-off's clocks check passed (clock pin slew at TT within 60 ps, every port register within
@@ -59,23 +74,26 @@ What is closed, and how:
   W4 to W7 and S4 to S6 have bench cases that pass; W8 is fixed on a scratch LANES = 2 copy. The last W4 map (one
   RU over every tone closing in the last beat) now reads 40 cycles, the bound, where it read 42.
 - Layout: size, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, crossings, structure
-  and clocks pass on S5.
+  and clocks pass on S5 (clocks fails on S9, below).
 - Power: 164.3 mW on the workload at TT; static IR drop 2.33% at worst against 3% (S5, sign-off's power and ir checks).
-- Cell mix of the final layout: hold buffers 1.85% of cell area, SLVT 4.57% of cells (S5).
+- Cell mix of the final layout: hold buffers 1.86% of cell area, SLVT 4.91% of cells (S9, `make cell-mix`).
 - Goals: 4,096 cycles per symbol and a die of 98,995 um2.
-- The detailed router fits the machine: S5 peaked at 37.5 GB with 8 threads (S3: 37.7 GB).
+- The detailed router fits the machine: S9 peaked at 39.9 GB with 12 threads, 7.2 GB under the machine's 47 GB
+  (S5: 37.5 GB with 8), and ended with no violation after pass 6.
+- Routing and LVS: sign-off's routing and lvs checks pass on every item on S9's final database (`--only`).
 
 What is open, with its reason:
 
-- Routing, DRC and LVS (S5): the two causes above.
-- Slack and electrical (S5): setup -12.7 ps at SS from `tone_valid` into the input unit's beat counter (13
-  endpoints), hold -12.2 ps at FF in the tone lane (124 endpoints), and 71 pins over the 320 ps slew limit at SS
-  (379.2 ps at worst). The metal-free ECO took setup from -11.2 to +5.5 ps on OpenROAD's extraction and cannot add
-  hold delay; the routed ECO with new cells (`make eco ECO=1`) ran out of memory on S3's database (runs E1 and E2),
-  from the cause above, and has not run on this block since its fix.
-- S7, the make signoff of the current flow ([runs/s7_make_signoff.rst](runs/s7_make_signoff.rst)), has passed its
-  tree and global route (every clock check passes on its global-route wires) and was in detailed route when this
-  README was last written; its routed figures are not in yet.
+- DRC: S5 failed the deck from the two causes above; sign-off's drc on S9's GDS had not ended when this README was
+  written, so the row keeps S5's figures.
+- Slack and electrical (S9, sign-off `--only`): setup -1.6 ps at SS in mode func at 4 endpoints of the CE write
+  queue (`u_chan_est.u_write_queue.count_q[0]` to `store_q[261]`, 4.3 ps in all), and 18 pins over the 320 ps slew
+  limit at SS (377.3 ps at worst); hold passes. The metal-free ECO swapped 213 cells to SLVT and could take setup no
+  further than -1.6 ps; the routed ECO with new cells (`make eco ECO=1`) has not run on this block since its fix
+  (commit 0da013c) and is the next step for both.
+- Clocks (S9, sign-off `--only`): clock pin slew 72.5 ps at TT against sign-off's 60 ps on 12 pins; the project's
+  check, which holds the SDC's 90 ps, passes. The tree stage splits a leaf only over 55 ps on placement wires.
+- The rebuilt views and the record: S9's make signoff stopped before them.
 - The hand-off views of S5 stopped at the tone pin table: its input, written beside the floorplan database that S5
   reused, had been deleted from the build folder by hand. `rebuilt`: views/ holds S3's views, and the RTL and the flow have changed since. runs/signoff.csv holds S5's
   figures, which the next run of the current RTL is expected to miss by more than 2%.
@@ -105,32 +123,34 @@ Makefile), and so are the bump feed points derived from it (signoff/evm_slice.po
 
 ## Targets and measured results
 
-Each figure names its run; the runs' records are in [runs/](runs/runs.rst). S5 is the latest whole make signoff (of
-d18a6ad, the RTL before the last W4 fix; "sign-off" marks figures of its sign-off report), S3 the one before it, S6
-placed the current RTL, and C7 ran the frozen RTL.
+Each figure names its run; the runs' records are in [runs/](runs/runs.rst). S9 is the latest run of the current RTL
+and flow (commit e655f0b from the tree on; its sign-off figures come from `signoff run --only` on its final
+database, not from a whole sign-off), S5 the latest whole make signoff (of d18a6ad, the RTL before the last W4 fix;
+"sign-off" marks figures of a sign-off report), S6 placed the current RTL on an earlier machine, and P6 placed the
+frozen RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock after placement, slow corner | 941 ps, within 47 ps | 0.0 ps on the current RTL, -0.9 ps at the freeze (ideal clocks) | S6, P6 |
-| Core clock, slow corner | slack >= 0 | -12.7 ps on the routed layout (13 endpoints, from `tone_valid`); -2.3 ps on global-route parasitics after setup repair there (0.0 ps on S5 and S6) | S5 (sign-off), S7 |
-| Hold, every corner | slack >= 0 | -12.2 ps at FF on the routed layout (124 endpoints in the tone lane); +9.0 ps on global-route parasitics | S5 (sign-off), S5 |
+| Core clock after placement, slow corner | 941 ps, within 47 ps | -38.2 ps on the current RTL (ideal clocks, 59 endpoints after repair); -0.9 ps at the freeze | S9, P6 |
+| Core clock, slow corner | slack >= 0 | -1.6 ps on the routed layout (4 endpoints, CE write queue; sign-off `--only`); -12.7 ps on S5 | S9 (sign-off), S5 (sign-off) |
+| Hold, every corner | slack >= 0 | met at every corner in both modes on the routed layout; +2.8 ps at FF on OpenROAD's extraction | S9 (sign-off), S9 |
 | Throughput (`symbol_cycles`) | 4,096 cycles per symbol with LANES = 1 | 4,096 | bench `+test=workload` |
 | Die area (`die_area_um2`) | 98,995 um2 | 98,994.7 um2 (H 222.48 um, W 444.96 um) | S5 (sign-off goals) |
 | Latency, last beat to first sliced tone at the ports | 40 cycles | 29 to 40 in the bench's five latency cases with LANES = 1; 40 in case latency_full (one RU over every tone closing in the last beat, the map with no margin), which read 42 on the RTL before the last W4 fix (review row W4) | bench `+test=latency` |
 | Standard cells at synthesis | 100,000 planned, 150,000 at most | 133,441 | S6 |
 | Utilization over the L | 54% at floorplan | 53.97% at the freeze, 55.17% now on the frozen outline | P6, S6 |
-| Tone pins from the notch's inner corner | about 40 um | 37.8 um farthest | S1 |
+| Tone pins from the notch's inner corner | about 40 um | 37.8 um farthest (the same table on S9's final database) | S1, S9 |
 | Scan chains | 16, 0 to 14 on `clk`, 15 on `apb_clk` | 16, one clock each; all 16 shift correctly in simulation of the final netlist (23,672 flops) | S3 |
-| Core skew, flops and SRAM clock pins | 80 ps | 73.5 ps at SS, 52.5 at TT, 45.8 at FF on global-route wires (clock nets on M6 and M7); 88.4 ps at SS on S5's extracted layout (wide trunks) | S7 (global route), S5 |
-| Insertion delay | 350 ps | 327.1 ps at SS on global-route wires (clock nets on M6 and M7); 344.0 ps at SS on S5's extracted layout | S7 (global route), S5 |
-| Clock pin slew | 90 ps (SDC), 60 ps at TT (sign-off) | 71.8 ps at SS at worst on global-route wires (the project's clock slew check passes); within 60 ps at TT on every clock pin on S5's routed layout (sign-off's clocks check passes) | S7 (global route), S5 (sign-off) |
+| Core skew, flops and SRAM clock pins | 80 ps | 72.9 ps at SS, 51.4 at TT, 46.3 at FF on the extracted final layout (mode func) | S9 |
+| Insertion delay | 350 ps | 318.4 ps at SS, 248.3 at TT, 217.6 at FF on the extracted final layout (mode func) | S9 |
+| Clock pin slew | 90 ps (SDC), 60 ps at TT (sign-off) | 74.6 ps at SS at worst on the extracted final layout (the project's clock slew check passes in mode func); sign-off's clocks check on S9 fails: 72.5 ps at TT on 12 pins against 60 ps | S9 (sign-off) |
 | Port registers from the mean clock arrival | 47.05 ps | none over (sign-off's clocks check passes) | S5 (sign-off) |
-| Hold buffers | under 10% of cell area | 1.85% of the final layout's cell area (6,065 cells, 442.1 um2) | S5 |
-| SLVT share | at most 25% of cells | 4.57% of the final layout's cells (7,001) | S5 |
+| Hold buffers | under 10% of cell area | 1.86% of the final layout's cell area (6,094 cells, 444.3 um2) | S9 |
+| SLVT share | at most 25% of cells | 4.91% of the final layout's cells (7,552) | S9 |
 | Static IR drop | 3% per rail | 2.33% (16.3 mV) at worst at 164.3 mW | S5 (sign-off) |
-| Global route overflow | 0 | 0 | S5, S6 |
-| Detailed route violations | 0 | 311 after pass 15 (43,967 after pass 0), 285 of them on the trunks' illegal 48 nm wires; S3 left 4 with default-width trunks | S5, S3 |
-| Detailed router's peak memory | 42 GB (47 GB less 5 GB) | 37.5 GB with 8 threads | S5 |
+| Global route overflow | 0 | 0 | S9, S5 |
+| Detailed route violations | 0 | 0 after pass 6 (40,710 after pass 0); sign-off's routing check passes | S9 |
+| Detailed router's peak memory | 42 GB (47 GB less 5 GB) | 39.9 GB with 12 threads | S9 |
 | Coverage | 90% of lines and branches | 99.2% of lines, 97.7% of branches | S3 (sign-off) |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (survivors read in review rows M1 to M4) | S5 (sign-off) |
 
@@ -177,10 +197,12 @@ scripts: the scan shift simulation (`make scan-shift`), the four-state run, the 
 final database, skew and insertion per macro group, clock slew and the cell mix, and last the hand-off views, which
 take the IR drop from sign-off's report. Each gives its own verdict, and the target fails if any fails. The flow's
 thread count is `NUM_THREADS`, pinned at 8: the router's first pass peaked at 36.1 GB with 8 threads and 33.1 GB
-with 4 (run R2), and run S3's whole route at 37.7 GB with no swap file. S3's stages from global route on took 20
-minutes (global route), 2 hours 20 minutes (detailed route), 4 minutes (fill, final database, GDS), 71 minutes
-(sign-off) and 30 minutes (the project's scripts and the views); placement and the tree, reused from run S2, took
-81 and 16 minutes there.
+with 4 (run R2), and run S5's whole route at 37.5 GB. Run S9 routed with 12 threads (`make signoff NUM_THREADS=12`
+from its global-route database) and peaked at 39.9 GB, 7.2 GB under the machine; its first pass took 33.7 minutes,
+where R2's took 34 with 8, so the pin stays at 8. S9's stages took 32 minutes (placement), 17 (tree), 39 (global
+route), 2 hours 19 minutes (detailed route), 2 (fill and checks), 5 (metal-free ECO), 3 (final database), under 1
+(GDS) and 8 (the LEF, the three Liberty views and the func SDC; the shift SDC was stopped); S3's sign-off took 71
+minutes and its scripts and views 30.
 
 ## Layout of the repository
 
