@@ -600,7 +600,7 @@ record says otherwise; area is standard-cell area.
        slew 75.3 ps at worst: all pass. Detailed route with 12 threads 8,352 s, 39,857 MB peak: 40,710 violations after
        pass 0, 4,747, 2,774, 94, 10, 10 and 0 after pass 6. Metal-free ECO 213 cells to SLVT; final database -1.6 ps
        at SS and +2.8 ps at FF on OpenROAD's extraction. Clock checks on the extracted final layout (func): skew
-       72.9 ps, insertion 318.4 ps, clock slew 74.6 ps, pass. Sign-off in groups (--only): routing and lvs pass,
+       72.9 ps, insertion 318.4 ps, clock slew 74.6 ps, pass. Sign-off in groups (--only): routing, drc and lvs pass,
        setup -1.6 ps at 4 endpoints, hold met, 18 pins over the slew limit
      - -1.1 (global-route parasitics)
      - -0.001

@@ -221,9 +221,10 @@ gives no verdict of sign-off (SIGNOFF PARTIAL or FAIL on the groups alone).
        The worst pin hangs on leaf net ``clknet_3_1__leaf_tap_22``, which the project's check on global-route wires
        had already shown at 72.8 ps at TT (above)
    * - drc
-     - had not ended when this record was written
+     - every item passes (3 of 4, 1,159 s; the fourth is the pending row, which had nothing left under it and is
+       removed); S5 failed the deck
 
-Not run on S9: the other sign-off checks (function, equivalence, rtl, power, ir, goals and the rest), the project's
-clock slew check in mode shift (its clock-tree report in mode shift passes: the same arrivals as in
-mode func), the scan shift simulation and the hand-off views. The cell mix (``make cell-mix`` on the final database) passes: hold
+The project's clock-tree report and clock slew check in mode shift pass on the same layout with the same figures as
+in mode func. Not run on S9: the other sign-off checks (function, equivalence, rtl, power, ir, goals and the rest),
+the scan shift simulation and the hand-off views. The cell mix (``make cell-mix`` on the final database) passes: hold
 buffers 6,094 cells, 444.3 um2, 1.86% of the cell area; SLVT 7,552 cells, 4.91%.

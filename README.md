@@ -31,18 +31,18 @@ on its global-route wires all pass their targets (insertion 325.8 ps, skew 67.7 
 S9 then routed with 12 threads to no violation after pass 6 (2 hours 19 minutes, 39.9 GB at peak; S5 left 311
 after pass 15), and its final database reads setup -1.6 ps at SS and hold +2.8 ps at FF on OpenROAD's extraction.
 The project's clock checks on its extracted final layout pass in mode func (skew 72.9 ps and insertion 318.4 ps at
-SS, clock slew 74.6 ps at worst). S9 has no whole sign-off: its `make signoff` was stopped after the timing views,
-and sign-off ran on its final database in groups (`--only`, so no verdict of sign-off), where routing and lvs passed on every item, hold passed at
+SS, clock slew 74.6 ps at worst; the same in mode shift). S9 has no whole sign-off: its `make signoff` was stopped after the timing views,
+and sign-off ran on its final database in groups (`--only`, so no verdict of sign-off), where routing, drc and lvs passed on every item, hold passed at
 every corner in both modes, setup missed by 1.6 ps at 4 endpoints, and 18 pins read over the 320 ps slew limit
 (377.3 ps at worst). The clocks check failed on clock pin slew at TT: 72.5 ps against 60 ps on 12 pins, the worst
 on one leaf of 12 loads spread over 28 by 30 um that the tree stage did not split; every port register passed. The
-rows of routing and lvs are gone from signoff/pending, and clocks has a row again.
+rows of routing, drc and lvs are gone from signoff/pending, and clocks has a row again.
 
 What S5 closed, against S3: setup at SS went from -46.9 ps at 493 endpoints to -12.7 ps at 13, the slew misses from
 237 pins to 71, and sign-off's clocks check passed (clock pin slew at TT within 60 ps, every port register within
 47.05 ps of the mean arrival), so its row is removed. The stacked macros' M4 markers are gone.
 
-What S5 broke, and the fixes since (run S7 carries them and has not yet been routed):
+What S5 broke, and the fixes since (run S9 carries them, and its routing, drc and lvs pass):
 
 - The trunks' rule TRUNK_2W2S gave them 48 nm wires, which no layer's width table allows (24 nm, or 120 nm and up).
   The router left 311 markers after 16 passes, 285 of them on trunk nets, and one short between two trunks; the
@@ -80,12 +80,11 @@ What is closed, and how:
 - Goals: 4,096 cycles per symbol and a die of 98,995 um2.
 - The detailed router fits the machine: S9 peaked at 39.9 GB with 12 threads, 7.2 GB under the machine's 47 GB
   (S5: 37.5 GB with 8), and ended with no violation after pass 6.
-- Routing and LVS: sign-off's routing and lvs checks pass on every item on S9's final database (`--only`).
+- Routing, DRC and LVS: sign-off's routing, drc and lvs checks pass on every item on S9's final database and GDS
+  (`--only`), where S5 failed drc and left routing and lvs open.
 
 What is open, with its reason:
 
-- DRC: S5 failed the deck from the two causes above; sign-off's drc on S9's GDS had not ended when this README was
-  written, so the row keeps S5's figures.
 - Slack and electrical (S9, sign-off `--only`): setup -1.6 ps at SS in mode func at 4 endpoints of the CE write
   queue (`u_chan_est.u_write_queue.count_q[0]` to `store_q[261]`, 4.3 ps in all), and 18 pins over the 320 ps slew
   limit at SS (377.3 ps at worst); hold passes. The metal-free ECO swapped 213 cells to SLVT and could take setup no
@@ -141,9 +140,9 @@ frozen RTL.
 | Utilization over the L | 54% at floorplan | 53.97% at the freeze, 55.17% now on the frozen outline | P6, S6 |
 | Tone pins from the notch's inner corner | about 40 um | 37.8 um farthest (the same table on S9's final database) | S1, S9 |
 | Scan chains | 16, 0 to 14 on `clk`, 15 on `apb_clk` | 16, one clock each; all 16 shift correctly in simulation of the final netlist (23,672 flops) | S3 |
-| Core skew, flops and SRAM clock pins | 80 ps | 72.9 ps at SS, 51.4 at TT, 46.3 at FF on the extracted final layout (mode func) | S9 |
-| Insertion delay | 350 ps | 318.4 ps at SS, 248.3 at TT, 217.6 at FF on the extracted final layout (mode func) | S9 |
-| Clock pin slew | 90 ps (SDC), 60 ps at TT (sign-off) | 74.6 ps at SS at worst on the extracted final layout (the project's clock slew check passes in mode func); sign-off's clocks check on S9 fails: 72.5 ps at TT on 12 pins against 60 ps | S9 (sign-off) |
+| Core skew, flops and SRAM clock pins | 80 ps | 72.9 ps at SS, 51.4 at TT, 46.3 at FF on the extracted final layout (both modes) | S9 |
+| Insertion delay | 350 ps | 318.4 ps at SS, 248.3 at TT, 217.6 at FF on the extracted final layout (both modes) | S9 |
+| Clock pin slew | 90 ps (SDC), 60 ps at TT (sign-off) | 74.6 ps at SS at worst on the extracted final layout (the project's clock slew check passes in both modes); sign-off's clocks check on S9 fails: 72.5 ps at TT on 12 pins against 60 ps | S9 (sign-off) |
 | Port registers from the mean clock arrival | 47.05 ps | none over (sign-off's clocks check passes) | S5 (sign-off) |
 | Hold buffers | under 10% of cell area | 1.86% of the final layout's cell area (6,094 cells, 444.3 um2) | S9 |
 | SLVT share | at most 25% of cells | 4.91% of the final layout's cells (7,552) | S9 |
