@@ -9,8 +9,10 @@ export BUILD_DIR ?= build/evm_slice
 export DESIGN_JSON ?= design.json
 export SDC_FUNC ?= constraints/func.sdc
 # Threads of every tool. The detailed router is the largest process: on run R2 its first pass peaked at
-# 33.1 GB with 4 threads and 36.1 GB with 8, in half the time, so 8 leave 11 GB of the machine's 47.
-export NUM_THREADS ?= 8
+# 33.1 GB with 4 threads and 36.1 GB with 8, in half the time. Run S9's router took 12 threads, peaked
+# at 39.9 GB (7.2 GB of the machine's 47 to spare) and reached 0 violations after its seventh pass in
+# 8,352 s. It is the only route of the present flow that converged, so the count stays at 12.
+export NUM_THREADS ?= 12
 # Outline height in um (a multiple of 2.16); empty sizes the outline from synthesis at 54%.
 # Frozen with the RTL at the height that synthesis of the frozen RTL gives, so that the outline and
 # the committed bump feeds stay put when a later change moves the cell area a little.
@@ -38,10 +40,11 @@ endef
 # A stage runs again when the content of its inputs or its settings changes, not their dates: a new
 # checkout dates every file anew while the build folder under the cache is kept. Each stamp is
 # rewritten only when its checksum changes, and the stage's database depends on the stamp.
+# flow/stamp.sh leaves the comment lines of scripts and constraints out of the checksum.
 define stamp
 $$(BUILD_DIR)/$(1).inputs: FORCE
 	@mkdir -p $$(BUILD_DIR)
-	@sum=$$$$({ sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64); \
+	@sum=$$$$(bash flow/stamp.sh '$(3)' $(2)) || exit 1; \
 	[ -f $$@ ] && [ "$$$$(cat $$@)" = "$$$$sum" ] || echo "$$$$sum" > $$@
 endef
 

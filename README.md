@@ -195,10 +195,11 @@ runs/signoff.csv; `SIGNOFF_RECORD=0` leaves it out) and then the project's own
 scripts: the scan shift simulation (`make scan-shift`), the four-state run, the floorplan and outline check on the
 final database, skew and insertion per macro group, clock slew and the cell mix, and last the hand-off views, which
 take the IR drop from sign-off's report. Each gives its own verdict, and the target fails if any fails. The flow's
-thread count is `NUM_THREADS`, pinned at 8: the router's first pass peaked at 36.1 GB with 8 threads and 33.1 GB
-with 4 (run R2), and run S5's whole route at 37.5 GB. Run S9 routed with 12 threads (`make signoff NUM_THREADS=12`
-from its global-route database) and peaked at 39.9 GB, 7.2 GB under the machine; its first pass took 33.7 minutes,
-where R2's took 34 with 8, so the pin stays at 8. S9's stages took 32 minutes (placement), 17 (tree), 39 (global
+thread count is `NUM_THREADS`, pinned at 12: the router's first pass peaked at 36.1 GB with 8 threads and 33.1 GB
+with 4 (run R2), and run S5's whole route at 37.5 GB with 8. Run S9 routed with 12 threads and peaked at 39.9 GB,
+7.2 GB under the machine's 47 with nothing else running. Its first pass took 33.7 minutes, where R2's took 34 with 8,
+so 12 threads buy no speed on that pass; the pin is 12 because S9's is the only route of the present flow that
+reached 0 violations (S5's, with 8, left 311 after 15 passes). S9's stages took 32 minutes (placement), 17 (tree), 39 (global
 route), 2 hours 19 minutes (detailed route), 2 (fill and checks), 5 (metal-free ECO), 3 (final database), under 1
 (GDS) and 8 (the LEF, the three Liberty views and the func SDC; the shift SDC was stopped); S3's sign-off took 71
 minutes and its scripts and views 30.
