@@ -77,14 +77,18 @@ export HOLD_EXTRA_PORT ?= 30
 export DR_FIRST_END ?= 15
 export DR_MORE_PASSES ?= 4
 export DR_SEGMENTS ?= 1
-# The routed ECO (make eco with ECO=1) repairs timing on the routed database, with the parasitics that
-# a session of their own extracted from it (flow/extract_route.tcl), and routes the nets it touched;
-# ECO_DR_END is its router's last pass. Runs E1 and E2 extracted in the ECO's own session, which drops
-# the router's patch shapes from the database: E2's router then counted 1,597,975 violations a fifth
-# into its first pass and held 45.6 GB. With the separate extraction no run has yet routed an ECO on
-# this block, so it stays off by default until one fits the machine.
-export ECO_DR_END ?= 6
-export ECO ?= 0
+# The routed ECO (ECO=1, the default) repairs design rules, setup and hold on the routed database,
+# with the parasitics that a session of their own extracted from it (flow/extract_route.tcl), moves or
+# splits clock leaves whose clock pins read too much slew, and routes the nets that it touched;
+# ECO_DR_END is its router's last pass (it stops early with no violation left), and ECO_DR_THREADS its
+# thread count. Runs E1 and E2 extracted in the ECO's own session, which drops the router's patch
+# shapes from the database: E2's router then counted 1,597,975 violations a fifth into its first pass
+# and held 45.6 GB. With the separate extraction, run E3 (S9's routed database, 12 threads) routed the
+# ECO's first pass in 32 minutes at 41.2 GB at peak, 5.8 GB under the machine's 47, and left 2,351
+# violations to the passes after it.
+export ECO_DR_END ?= 15
+export ECO_DR_THREADS ?= $(NUM_THREADS)
+export ECO ?= 1
 # The metal-free ECO (ECO_VT=1, the default when ECO=0) swaps cells between their LVT and SLVT
 # twins, which share every metal shape, on the extracted routed database: LVT to SLVT on paths under
 # ECO_SETUP_MARGIN ps of setup slack at the slow corner, undone where hold then misses, and SLVT to
@@ -107,7 +111,7 @@ $(eval $(call stamp,cts,$(CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl flow/clock_tr
 $(eval $(call stamp,global_route,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/global_route.tcl,SETUP_REPAIR=$(SETUP_REPAIR) SETUP_REPAIR_GRT=$(SETUP_REPAIR_GRT) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_EXTRA_SRAM=$(HOLD_EXTRA_SRAM) HOLD_EXTRA_PORT=$(HOLD_EXTRA_PORT)))
 $(eval $(call stamp,route,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/route.tcl,DR_FIRST_END=$(DR_FIRST_END) NUM_THREADS=$(NUM_THREADS)))
 $(eval $(call stamp,route_more,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/route.tcl flow/route_segments.sh flow/route_finish.tcl,DR_MORE_PASSES=$(DR_MORE_PASSES) DR_SEGMENTS=$(DR_SEGMENTS) NUM_THREADS=$(NUM_THREADS)))
-$(eval $(call stamp,eco,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/extract_route.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl,ECO=$(ECO) SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN) ECO_DR_END=$(ECO_DR_END) NUM_THREADS=$(NUM_THREADS) ECO_VT=$(ECO_VT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ECO_ROUNDS=$(ECO_ROUNDS)))
+$(eval $(call stamp,eco,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/extract_route.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl,ECO=$(ECO) SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN) ECO_DR_END=$(ECO_DR_END) ECO_DR_THREADS=$(ECO_DR_THREADS) NUM_THREADS=$(NUM_THREADS) ECO_VT=$(ECO_VT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ECO_ROUNDS=$(ECO_ROUNDS) ECO_LEAF_SLEW=$(ECO_LEAF_SLEW)))
 $(eval $(call stamp,final,$(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl,))
 
 synth: $(BUILD_DIR)/synth.v
