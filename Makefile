@@ -232,6 +232,11 @@ $(VIEWS)/$(DESIGN).spef.gz: $(BUILD_DIR)/final.spef
 $(VIEWS)/$(DESIGN)_scan_chains.txt: $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt scripts/handoff_chains.tcl
 	$(call timed,env ODB=$< CHAINS=$(BUILD_DIR)/scan_chains.txt OUTPUT=$@ $(OPENROAD) scripts/handoff_chains.tcl,views_chains)
 
+# The floorplan stage writes the outline and the tone pin list beside its database. A missing one
+# stops here with the way to rebuild it, rather than with make's bare "No rule to make target".
+$(BUILD_DIR)/outline.mk $(BUILD_DIR)/tone_pins.txt: $(BUILD_DIR)/floorplan.odb
+	@test -f $@ || { echo "$@ is written by the floorplan stage with floorplan.odb: delete that database to rebuild both"; exit 1; }
+
 $(VIEWS)/$(DESIGN)_tone_pins.rst: $(BUILD_DIR)/final.odb $(BUILD_DIR)/outline.mk $(BUILD_DIR)/tone_pins.txt scripts/handoff_tone_pins.tcl
 	$(call timed,env ODB=$< OUTLINE=$(BUILD_DIR)/outline.mk TONE_PINS=$(BUILD_DIR)/tone_pins.txt OUTPUT=$@ \
 	  $(OPENROAD) scripts/handoff_tone_pins.tcl,views_tone_pins)
