@@ -89,9 +89,11 @@ export DR_SEGMENTS ?= 1
 export ECO_DR_END ?= 15
 export ECO_DR_THREADS ?= $(NUM_THREADS)
 export ECO ?= 1
+# Hold target of the routed ECO, in ps (flow/eco.tcl says why it is not HOLD_MARGIN)
+export ECO_HOLD_MARGIN ?= 0
 # The metal-free ECO (ECO_VT=1, the default when ECO=0) swaps cells between their LVT and SLVT
 # twins, which share every metal shape, on the extracted routed database: LVT to SLVT on paths under
-# ECO_SETUP_MARGIN ps of setup slack at the slow corner, undone where hold then misses, and SLVT to
+# ECO_SETUP_MARGIN ps of setup slack at the slow corner (the routed ECO's setup margin too), undone where hold then misses, and SLVT to
 # LVT on hold misses where setup keeps ECO_HOLD_SETUP_GUARD ps, for up to ECO_ROUNDS rounds. With
 # ECO=0 and ECO_VT=0 the routed database passes on unchanged.
 export ECO_VT ?= 1
@@ -111,7 +113,7 @@ $(eval $(call stamp,cts,$(CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl flow/clock_tr
 $(eval $(call stamp,global_route,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/global_route.tcl,SETUP_REPAIR=$(SETUP_REPAIR) SETUP_REPAIR_GRT=$(SETUP_REPAIR_GRT) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_EXTRA_SRAM=$(HOLD_EXTRA_SRAM) HOLD_EXTRA_PORT=$(HOLD_EXTRA_PORT)))
 $(eval $(call stamp,route,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/route.tcl,DR_FIRST_END=$(DR_FIRST_END) NUM_THREADS=$(NUM_THREADS)))
 $(eval $(call stamp,route_more,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/route.tcl flow/route_segments.sh flow/route_finish.tcl,DR_MORE_PASSES=$(DR_MORE_PASSES) DR_SEGMENTS=$(DR_SEGMENTS) NUM_THREADS=$(NUM_THREADS)))
-$(eval $(call stamp,eco,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/extract_route.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl,ECO=$(ECO) SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN) ECO_DR_END=$(ECO_DR_END) ECO_DR_THREADS=$(ECO_DR_THREADS) NUM_THREADS=$(NUM_THREADS) ECO_VT=$(ECO_VT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ECO_ROUNDS=$(ECO_ROUNDS) ECO_LEAF_SLEW=$(ECO_LEAF_SLEW)))
+$(eval $(call stamp,eco,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/extract_route.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl,ECO=$(ECO) SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN) ECO_DR_END=$(ECO_DR_END) ECO_DR_THREADS=$(ECO_DR_THREADS) NUM_THREADS=$(NUM_THREADS) ECO_VT=$(ECO_VT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ECO_ROUNDS=$(ECO_ROUNDS) ECO_LEAF_SLEW=$(ECO_LEAF_SLEW) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)))
 $(eval $(call stamp,final,$(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl,))
 
 synth: $(BUILD_DIR)/synth.v

@@ -152,9 +152,12 @@ puts "eco: [dict size $slow_leaves] clock leaves over $leaf_limit ps at the slow
 
 repair_design
 if {[setting SETUP_REPAIR 1]} {
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -setup_margin [setting ECO_SETUP_MARGIN 5]
 }
-repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
+# Hold is repaired to ECO_HOLD_MARGIN, 0 by default. With the 10 ps of the earlier stages, run E4's ECO
+# put 428 hold buffers on 424 endpoints that read +2.8 to +10 ps (none below zero), and its router then
+# met 2,355 violations after its first pass and 1,746 after its second, at 30 minutes a pass.
+repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN 0]
 
 # Legal placement of new, resized and moved cells
 # Every cell that repair left alone is locked while the placer runs, so only the new, resized and
@@ -174,11 +177,19 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Nets whose pins changed or whose cells moved lose their wires
+# Nets whose pins changed or whose cells moved or changed size lose their wires
+# A resized cell's pins have other shapes, so its old wires may miss them. A swap between Vt
+# twins (the same name but for the flavour) keeps every shape, and its wires stay.
+proc footprint {master} { regsub {_ASAP7_75t_[A-Z]+$} $master {} }
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 1] ne [$inst getLocation]} {
+  if {![dict exists $before_cells $name]} {
+    lappend moved $name
+    continue
+  }
+  lassign [dict get $before_cells $name] master location
+  if {$location ne [$inst getLocation] || [footprint $master] ne [footprint [[$inst getMaster] getName]]} {
     lappend moved $name
   }
 }
@@ -199,12 +210,12 @@ foreach net [$block getNets] {
   }
 }
 set cells_added [expr {[llength [$block getInsts]] - [dict size $before_cells]}]
-puts "eco: $cells_added cells added, [llength $moved] cells new or moved, $touched nets to route again"
+puts "eco: $cells_added cells added, [llength $moved] cells new, moved or resized, $touched nets to route again"
 
 # Routing of the touched nets
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 set_thread_count [setting ECO_DR_THREADS $num_threads]
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter [setting ECO_DR_END 6]
+detailed_route -output_drc $build_dir/eco_drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter [setting ECO_DR_END 6]
 set_thread_count $num_threads
 
 # Fill
