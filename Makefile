@@ -292,8 +292,9 @@ SIGNOFF_RUN = $(notdir $(BUILD_DIR))
 OWN_CHECKS := scan-shift xcheck check-floorplan-final clock-tree-report-func clock-tree-report-shift \
   clock-slew-func clock-slew-shift cell-mix
 
-# The hand-off views come last, because they take the IR drop from the sign-off report of the run
-SIGNOFF_CHECKS ?= signoff-command $(OWN_CHECKS) views
+# The project's own checks run one after another beside the sign-off command, each with its log in
+# BUILD_DIR/check_NAME.log, and the hand-off views come last, because they take the IR drop from the
+# sign-off report of the run. A check that leaves no verdict line counts as failed.
 
 # SIGNOFF_RECORD=1 (the default) writes the run's figures to runs/signoff.csv (signoff's --record), so a
 # whole run leaves its record in the checkout, and the views' index ignores that one change
@@ -303,11 +304,20 @@ signoff-command: $(BUILD_DIR)/final.gds $(BUILD_DIR)/power_sources.toml
 	  --out build/signoff/$(SIGNOFF_RUN)
 
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/power_sources.toml timing-views
-	@failed=0; summary=""; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
-	  summary="$$summary$$verdict $$check\n"; \
+	@failed=0; summary=""; rm -f $(BUILD_DIR)/own_checks.txt; \
+	( for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(BUILD_DIR)/check_$$check.log 2>&1; then echo "PASS $$check"; else echo "FAIL $$check"; fi; \
+	  done > $(BUILD_DIR)/own_checks.txt ) & own=$$!; \
+	if $(MAKE) --no-print-directory signoff-command; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	summary="$$verdict signoff-command\n"; \
+	wait $$own || true; \
+	for check in $(OWN_CHECKS); do \
+	  verdict=$$(awk -v c=$$check '$$2 == c { print $$1 }' $(BUILD_DIR)/own_checks.txt 2>/dev/null); \
+	  [ "$$verdict" = PASS ] || { verdict=FAIL; failed=1; }; \
+	  summary="$$summary$$verdict $$check (log: $(BUILD_DIR)/check_$$check.log)\n"; \
 	done; \
+	if $(MAKE) --no-print-directory views; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
+	summary="$$summary$$verdict views\n"; \
 	printf "\nSign-off verdicts of $(BUILD_DIR):\n$$summary" | tee $(BUILD_DIR)/signoff_verdicts.txt; \
 	exit $$failed
 
