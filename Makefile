@@ -77,18 +77,17 @@ export HOLD_EXTRA_PORT ?= 30
 export DR_FIRST_END ?= 15
 export DR_MORE_PASSES ?= 4
 export DR_SEGMENTS ?= 1
-# The routed ECO (ECO=1, the default) repairs design rules, setup and hold on the routed database,
-# with the parasitics that a session of their own extracted from it (flow/extract_route.tcl), moves or
-# splits clock leaves whose clock pins read too much slew, and routes the nets that it touched;
-# ECO_DR_END is its router's last pass (it stops early with no violation left), and ECO_DR_THREADS its
-# thread count. Runs E1 and E2 extracted in the ECO's own session, which drops the router's patch
-# shapes from the database: E2's router then counted 1,597,975 violations a fifth into its first pass
-# and held 45.6 GB. With the separate extraction, run E3 (S9's routed database, 12 threads) routed the
-# ECO's first pass in 32 minutes at 41.2 GB at peak, 5.8 GB under the machine's 47, and left 2,351
-# violations to the passes after it.
+# The routed ECO (ECO=1) repairs design rules, setup and hold on the routed database, with the
+# parasitics that a session of their own extracted from it (flow/extract_route.tcl), moves or splits
+# clock leaves whose clock pins read too much slew, and routes the nets that it touched; ECO_DR_END
+# is its router's last pass (it stops early with no violation left), and ECO_DR_THREADS its thread
+# count. The router sweeps the whole die on every pass whatever the edit: on S9's routed database
+# (runs E3 to E5, 12 threads) each pass took 30 to 40 minutes at 42 GB, and with 27 nets touched (E5)
+# it met 2,066 violations after its first pass and about 1,800 after its second. That does not fit a
+# session beside sign-off, so the routed ECO is off by default and the metal-free ECO below runs.
 export ECO_DR_END ?= 15
 export ECO_DR_THREADS ?= $(NUM_THREADS)
-export ECO ?= 1
+export ECO ?= 0
 # Hold target of the routed ECO, in ps (flow/eco.tcl says why it is not HOLD_MARGIN)
 export ECO_HOLD_MARGIN ?= 0
 # The metal-free ECO (ECO_VT=1, the default when ECO=0) swaps cells between their LVT and SLVT
