@@ -610,3 +610,63 @@ record says otherwise; area is standard-cell area.
      - 153,751
      - 23,914
      - s9_make_signoff.rst
+   * - E3
+     - cb35441 (the routed ECO, ``make eco ECO=1``, 12 threads) on run S9's routed database, resumed by content stamps
+     - The ECO's repair on the routed parasitics: 7 slew nets buffered, setup from -13.1 to +1.0 ps (4 resizes, 2 pin
+       swaps; OpenROAD's extraction), 428 hold buffers on 424 endpoints between +2.8 and +10 ps (HOLD_MARGIN 10);
+       429 nets to route again. Router's first pass 32.0 min, 41.2 GB at peak, 2,351 violations; stopped in the
+       second pass to start E4 with the clock-leaf move
+     - +1.0 (routed parasitics, before the ECO's routing)
+     - not measured
+     - +10.0 (target of repair)
+     - n/a
+     - 2,351 after pass 0
+     - S9's + 435
+     - not measured
+     - this table
+   * - E4
+     - e488de6 (the routed ECO with the clock-leaf move) on run S9's routed database
+     - As E3, and the buffer of leaf ``clknet_3_1__leaf_tap_22`` (74.6 ps at its flops at SS) moved 28.3 um to the
+       centre of its 12 flops; 437 cells new or moved, 429 nets to route again. Router: pass 0 32.5 min, 2,355
+       violations, 42.0 GB at peak; pass 1 30.3 min, 1,746 violations, 42.7 GB at peak (4.3 GB under the machine).
+       Stopped: at 30 minutes a pass it could not converge within a session. The 428 hold buffers for a 10 ps margin
+       on endpoints that were all above 0 ps are the largest edit, so the ECO's hold target is 0 ps since 0e916b2
+     - +1.0 (routed parasitics, before the ECO's routing)
+     - not measured
+     - +10.0 (target of repair)
+     - n/a
+     - 1,746 after pass 1
+     - S9's + 435
+     - not measured
+     - this table
+   * - E5
+     - 0e916b2 (the routed ECO with hold repaired to 0 ps and setup to +5 ps) on run S9's routed database
+     - The leaf move as in E4, 7 slew nets buffered, setup from -13.1 to +6.8 ps (5 resizes, 2 clones, 2 pin swaps;
+       OpenROAD's extraction), no hold buffer (none below 0 ps): 9 cells added, 14 new, moved or resized, 27 nets to
+       route again. Router: pass 0 33.8 min, 2,066 violations, 42.2 GB at peak; pass 1 at 70% after 31.5 min with
+       1,834. Stopped: the router sweeps the whole die on every pass, and meets about 2,000 violations whatever the
+       edit's size (E4's 429 nets gave 2,355), so it cannot converge beside a sign-off in one session. The routed
+       ECO is off by default again since 47df2fe
+     - +6.8 (routed parasitics, before the ECO's routing)
+     - not measured
+     - not measured
+     - n/a
+     - 1,834 at 70% of pass 1
+     - S9's + 9
+     - not measured
+     - this table
+   * - V10
+     - 47df2fe in a clean clone, ``make -j 6 timing-views`` from run S9's routed database (stamps of S9's inputs, equal
+       by content)
+     - Metal-free ECO 269 s, the same 213 swaps as S9; final database 291 s, its DEF identical to S9's byte for byte;
+       the LEF and the slow, typical and fast Liberty identical to S9's. Its func SDC view held S9's lines with four
+       SRAM derates in another place; with the derates sorted (7193bd9) both SDC views were written again (332 s) and
+       the func view equals S9's, sorted. These are the views committed for the run of record (views/)
+     - -1.6 (as S9)
+     - -0.004
+     - +2.8 (FF)
+     - 0
+     - 0
+     - as S9
+     - as S9
+     - this table

@@ -180,9 +180,12 @@ are scripted but off, because they do not fit the machine on this block. `make e
 LVT and SLVT twins on the extracted routed database (flow/eco_vt.tcl), which changes no metal shape: LVT to SLVT on
 paths under +5 ps of setup slack at SS, undone where hold then misses, SLVT to LVT on hold misses where setup keeps
 20 ps. A second session (flow/eco_vt_apply.tcl) applies the swaps to the routed database, because extraction drops
-the router's patch shapes from the database it runs on. `make eco ECO=1` instead repairs timing with new cells, on the parasitics that a session of their own extracted
-from the routed database (flow/extract_route.tcl), and routes the nets it touched; it is off by default until a run
-on this block shows that its router fits the machine. The clock checks run on a tree or global-route
+the router's patch shapes from the database it runs on. `make eco ECO=1` instead moves or splits clock leaves whose flops read over 55 ps of slew at SS, repairs design
+rules, setup (to +5 ps) and hold (to 0 ps) with new cells on the parasitics that a session of their own extracted
+from the routed database (flow/extract_route.tcl), and routes the nets it touched. It is off by default: on S9's
+routed database (runs E3 to E5) its router fitted the machine (42.7 GB at peak) but swept the whole die at 30 to 40
+minutes a pass and met about 2,000 violations after its first pass whatever the edit's size (27 nets in E5), so it
+did not converge within a session. The clock checks run on a tree or global-route
 database too (`CHECK_ODB=.../cts.odb CHECK_SPEF=`, and `CHECK_PARASITICS=global_routing` for grt.odb). `make views` writes the hand-off set
 under build/evm_slice/views, with an index naming each file, the run and the commit: GDS (compressed, or its SHA-256
 over 100 MB; `make gds` rebuilds it), the scan-inserted netlist with its chain list, SPEF, the SDC of each mode,
@@ -191,10 +194,12 @@ rail and the tone pin table. `make copy-views` copies the LEF, Liberty and SDC i
 check holds equal to the build.
 
 `make signoff` rebuilds everything to GDS, runs `signoff run signoff/evm_slice.toml --record` (the run's figures go to
-runs/signoff.csv; `SIGNOFF_RECORD=0` leaves it out) and then the project's own
+runs/signoff.csv; `SIGNOFF_RECORD=0` leaves it out). Beside it, one after another, run the project's own
 scripts: the scan shift simulation (`make scan-shift`), the four-state run, the floorplan and outline check on the
-final database, skew and insertion per macro group, clock slew and the cell mix, and last the hand-off views, which
-take the IR drop from sign-off's report. Each gives its own verdict, and the target fails if any fails. The flow's
+final database, skew and insertion per macro group, clock slew and the cell mix, each with its log in
+build/evm_slice/check_NAME.log. Last come the hand-off views, which take the IR drop from sign-off's report. Each
+gives its own verdict in build/evm_slice/signoff_verdicts.txt, and the target fails if any fails or leaves no
+verdict. The flow's
 thread count is `NUM_THREADS`, pinned at 12: the router's first pass peaked at 36.1 GB with 8 threads and 33.1 GB
 with 4 (run R2), and run S5's whole route at 37.5 GB with 8. Run S9 routed with 12 threads and peaked at 39.9 GB,
 7.2 GB under the machine's 47 with nothing else running. Its first pass took 33.7 minutes, where R2's took 34 with 8,
