@@ -670,3 +670,19 @@ record says otherwise; area is standard-cell area.
      - as S9
      - as S9
      - this table
+   * - S10
+     - 0416bb4 in a clean clone (``make signoff``, 12 threads), from run S9's databases through detailed route, taken
+       over by their content stamps: the run of record
+     - Metal-free ECO 207 s (S9's 213 swaps), final database 263 s (its DEF S9's byte for byte), GDS, the timing views
+       (each equal to views/), then sign-off in 80 minutes beside the project's scripts, and the hand-off views.
+       ``SIGNOFF OPEN``: 26 checks pass, slack, clocks and electrical open on their pending rows (setup -1.6 ps at 4
+       endpoints, clock pin slew 72.5 ps at TT on 12 flops, 18 pins over the slew limit). Power 164.9 mW, IR drop
+       2.80% on VDD. Every project script passes
+     - -1.6 (sign-off)
+     - -0.004
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0 (sign-off's routing and drc)
+     - 153,751
+     - 23,914
+     - s10_make_signoff.rst

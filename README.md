@@ -15,88 +15,71 @@ table is [doc/design_review.rst](doc/design_review.rst), and the integration not
 
 ## Status
 
-The design is not signed off: only a `make signoff` that ends SIGNOFF PASS is. The latest whole run is S5, `make
-signoff` in a clean clone of d18a6ad (stages through global route reused from runs S4 and K6 by their content
-stamps). It routed the block with the 0.48 um macro gap, the wide clock trunks, the global-route margins and the
-metal-free ECO, and ended SIGNOFF FAIL: 22 checks passed, clocks and record failed only on pending rows that had
-nothing left under them (both rows are removed since), drc failed, and routing, lvs, slack, electrical and rebuilt
-stayed open. Its record is [runs/s5_make_signoff.rst](runs/s5_make_signoff.rst). Every
-open item stands in [signoff/pending](signoff/pending) with its figure.
+The design is not signed off: only a `make signoff` that ends SIGNOFF PASS is, and release 1.0 waits for one,
+since sign-off's release bars hold nothing open. The run of record is S10
+([runs/s10_make_signoff.rst](runs/s10_make_signoff.rst)): `make signoff` of commit 0416bb4 in a clean clone, at
+the pinned 12 threads, from run S9's databases through detailed route, which it took over by their content stamps
+([runs/s9_make_signoff.rst](runs/s9_make_signoff.rst) has those stages). The figures of this README come from
+S10 unless another run is named. S10's verdict: `SIGNOFF OPEN evm_slice (not signed off): 26 passed; open: slack, clocks, electrical; not
+applicable: frozen, antenna, levels, faults, record`. Each open check failed only on items that its row in
+signoff/pending lists, and the project's own scripts and the hand-off views all passed
+(build/evm_slice/signoff_verdicts.txt). An OPEN verdict exits 0, so `make signoff` did too; only the verdict line
+says whether the design is signed off.
 
-The current flow's latest run is S9 ([runs/s9_make_signoff.rst](runs/s9_make_signoff.rst)), on a replaced machine
-whose build cache was empty. Its placement took 1,944 s, where S7's took 6,243 s: the scan enable's 23,645 loads
-are now buffered before placement's repair (probe P4 of the run table found that the timer re-seeded the enable's
-driving cell against that load through the whole repair). S9's tree, global route and the project's clock checks
-on its global-route wires all pass their targets (insertion 325.8 ps, skew 67.7 ps, clock slew 75.3 ps at SS);
-S9 then routed with 12 threads to no violation after pass 6 (2 hours 19 minutes, 39.9 GB at peak; S5 left 311
-after pass 15), and its final database reads setup -1.6 ps at SS and hold +2.8 ps at FF on OpenROAD's extraction.
-The project's clock checks on its extracted final layout pass in mode func (skew 72.9 ps and insertion 318.4 ps at
-SS, clock slew 74.6 ps at worst; the same in mode shift). S9 has no whole sign-off: its `make signoff` was stopped after the timing views,
-and sign-off ran on its final database in groups (`--only`, so no verdict of sign-off), where routing, drc and lvs passed on every item, hold passed at
-every corner in both modes, setup missed by 1.6 ps at 4 endpoints, and 18 pins read over the 320 ps slew limit
-(377.3 ps at worst). The clocks check failed on clock pin slew at TT: 72.5 ps against 60 ps on 12 pins, the worst
-on one leaf of 12 loads spread over 28 by 30 um that the tree stage did not split; every port register passed. The
-rows of routing, drc and lvs are gone from signoff/pending, and clocks has a row again.
+What is closed, on S10 unless named:
 
-What S5 closed, against S3: setup at SS went from -46.9 ps at 493 endpoints to -12.7 ps at 13, the slew misses from
-237 pins to 71, and sign-off's clocks check passed (clock pin slew at TT within 60 ps, every port register within
-47.05 ps of the mean arrival), so its row is removed. The stacked macros' M4 markers are gone.
-
-What S5 broke, and the fixes since (run S9 carries them, and its routing, drc and lvs pass):
-
-- The trunks' rule TRUNK_2W2S gave them 48 nm wires, which no layer's width table allows (24 nm, or 120 nm and up).
-  The router left 311 markers after 16 passes, 285 of them on trunk nets, and one short between two trunks; the
-  deck flagged their widths and bends. The trunks now run at twice the spacing at the default width (f8edc27). Legal
-  wide trunks (120 nm on M4 and M5) stop the global router at once (GRT-0228, run N1), so every clock net routes on
-  M6 and M7 instead, whose resistance per micron is 40% under M4's and M5's (commit bbb4df2).
-- The ECO stage saved its database after extracting parasitics, which drops the router's patch shapes. Sign-off's
-  fresh routing check then counted 39,932 markers, nearly all corner spacings, and the deck 62,355 V1 enclosures. The
-  ECO's swaps are now applied to the routed database in a session of their own (flow/eco_vt_apply.tcl).
-- The routed ECO with new cells ran out of memory (runs E1 and E2) because it extracted the parasitics in its own
-  session, which drops the router's patch shapes from the database (probe X1, on the kit's gcd design): its router
-  then met those patches' violations all over the block. The routed ECO now reads the SPEF of a separate extraction
-  session (commit 0da013c); it has not yet run on this block and stays off by default.
-- Hold misses by 12.2 ps at FF inside the tone lane (124 endpoints), where the row gates' branch clocks the row
-  registers 78 ps after the lane's input registers; global route had repaired these paths to +9.0 ps on its own
-  estimate.
-
-Since S5 the clock tree is legalized before its taps are measured, and builder nets whose inputs read over 70 ps get
-a BUFx16f or a twin. With the wide trunks this met every clock target on global-route wires (run K9: insertion
-324.3 ps, skew 68.6 ps, clock slew 88.1 ps). With the trunks at the default width it does not: run S6, which placed
-the current RTL (0.0 ps at SS in 4,832 s) and built its tree and global route (setup 0.0 ps, hold +9.2 ps),
-reads 371.2 ps of insertion, 90.4 ps of skew and 148 pin edges over 90 ps on its global-route wires. With the clock
-nets on M6 and M7, S7's tree reads 327.1 ps, 73.5 ps and no clock pin over 90 ps (71.8 ps at worst) on its global
-routes (probe N6, before the global-route stage's repair).
-
-What is closed, and how:
-
-- Function: bench (16 of 16, with case latency_full), coverage, mutants and equivalence pass on S5; review rows W1,
-  W4 to W7 and S4 to S6 have bench cases that pass; W8 is fixed on a scratch LANES = 2 copy. The last W4 map (one
-  RU over every tone closing in the last beat) now reads 40 cycles, the bound, where it read 42.
-- Layout: size, placement, macros, grid, corners, parasitics, sdc, constrained, exceptions, crossings, structure
-  and clocks pass on S5 (clocks fails on S9, below).
-- Power: 164.3 mW on the workload at TT; static IR drop 2.33% at worst against 3% (S5, sign-off's power and ir checks).
-- Cell mix of the final layout: hold buffers 1.86% of cell area, SLVT 4.91% of cells (S9, `make cell-mix`).
+- Function: bench (16 of 16), coverage, equivalence, gate-level simulation of the final netlist, the rtl check and
+  mutants pass; review rows W1, W4 to W7 and S4 to S6 have bench cases that pass; W8 is fixed on a scratch
+  LANES = 2 copy. The project's scan shift simulation and four-state run pass.
+- Layout: size, structure, placement, macros, grid, routing, drc, lvs, corners, parasitics, sdc, constrained,
+  exceptions and crossings pass. The detailed router reached 0 violations after pass 6 and fits the machine
+  (39.9 GB at peak with 12 threads, S9).
+- Timing: hold passes at every corner in both modes; setup passes at TT and FF and at every port.
+- Clocks: every port register lies within 47.05 ps of the mean arrival (12.8 ps at worst at SS). The project's
+  clock-tree report: skew 72.9 ps and insertion 318.4 ps at SS against 80 and 350, per macro group, in both modes.
+  The project's clock slew check (the SDC's 90 ps): 74.6 ps at worst.
+- Power: 164.9 mW on the workload at TT (macros 114.3 mW, clock 29.3 mW); static IR drop 2.80% (19.6 mV) on VDD
+  and 2.31% on VSS, against 3%.
+- Cell mix: hold buffers 1.86% of cell area, SLVT 4.91% of cells.
 - Goals: 4,096 cycles per symbol and a die of 98,995 um2.
-- The detailed router fits the machine: S9 peaked at 39.9 GB with 12 threads, 7.2 GB under the machine's 47 GB
-  (S5: 37.5 GB with 8), and ended with no violation after pass 6.
-- Routing, DRC and LVS: sign-off's routing, drc and lvs checks pass on every item on S9's final database and GDS
-  (`--only`), where S5 failed drc and left routing and lvs open.
+- Hand-off: the LEF, Liberty at SS, TT and FF and the SDC of both modes in views/ equal S10's build (sign-off's
+  rebuilt check); S10's hand-off set (GDS, netlist, chain list, clock-tree reports, cell mix, IR report, tone pin
+  table) is in views/ with its index.
 
-What is open, with its reason:
+What is open, with its reason (each stands in [signoff/pending](signoff/pending) with the attempts that have not
+closed it):
 
-- Slack and electrical (S9, sign-off `--only`): setup -1.6 ps at SS in mode func at 4 endpoints of the CE write
-  queue (`u_chan_est.u_write_queue.count_q[0]` to `store_q[261]`, 4.3 ps in all), and 18 pins over the 320 ps slew
-  limit at SS (377.3 ps at worst); hold passes. The metal-free ECO swapped 213 cells to SLVT and could take setup no
-  further than -1.6 ps; the routed ECO with new cells (`make eco ECO=1`) has not run on this block since its fix
-  (commit 0da013c) and is the next step for both.
-- Clocks (S9, sign-off `--only`): clock pin slew 72.5 ps at TT against sign-off's 60 ps on 12 pins; the project's
-  check, which holds the SDC's 90 ps, passes. The tree stage splits a leaf only over 55 ps on placement wires.
-- The rebuilt views and the record: S9's make signoff stopped before them.
-- The hand-off views of S5 stopped at the tone pin table: its input, written beside the floorplan database that S5
-  reused, had been deleted from the build folder by hand. `rebuilt`: views/ holds S3's views, and the RTL and the flow have changed since. runs/signoff.csv holds S5's
-  figures, which the next run of the current RTL is expected to miss by more than 2%.
-- The bench's 12 runs took 40 to 42 s under load, over the project's 40 s target for them; sign-off notes it.
+- Slack: setup -1.6 ps at SS in mode func at 4 endpoints of the channel estimator's write queue
+  (`u_chan_est.u_write_queue.count_q[0]` to `store_q[261]`, 4.3 ps in all). Repair at global route with a 30 ps
+  margin left -1.1 ps there; routed wires and the metal-free ECO (213 cells to SLVT) end at -1.6 ps.
+- Electrical: 18 pins over the 320 ps slew limit at SS in both modes, 377.3 ps at worst on `cb_ram_rdata[16]`, an
+  SRAM output; the global-route stage's repair met them on its estimate.
+- Clocks: clock pin slew 72.5 ps at TT against sign-off's 60 ps at the 12 flops of one leaf,
+  `clknet_3_1__leaf_tap_22`, whose BUFx16f stands 21 to 27 um west of all of them. The tree stage judges leaves on
+  placement wires, where this one read under its 55 ps limit; the global-route wires already read 72.8 ps at TT.
+- The routed ECO (`make eco ECO=1`) closes all three on OpenROAD's figures before it routes (runs E3 to E5: the
+  leaf's buffer moved 28.3 um, 7 slew nets buffered, setup +6.8 ps), but its router sweeps the whole die at 30 to
+  40 minutes a pass and met about 2,000 violations after its first pass, so it does not converge within a session
+  and is off by default. The next step is to make these repairs at global route, before the one detailed route.
+- Release 1.0 and its reproduction run: not tagged, since S10 is not signed off.
+
+Weaknesses found and listed, not fixed:
+
+- The bench's 12 runs took 54 s in S10's sign-off (beside its other checks) and 40 to 42 s under load before, over
+  the project's 40 s target for them; sign-off notes it.
+- Sign-off's rtl check passes, but not as a full proof: 103 of its 74,200 compare points (`u_accum.ru_entry_q[36]`
+  and others) rest on 20,000 random cycles, it compares with scan_en at 0 only, and it leaves the 16 scan outputs
+  out (the project's scan shift simulation covers the chains).
+- The GDS carries its write time in its header: S10's GDS differs from S9's from byte 18 on, while their DEFs are
+  equal byte for byte, so the GDS's SHA-256 changes with every run.
+- The clock pins of the tone lane's row gates (`g_pair.u_tone_lane.g_row_gate[*].u_side_gate.u_icg/CLK`, on trunk
+  nets 101 and 102) read up to 71.0 ps at TT on S9's layout. Sign-off's clock pin slew counts register and SRAM
+  clock pins (23,576), not clock gates, and the project's clock slew check holds the SDC's 90 ps; neither flags them.
+- Placement may differ between machines: S6 read 0.0 ps after placement and S7, from the same synthesis on a
+  replaced machine, -45.9 ps. Whether the stage's other inputs were equal was not checked and the cause was not
+  isolated, so a run of record is reproduced from its stage databases or on one machine.
+- The commit message of af3a8f4 says that S8's repair_design had not finished a tenth of its work in 40 minutes;
+  the resizer prints no progress, so that was wrong (the place stage's comment is corrected).
 
 LANES is 1. Trial synthesis at the planned LANES = 2 gave 163,309 cells (run T1), over the size check's 150,000;
 one lane gives 124,310 (run P1), the count nearest 50,000. A symbol then takes 4,096 cycles, which is the
@@ -122,36 +105,35 @@ Makefile), and so are the bump feed points derived from it (signoff/evm_slice.po
 
 ## Targets and measured results
 
-Each figure names its run; the runs' records are in [runs/](runs/runs.rst). S9 is the latest run of the current RTL
-and flow (commit e655f0b from the tree on; its sign-off figures come from `signoff run --only` on its final
-database, not from a whole sign-off), S5 the latest whole make signoff (of d18a6ad, the RTL before the last W4 fix;
-"sign-off" marks figures of a sign-off report), S6 placed the current RTL on an earlier machine, and P6 placed the
-frozen RTL.
+Each figure names its run; the runs' records are in [runs/](runs/runs.rst). S10 is the run of record (`make
+signoff` of 0416bb4, whose final layout is S9's; "sign-off" marks figures of its sign-off report), S9 made its
+stages through detailed route, S6 placed the current RTL on an earlier machine, and P6 placed the frozen RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock after placement, slow corner | 941 ps, within 47 ps | -38.2 ps on the current RTL (ideal clocks, 59 endpoints after repair); -0.9 ps at the freeze | S9, P6 |
-| Core clock, slow corner | slack >= 0 | -1.6 ps on the routed layout (4 endpoints, CE write queue; sign-off `--only`); -12.7 ps on S5 | S9 (sign-off), S5 (sign-off) |
-| Hold, every corner | slack >= 0 | met at every corner in both modes on the routed layout; +2.8 ps at FF on OpenROAD's extraction | S9 (sign-off), S9 |
-| Throughput (`symbol_cycles`) | 4,096 cycles per symbol with LANES = 1 | 4,096 | bench `+test=workload` |
-| Die area (`die_area_um2`) | 98,995 um2 | 98,994.7 um2 (H 222.48 um, W 444.96 um) | S5 (sign-off goals) |
+| Core clock, slow corner | slack >= 0 | -1.6 ps on the routed layout in mode func (4 endpoints, CE write queue); open | S10 (sign-off) |
+| Hold, every corner | slack >= 0 | met at every corner in both modes; +2.8 ps at FF | S10 (sign-off) |
+| Throughput (`symbol_cycles`) | 4,096 cycles per symbol with LANES = 1 | 4,096 | S10 (sign-off goals, bench `+test=workload`) |
+| Die area (`die_area_um2`) | 98,995 um2 | 98,994.7 um2 (H 222.48 um, W 444.96 um) | S10 (sign-off goals) |
 | Latency, last beat to first sliced tone at the ports | 40 cycles | 29 to 40 in the bench's five latency cases with LANES = 1; 40 in case latency_full (one RU over every tone closing in the last beat, the map with no margin), which read 42 on the RTL before the last W4 fix (review row W4) | bench `+test=latency` |
-| Standard cells at synthesis | 100,000 planned, 150,000 at most | 133,441 | S6 |
+| Standard cells at synthesis | 100,000 planned, 150,000 at most | 133,441 | S6, S9 |
 | Utilization over the L | 54% at floorplan | 53.97% at the freeze, 55.17% now on the frozen outline | P6, S6 |
-| Tone pins from the notch's inner corner | about 40 um | 37.8 um farthest (the same table on S9's final database) | S1, S9 |
-| Scan chains | 16, 0 to 14 on `clk`, 15 on `apb_clk` | 16, one clock each; all 16 shift correctly in simulation of the final netlist (23,672 flops) | S3 |
-| Core skew, flops and SRAM clock pins | 80 ps | 72.9 ps at SS, 51.4 at TT, 46.3 at FF on the extracted final layout (both modes) | S9 |
-| Insertion delay | 350 ps | 318.4 ps at SS, 248.3 at TT, 217.6 at FF on the extracted final layout (both modes) | S9 |
-| Clock pin slew | 90 ps (SDC), 60 ps at TT (sign-off) | 74.6 ps at SS at worst on the extracted final layout (the project's clock slew check passes in both modes); sign-off's clocks check on S9 fails: 72.5 ps at TT on 12 pins against 60 ps | S9 (sign-off) |
-| Port registers from the mean clock arrival | 47.05 ps | none over (sign-off's clocks check passes) | S5 (sign-off) |
-| Hold buffers | under 10% of cell area | 1.86% of the final layout's cell area (6,094 cells, 444.3 um2) | S9 |
-| SLVT share | at most 25% of cells | 4.91% of the final layout's cells (7,552) | S9 |
-| Static IR drop | 3% per rail | 2.33% (16.3 mV) at worst at 164.3 mW | S5 (sign-off) |
-| Global route overflow | 0 | 0 | S9, S5 |
-| Detailed route violations | 0 | 0 after pass 6 (40,710 after pass 0); sign-off's routing check passes | S9 |
+| Tone pins from the notch's inner corner | about 40 um | 37.8 um farthest; S10's table (views/evm_slice_tone_pins.rst) equals S3's and S9's pin for pin | S10 (views) |
+| Scan chains | 16, 0 to 14 on `clk`, 15 on `apb_clk` | 16, one clock each, 1,551 to 1,567 flops on `clk` and 88 on `apb_clk`; all 16 shift correctly in simulation of the final netlist | S10 (`make scan-shift`) |
+| Core skew, flops and SRAM clock pins | 80 ps | 72.9 ps at SS, 51.4 at TT, 46.3 at FF on the extracted final layout, in both modes | S10 |
+| Insertion delay | 350 ps | 318.4 ps at SS, 248.3 at TT, 217.6 at FF on the extracted final layout, in both modes | S10 |
+| Clock pin slew | 90 ps (SDC), 60 ps at TT (sign-off) | 74.6 ps at SS at worst (the project's check against the SDC passes in both modes); sign-off: 72.5 ps at TT on 12 flops of one leaf against 60 ps; open | S10, S10 (sign-off) |
+| Port registers from the mean clock arrival | 47.05 ps | 12.8 ps at worst at SS; none over | S10 (sign-off) |
+| Electrical (slew, capacitance) | 320 ps, 23.04 fF | 18 pins over 320 ps at SS, 377.3 ps at worst; capacitance within; open | S10 (sign-off) |
+| Hold buffers | under 10% of cell area | 1.86% of the final layout's cell area (6,094 cells, 444.3 um2) | S10 |
+| SLVT share | at most 25% of cells | 4.91% of the final layout's cells (7,552) | S10 |
+| Static IR drop | 3% per rail | VDD 2.80% (19.6 mV), VSS 2.31% (16.2 mV) at 164.9 mW on the workload at TT | S10 (sign-off) |
+| Global route overflow | 0 | 0 | S9 |
+| Detailed route violations | 0 | 0 after pass 6 (40,710 after pass 0); sign-off's routing check passes | S9, S10 (sign-off) |
 | Detailed router's peak memory | 42 GB (47 GB less 5 GB) | 39.9 GB with 12 threads | S9 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 97.7% of branches | S3 (sign-off) |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (survivors read in review rows M1 to M4) | S5 (sign-off) |
+| Coverage | 90% of lines and branches | 99.3% of lines, 97.8% of branches | S10 (sign-off) |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (survivors read in review rows M1 to M4) | S10 (sign-off) |
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
@@ -206,8 +188,11 @@ with 4 (run R2), and run S5's whole route at 37.5 GB with 8. Run S9 routed with 
 so 12 threads buy no speed on that pass; the pin is 12 because S9's is the only route of the present flow that
 reached 0 violations (S5's, with 8, left 311 after 15 passes). S9's stages took 32 minutes (placement), 17 (tree), 39 (global
 route), 2 hours 19 minutes (detailed route), 2 (fill and checks), 5 (metal-free ECO), 3 (final database), under 1
-(GDS) and 8 (the LEF, the three Liberty views and the func SDC; the shift SDC was stopped); S3's sign-off took 71
-minutes and its scripts and views 30.
+(GDS) and 8 (the LEF, the three Liberty views and the func SDC; the shift SDC was stopped). From S9's routed
+database, the run of record S10 took 1 hour 57 minutes: the metal-free ECO, final database, GDS and timing views
+25 minutes, sign-off 80 minutes with the project's scripts beside it, and the hand-off views 12 minutes. A whole
+run from an empty build folder therefore takes about 7 hours, more than a session: it is run from stage databases
+kept under the build link.
 
 ## Layout of the repository
 
