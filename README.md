@@ -6,7 +6,7 @@ common phase from its pilots, equalizes, derotates and slices every tone up to 4
 per-RU, unused-tone and flatness results to the capture DMA. It is one flat ASAP7 block at 941 ps (SS, 0.63 V,
 100 C) with 19 SRAM macros in an L-shaped outline, configured over APB.
 
-![Final layout of run S9: macros dark, standard cells coloured by unit, fill grey, the notch empty at the top right](runs/layout_s9_final.png)
+![Final layout of run S10, the run of record (the same layout as run S9): macros dark, standard cells coloured by unit, fill grey, the notch empty at the top right](runs/layout_s9_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (units, memories, pipeline, floorplan, clocking, power) with
 [doc/interface.rst](doc/interface.rst) (ports, registers, records and the arithmetic of every result). The review
