@@ -54,18 +54,26 @@ export SETUP_REPAIR ?= 1
 # SETUP_REPAIR_GRT=1 repairs setup on global-route parasitics too, GRT_SETUP_MARGIN ps beyond zero
 # (run S2r: 1,558 endpoints from -177.5 to -3.9 ps in 4 minutes). Run S3 repaired with 10 ps, and its
 # routed wires then cost 47 ps or more (-46.9 ps at sign-off, 493 endpoints behind long high-fanout
-# nets), so the margin is 30 ps, beside the slew margin below that takes on those nets' wires.
+# nets), so the margin was 30 ps. On run S9 the worst endpoint's path lost 24.8 ps from the global
+# routes to sign-off (u_chan_est.u_write_queue store_q[261]: +23.2 ps there, -1.6 ps at sign-off),
+# so the margin is now 40 ps, and setup is repaired again after hold (flow/global_route.tcl).
 export SETUP_REPAIR_GRT ?= 1
-export GRT_SETUP_MARGIN ?= 30
+export GRT_SETUP_MARGIN ?= 40
 # Design rules after setup repair at global route aim GRT_SLEW_MARGIN percent under the slew limit
-# (run S3's routed slews ran up to 25% over the global route's estimate)
-export GRT_SLEW_MARGIN ?= 20
+# (run S3's routed slews ran up to 25% over the global route's estimate, run S9's up to 48% on
+# 100 um nets behind INVx1 drivers)
+export GRT_SLEW_MARGIN ?= 40
 # Hold target above zero, in ps, at both corners
 export HOLD_MARGIN ?= 10
 # More hold uncertainty, in ps, at the SRAM clock pins and at the registers on port paths while the
 # global-route stage repairs hold (flow/global_route.tcl says why)
 export HOLD_EXTRA_SRAM ?= 10
 export HOLD_EXTRA_PORT ?= 30
+# Clock leaves whose register or SRAM clock pins read over GRT_LEAF_SLEW ps at the slow corner on the
+# global routes have their buffer moved or split there (flow/clock_leaves.tcl), and over ECO_LEAF_SLEW
+# ps on the routed parasitics in the routed ECO
+export GRT_LEAF_SLEW ?= 55
+export ECO_LEAF_SLEW ?= 55
 
 # Detailed routing in segments
 # The first segment routes passes 0 to DR_FIRST_END (counted from 0) from the global routes and stops
@@ -109,10 +117,10 @@ $(eval $(call stamp,scan,$(FLOW_COMMON) flow/scan.tcl,))
 $(eval $(call stamp,global_place,$(CONSTRAINTS) $(FLOW_COMMON) flow/global_place.tcl flow/stitch.tcl,GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN)))
 $(eval $(call stamp,place,$(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl,))
 $(eval $(call stamp,cts,$(CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl flow/clock_trunk.tcl,SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN)))
-$(eval $(call stamp,global_route,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/global_route.tcl,SETUP_REPAIR=$(SETUP_REPAIR) SETUP_REPAIR_GRT=$(SETUP_REPAIR_GRT) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_EXTRA_SRAM=$(HOLD_EXTRA_SRAM) HOLD_EXTRA_PORT=$(HOLD_EXTRA_PORT)))
+$(eval $(call stamp,global_route,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/clock_leaves.tcl flow/global_route.tcl,SETUP_REPAIR=$(SETUP_REPAIR) SETUP_REPAIR_GRT=$(SETUP_REPAIR_GRT) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_EXTRA_SRAM=$(HOLD_EXTRA_SRAM) HOLD_EXTRA_PORT=$(HOLD_EXTRA_PORT) GRT_LEAF_SLEW=$(GRT_LEAF_SLEW)))
 $(eval $(call stamp,route,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/route.tcl,DR_FIRST_END=$(DR_FIRST_END) NUM_THREADS=$(NUM_THREADS)))
 $(eval $(call stamp,route_more,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/route.tcl flow/route_segments.sh flow/route_finish.tcl,DR_MORE_PASSES=$(DR_MORE_PASSES) DR_SEGMENTS=$(DR_SEGMENTS) NUM_THREADS=$(NUM_THREADS)))
-$(eval $(call stamp,eco,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/extract_route.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl,ECO=$(ECO) SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN) ECO_DR_END=$(ECO_DR_END) ECO_DR_THREADS=$(ECO_DR_THREADS) NUM_THREADS=$(NUM_THREADS) ECO_VT=$(ECO_VT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ECO_ROUNDS=$(ECO_ROUNDS) ECO_LEAF_SLEW=$(ECO_LEAF_SLEW) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)))
+$(eval $(call stamp,eco,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/extract_route.tcl flow/clock_leaves.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl,ECO=$(ECO) SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN) ECO_DR_END=$(ECO_DR_END) ECO_DR_THREADS=$(ECO_DR_THREADS) NUM_THREADS=$(NUM_THREADS) ECO_VT=$(ECO_VT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ECO_ROUNDS=$(ECO_ROUNDS) ECO_LEAF_SLEW=$(ECO_LEAF_SLEW) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)))
 $(eval $(call stamp,final,$(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl,))
 
 synth: $(BUILD_DIR)/synth.v

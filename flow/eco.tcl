@@ -44,111 +44,11 @@ foreach inst [$block getInsts] {
 source flow/routing_layers.tcl
 global_route -start_incremental
 
-# Clock leaves with too much slew
-# Sign-off holds every register and SRAM clock pin to 60 ps of slew at the typical corner. On run
-# S9's routed layout the leaf clknet_3_1__leaf_tap_22 read 72.5 ps there at all 12 of its flops: its
-# BUFx16f stood 21 to 27 um west of every one of them, so each edge crossed that gap first. The tree
-# stage had measured that leaf under its 55 ps on placement wires. Here a leaf whose register or SRAM
-# clock pins read more than ECO_LEAF_SLEW ps at the slow corner on the routed parasitics (S9's pins
-# read 1 to 3 ps more there than at the typical corner) has its buffer moved to the centre of its
-# pins when it stands more than 5 um from there, or else gets a twin beside the far half of its
-# pins, fed from the same net. The placer below legalizes both, and their nets are routed again
+# Clock leaves with too much slew (flow/clock_leaves.tcl says why), at ECO_LEAF_SLEW ps on the routed
+# parasitics. The placer below legalizes the moved and new buffers, and their nets are routed again
 # with the other edits.
-set leaf_limit [setting ECO_LEAF_SLEW 55]
-set eco_scene [list [sta::find_scene slow]]
-proc pin_slew {pin} {
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $::eco_scene max 0 3])}]
-    }
-  }
-  return $worst
-}
-set dbu [$block getDbUnitsPerMicron]
-set slow_leaves [dict create]
-foreach pin [all_registers -clock_pins] {
-  set slew [pin_slew $pin]
-  if {$slew <= $leaf_limit} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    # A gate hangs on the trunk, where a move would shift every flop below it
-    puts "eco: warning: clock gate pin [get_full_name $pin] reads [format %.1f $slew] ps, left as it is"
-    continue
-  }
-  set net [$iterm getNet]
-  set driver [[$net getFirstOutput] getInst]
-  if {![string match BUF* [[$driver getMaster] getName]]} {
-    puts "eco: warning: [get_full_name $pin] reads [format %.1f $slew] ps behind [$driver getName], which is no buffer"
-    continue
-  }
-  if {![dict exists $slow_leaves [$net getName]] || [dict get $slow_leaves [$net getName]] < $slew} {
-    dict set slow_leaves [$net getName] $slew
-  }
-}
-proc sink_centre {sinks} {
-  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / [llength $sinks]}]
-  return [list $x $y]
-}
-proc place_centre {cell sinks} {
-  lassign [sink_centre $sinks] x y
-  $cell setLocation [um [expr {$x - [[$cell getMaster] getWidth] / 2.0 / $::dbu}]] [um $y]
-  $cell setPlacementStatus PLACED
-}
-proc new_name {kind base} {
-  set name $base
-  set count 2
-  while {[$::block find$kind $name] ne "NULL"} {
-    set name ${base}_$count
-    incr count
-  }
-  return $name
-}
-dict for {name slew} $slow_leaves {
-  set net [$block findNet $name]
-  set driver [[$net getFirstOutput] getInst]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
-  lassign [sink_centre $sinks] cx cy
-  set box [$driver getBBox]
-  set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
-  if {$distance > 5.0} {
-    place_centre $driver $sinks
-    puts [format "eco: leaf %s (%.1f ps, %d pins): %s moved %.1f um to the centre of its pins" $name $slew [llength $sinks] [$driver getName] $distance]
-    continue
-  }
-  if {[llength $sinks] < 4} {
-    puts [format "eco: warning: leaf %s (%.1f ps) has %d pins and its buffer at their centre already" $name $slew [llength $sinks]]
-    continue
-  }
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -real -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  set near [lrange $sorted 0 $half-1]
-  set far [lrange $sorted $half end]
-  set twin [odb::dbInst_create $block [$driver getMaster] [new_name Inst [$driver getName]_twin]]
-  set output [odb::dbNet_create $block [new_name Net ${name}_twin]]
-  $output setSigType CLOCK
-  [$twin findITerm A] connect [[$driver findITerm A] getNet]
-  [$twin findITerm Y] connect $output
-  foreach sink $far {
-    [lindex $sink 0] disconnect
-    [lindex $sink 0] connect $output
-  }
-  place_centre $driver $near
-  place_centre $twin $far
-  puts [format "eco: leaf %s (%.1f ps, %d pins) split in two, the twin %s takes %d" $name $slew [llength $sinks] [$twin getName] [llength $far]]
-}
-puts "eco: [dict size $slow_leaves] clock leaves over $leaf_limit ps at the slow corner"
+source flow/clock_leaves.tcl
+fix_slow_leaves [setting ECO_LEAF_SLEW 55] eco
 
 repair_design
 if {[setting SETUP_REPAIR 1]} {

@@ -38,6 +38,18 @@ set_dont_use $repair_dont_use
 estimate_parasitics -global_routing
 report_stage global_route
 
+# Clock leaves with too much slew on the global routes (flow/clock_leaves.tcl), at GRT_LEAF_SLEW ps
+# at the slow corner. The tree stage measures its leaves on placement wires, where run S9's leaf
+# clknet_3_1__leaf_tap_22 read under its 55 ps; on S9's global routes its 12 flops read 71.0 to
+# 75.3 ps at the slow corner (72.5 ps at the typical corner once routed, against sign-off's 60).
+# The moved and new buffers are legalized before the repairs below, and their nets routed again.
+source flow/clock_leaves.tcl
+global_route -start_incremental
+set leaf_moves [fix_slow_leaves [setting GRT_LEAF_SLEW 55] global_route]
+legalize_leaf_moves $leaf_moves
+global_route -end_incremental -congestion_report_file $build_dir/congestion_leaves.rpt
+estimate_parasitics -global_routing
+
 # Repair on global-route parasitics
 # The placement estimate misses the detours of the routed wires, so design rules and hold are
 # repaired again, and setup where SETUP_REPAIR allows. The cells that repair adds or moves are
@@ -54,7 +66,7 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_desi
 # keeps a little in hand for the detailed routes' own detours.
 estimate_parasitics -global_routing
 if {[setting SETUP_REPAIR 1] && [setting SETUP_REPAIR_GRT 1]} {
-  repair_timing -setup -repair_tns 100 -setup_margin [setting GRT_SETUP_MARGIN 30]
+  repair_timing -setup -repair_tns 100 -setup_margin [setting GRT_SETUP_MARGIN 40]
 }
 # Setup repair removes buffers that repair_design placed and resizes drivers, and pays no heed to the
 # slew limit. On run S3 this stage's database held 29 pins over the 320 ps limit on its own global-route
@@ -62,8 +74,11 @@ if {[setting SETUP_REPAIR 1] && [setting SETUP_REPAIR_GRT 1]} {
 # sign-off then read 237 pins over at SS. Design rules are repaired again after setup, before hold;
 # on S3's tree that left no pin over the limit on global-route parasitics (run G8). The routed wires
 # added up to 25% to the same pins' slew (S3: _175019_/A 330 ps here, 407 ps at sign-off), so this
-# repair aims GRT_SLEW_MARGIN percent under the limit.
-repair_design -slew_margin [setting GRT_SLEW_MARGIN 20]
+# repair aims GRT_SLEW_MARGIN percent under the limit. On run S9, with 20%, all 18 pins that sign-off
+# read over the limit at SS (up to 377.3 ps) sat behind INVx1 and AO21x1 drivers on nets of 97 to
+# 111 um (cb_ram_rdata[16], [0], [103], [108], [120], _091895_, run_key[12]), and read 231 to 256 ps
+# on the global routes: the routed wires added up to 48%. The margin is therefore 40%.
+repair_design -slew_margin [setting GRT_SLEW_MARGIN 40]
 
 # Hold where the routed wires moved it most
 # Repaired here to +10 ps, run S3 read -7.3 ps (SS) and -5.0 ps (FF) at sign-off from scan_in[14]
@@ -110,6 +125,22 @@ legalize_around_tree
 global_route -end_incremental -congestion_report_file $build_dir/congestion_timing.rpt
 
 estimate_parasitics -global_routing
+
+# Setup, design rules and hold once more
+# On run S9 setup repair here reached +29.5 ps, and the design-rule and hold buffers after it, with
+# their legalization, took the worst slack back to -1.1 ps on the same parasitics. Sign-off then read
+# -1.6 ps at u_chan_est.u_write_queue.count_q[0] to store_q[261], a path of long buffered wires that
+# read +23.2 ps on S9's global routes. Setup is repaired again here without removing buffers, so that
+# the hold buffers stay; then design rules, then hold, which keeps the setup slack that it finds.
+if {[setting SETUP_REPAIR 1] && [setting SETUP_REPAIR_GRT 1]} {
+  repair_timing -setup -repair_tns 100 -setup_margin [setting GRT_SETUP_MARGIN 40] -skip_buffer_removal
+  repair_design -slew_margin [setting GRT_SLEW_MARGIN 40]
+  repair_timing -hold -hold_margin [setting HOLD_MARGIN 10]
+  global_route -start_incremental
+  legalize_around_tree
+  global_route -end_incremental -congestion_report_file $build_dir/congestion_final.rpt
+  estimate_parasitics -global_routing
+}
 report_stage repaired_route
 set handle [open $build_dir/repaired_route.rpt a]
 puts $handle "max_slew_violations [sta::max_slew_violation_count]"
