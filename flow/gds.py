@@ -53,5 +53,9 @@ for error in errors:
 if errors:
     sys.exit(1)
 
-merged.write(out_file)
+# GDS headers carry the write time by default, so that two streams of one DEF differed from byte 18
+# on (runs S9 and S10). Without time stamps the same DEF gives the same file.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 print(f"{out_file}: {merged.cells()} cells")
