@@ -119,7 +119,7 @@ $(eval $(call stamp,place,$(CONSTRAINTS) $(FLOW_COMMON) flow/place.tcl,))
 $(eval $(call stamp,cts,$(CONSTRAINTS) $(FLOW_COMMON) flow/cts.tcl flow/clock_trunk.tcl,SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN)))
 $(eval $(call stamp,global_route,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/clock_leaves.tcl flow/global_route.tcl,SETUP_REPAIR=$(SETUP_REPAIR) SETUP_REPAIR_GRT=$(SETUP_REPAIR_GRT) GRT_SETUP_MARGIN=$(GRT_SETUP_MARGIN) GRT_SLEW_MARGIN=$(GRT_SLEW_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_EXTRA_SRAM=$(HOLD_EXTRA_SRAM) HOLD_EXTRA_PORT=$(HOLD_EXTRA_PORT) GRT_LEAF_SLEW=$(GRT_LEAF_SLEW)))
 $(eval $(call stamp,route,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/route.tcl,DR_FIRST_END=$(DR_FIRST_END) NUM_THREADS=$(NUM_THREADS)))
-$(eval $(call stamp,route_more,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/route.tcl flow/route_segments.sh flow/route_finish.tcl,DR_MORE_PASSES=$(DR_MORE_PASSES) DR_SEGMENTS=$(DR_SEGMENTS) NUM_THREADS=$(NUM_THREADS)))
+$(eval $(call stamp,route_more,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/route.tcl flow/route_segments.sh flow/route_edit.py flow/route_finish.tcl,DR_MORE_PASSES=$(DR_MORE_PASSES) DR_SEGMENTS=$(DR_SEGMENTS) NUM_THREADS=$(NUM_THREADS)))
 $(eval $(call stamp,eco,$(CONSTRAINTS) $(FLOW_COMMON) flow/routing_layers.tcl flow/extract_route.tcl flow/clock_leaves.tcl flow/eco.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl,ECO=$(ECO) SETUP_REPAIR=$(SETUP_REPAIR) HOLD_MARGIN=$(HOLD_MARGIN) ECO_DR_END=$(ECO_DR_END) ECO_DR_THREADS=$(ECO_DR_THREADS) NUM_THREADS=$(NUM_THREADS) ECO_VT=$(ECO_VT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ECO_ROUNDS=$(ECO_ROUNDS) ECO_LEAF_SLEW=$(ECO_LEAF_SLEW) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)))
 $(eval $(call stamp,final,$(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl,))
 
@@ -264,6 +264,17 @@ $(VIEWS)/$(DESIGN)_ir.rpt: $(BUILD_DIR)/final.odb $(wildcard $(VIEWS_SIGNOFF)/re
 copy-views: $(TIMING_VIEWS)
 	@mkdir -p $(COMMITTED_VIEWS)
 	cp $(TIMING_VIEWS) $(COMMITTED_VIEWS)/
+
+# The rest of the hand-off set, once make views has written it, goes into views/ too, except the GDS, the
+# netlist and the SPEF: the requirements keep GDS, netlists and SPEF out of the repository, so views/
+# gives their SHA-256 in the index, and make gds and make views rebuild them bit for bit.
+COMMITTED_REPORTS := $(addprefix $(VIEWS)/$(DESIGN),.gds.sha256 _scan_chains.txt _tone_pins.rst _clock_tree_func.rpt \
+  _clock_tree_shift.rpt _cell_mix.rpt _ir.rpt) $(VIEWS)/index.rst
+.PHONY: copy-handoff
+copy-handoff: copy-views
+	@for file in $(COMMITTED_REPORTS); do test -f $$file || { echo "$$file is missing: run make views first"; exit 1; }; done
+	cp $(COMMITTED_REPORTS) $(COMMITTED_VIEWS)/
+	rm -f $(COMMITTED_VIEWS)/$(DESIGN).gds.gz $(COMMITTED_VIEWS)/$(DESIGN).v.gz $(COMMITTED_VIEWS)/$(DESIGN).spef.gz
 
 # The project's own layout checks
 # Each runs on the final database with its extracted parasitics by default. CHECK_ODB=.../cts.odb
