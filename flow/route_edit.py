@@ -26,10 +26,14 @@ import odb
 # x 222.48 um. The router took the net down that track (x 222.396 um) from y 135.228 to 145.548 um.
 # The M4 landing pads of the VIA45s at both ends reach x 222.419 um, 61 nm from the keep-out's M4
 # obstruction, and the router counted two Metal Spacing violations there after each of passes 6 to
-# 15. The edit moves the jog onto the M5 track at x 222.012 um, west of the strap, which no other net
-# uses between y 134 and 149 um: M4 then runs west from x 222.060 to 222.012 um at y 145.548 um,
-# M5 down to y 135.228 um, and M4 east again to the net's M3 via at x 222.273 um. The route grows by
-# 0.58 um of M4 and loses 0.67 um of M4; the M5 length is the same.
+# 15. The edit takes the net's pin wire on M6 192 nm further west, over the SRAM u_ce_ram[0] (whose
+# obstructions end at M4), and drops it on the M5 track at x 221.868 um, which no other net uses
+# between y 134.9 and 148.3 um, straight to the net's own M4 wire at y 135.180 um, 2.7 um below the
+# SRAM's bottom edge. Everything east of that track goes: the M4 and M5 jogs, the M2 and M3 detour
+# and their vias. A first edit (0ac9a31), with the jog on the M5 track at x 222.012 um, left the
+# router's two violations but made three that sign-off's routing check found on run S12: its VIA45
+# pads lay 25 nm from the SRAM's M4 obstruction and 48 nm apart, and one met a pad of the net's own
+# VIA34 corner to corner. The neighbour check below now counts cell and macro shapes and cut layers.
 EDITS = [
     {
         "net": "tone_data[30]",
@@ -58,35 +62,27 @@ EDITS = [
             ("M2", 219969, 134613, ("rect", -23, -9, 0, 9)),
         ],
         "new": [
-            ("M6", 222060, 148048, ("to", 222288, 148048, 0)),
-            ("M4", 222012, 145548, ("to", 222060, 145548)),
-            ("M5", 222060, 145548, ("to", 222060, 148048)),
-            ("M4", 219969, 135180, ("to", 221949, 135180)),
-            ("M3", 221949, 135180, ("to", 221949, 135189)),
-            ("M2", 221949, 135189, ("to", 222273, 135189)),
-            ("M3", 222273, 135189, ("to", 222273, 135228)),
-            ("M4", 222012, 135228, ("to", 222273, 135228)),
+            ("M6", 221868, 148048, ("to", 222288, 148048, 0)),
+            ("M5", 221868, 135180, ("to", 221868, 148048)),
+            ("M4", 219969, 135180, ("to", 221868, 135180)),
             ("M3", 219969, 134613, ("to", 219969, 135180)),
-            ("M5", 222012, 135228, ("to", 222012, 145548)),
-            ("M5", 222060, 148048, ("via", "VIA56")),
+            ("M5", 221868, 148048, ("via", "VIA56")),
             ("M1", 219969, 134613, ("via", "VIA12")),
             ("M2", 219969, 134613, ("via", "VIA23")),
-            ("M4", 222060, 145548, ("via", "VIA45")),
-            ("M4", 222012, 145548, ("via", "VIA45")),
+            ("M4", 221868, 135180, ("via", "VIA45")),
             ("M3", 219969, 135180, ("via", "VIA34")),
-            ("M3", 221949, 135180, ("via", "VIA34")),
-            ("M2", 221949, 135189, ("via", "VIA23")),
-            ("M2", 222273, 135189, ("via", "VIA23")),
-            ("M3", 222273, 135228, ("via", "VIA34")),
-            ("M4", 222012, 135228, ("via", "VIA45")),
             ("M2", 219969, 134613, ("rect", -23, -9, 0, 9)),
         ],
     },
 ]
 
 
-# Clearance of a new shape from an obstruction on its layer, in nm: the router's two violations lay at 61 nm
+# Clearance of a new shape from a block obstruction or a large cell or macro shape (over 1 um2) on its layer,
+# in nm: the router's two violations lay at 61 nm, and S12's at 25 nm
 OBSTRUCTION_CLEARANCE = 100
+# Edge-to-edge clearance of a new cut from any other cut on its layer, in nm: S12's VIA45 pair stood 30 nm
+# apart edge to edge and broke the V4 cut spacing table
+CUT_CLEARANCE = 100
 
 
 def fail(message):
@@ -147,8 +143,7 @@ def shapes(wire, tech):
                 x, y = shape.point.getX(), shape.point.getY()
                 for part in via.getBoxes():
                     layer = part.getTechLayer()
-                    if layer.getType() == "ROUTING":
-                        boxes.append((layer.getName(), x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax()))
+                    boxes.append((layer.getName(), x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax()))
             else:
                 boxes.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     return boxes
@@ -181,6 +176,29 @@ def neighbours(block, tech, net, window):
         for box in shapes(wire, tech):
             if gap(box, window) == 0:
                 found.append((other.getName(), box))
+    for inst in block.getInsts():
+        ibox = inst.getBBox()
+        if gap(("", ibox.xMin(), ibox.yMin(), ibox.xMax(), ibox.yMax()), window) > 0:
+            continue
+        transform = inst.getTransform()
+        master = inst.getMaster()
+        parts = [box for box in master.getObstructions()]
+        for mterm in master.getMTerms():
+            for mpin in mterm.getMPins():
+                parts += [box for box in mpin.getGeometry()]
+        for part in parts:
+            layer = part.getTechLayer()
+            if layer is None:
+                continue
+            # The binding applies a transform to points only, so the box goes corner by corner
+            corners = [odb.Point(part.xMin(), part.yMin()), odb.Point(part.xMax(), part.yMax())]
+            for corner in corners:
+                transform.apply(corner)
+            xs = [corner.getX() for corner in corners]
+            ys = [corner.getY() for corner in corners]
+            box = (layer.getName(), min(xs), min(ys), max(xs), max(ys))
+            if gap(box, window) == 0:
+                found.append((f"inst {inst.getName()}", box))
     for obstruction in block.getObstructions():
         sbox = obstruction.getBBox()
         layer = sbox.getTechLayer()
@@ -258,7 +276,13 @@ def main():
                 if new[0] != box[0]:
                     continue
                 distance = gap(new, box)
-                clearance = OBSTRUCTION_CLEARANCE if owner == "obstruction" else tech.findLayer(box[0]).getSpacing()
+                layer = tech.findLayer(box[0])
+                if owner == "obstruction" or owner.startswith("inst ") and layer.getType() == "ROUTING" and (box[3] - box[1]) * (box[4] - box[2]) > 1e6:
+                    clearance = OBSTRUCTION_CLEARANCE
+                elif layer.getType() == "CUT":
+                    clearance = CUT_CLEARANCE
+                else:
+                    clearance = layer.getSpacing()
                 if distance < clearance:
                     fail(f"{edit['net']}: new {new[0]} shape {new[1:]} lies {distance:.0f} nm from {owner}'s "
                          f"{box[1:]}, under {clearance} nm")
