@@ -686,3 +686,38 @@ record says otherwise; area is standard-cell area.
      - 153,751
      - 23,914
      - s10_make_signoff.rst
+   * - S11
+     - 03cb76f in a clean clone (``make signoff SIGNOFF_RECORD=0``, 12 threads), from run S9's databases through
+       the tree stage, taken over by their content stamps
+     - Global route 2,544 s with the leaf move (``clknet_3_1__leaf_tap_22``, 75.3 ps at SS, buffer moved 28.3 um),
+       the 40% slew margin and the second setup repair after hold: +14.8 ps at SS, hold +9.8 ps at FF, clock pin
+       slew 36.5 ps at worst, 0 overflow. Detailed route 6,986 s, 38,911 MB at peak: 40,987 violations after pass
+       0, 4,541, 2,702, 77, 8, 5, then 2 after passes 6 to 15 (M4 spacing of ``tone_data[30]``'s VIA45 pads to the
+       notch keep-out). Metal-free ECO with nothing to do (+5.6 ps, hold +3.9 ps on OpenROAD's extraction). Sign-off
+       stopped at 25 minutes: slack, clocks and electrical failed only because their pending rows found nothing
+       left; rebuilt failed on S10's committed views; routing, drc, rtl, gatesim and mutants gave no verdict
+     - +5.6 (OpenROAD's extraction); slack passed at sign-off
+     - 0.0
+     - +3.9 (FF)
+     - 0
+     - 2 (router)
+     - 154,058
+     - 23,957
+     - s11_make_signoff.rst
+   * - S12
+     - 0ac9a31 (``make timing-views``) and then 0add758 (``make signoff``, 12 threads) in clean clones on one build
+       folder, from run S11's databases through detailed route: the run of record
+     - The first scripted wire edit on ``tone_data[30]`` (34 s), fill, metal-free ECO with no swap, final database,
+       GDS and timing views (committed in 0add758), then sign-off in 53 minutes beside the project's scripts, and
+       the hand-off views. ``SIGNOFF FAIL``: 28 checks pass, routing fails on 3 violations that the edit made
+       (25 nm from the SRAM ``u_ce_ram[0]``'s M4 obstruction, a V4 cut pair 48 nm apart, a corner). Setup +5.6 ps,
+       hold +3.9 ps at FF, clock pin slew 33.3 ps at TT, slew 238.8 ps at worst, power 165.0 mW, IR drop 2.82% on
+       VDD. Every project script passes
+     - +5.6 (sign-off)
+     - 0.0
+     - +3.9 (sign-off, FF)
+     - 0
+     - 3 (sign-off's routing check); drc 0
+     - 154,058
+     - 23,957
+     - s12_make_signoff.rst

@@ -6,7 +6,7 @@ common phase from its pilots, equalizes, derotates and slices every tone up to 4
 per-RU, unused-tone and flatness results to the capture DMA. It is one flat ASAP7 block at 941 ps (SS, 0.63 V,
 100 C) with 19 SRAM macros in an L-shaped outline, configured over APB.
 
-![Final layout of run S10, the run of record (the same layout as run S9): macros dark, standard cells coloured by unit, fill grey, the notch empty at the top right](runs/layout_s9_final.png)
+![Final layout of run S12, the run of record: macros dark, standard cells coloured by unit, fill grey, the notch empty at the top right](runs/layout_s12_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (units, memories, pipeline, floorplan, clocking, power) with
 [doc/interface.rst](doc/interface.rst) (ports, registers, records and the arithmetic of every result). The review
@@ -15,66 +15,70 @@ table is [doc/design_review.rst](doc/design_review.rst), and the integration not
 
 ## Status
 
-The design is not signed off: only a `make signoff` that ends SIGNOFF PASS is, and release 1.0 waits for one,
-since sign-off's release bars hold nothing open. The run of record is S10
-([runs/s10_make_signoff.rst](runs/s10_make_signoff.rst)): `make signoff` of commit 0416bb4 in a clean clone, at
-the pinned 12 threads, from run S9's databases through detailed route, which it took over by their content stamps
-([runs/s9_make_signoff.rst](runs/s9_make_signoff.rst) has those stages). The figures of this README come from
-S10 unless another run is named. S10's verdict: `SIGNOFF OPEN evm_slice (not signed off): 26 passed; open: slack, clocks, electrical; not
-applicable: frozen, antenna, levels, faults, record`. Each open check failed only on items that its row in
-signoff/pending lists, and the project's own scripts and the hand-off views all passed
-(build/evm_slice/signoff_verdicts.txt). An OPEN verdict exits 0, so `make signoff` did too; only the verdict line
-says whether the design is signed off.
+The design is not signed off: only a `make signoff` that ends SIGNOFF PASS is, and release 1.0 waits for one. The
+run of record is S12 ([runs/s12_make_signoff.rst](runs/s12_make_signoff.rst)): `make signoff` of commit 0add758
+in a clean clone, at the pinned 12 threads, on the layout of run S11 ([runs/s11_make_signoff.rst](runs/s11_make_signoff.rst),
+global and detailed route of 03cb76f from run S9's tree) with a scripted wire edit after the router. The figures of
+this README come from S12 unless another run is named. S12's verdict: `SIGNOFF FAIL evm_slice (not signed off): 28
+passed; failed: routing; not applicable: frozen, antenna, levels, faults, record`. The project's own scripts and
+the hand-off views all passed (build/evm_slice/signoff_verdicts.txt).
 
-What is closed, on S10 unless named:
+What is closed, on S12 unless named:
 
-- Function: bench (16 of 16), coverage, equivalence, gate-level simulation of the final netlist, the rtl check and
-  mutants pass; review rows W1, W4 to W7 and S4 to S6 have bench cases that pass; W8 is fixed on a scratch
-  LANES = 2 copy. The project's scan shift simulation and four-state run pass.
-- Layout: size, structure, placement, macros, grid, routing, drc, lvs, corners, parasitics, sdc, constrained,
-  exceptions and crossings pass. The detailed router reached 0 violations after pass 6 and fits the machine
-  (39.9 GB at peak with 12 threads, S9).
-- Timing: hold passes at every corner in both modes; setup passes at TT and FF and at every port.
-- Clocks: every port register lies within 47.05 ps of the mean arrival (12.8 ps at worst at SS). The project's
-  clock-tree report: skew 72.9 ps and insertion 318.4 ps at SS against 80 and 350, per macro group, in both modes.
-  The project's clock slew check (the SDC's 90 ps): 74.6 ps at worst.
-- Power: 164.9 mW on the workload at TT (macros 114.3 mW, clock 29.3 mW); static IR drop 2.80% (19.6 mV) on VDD
-  and 2.31% on VSS, against 3%.
-- Cell mix: hold buffers 1.86% of cell area, SLVT 4.91% of cells.
+- Timing: setup +5.6 ps at SS, hold +3.9 ps at FF, both modes, every corner (S10: -1.6 ps at 4 endpoints). The
+  global-route stage now repairs setup to 40 ps and again after hold (03cb76f).
+- Clocks: sign-off's clock pin slew 33.3 ps at TT at worst against 60 (S10: 72.5 ps at the 12 flops of one leaf,
+  whose buffer the global-route stage now moves to its flops' centre); port registers within 15.0 ps of the mean
+  arrival at worst, against 47.05. The project's clock-tree report: skew 71.8 ps and insertion 318.5 ps at SS
+  against 80 and 350, per macro group, in both modes.
+- Electrical: no pin over the 320 ps slew limit, 238.8 ps at worst (S10: 18 pins, 377.3 ps, on 100 um nets behind
+  INVx1 drivers; the global-route stage's slew margin is now 40%).
+- Function: bench (16 of 16), coverage (99.3% of lines, 97.8% of branches), equivalence, gate-level simulation of
+  the final netlist (24 of 24), the rtl check (7 of 7) and mutants (26 of 30, 18 of 20 in control) pass; review
+  rows W1, W4 to W7 and S4 to S6 have bench cases that pass; W8 is fixed on a scratch LANES = 2 copy. The
+  project's scan shift simulation (16 chains, 23,576 flops) and four-state run pass.
+- Layout: size, structure, placement, macros, grid, drc (0 violations of the deck), lvs, corners, parasitics, sdc,
+  constrained, exceptions and crossings pass.
+- Power: 165.0 mW on the workload at TT (macros 114.3 mW, clock 29.3 mW); static IR drop 2.82% (19.7 mV) on VDD and
+  2.31% on VSS, against 3%.
+- Cell mix: hold buffers 1.87% of cell area, SLVT 5.43% of cells.
 - Goals: 4,096 cycles per symbol and a die of 98,995 um2.
-- Hand-off: the LEF, Liberty at SS, TT and FF and the SDC of both modes in views/ equal S10's build (sign-off's
-  rebuilt check); S10's hand-off set (GDS, netlist, chain list, clock-tree reports, cell mix, IR report, tone pin
-  table) is in views/ with its index.
+- Hand-off: the LEF, Liberty at SS, TT and FF and the SDC of both modes in views/ equal S12's build (sign-off's
+  rebuilt check); S12's chain list, clock-tree reports, cell mix, IR report, tone pin table and index are in views/.
+  The GDS, the netlist and the SPEF stay out of the repository, as the requirements keep them out; the index gives
+  their SHA-256, and since 15204c5 the GDS carries no write time, so the same final DEF always streams to the same
+  file.
 
-What is open, with its reason (each stands in [signoff/pending](signoff/pending) with the attempts that have not
-closed it):
+What is open, with its reason:
 
-- Slack: setup -1.6 ps at SS in mode func at 4 endpoints of the channel estimator's write queue
-  (`u_chan_est.u_write_queue.count_q[0]` to `store_q[261]`, 4.3 ps in all). Repair at global route with a 30 ps
-  margin left -1.1 ps there; routed wires and the metal-free ECO (213 cells to SLVT) end at -1.6 ps.
-- Electrical: 18 pins over the 320 ps slew limit at SS in both modes, 377.3 ps at worst on `cb_ram_rdata[16]`, an
-  SRAM output; the global-route stage's repair met them on its estimate.
-- Clocks: clock pin slew 72.5 ps at TT against sign-off's 60 ps at the 12 flops of one leaf,
-  `clknet_3_1__leaf_tap_22`, whose BUFx16f stands 21 to 27 um west of all of them. The tree stage judges leaves on
-  placement wires, where this one read under its 55 ps limit; the global-route wires already read 72.8 ps at TT.
-- The routed ECO (`make eco ECO=1`) closes all three on OpenROAD's figures before it routes (runs E3 to E5: the
-  leaf's buffer moved 28.3 um, 7 slew nets buffered, setup +6.8 ps), but its router sweeps the whole die at 30 to
-  40 minutes a pass and met about 2,000 violations after its first pass, so it does not converge within a session
-  and is off by default. The next step is to make these repairs at global route, before the one detailed route.
-- Release 1.0 and its reproduction run: not tagged, since S10 is not signed off.
+- Routing, on S12: 3 violations, all on `tone_data[30]`, made by the first scripted wire edit (0ac9a31). S11's router
+  had left 2 M4 spacing violations on that net after pass 15: its only path down the last M5 track before the
+  notch put VIA45 pads 61 nm from the notch keep-out. The edit moved that jog one track group west, where its pads
+  stood 25 nm from the SRAM `u_ce_ram[0]`'s M4 obstruction and its two VIA45 cuts 48 nm apart, which the edit's own
+  check did not count. 14204ed redraws the edit over the SRAM, and the check now counts cell and macro shapes and
+  cut layers. Run S13 (sign-off's routing and drc checks alone on that layout, see runs/runs.rst) judges it; a
+  full `make signoff` of the redrawn layout, with its timing views committed first, is the next run of record.
+  signoff/pending holds no row for it, since S12's layout is already replaced.
+- Release 1.0 and its reproduction run: not tagged, since S12 is not signed off.
 
 Weaknesses found and listed, not fixed:
 
-- The bench's 12 runs took 54 s in S10's sign-off (beside its other checks) and 40 to 42 s under load before, over
-  the project's 40 s target for them; sign-off notes it.
+- The bench's 12 runs took 41 s in S12's sign-off, over the project's 40 s target; sign-off notes that this slows
+  gatesim and mutants. The case `saturate` alone takes about 21 s: its 512 data symbols of 4,096 cycles are what
+  it takes to carry the per-tone sums past 32 bits.
 - Sign-off's rtl check passes, but not as a full proof: 103 of its 74,200 compare points (`u_accum.ru_entry_q[36]`
   and others) rest on 20,000 random cycles, it compares with scan_en at 0 only, and it leaves the 16 scan outputs
   out (the project's scan shift simulation covers the chains).
-- The GDS carries its write time in its header: S10's GDS differs from S9's from byte 18 on, while their DEFs are
-  equal byte for byte, so the GDS's SHA-256 changes with every run.
 - The clock pins of the tone lane's row gates (`g_pair.u_tone_lane.g_row_gate[*].u_side_gate.u_icg/CLK`, on trunk
-  nets 101 and 102) read up to 71.0 ps at TT on S9's layout. Sign-off's clock pin slew counts register and SRAM
+  nets 101 and 102) read up to 71.6 ps at TT on S12's layout. Sign-off's clock pin slew counts register and SRAM
   clock pins (23,576), not clock gates, and the project's clock slew check holds the SDC's 90 ps; neither flags them.
+- The wire edit is drawn for one routing. flow/route_edit.py applies it only where the router's report names
+  `tone_data[30]` and only to the exact route it was drawn for, and stops otherwise, so a run whose router routes
+  that net differently and still fails there needs a new edit. The cause, a single M5 track between the supply
+  strap at x 222.18 to 222.30 um and the notch keep-out, is in the power grid, which is frozen with the floorplan.
+  The router does not check the edit: the edit's own clearance check and sign-off's routing and drc checks do.
+- The tree stage (flow/cts.tcl) keeps its own leaf split on placement wires beside the shared move or split of
+  flow/clock_leaves.tcl at global route; the two are not merged, since that would rerun every stage from the tree.
 - Placement may differ between machines: S6 read 0.0 ps after placement and S7, from the same synthesis on a
   replaced machine, -45.9 ps. Whether the stage's other inputs were equal was not checked and the cause was not
   isolated, so a run of record is reproduced from its stage databases or on one machine.
@@ -105,35 +109,35 @@ Makefile), and so are the bump feed points derived from it (signoff/evm_slice.po
 
 ## Targets and measured results
 
-Each figure names its run; the runs' records are in [runs/](runs/runs.rst). S10 is the run of record (`make
-signoff` of 0416bb4, whose final layout is S9's; "sign-off" marks figures of its sign-off report), S9 made its
-stages through detailed route, S6 placed the current RTL on an earlier machine, and P6 placed the frozen RTL.
+Each figure names its run; the runs' records are in [runs/](runs/runs.rst). S12 is the run of record (`make
+signoff` of 0add758; "sign-off" marks figures of its sign-off report), S11 made its global and detailed route, S9
+its stages through the tree, S6 placed the current RTL on an earlier machine, and P6 placed the frozen RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock after placement, slow corner | 941 ps, within 47 ps | -38.2 ps on the current RTL (ideal clocks, 59 endpoints after repair); -0.9 ps at the freeze | S9, P6 |
-| Core clock, slow corner | slack >= 0 | -1.6 ps on the routed layout in mode func (4 endpoints, CE write queue); open | S10 (sign-off) |
-| Hold, every corner | slack >= 0 | met at every corner in both modes; +2.8 ps at FF | S10 (sign-off) |
-| Throughput (`symbol_cycles`) | 4,096 cycles per symbol with LANES = 1 | 4,096 | S10 (sign-off goals, bench `+test=workload`) |
-| Die area (`die_area_um2`) | 98,995 um2 | 98,994.7 um2 (H 222.48 um, W 444.96 um) | S10 (sign-off goals) |
+| Core clock, slow corner | slack >= 0 | +5.6 ps on the routed layout in mode func; +346.8 ps in mode shift | S12 (sign-off) |
+| Hold, every corner | slack >= 0 | met at every corner in both modes; +3.9 ps at FF | S12 (sign-off) |
+| Throughput (`symbol_cycles`) | 4,096 cycles per symbol with LANES = 1 | 4,096 | S12 (sign-off goals, bench `+test=workload`) |
+| Die area (`die_area_um2`) | 98,995 um2 | 98,994.7 um2 (H 222.48 um, W 444.96 um) | S12 (sign-off goals) |
 | Latency, last beat to first sliced tone at the ports | 40 cycles | 29 to 40 in the bench's five latency cases with LANES = 1; 40 in case latency_full (one RU over every tone closing in the last beat, the map with no margin), which read 42 on the RTL before the last W4 fix (review row W4) | bench `+test=latency` |
 | Standard cells at synthesis | 100,000 planned, 150,000 at most | 133,441 | S6, S9 |
 | Utilization over the L | 54% at floorplan | 53.97% at the freeze, 55.17% now on the frozen outline | P6, S6 |
-| Tone pins from the notch's inner corner | about 40 um | 37.8 um farthest; S10's table (views/evm_slice_tone_pins.rst) equals S3's and S9's pin for pin | S10 (views) |
-| Scan chains | 16, 0 to 14 on `clk`, 15 on `apb_clk` | 16, one clock each, 1,551 to 1,567 flops on `clk` and 88 on `apb_clk`; all 16 shift correctly in simulation of the final netlist | S10 (`make scan-shift`) |
-| Core skew, flops and SRAM clock pins | 80 ps | 72.9 ps at SS, 51.4 at TT, 46.3 at FF on the extracted final layout, in both modes | S10 |
-| Insertion delay | 350 ps | 318.4 ps at SS, 248.3 at TT, 217.6 at FF on the extracted final layout, in both modes | S10 |
-| Clock pin slew | 90 ps (SDC), 60 ps at TT (sign-off) | 74.6 ps at SS at worst (the project's check against the SDC passes in both modes); sign-off: 72.5 ps at TT on 12 flops of one leaf against 60 ps; open | S10, S10 (sign-off) |
-| Port registers from the mean clock arrival | 47.05 ps | 12.8 ps at worst at SS; none over | S10 (sign-off) |
-| Electrical (slew, capacitance) | 320 ps, 23.04 fF | 18 pins over 320 ps at SS, 377.3 ps at worst; capacitance within; open | S10 (sign-off) |
-| Hold buffers | under 10% of cell area | 1.86% of the final layout's cell area (6,094 cells, 444.3 um2) | S10 |
-| SLVT share | at most 25% of cells | 4.91% of the final layout's cells (7,552) | S10 |
-| Static IR drop | 3% per rail | VDD 2.80% (19.6 mV), VSS 2.31% (16.2 mV) at 164.9 mW on the workload at TT | S10 (sign-off) |
-| Global route overflow | 0 | 0 | S9 |
-| Detailed route violations | 0 | 0 after pass 6 (40,710 after pass 0); sign-off's routing check passes | S9, S10 (sign-off) |
-| Detailed router's peak memory | 42 GB (47 GB less 5 GB) | 39.9 GB with 12 threads | S9 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 97.8% of branches | S10 (sign-off) |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (survivors read in review rows M1 to M4) | S10 (sign-off) |
+| Tone pins from the notch's inner corner | about 40 um | 37.8 um farthest; S12's table (views/evm_slice_tone_pins.rst) equals S3's, S9's and S10's pin for pin | S12 (views) |
+| Scan chains | 16, 0 to 14 on `clk`, 15 on `apb_clk` | 16, one clock each, 1,551 to 1,567 flops on `clk` and 88 on `apb_clk`; all 16 shift correctly in simulation of the final netlist | S12 (`make scan-shift`) |
+| Core skew, flops and SRAM clock pins | 80 ps | 71.8 ps at SS, 50.5 at TT, 43.1 at FF on the extracted final layout, in both modes | S12 |
+| Insertion delay | 350 ps | 318.5 ps at SS, 248.3 at TT, 215.4 at FF on the extracted final layout, in both modes | S12 |
+| Clock pin slew | 90 ps (SDC), 60 ps at TT (sign-off) | sign-off: 33.3 ps at TT at worst over the 23,576 register and SRAM clock pins; the project's check against the SDC: 72.9 ps at SS at worst, at a row gate of the tone lane | S12 (sign-off), S12 |
+| Port registers from the mean clock arrival | 47.05 ps | 15.0 ps at worst at SS; none over | S12 (sign-off) |
+| Electrical (slew, capacitance) | 320 ps, 23.04 fF | 238.8 ps and 14.05 fF at worst at SS; none over | S12 (sign-off) |
+| Hold buffers | under 10% of cell area | 1.87% of the final layout's cell area (6,138 cells, 447.5 um2) | S12 |
+| SLVT share | at most 25% of cells | 5.43% of the final layout's cells (8,359) | S12 |
+| Static IR drop | 3% per rail | VDD 2.82% (19.7 mV), VSS 2.31% (16.2 mV) at 165.0 mW on the workload at TT | S12 (sign-off) |
+| Global route overflow | 0 | 0 | S11 |
+| Detailed route violations | 0 | the router: 2 after pass 15 (40,987 after pass 0), both on `tone_data[30]` at the notch keep-out; sign-off's routing check on S12, after the first scripted edit: 3, open | S11, S12 (sign-off) |
+| Detailed router's peak memory | 42 GB (47 GB less 5 GB) | 38.9 GB with 12 threads | S11 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 97.8% of branches | S12 (sign-off) |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (survivors read in review rows M1 to M4) | S12 (sign-off) |
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
@@ -158,7 +162,13 @@ the floorplan and scan targets. Outside CI, `make place`, `make cts`, `make grt`
 again only when the content of its inputs or settings changes (a stamp file per stage), so a build folder kept
 under a link serves a new checkout. `make route` routes passes 0 to `DR_FIRST_END` (15) from the global routes and
 stops early once no violation is left; continuation segments that keep the wires (`DR_SEGMENTS`, `DR_MORE_PASSES`)
-are scripted but off, because they do not fit the machine on this block. `make eco` swaps cells between their
+are scripted but off, because they do not fit the machine on this block. After the router, flow/route_edit.py
+applies the scripted wire edits that it lists, each only where the router's report names its net and only to the
+route it was drawn for, and checks each new shape against the other nets, the straps, the cells' and macros'
+shapes and the obstructions; route.rpt gives the router's count and the violations left on nets that no edit
+redrew. The global-route stage moves or splits clock leaves whose flops read over 55 ps of slew at SS
+(flow/clock_leaves.tcl), repairs design rules with a 40% slew margin and setup to 40 ps, and repairs setup, design
+rules and hold once more after hold. `make eco` swaps cells between their
 LVT and SLVT twins on the extracted routed database (flow/eco_vt.tcl), which changes no metal shape: LVT to SLVT on
 paths under +5 ps of setup slack at SS, undone where hold then misses, SLVT to LVT on hold misses where setup keeps
 20 ps. A second session (flow/eco_vt_apply.tcl) applies the swaps to the routed database, because extraction drops
@@ -173,7 +183,8 @@ under build/evm_slice/views, with an index naming each file, the run and the com
 over 100 MB; `make gds` rebuilds it), the scan-inserted netlist with its chain list, SPEF, the SDC of each mode,
 the LEF abstract, Liberty at SS, TT and FF, the clock-tree reports per macro group, the cell mix, the IR drop per
 rail and the tone pin table. `make copy-views` copies the LEF, Liberty and SDC into views/, which sign-off's rebuilt
-check holds equal to the build.
+check holds equal to the build, and `make copy-handoff` adds the reports, the GDS's SHA-256 and the index; the GDS,
+netlist and SPEF stay out of the repository.
 
 `make signoff` rebuilds everything to GDS, runs `signoff run signoff/evm_slice.toml --record` (the run's figures go to
 runs/signoff.csv; `SIGNOFF_RECORD=0` leaves it out). Beside it, one after another, run the project's own
@@ -186,11 +197,13 @@ thread count is `NUM_THREADS`, pinned at 12: the router's first pass peaked at 3
 with 4 (run R2), and run S5's whole route at 37.5 GB with 8. Run S9 routed with 12 threads and peaked at 39.9 GB,
 7.2 GB under the machine's 47 with nothing else running. Its first pass took 33.7 minutes, where R2's took 34 with 8,
 so 12 threads buy no speed on that pass; the pin is 12 because S9's is the only route of the present flow that
-reached 0 violations (S5's, with 8, left 311 after 15 passes). S9's stages took 32 minutes (placement), 17 (tree), 39 (global
+reached 0 violations (S5's, with 8, left 311 after 15 passes); S11's route, with 12, peaked at 38.9 GB and took
+1 hour 56 minutes. S9's stages took 32 minutes (placement), 17 (tree), 39 (global
 route), 2 hours 19 minutes (detailed route), 2 (fill and checks), 5 (metal-free ECO), 3 (final database), under 1
 (GDS) and 8 (the LEF, the three Liberty views and the func SDC; the shift SDC was stopped). From S9's routed
 database, the run of record S10 took 1 hour 57 minutes: the metal-free ECO, final database, GDS and timing views
-25 minutes, sign-off 80 minutes with the project's scripts beside it, and the hand-off views 12 minutes. A whole
+25 minutes, sign-off 80 minutes with the project's scripts beside it, and the hand-off views 12 minutes. S11's
+global route took 42 minutes, and the run of record S12's sign-off 53 minutes. A whole
 run from an empty build folder therefore takes about 7 hours, more than a session: it is run from stage databases
 kept under the build link.
 
