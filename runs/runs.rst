@@ -721,3 +721,17 @@ record says otherwise; area is standard-cell area.
      - 154,058
      - 23,957
      - s12_make_signoff.rst
+   * - S13
+     - 14204ed in a clean clone (``make final gds``, ``make timing-views``) from run S11's databases through detailed
+       route; sign-off's routing, drc, lvs, slack and electrical checks alone (``--only``)
+     - The redrawn wire edit on ``tone_data[30]`` (down the M5 track at x 221.868 um over the SRAM): 9 new shapes,
+       closest 24 nm to another net. Sign-off: routing 0 violations, 0 opens, 0 shorts; drc 0; lvs, slack and
+       electrical pass. Its Liberty views replace S12's in views/
+     - +5.6 (sign-off)
+     - 0.0
+     - +3.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off's routing and drc)
+     - 154,058
+     - 23,957
+     - s13_layout_checks.rst

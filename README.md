@@ -43,8 +43,10 @@ What is closed, on S12 unless named:
   2.31% on VSS, against 3%.
 - Cell mix: hold buffers 1.87% of cell area, SLVT 5.43% of cells.
 - Goals: 4,096 cycles per symbol and a die of 98,995 um2.
-- Hand-off: the LEF, Liberty at SS, TT and FF and the SDC of both modes in views/ equal S12's build (sign-off's
+- Hand-off: the LEF, Liberty at SS, TT and FF and the SDC of both modes that S12 built equalled views/ (sign-off's
   rebuilt check); S12's chain list, clock-tree reports, cell mix, IR report, tone pin table and index are in views/.
+  Since S13 the Liberty views in views/ are S13's (the redrawn edit changes the arcs of `tone_data[30]`), ready for
+  the next run of record; the LEF and SDC views are equal for both.
   The GDS, the netlist and the SPEF stay out of the repository, as the requirements keep them out; the index gives
   their SHA-256, and since 15204c5 the GDS carries no write time, so the same final DEF always streams to the same
   file.
@@ -56,9 +58,11 @@ What is open, with its reason:
   notch put VIA45 pads 61 nm from the notch keep-out. The edit moved that jog one track group west, where its pads
   stood 25 nm from the SRAM `u_ce_ram[0]`'s M4 obstruction and its two VIA45 cuts 48 nm apart, which the edit's own
   check did not count. 14204ed redraws the edit over the SRAM, and the check now counts cell and macro shapes and
-  cut layers. Run S13 (sign-off's routing and drc checks alone on that layout, see runs/runs.rst) judges it; a
-  full `make signoff` of the redrawn layout, with its timing views committed first, is the next run of record.
-  signoff/pending holds no row for it, since S12's layout is already replaced.
+  cut layers. On the redrawn layout, run S13 ([runs/s13_layout_checks.rst](runs/s13_layout_checks.rst)) ran
+  sign-off's routing, drc, lvs, slack and electrical checks alone: all pass, with 0 routing violations, 0 opens and
+  0 shorts. That is not a `make signoff`: the check stays open until the next run of record, a `make signoff` of the
+  commit that holds S13's views, judges the whole design. signoff/pending holds no row for it, since a row fails a
+  check that passes.
 - Release 1.0 and its reproduction run: not tagged, since S12 is not signed off.
 
 Weaknesses found and listed, not fixed:
@@ -134,7 +138,7 @@ its stages through the tree, S6 placed the current RTL on an earlier machine, an
 | SLVT share | at most 25% of cells | 5.43% of the final layout's cells (8,359) | S12 |
 | Static IR drop | 3% per rail | VDD 2.82% (19.7 mV), VSS 2.31% (16.2 mV) at 165.0 mW on the workload at TT | S12 (sign-off) |
 | Global route overflow | 0 | 0 | S11 |
-| Detailed route violations | 0 | the router: 2 after pass 15 (40,987 after pass 0), both on `tone_data[30]` at the notch keep-out; sign-off's routing check on S12, after the first scripted edit: 3, open | S11, S12 (sign-off) |
+| Detailed route violations | 0 | the router: 2 after pass 15 (40,987 after pass 0), both on `tone_data[30]` at the notch keep-out; sign-off's routing check on S12, after the first scripted edit: 3, open; on S13, after the redrawn edit: 0 (routing check alone) | S11, S12 (sign-off), S13 (sign-off, --only) |
 | Detailed router's peak memory | 42 GB (47 GB less 5 GB) | 38.9 GB with 12 threads | S11 |
 | Coverage | 90% of lines and branches | 99.3% of lines, 97.8% of branches | S12 (sign-off) |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (survivors read in review rows M1 to M4) | S12 (sign-off) |
