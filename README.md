@@ -205,7 +205,7 @@ reached 0 violations (S5's, with 8, left 311 after 15 passes); S11's route, with
 1 hour 56 minutes. S9's stages took 32 minutes (placement), 17 (tree), 39 (global
 route), 2 hours 19 minutes (detailed route), 2 (fill and checks), 5 (metal-free ECO), 3 (final database), under 1
 (GDS) and 8 (the LEF, the three Liberty views and the func SDC; the shift SDC was stopped). From S9's routed
-database, the run of record S10 took 1 hour 57 minutes: the metal-free ECO, final database, GDS and timing views
+database, the previous run of record S10 took 1 hour 57 minutes: the metal-free ECO, final database, GDS and timing views
 25 minutes, sign-off 80 minutes with the project's scripts beside it, and the hand-off views 12 minutes. S11's
 global route took 42 minutes, and the run of record S12's sign-off 53 minutes. A whole
 run from an empty build folder therefore takes about 7 hours, more than a session: it is run from stage databases
