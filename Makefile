@@ -270,10 +270,13 @@ copy-views: $(TIMING_VIEWS)
 # gives their SHA-256 in the index, and make gds and make views rebuild them bit for bit.
 COMMITTED_REPORTS := $(addprefix $(VIEWS)/$(DESIGN),.gds.sha256 _scan_chains.txt _tone_pins.rst _clock_tree_func.rpt \
   _clock_tree_shift.rpt _cell_mix.rpt _ir.rpt) $(VIEWS)/index.rst
+# It builds nothing and stops on a missing file, so it never reruns a stage in a build folder whose stamps
+# come from another commit.
 .PHONY: copy-handoff
-copy-handoff: copy-views
-	@for file in $(COMMITTED_REPORTS); do test -f $$file || { echo "$$file is missing: run make views first"; exit 1; }; done
-	cp $(COMMITTED_REPORTS) $(COMMITTED_VIEWS)/
+copy-handoff:
+	@for file in $(TIMING_VIEWS) $(COMMITTED_REPORTS); do test -f $$file || { echo "$$file is missing: run make views first"; exit 1; }; done
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(TIMING_VIEWS) $(COMMITTED_REPORTS) $(COMMITTED_VIEWS)/
 	rm -f $(COMMITTED_VIEWS)/$(DESIGN).gds.gz $(COMMITTED_VIEWS)/$(DESIGN).v.gz $(COMMITTED_VIEWS)/$(DESIGN).spef.gz
 
 # The project's own layout checks
