@@ -6,7 +6,8 @@ budgets. Rows R1 to R15 are the faults found there, and rows S1 to S6 come from 
 failing case, its severity, the fix now in the specification (or the reason for none) and the testbench run or flow
 check that covers it. The testbench runs are named by their ``+test`` argument, and a run that fails on the RTL as
 committed is named as failing in its row. Rows W1 to W9 are weaknesses that the reference model, trial synthesis,
-placement, the mutant runs and later probes of the RTL showed. W1 and W4 to W8 are fixed, and the others are open.
+placement, the mutant runs and later probes of the RTL showed. W1 and W4 to W8 are fixed,
+W2 is settled by building one lane, W3 is met on the final layout (run S14), and W9 is open.
 Rows M1 to M4 give the reading for each mutant that no port shows.
 
 .. list-table::
@@ -202,8 +203,9 @@ Rows M1 to M4 give the reading for each mutant that no port shows.
        400 loads.
      - Serious
      - Two rounds of pipelining (split sums with registered carries, FIFO heads in registers, registered inputs
-       between units) took it to -147.9 ps (run P3). Open: the equalizer's and derotator's multiplies, the pilot
-       phasor's reciprocal and the run queue's read still miss by 100 to 150 ps after placement.
+       between units) took it to -147.9 ps (run P3), where the equalizer's and derotator's multiplies, the pilot
+       phasor's reciprocal and the run queue's read still missed by 100 to 150 ps after placement. Met on the final
+       layout since: run S14's sign-off reads +5.6 ps of setup at SS.
      - runs P1 and P3
    * - W4
      - With LANES = 1 the lane stepped one tone per cycle through the unused tones ahead of a symbol's first data

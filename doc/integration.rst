@@ -7,11 +7,9 @@ frame, with the origin at the outline's lower left corner, and holds nothing of 
 gives SIZE as the bounding rectangle and cuts every obstruction back to the L, so the notch is free for the engine.
 The tone input, ``clk`` and ``rst_n`` sit on the notch's two inner edges, next to its inner corner.
 
-These notes are written for the engineer who owns the FFT engine. The figures come from run S12, the run of record
-(``make signoff`` of commit 0add758; runs/s12_make_signoff.rst), unless another run is named. S12
-is not signed off: sign-off's routing check found three spacing violations on the wires of ``tone_data[30]``
-(a tone pin) that a scripted edit after the router had drawn, and a later layout redraws that net's wire near the
-notch, which can move the figures below by a few picoseconds. Every timing, clock and electrical check passed.
+These notes are written for the engineer who owns the FFT engine. The figures come from run S14, the signed-off
+run of record of release 1.0 (``make signoff`` of commit fa86b88; runs/s14_make_signoff.rst), unless another run is
+named.
 
 Tone-input pins
 ---------------
@@ -22,9 +20,9 @@ the way, and each reaches 0.25 um into our side of the edge. West-edge pins are 
 they pass over the northwest macros, and south-edge pins are on M5, or on M7 where an M5 strap takes the track. The
 order is fixed by the floorplan and does not change between runs, but the coordinates can move by a track.
 
-On runs S3, S9, S10 and S12 the farthest tone pin is 37.8 um from the corner. The table below was written by
+On runs S3, S9, S10, S12 and S14 the farthest tone pin is 37.8 um from the corner. The table below was written by
 ``scripts/handoff_tone_pins.tcl`` (``make views`` puts it in the views as ``evm_slice_tone_pins.rst``), and the
-script gave the same file, pin for pin, from the final databases of S3, S9, S10 and S12, the run of record. The script fails if a pin has left the notch's edges or differs from the floorplan's
+script gave the same file, pin for pin, from the final databases of S3, S9, S10, S12 and S14, the run of record. The script fails if a pin has left the notch's edges or differs from the floorplan's
 own list. Order counts outward from the inner corner along each edge, and the last column is the distance of the
 pin's centre from the corner along its edge.
 
@@ -120,10 +118,10 @@ taken midway between early and late arrival, which is the edge that a matched en
 registers. A tone input must therefore settle at our pin at most 330 ps after that mean edge, and must not change
 before it, and ``tone_ready`` leaves us early enough to give the engine 330 ps of the period before the next mean edge. The
 results to the DMA have 470 ps in the same way. In the SDC views every input and output delay names as its
-``-reference_pin`` the register clock pin whose arrival lies nearest that mean over all corners (on S12 within
+``-reference_pin`` the register clock pin whose arrival lies nearest that mean over all corners (on S14 within
 0.1 ps at every corner, ``u_pilot_track.u_product.imag_sum_q[4]``), and the header of each SDC gives the figures.
 
-Run S12, functional mode, on the extracted final layout (the header of the func SDC that ``flow/views_sdc.tcl``
+Run S14, functional mode, on the extracted final layout (the header of the func SDC that ``flow/views_sdc.tcl``
 wrote, and ``scripts/clock_tree_report.tcl``):
 
 .. list-table::
@@ -159,12 +157,12 @@ The mean is the budgets' reference and counts flops only, midway between early a
 derates. The sink columns are late arrivals over flops and SRAM clock pins together, as the clock-tree report
 counts them per macro group (CB, CE, ES, TM, RU and the flops).
 
-S12 meets both tree targets at every corner. The SRAM clock pins arrive earliest (246.7 ps at SS at ``u_ru_ram``),
+S14 meets both tree targets at every corner. The SRAM clock pins arrive earliest (246.7 ps at SS at ``u_ru_ram``),
 and the flops spread from 259.1 to 318.5 ps at SS. Run S3's routed tree, with the trunk wires that the flow has
-since replaced, read 98.5 ps of skew and 359.0 ps of insertion at SS. The insertion of the signed-off run is the figure to
-match; until one gives it, S12's is the estimate.
+since replaced, read 98.5 ps of skew and 359.0 ps of insertion at SS. S14's insertion is the figure for the engine's tree to
+match.
 
-The scan shift mode runs the same tree at 10 ns. On S12 the header of its SDC view gives the same mean arrivals
+The scan shift mode runs the same tree at 10 ns. On S14 the header of its SDC view gives the same mean arrivals
 and reference pins as the func view, to the 0.1 ps.
 
 What the engine must do
@@ -213,7 +211,7 @@ edge. APB is asynchronous to ``clk``, with 4.5 ns of its 10 ns period outside.
 Every flop is a scan flop, stitched into 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 on ``apb_clk``, so
 no chain mixes clocks. The scan flops have only an inverting output, so every flop inverts the data that it shifts.
 The chain list of the views gives each chain's clock, ports, length and flops in shift order, traced in the final
-database, and the list's generator fails if that trace differs from the list that the stitch step wrote. On run S12
+database, and the list's generator fails if that trace differs from the list that the stitch step wrote. On run S14
 chains 0 to 14 hold 1,551 to 1,567 flops and chain 15 holds 88, 23,576 in all.
 
 Hand-off views
@@ -252,7 +250,7 @@ The GDS goes into the build's views compressed while it stays under 100 MB (``GD
 its SHA-256 does; ``make gds`` rebuilds it, and since 15204c5 the GDS carries no write time, so the same final DEF
 always gives the same file. The LEF, Liberty and SDC views are also committed under ``views/``. ``make copy-views``
 copies them there from the build, and sign-off fails when a committed copy differs from the build of the run that
-it judges. ``make copy-handoff`` adds the chain list, tone pin table, clock-tree reports, cell mix, IR report, the
-GDS's SHA-256 and the index. The repository keeps GDS, netlists and SPEF out, so views/ holds the set of run S12,
-the run of record, without the compressed GDS, netlist and SPEF: the index gives the SHA-256 of each, and
+it judges. ``make copy-handoff`` copies those and the chain list, tone pin table, clock-tree reports, cell mix, IR report,
+the GDS's SHA-256 and the index, and builds nothing. The repository keeps GDS, netlists and SPEF out, so views/ holds
+the set of run S14, the run of record, without the compressed GDS, netlist and SPEF: the index gives the SHA-256 of each, and
 ``make gds`` and ``make views`` rebuild them from the final layout.

@@ -735,3 +735,32 @@ record says otherwise; area is standard-cell area.
      - 154,058
      - 23,957
      - s13_layout_checks.rst
+   * - S14
+     - fa86b88 (``make signoff``, 12 threads, ``--record``) in a clean clone, on a copy of run S13's build folder:
+       the run of record of release 1.0
+     - Every stage through the final database taken over by its content stamp (S9 to the tree, S11's routes, S13's
+       redrawn edit, ECO and final database); GDS and timing views again, sign-off in 54 minutes beside the
+       project's scripts, and the hand-off views. ``SIGNOFF PASS``: 29 checks pass, 5 not applicable. Routing 0
+       violations, setup +5.6 ps, hold +3.9 ps at FF, clock pin slew 33.3 ps at TT, power 165.0 mW, IR drop 2.82%
+       on VDD. Every project script passes
+     - +5.6 (sign-off)
+     - 0.0
+     - +3.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off's routing and drc)
+     - 154,058
+     - 23,957
+     - s14_make_signoff.rst
+   * - S15
+     - fa86b88 (``make final``) in a clean clone with an empty build folder, stopped in the tree stage
+     - Synthesis wrote a netlist other than S9's from equal inputs (insbuf's buffers numbered in another order; six
+       syntheses, six netlists). Placement then read -46.2 ps and -1.84 ns of total slack, against S9's -38.2 ps
+       and -0.19 ns
+     - -46.2 (placement)
+     - -1.8
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+     - s15_empty_build.rst

@@ -6,76 +6,79 @@ common phase from its pilots, equalizes, derotates and slices every tone up to 4
 per-RU, unused-tone and flatness results to the capture DMA. It is one flat ASAP7 block at 941 ps (SS, 0.63 V,
 100 C) with 19 SRAM macros in an L-shaped outline, configured over APB.
 
-![Final layout of run S12, the run of record: macros dark, standard cells coloured by unit, fill grey, the notch empty at the top right](runs/layout_s12_final.png)
+![Final layout of run S14, the run of record: macros dark, standard cells coloured by unit, fill grey, the notch empty at the top right](runs/layout_s14_final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) (units, memories, pipeline, floorplan, clocking, power) with
 [doc/interface.rst](doc/interface.rst) (ports, registers, records and the arithmetic of every result). The review
-table is [doc/design_review.rst](doc/design_review.rst), and the integration notes are
-[doc/integration.rst](doc/integration.rst).
+table is [doc/design_review.rst](doc/design_review.rst), the integration notes are
+[doc/integration.rst](doc/integration.rst), and the release notes are [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-The design is not signed off: only a `make signoff` that ends SIGNOFF PASS is, and release 1.0 waits for one. The
-run of record is S12 ([runs/s12_make_signoff.rst](runs/s12_make_signoff.rst)): `make signoff` of commit 0add758
-in a clean clone, at the pinned 12 threads, on the layout of run S11 ([runs/s11_make_signoff.rst](runs/s11_make_signoff.rst),
-global and detailed route of 03cb76f from run S9's tree) with a scripted wire edit after the router. The figures of
-this README come from S12 unless another run is named. S12's verdict: `SIGNOFF FAIL evm_slice (not signed off): 28
-passed; failed: routing; not applicable: frozen, antenna, levels, faults, record`. The project's own scripts and
-the hand-off views all passed (build/evm_slice/signoff_verdicts.txt).
+The design is signed off. Run S14 ([runs/s14_make_signoff.rst](runs/s14_make_signoff.rst)), `make signoff` of commit
+fa86b88 in a clean clone at the pinned 12 threads, ended `SIGNOFF PASS evm_slice: 29 passed; not applicable:
+frozen, antenna, levels, faults, record`, and every one of the project's scripts and the hand-off views passed
+(build/evm_slice/signoff_verdicts.txt). Only a `make signoff` that ends SIGNOFF PASS signs the design off. S14 is the
+run of record of release 1.0 (tag `v1.0`), and the figures of this README come from it unless another run is named.
 
-What is closed, on S12 unless named:
+S14 did not rebuild every stage. Its build folder was a copy of run S13's, and each stage through the final database
+was taken over by its content stamp, all eleven equal to fa86b88's: synthesis to the tree from run S9, global and
+detailed route from run S11 ([runs/s11_make_signoff.rst](runs/s11_make_signoff.rst)), and the scripted wire edit,
+metal-free ECO and final database from run S13 ([runs/s13_layout_checks.rst](runs/s13_layout_checks.rst)). The GDS,
+the timing views, sign-off and the hand-off views ran in S14 itself. A whole run from an empty build folder takes
+about 7 hours, and synthesis does not repeat exactly (see below), so an empty build folder gives a different layout
+from S14's.
 
-- Timing: setup +5.6 ps at SS, hold +3.9 ps at FF, both modes, every corner (S10: -1.6 ps at 4 endpoints). The
-  global-route stage now repairs setup to 40 ps and again after hold (03cb76f).
-- Clocks: sign-off's clock pin slew 33.3 ps at TT at worst against 60 (S10: 72.5 ps at the 12 flops of one leaf,
-  whose buffer the global-route stage now moves to its flops' centre); port registers within 15.0 ps of the mean
+What is closed, on S14 unless named:
+
+- Timing: setup +5.6 ps at SS, hold +3.9 ps at FF, both modes, every corner.
+- Clocks: sign-off's clock pin slew 33.3 ps at TT at worst against 60; port registers within 15.0 ps of the mean
   arrival at worst, against 47.05. The project's clock-tree report: skew 71.8 ps and insertion 318.5 ps at SS
   against 80 and 350, per macro group, in both modes.
-- Electrical: no pin over the 320 ps slew limit, 238.8 ps at worst (S10: 18 pins, 377.3 ps, on 100 um nets behind
-  INVx1 drivers; the global-route stage's slew margin is now 40%).
+- Electrical: no pin over the 320 ps slew limit, 238.8 ps at worst.
+- Routing: 0 violations, 0 opens, 0 shorts. The router left 2 M4 spacing violations on `tone_data[30]` at the notch
+  keep-out (S11), and the scripted wire edit of flow/route_edit.py redraws that net down an M5 track over the SRAM
+  `u_ce_ram[0]` (14204ed). Run S12 had failed routing on 3 violations that the first version of the edit made.
 - Function: bench (16 of 16), coverage (99.3% of lines, 97.8% of branches), equivalence, gate-level simulation of
   the final netlist (24 of 24), the rtl check (7 of 7) and mutants (26 of 30, 18 of 20 in control) pass; review
   rows W1, W4 to W7 and S4 to S6 have bench cases that pass; W8 is fixed on a scratch LANES = 2 copy. The
   project's scan shift simulation (16 chains, 23,576 flops) and four-state run pass.
-- Layout: size, structure, placement, macros, grid, drc (0 violations of the deck), lvs, corners, parasitics, sdc,
-  constrained, exceptions and crossings pass.
+- Layout: size, structure, placement, macros, grid, drc (0 violations of the deck on the windows that it ran on),
+  lvs, corners, parasitics, sdc, constrained, exceptions and crossings pass.
 - Power: 165.0 mW on the workload at TT (macros 114.3 mW, clock 29.3 mW); static IR drop 2.82% (19.7 mV) on VDD and
   2.31% on VSS, against 3%.
 - Cell mix: hold buffers 1.87% of cell area, SLVT 5.43% of cells.
 - Goals: 4,096 cycles per symbol and a die of 98,995 um2.
-- Hand-off: the LEF, Liberty at SS, TT and FF and the SDC of both modes that S12 built equalled views/ (sign-off's
-  rebuilt check); S12's chain list, clock-tree reports, cell mix, IR report, tone pin table and index are in views/.
-  Since S13 the Liberty views in views/ are S13's (the redrawn edit changes the arcs of `tone_data[30]`), ready for
-  the next run of record; the LEF and SDC views are equal for both.
-  The GDS, the netlist and the SPEF stay out of the repository, as the requirements keep them out; the index gives
-  their SHA-256, and since 15204c5 the GDS carries no write time, so the same final DEF always streams to the same
-  file.
+- Hand-off: views/ holds S14's set with its index. Sign-off's rebuilt check held the LEF, the Liberty at SS, TT and
+  FF and the SDC of both modes equal to S14's build. The GDS, the netlist and the SPEF stay out of the repository,
+  as the requirements keep them out; the index gives their SHA-256, and the GDS carries no write time, so the same
+  final DEF always streams to the same file.
 
 What is open, with its reason:
 
-- Routing, on S12: 3 violations, all on `tone_data[30]`, made by the first scripted wire edit (0ac9a31). S11's router
-  had left 2 M4 spacing violations on that net after pass 15: its only path down the last M5 track before the
-  notch put VIA45 pads 61 nm from the notch keep-out. The edit moved that jog one track group west, where its pads
-  stood 25 nm from the SRAM `u_ce_ram[0]`'s M4 obstruction and its two VIA45 cuts 48 nm apart, which the edit's own
-  check did not count. 14204ed redraws the edit over the SRAM, and the check now counts cell and macro shapes and
-  cut layers. On the redrawn layout, run S13 ([runs/s13_layout_checks.rst](runs/s13_layout_checks.rst)) ran
-  sign-off's routing, drc, lvs, slack and electrical checks alone: all pass, with 0 routing violations, 0 opens and
-  0 shorts. That is not a `make signoff`: the check stays open until the next run of record, a `make signoff` of the
-  commit that holds S13's views, judges the whole design. signoff/pending holds no row for it, since a row fails a
-  check that passes.
-- Release 1.0 and its reproduction run: not tagged, since S12 is not signed off.
+- The reproduction of release 1.0 from a clean checkout of the tag is recorded in runs/ once it has run; until then
+  the release rests on S14 alone.
 
 Weaknesses found and listed, not fixed:
 
-- The bench's 12 runs took 41 s in S12's sign-off, over the project's 40 s target; sign-off notes that this slows
+- Synthesis does not repeat exactly. Six runs of flow/synth.tcl on the same RTL, one after another on this machine,
+  wrote six different netlists, also with `YOSYS_MAX_THREADS=1` and with address randomization off. Each held the
+  same cells and connections, but insbuf added its 177 buffers (port-to-port and constant connections) in a
+  different order each time, so 65 of them changed names. Placement is sensitive to that: a build from an empty
+  folder (run S15, stopped in the tree stage) read -46.2 ps and -1.84 ns of total slack after placement, where S9
+  read -38.2 ps and -0.19 ns. Naming those buffers after the nets that they drive and sorting the netlist made two
+  runs equal, but that changes every stage's input, so it is left for the next version with a whole new run.
+- The bench's 12 runs took 40.3 s in S14's sign-off, over the project's 40 s target; sign-off notes that this slows
   gatesim and mutants. The case `saturate` alone takes about 21 s: its 512 data symbols of 4,096 cycles are what
   it takes to carry the per-tone sums past 32 bits.
 - Sign-off's rtl check passes, but not as a full proof: 103 of its 74,200 compare points (`u_accum.ru_entry_q[36]`
   and others) rest on 20,000 random cycles, it compares with scan_en at 0 only, and it leaves the 16 scan outputs
   out (the project's scan shift simulation covers the chains).
+- Sign-off's drc ran the deck on 207 of the die's 1,035 windows, which it samples; the other windows were not
+  checked in S14.
 - The clock pins of the tone lane's row gates (`g_pair.u_tone_lane.g_row_gate[*].u_side_gate.u_icg/CLK`, on trunk
-  nets 101 and 102) read up to 71.6 ps at TT on S12's layout. Sign-off's clock pin slew counts register and SRAM
-  clock pins (23,576), not clock gates, and the project's clock slew check holds the SDC's 90 ps; neither flags them.
+  nets 101 and 102) read up to 71.6 ps at TT. Sign-off's clock pin slew counts register and SRAM clock pins
+  (23,576), not clock gates, and the project's clock slew check holds the SDC's 90 ps; neither flags them.
 - The wire edit is drawn for one routing. flow/route_edit.py applies it only where the router's report names
   `tone_data[30]` and only to the exact route it was drawn for, and stops otherwise, so a run whose router routes
   that net differently and still fails there needs a new edit. The cause, a single M5 track between the supply
@@ -85,7 +88,7 @@ Weaknesses found and listed, not fixed:
   flow/clock_leaves.tcl at global route; the two are not merged, since that would rerun every stage from the tree.
 - Placement may differ between machines: S6 read 0.0 ps after placement and S7, from the same synthesis on a
   replaced machine, -45.9 ps. Whether the stage's other inputs were equal was not checked and the cause was not
-  isolated, so a run of record is reproduced from its stage databases or on one machine.
+  isolated.
 - The commit message of af3a8f4 says that S8's repair_design had not finished a tenth of its work in 40 minutes;
   the resizer prints no progress, so that was wrong (the place stage's comment is corrected).
 
@@ -113,35 +116,36 @@ Makefile), and so are the bump feed points derived from it (signoff/evm_slice.po
 
 ## Targets and measured results
 
-Each figure names its run; the runs' records are in [runs/](runs/runs.rst). S12 is the run of record (`make
-signoff` of 0add758; "sign-off" marks figures of its sign-off report), S11 made its global and detailed route, S9
-its stages through the tree, S6 placed the current RTL on an earlier machine, and P6 placed the frozen RTL.
+Each figure names its run; the runs' records are in [runs/](runs/runs.rst). S14 is the run of record (`make
+signoff` of fa86b88; "sign-off" marks figures of its sign-off report), S13 made its wire edit and final database,
+S11 its global and detailed route, S9 its stages through the tree, S6 placed the current RTL on an earlier machine,
+and P6 placed the frozen RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock after placement, slow corner | 941 ps, within 47 ps | -38.2 ps on the current RTL (ideal clocks, 59 endpoints after repair); -0.9 ps at the freeze | S9, P6 |
-| Core clock, slow corner | slack >= 0 | +5.6 ps on the routed layout in mode func; +346.8 ps in mode shift | S12 (sign-off) |
-| Hold, every corner | slack >= 0 | met at every corner in both modes; +3.9 ps at FF | S12 (sign-off) |
-| Throughput (`symbol_cycles`) | 4,096 cycles per symbol with LANES = 1 | 4,096 | S12 (sign-off goals, bench `+test=workload`) |
-| Die area (`die_area_um2`) | 98,995 um2 | 98,994.7 um2 (H 222.48 um, W 444.96 um) | S12 (sign-off goals) |
+| Core clock, slow corner | slack >= 0 | +5.6 ps on the routed layout in mode func; +346.8 ps in mode shift | S14 (sign-off) |
+| Hold, every corner | slack >= 0 | met at every corner in both modes; +3.9 ps at FF | S14 (sign-off) |
+| Throughput (`symbol_cycles`) | 4,096 cycles per symbol with LANES = 1 | 4,096 | S14 (sign-off goals, bench `+test=workload`) |
+| Die area (`die_area_um2`) | 98,995 um2 | 98,994.7 um2 (H 222.48 um, W 444.96 um) | S14 (sign-off goals) |
 | Latency, last beat to first sliced tone at the ports | 40 cycles | 29 to 40 in the bench's five latency cases with LANES = 1; 40 in case latency_full (one RU over every tone closing in the last beat, the map with no margin), which read 42 on the RTL before the last W4 fix (review row W4) | bench `+test=latency` |
 | Standard cells at synthesis | 100,000 planned, 150,000 at most | 133,441 | S6, S9 |
 | Utilization over the L | 54% at floorplan | 53.97% at the freeze, 55.17% now on the frozen outline | P6, S6 |
-| Tone pins from the notch's inner corner | about 40 um | 37.8 um farthest; S12's table (views/evm_slice_tone_pins.rst) equals S3's, S9's and S10's pin for pin | S12 (views) |
-| Scan chains | 16, 0 to 14 on `clk`, 15 on `apb_clk` | 16, one clock each, 1,551 to 1,567 flops on `clk` and 88 on `apb_clk`; all 16 shift correctly in simulation of the final netlist | S12 (`make scan-shift`) |
-| Core skew, flops and SRAM clock pins | 80 ps | 71.8 ps at SS, 50.5 at TT, 43.1 at FF on the extracted final layout, in both modes | S12 |
-| Insertion delay | 350 ps | 318.5 ps at SS, 248.3 at TT, 215.4 at FF on the extracted final layout, in both modes | S12 |
-| Clock pin slew | 90 ps (SDC), 60 ps at TT (sign-off) | sign-off: 33.3 ps at TT at worst over the 23,576 register and SRAM clock pins; the project's check against the SDC: 72.9 ps at SS at worst, at a row gate of the tone lane | S12 (sign-off), S12 |
-| Port registers from the mean clock arrival | 47.05 ps | 15.0 ps at worst at SS; none over | S12 (sign-off) |
-| Electrical (slew, capacitance) | 320 ps, 23.04 fF | 238.8 ps and 14.05 fF at worst at SS; none over | S12 (sign-off) |
-| Hold buffers | under 10% of cell area | 1.87% of the final layout's cell area (6,138 cells, 447.5 um2) | S12 |
-| SLVT share | at most 25% of cells | 5.43% of the final layout's cells (8,359) | S12 |
-| Static IR drop | 3% per rail | VDD 2.82% (19.7 mV), VSS 2.31% (16.2 mV) at 165.0 mW on the workload at TT | S12 (sign-off) |
+| Tone pins from the notch's inner corner | about 40 um | 37.8 um farthest; S14's table (views/evm_slice_tone_pins.rst) equals S3's, S9's, S10's and S12's pin for pin | S14 (views) |
+| Scan chains | 16, 0 to 14 on `clk`, 15 on `apb_clk` | 16, one clock each, 1,551 to 1,567 flops on `clk` and 88 on `apb_clk`; all 16 shift correctly in simulation of the final netlist | S14 (`make scan-shift`) |
+| Core skew, flops and SRAM clock pins | 80 ps | 71.8 ps at SS, 50.5 at TT, 43.1 at FF on the extracted final layout, in both modes | S14 |
+| Insertion delay | 350 ps | 318.5 ps at SS, 248.3 at TT, 215.4 at FF on the extracted final layout, in both modes | S14 |
+| Clock pin slew | 90 ps (SDC), 60 ps at TT (sign-off) | sign-off: 33.3 ps at TT at worst over the 23,576 register and SRAM clock pins; the project's check against the SDC: 72.9 ps at SS at worst, at a row gate of the tone lane | S14 (sign-off), S14 |
+| Port registers from the mean clock arrival | 47.05 ps | 15.0 ps at worst at SS; none over | S14 (sign-off) |
+| Electrical (slew, capacitance) | 320 ps, 23.04 fF | 238.8 ps and 14.05 fF at worst at SS; none over | S14 (sign-off) |
+| Hold buffers | under 10% of cell area | 1.87% of the final layout's cell area (6,138 cells, 447.5 um2) | S14 |
+| SLVT share | at most 25% of cells | 5.43% of the final layout's cells (8,359) | S14 |
+| Static IR drop | 3% per rail | VDD 2.82% (19.7 mV), VSS 2.31% (16.2 mV) at 165.0 mW on the workload at TT | S14 (sign-off) |
 | Global route overflow | 0 | 0 | S11 |
-| Detailed route violations | 0 | the router: 2 after pass 15 (40,987 after pass 0), both on `tone_data[30]` at the notch keep-out; sign-off's routing check on S12, after the first scripted edit: 3, open; on S13, after the redrawn edit: 0 (routing check alone) | S11, S12 (sign-off), S13 (sign-off, --only) |
+| Detailed route violations | 0 | 0 in sign-off's routing check, after the scripted wire edit; the router left 2 after pass 15 (40,987 after pass 0), both on `tone_data[30]` at the notch keep-out, and the edit redrew that net | S14 (sign-off), S11 |
 | Detailed router's peak memory | 42 GB (47 GB less 5 GB) | 38.9 GB with 12 threads | S11 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 97.8% of branches | S12 (sign-off) |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (survivors read in review rows M1 to M4) | S12 (sign-off) |
+| Coverage | 90% of lines and branches | 99.3% of lines, 97.8% of branches | S14 (sign-off) |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 (survivors read in review rows M1 to M4) | S14 (sign-off) |
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
@@ -207,9 +211,9 @@ route), 2 hours 19 minutes (detailed route), 2 (fill and checks), 5 (metal-free 
 (GDS) and 8 (the LEF, the three Liberty views and the func SDC; the shift SDC was stopped). From S9's routed
 database, the previous run of record S10 took 1 hour 57 minutes: the metal-free ECO, final database, GDS and timing views
 25 minutes, sign-off 80 minutes with the project's scripts beside it, and the hand-off views 12 minutes. S11's
-global route took 42 minutes, and the run of record S12's sign-off 53 minutes. A whole
-run from an empty build folder therefore takes about 7 hours, more than a session: it is run from stage databases
-kept under the build link.
+global route took 42 minutes, and the run of record S14 took 72 minutes from the kept databases: GDS and timing
+views 10, sign-off 54 with the project's scripts beside it, and the hand-off views 8. A whole run from an empty build
+folder therefore takes about 7 hours, more than a session: it is run from stage databases kept under the build link.
 
 ## Layout of the repository
 
