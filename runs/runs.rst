@@ -764,3 +764,17 @@ record says otherwise; area is standard-cell area.
      - not counted
      - not counted
      - s15_empty_build.rst
+   * - S17
+     - the tag ``v1.0`` (d7d5122), ``make signoff SIGNOFF_RECORD=0`` in a clean clone on a copy of S14's stage
+       databases: the reproduction of release 1.0
+     - GDS, timing views, sign-off, the project's scripts and the hand-off views built again. ``SIGNOFF PASS``: 30
+       checks pass, record 16 of 16 within 2% of runs/signoff.csv. 90 of 91 figures equal S14's (the bench's wall
+       time is not); GDS and views byte for byte S14's
+     - +5.6 (sign-off)
+     - 0.0
+     - +3.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off's routing and drc)
+     - 154,058
+     - 23,957
+     - s17_release_reproduction.rst

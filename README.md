@@ -54,10 +54,14 @@ What is closed, on S14 unless named:
   as the requirements keep them out; the index gives their SHA-256, and the GDS carries no write time, so the same
   final DEF always streams to the same file.
 
-What is open, with its reason:
+Release 1.0 was reproduced by run S17 ([runs/s17_release_reproduction.rst](runs/s17_release_reproduction.rst)):
+`make signoff SIGNOFF_RECORD=0` in a clean clone of `v1.0`, on a copy of S14's stage databases, ended SIGNOFF PASS
+with sign-off's record check passing (every recorded figure within 2% of runs/signoff.csv; all equal). Its GDS and
+hand-off views are byte for byte S14's, apart from the commit that the index names.
 
-- The reproduction of release 1.0 from a clean checkout of the tag is recorded in runs/ once it has run; until then
-  the release rests on S14 alone.
+What is open, with its reason: nothing in sign-off or in the project's scripts. A rebuild from an empty build folder
+does not give S14's layout, because synthesis does not repeat exactly (first weakness below), so the release is
+reproduced from its stage databases.
 
 Weaknesses found and listed, not fixed:
 
