@@ -778,3 +778,17 @@ record says otherwise; area is standard-cell area.
      - 154,058
      - 23,957
      - s17_release_reproduction.rst
+   * - S16
+     - fa86b88 with the synthesis change of s16_repeatable_synthesis.rst (not committed), ``make grt`` in a scratch
+       clone from an empty build folder; S18 repeated its placement in another clone
+     - Three syntheses with the change gave the same netlist, and S18's placement equalled S16's. The tree stage
+       read -209.4 ps and global route -39.7 ps (0 overflow), all on the enable of ``u_gate_acc.u_icg_copy_21``,
+       a gate copy 315 um from its enable's driver. Not routed
+     - -39.7 (global route)
+     - -0.1
+     - +6.8 (FF, global route)
+     - 0
+     - not routed
+     - not counted
+     - not counted
+     - s16_repeatable_synthesis.rst

@@ -70,8 +70,12 @@ Weaknesses found and listed, not fixed:
   same cells and connections, but insbuf added its 177 buffers (port-to-port and constant connections) in a
   different order each time, so 65 of them changed names. Placement is sensitive to that: a build from an empty
   folder (run S15, stopped in the tree stage) read -46.2 ps and -1.84 ns of total slack after placement, where S9
-  read -38.2 ps and -0.19 ns. Naming those buffers after the nets that they drive and sorting the netlist made two
-  runs equal, but that changes every stage's input, so it is left for the next version with a whole new run.
+  read -38.2 ps and -0.19 ns. Naming those buffers after the nets that they drive and sorting the netlist made three
+  runs equal, and with it placement repeated byte for byte (runs S16 and S18,
+  [runs/s16_repeatable_synthesis.rst](runs/s16_repeatable_synthesis.rst)). That changes every stage's input, and
+  its netlist's draw missed by -39.7 ps after global route, all on the enable of one far copy of the accumulators'
+  clock gate (`u_gate_acc.u_icg_copy_21`, 315 um from its enable's driver). So release 1.0's closure rests on S9's
+  draw, and the synthesis change waits for the next version, together with a fix of that enable at its cause.
 - The bench's 12 runs took 40.3 s in S14's sign-off, over the project's 40 s target; sign-off notes that this slows
   gatesim and mutants. The case `saturate` alone takes about 21 s: its 512 data symbols of 4,096 cycles are what
   it takes to carry the per-tone sums past 32 bits.
