@@ -199,8 +199,8 @@ under build/evm_slice/views, with an index naming each file, the run and the com
 over 100 MB; `make gds` rebuilds it), the scan-inserted netlist with its chain list, SPEF, the SDC of each mode,
 the LEF abstract, Liberty at SS, TT and FF, the clock-tree reports per macro group, the cell mix, the IR drop per
 rail and the tone pin table. `make copy-views` copies the LEF, Liberty and SDC into views/, which sign-off's rebuilt
-check holds equal to the build, and `make copy-handoff` adds the reports, the GDS's SHA-256 and the index; the GDS,
-netlist and SPEF stay out of the repository.
+check holds equal to the build. `make copy-handoff` copies those and the reports, the GDS's SHA-256 and the index,
+once `make views` has written them, and builds nothing; the GDS, netlist and SPEF stay out of the repository.
 
 `make signoff` rebuilds everything to GDS, runs `signoff run signoff/evm_slice.toml --record` (the run's figures go to
 runs/signoff.csv; `SIGNOFF_RECORD=0` leaves it out). Beside it, one after another, run the project's own
