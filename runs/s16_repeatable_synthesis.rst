@@ -56,7 +56,9 @@ The new netlist's draw misses where S9's met. Slack at SS in mode func, from eac
 Every miss left after global route is on one clock-gate enable, ``u_gate_acc.u_icg_copy_21/ENA``. The
 accumulators' gate has 23 copies at the tree's taps, all on one enable. Its driver stands at x 54 um, while copies 21
 and 22 stand at x 368 and 421 um in the southeast arm, so the enable crosses about 315 um of buffered wire
-(about 250 ps at SS after the tree). Setup repair cannot shorten that. The cause is the one that the closure work
+(about 250 ps at SS after the tree). Setup repair cannot shorten that. Release 1.0's layout has the same
+structure (copy 21 at x 407 um, the driver at x 54 um in S14's global-route database) and meets there, so the
+netlist's draw decides whether this path closes. The cause is the one that the closure work
 named for the root clock gates: a gate copy clocked at a tap far from the logic that computes its enable. It wants a
 fix at that cause (the enable computed a cycle earlier and registered beside the far copies, or those copies fed
 from their own register), which changes the RTL or the tree, and was not tried here.
