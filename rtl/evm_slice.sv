@@ -347,9 +347,10 @@ module evm_slice
     .q   (apb_rst_seen)
   );
 
+  // The interrupt level belongs to the core, so only the core's reset clears its copy in the APB domain
   sync_2ff u_sync_irq (
     .clk (apb_clk),
-    .rst (apb_rst),
+    .rst (core_rst_seen),
     .d   (irq),
     .q   (apb_irq)
   );
