@@ -126,6 +126,12 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$buffer_cell
+
+# Stable names and order
+# insbuf adds its buffers in an order that changes from run to run, and placement follows the netlist's names and
+# order, so the buffers are named after the nets that they drive and the netlist is sorted.
+autoname $top/c:*insbuf*
+sort
 check -assert -mapped
 tee -q -o $build_dir/synth_check.txt check
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
