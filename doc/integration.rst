@@ -175,10 +175,8 @@ until a cycle with both ``tone_valid`` and ``tone_ready`` high.
 
 Markers. ``tone_sym_start`` must be high exactly on beat 0 of every symbol, and ``tone_frame_start`` only with it,
 on the first beat of a frame. ``tone_frame_end`` may be high only on beat 2,047 of the frame's last data symbol.
-``tone_port`` names the RF port and is sampled with ``tone_frame_start``. Any other pattern aborts the frame at that
-beat and sets ``ERR.marker``, and the beats that follow are dropped up to the next frame start (Washboard-EVM slice
-interface, section Markers and errors). For example, a frame start that comes without ``tone_sym_start`` is dropped
-and starts no frame.
+``tone_port`` names the RF port and is sampled with ``tone_frame_start``. Any other pattern sets ``ERR.marker`` and
+either aborts the frame or drops the beat (Washboard-EVM slice interface, section Markers and errors).
 
 Backpressure. The slice is built with one tone lane, so it takes at most one beat every second cycle, and a symbol
 takes 4,096 cycles on average over back-to-back frames. ``tone_ready`` is therefore low in the cycle after every
@@ -196,11 +194,11 @@ An aborted frame does not enter the hold state.
 
 Resets. ``rst_n`` must stay low for at least 64 ``clk`` cycles and 4 ``apb_clk`` periods, whichever is longer (64
 cycles, 60.2 ns, at the functional periods), and ``apb_rst_n`` for at least 4 ``apb_clk`` periods. When both are
-asserted, the longer minimum applies. Both are asynchronous and synchronized inside. During the core reset
-``tone_ready`` is low and a frame in progress is lost, and after the release the clearing sweep keeps ``tone_ready``
-low for another 256 cycles. A beat offered in the first cycle after the sweep is accepted. The frame that was in
-progress is lost, so the engine resumes with a frame start, since a beat outside a frame without one is dropped.
-An APB reset alone does not touch the tone stream (Washboard-EVM slice interface, section Resets).
+asserted, the longer minimum applies. Both are asynchronous and synchronized inside. ``tone_ready`` is low during
+the core reset and the clearing sweep that follows it, and section Resets of the Washboard-EVM slice interface
+gives the edge at which it rises. A frame in progress is lost, so the engine resumes with a
+frame start, since a beat outside a frame without one is dropped. An APB reset alone does not touch the tone
+stream.
 
 Other ports
 -----------

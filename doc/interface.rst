@@ -178,7 +178,7 @@ high only on beat 2,047 of a data symbol. Every violation below sets ``ERR.marke
      - The frame is aborted at this beat
    * - ``tone_frame_start`` inside a frame
      - The frame is aborted. With ``tone_sym_start`` the beat starts a new frame, without it the beat is dropped
-   * - ``tone_frame_start`` without ``tone_sym_start``, or a beat with neither outside a frame
+   * - ``tone_frame_start`` without ``tone_sym_start``, or any other beat outside a frame
      - The beat is dropped; no frame starts
    * - ``PORT_CFG`` of the named port holds an N_E that is not 1, 2, 4, 6 or 8, or N_LEG < 2
      - ``ERR.config`` instead of ``ERR.marker``; the frame is aborted at its first beat
@@ -203,9 +203,10 @@ the input takes at most one beat in two cycles. ``tone_ready`` is low in these c
 * while the circular buffer is full, that is, the input is 1.25 symbols ahead of the tone lanes, and in the cycle
   after the lanes free a word of a full buffer, since the input counts a freed word one cycle late,
 * when the channel estimator's next write would reach a channel-estimate word that the lanes have not yet read for
-  the previous symbol (the address interlock; with LANES = 2 this happens only under result backpressure),
+  the previous symbol (the address interlock, which with either lane count acts only while the lanes lag behind the
+  input: under result backpressure, or with a map slower than the run pace given under Tone map),
 * at the first beat of a word in an L-LTF, L-SIG, RL-SIG or EHT-LTF symbol, while the channel estimator's write
-  queue and the words on their way to it hold six or more of its seven entries (this too happens only under result
+  queue and the words on their way to it hold six or more of its seven entries (this happens only under result
   backpressure),
 * at the first beat of a frame's first data symbol, until the previous frame's readout has finished,
 * in the hold state (see ``CTRL.hold_en``),
@@ -350,10 +351,12 @@ flatness is read from beats 3 to 5.
 
 Latency. With no backpressure on either stream and the trace covering the symbol's first sliced tone, its trace
 beat is offered on ``res_data`` at most 40 cycles after the cycle in which the symbol's last beat is accepted. The
-bound covers the pilot tracker's whole phase computation. In the legacy fields, with LANES = 1, the trace beat is
-offered 24 or 25 cycles after that cycle (24 when the last beat is accepted an even number of cycles after the core
-reset ends, 25 when odd), because the legacy pilots close in beat 2,026 and the lanes read the symbol's first sliced
-word before it is handed over.
+bound covers the pilot tracker's whole phase computation. With LANES = 2, a trace of more tones than the result port
+can send at one beat per cycle stalls the lanes as result backpressure does, and the bound does not apply. In the
+legacy fields, with LANES = 1, the trace beat is offered 24 or 25 cycles after that cycle, because the legacy pilots
+close in beat 2,026 and the lanes read the symbol's first sliced word before it is handed over. It is 24 when the
+last beat is accepted an even number of cycles after the first cycle that follows the clearing sweep (Resets), and
+25 when odd.
 
 Details that the tables leave open:
 
@@ -361,11 +364,11 @@ Details that the tables leave open:
 * The two tones of a beat give their trace beats in tone order, the even tone first.
 * A sum saturates, and sets its flags, only when the exact sum would exceed its largest value.
 * Counts wrap at the width of their field.
-* The 2-bit EHT-SIG modulation field takes codes 0 to 3 (code 3 is 64-QAM).
+* A change of ``trace_en``, ``sym_rec_en`` or ``TRACE`` during a frame takes effect from a tone of that frame that
+  is not specified.
 * A frame aborted before its last EHT-LTF symbol is complete reports a flatness sum and largest P_H of 0 and a
   smallest of 0xFFFFFFFF. A frame aborted at any later beat, the first beat of its first data symbol included,
   reports the flatness of its own final estimate. The occupied-tone count always comes from the tone map.
-* The pilots of a fifth open RU are left out for the whole symbol, and its phasor is (16384, 0).
 
 Frame timing. The readout of a frame sends its 2,311 beats at one per cycle with the DMA ready, apart from a few
 cycles between the header, the per-RU sums and the per-tone sums. It runs while the next frame's training and legacy
@@ -374,11 +377,21 @@ fields arrive. The next frame's first data symbol waits at the input until it ha
 Registers
 ---------
 
-All registers are 32 bits and live in the core domain. An access takes a few cycles of each clock. An access to an
-address not listed ends with ``apb_slverr`` after the same few cycles, and an access while the APB domain sees the
-core in reset ends with ``apb_slverr`` in the first cycle of its access phase. Either has no effect, and every
-access that ends with ``apb_slverr`` reads 0. Writes to read-only registers end normally and change nothing. Bits
-not listed read 0 and ignore writes.
+All registers are 32 bits and live in the core domain. The bridge passes each access to the core through a
+two-flop synchronizer and takes the answer back through another. The core carries out every access but ``TM_DATA``
+at the fourth ``clk`` edge after the ``apb_clk`` edge that ends the first cycle of the access phase (the fifth if
+the synchronizer's first stage resolves late). A write takes effect at that edge, and a read returns the value held
+in the cycle before it. Counted from the start of the setup phase, that edge comes after 2 ``apb_clk`` periods and
+3 to 5 ``clk`` periods, 22.8 to 24.7 ns at the functional clocks.
+
+An access phase ends at most 6 ``apb_clk`` periods and 6 ``clk`` periods after the setup phase starts, whatever
+the ratio of the clocks. A ``TM_DATA`` access takes up to 14 ``clk`` periods in place of the 6, and longer when it
+meets the clearing sweep (Where requests meet). At the functional clocks an access therefore ends at the sixth
+``apb_clk`` edge after the start of its setup phase (60 ns), and a ``TM_DATA`` access at the sixth or seventh
+(70 ns). An access to an address not listed takes as long as any other and ends with ``apb_slverr``, and an access
+while the APB domain sees the core in reset ends with ``apb_slverr`` in the first cycle of its access phase. Either
+has no effect, and every access that ends with ``apb_slverr`` reads 0. Writes to read-only registers end normally
+and change nothing. Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +404,7 @@ not listed read 0 and ignore writes.
    * - 0x000
      - ``ID``
      - RO
-     - 0x45560220
+     - 0x455602L0, L = LANES (0x45560210 as built)
      - 31:16 0x4556, 15:8 version 2, 7:4 LANES, 3:0 0
    * - 0x004
      - ``CTRL``
@@ -442,17 +455,22 @@ not listed read 0 and ignore writes.
      - ``PORT_CFG[p]``
      - RW
      - 0x00000151
-     - 0 two L-LTF symbols, 7:4 N_LEG, 11:8 N_E, 12 2x EHT-LTF, 17:16 EHT-SIG modulation code (0 to 2)
+     - 0 two L-LTF symbols, 7:4 N_LEG, 11:8 N_E, 12 2x EHT-LTF, 17:16 EHT-SIG modulation code
+       (0 to 3, a code of the modulation table)
 
 ``frame_active`` is high from the acceptance of a frame's first beat until the lanes have finished its last
-symbol. Every ``TM_DATA`` access, read or write, advances ``TM_ADDR`` by 2 and wraps at 4,096. A ``TM_DATA`` access
-while ``frame_active`` is high ends with ``apb_slverr``, sets ``ERR.tm_refused`` and changes neither the map nor
-``TM_ADDR``. A tone map loaded with the slice idle is used by every following frame.
+symbol. ``readout`` is high while a frame record's per-RU and per-tone sums are read out and cleared, from the start
+of the record until its last per-tone word has been read from the memories, which is a few beats before its last
+beat when the DMA is ready. Every ``TM_DATA`` access, read or write, advances ``TM_ADDR`` by 2 and wraps at 4,096.
+A ``TM_DATA`` access while ``frame_active`` is high ends with ``apb_slverr``, sets ``ERR.tm_refused`` and changes
+neither the map nor ``TM_ADDR``. A tone map loaded with the slice idle is used by every following frame.
 
 ``hold_en``: when it is 1, the slice enters the hold state as the last beat of each frame is accepted (an aborted
 frame does not enter it). It sets ``STATUS.hold`` and ``IRQ_STAT.hold``, keeps ``tone_ready`` low, and counts as not
 active once the lanes have finished the frame, so software can load the next link's map. Writing ``CTRL.release``
-leaves the hold state. Frames sharing one map leave ``hold_en`` at 0.
+leaves the hold state. Clearing ``hold_en`` does not end the hold state. A release that the core takes outside the
+hold state is ignored, so software writes ``CTRL.release`` once ``STATUS.hold`` or ``IRQ_STAT.hold`` is set. Frames
+sharing one map leave ``hold_en`` at 0.
 
 ``FRAME_COUNT`` wraps at 2^32. ``IRQ_STAT.frame_done`` is set when the last beat of a frame record is taken,
 ``IRQ_STAT.error`` on every error event (also when its ``ERR`` bit was set already), and ``IRQ_STAT.hold`` on entry
@@ -475,6 +493,8 @@ Where requests meet
      - The APB access fails (``tm_refused``) while ``frame_active`` is high. A ``TM_DATA`` access that the core
        takes while idle holds ``tone_ready`` low until it is done, so a frame start that comes in the same cycle
        waits and sees the map after the access.
+   * - APB ``TM_DATA`` access and the clearing sweep after a core reset
+     - The access waits for the sweep's end and ends at most 7 ``clk`` periods and 4 ``apb_clk`` periods after it.
    * - ``PORT_CFG`` write and a frame start in the same core cycle
      - The frame uses the old value.
    * - ``ERR`` or ``IRQ_STAT`` clearing write and a new event on the same bit that reaches the register in the same
@@ -508,15 +528,16 @@ The tone map holds one 16-bit entry per tone and describes the data field. It su
      - training sign s_k: 0 for +1, 1 for -1 (EHT-LTF training sign and pilot sign)
 
 Occupied tones are those of type 1, 2 or 3. A map must also keep the pilot tracker's pace: at most one pilot per
-beat on average (a burst may fill a queue of four), last pilots of RUs at least four cycles apart on average, and RU
-index 255 left out of the data field, since the legacy fields use its phasor entry. An RU's pilots are summed until
-its last pilot, which must come after its other pilots in tone order. At most four RUs may have pilot sums open at
-once (an RU is open from its first pilot to its last); a fifth sets ``ru_overflow``, and its pilots are left out.
-The pieces of a multiple RU share one RU index. An RU with data tones must have a last pilot.
+beat on average (a burst may fill a queue of four), last pilots of RUs at least 4 x LANES tones apart on average,
+and RU index 255 left out of the data field, since the legacy fields use its phasor entry. An RU's pilots are summed
+until its last pilot, which must come after its other pilots in tone order. At most four RUs may have pilot sums
+open at once. An RU is open from its first pilot to its last, and an RU whose only pilot is its last is open at that
+pilot. A fifth open RU sets ``ru_overflow``, its pilots are left out for the whole symbol, and its phasor is
+(16384, 0). The pieces of a multiple RU share one RU index. An RU with data tones must have a last pilot.
 
 The per-RU sums set a pace of their own. A run is a series of data tones of one RU, in tone order, with no data
-tone of another RU between them, and each run's error sum takes eight cycles to be added into its RU's sum, with at
-most four waiting. Runs that start less than 8 x LANES tones apart on average therefore slow the lanes, and
+tone of another RU between them. Each run's error sum takes eight cycles to be added into its RU's sum, and four
+more can wait behind it. Runs that start less than 8 x LANES tones apart on average therefore slow the lanes, and
 ``tone_ready`` then falls when the circular buffer fills.
 
 .. list-table::
@@ -669,7 +690,9 @@ domain, and each domain also sees the other's reset through a two-flop synchroni
      - Core registers return to their reset values, frames in progress and queued records are lost,
        ``tone_ready`` and ``res_valid`` are low. The tone map survives. APB accesses end with ``apb_slverr`` from
        the moment the APB domain sees the reset until it sees the release. After release, the clearing sweep holds
-       ``tone_ready`` low for 256 cycles.
+       ``tone_ready`` low. It ends at the 258th ``clk`` edge after ``rst_n`` rises, two edges of the reset
+       synchronizer and 256 of the sweep (the 259th if the synchronizer's first stage resolves late), and
+       ``tone_ready`` rises at that edge unless another cause holds it low.
    * - ``apb_rst_n`` low
      - 4 ``apb_clk`` periods
      - The bridge returns to idle, ``apb_ready`` and ``apb_slverr`` are low and an access in progress is lost

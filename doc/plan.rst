@@ -296,9 +296,9 @@ each slot, as the RTL is built.
 
 Per-tone words are read at most every second cycle, so up to three are in flight at once, each in its own bank.
 An RU bank 1 update takes the oldest run sum from its queue in an odd cycle, reads in the even cycle after it and
-writes five cycles after the read, so RU bank 1 takes one run sum per eight cycles at most. The queue holds four
-sums, and the lanes hold back a pair that would leave more than four run sums owed. Runs that start less than
-8 x LANES tones apart on average therefore slow the lanes, and nothing is lost.
+writes five cycles after the read, so RU bank 1 takes one run sum per eight cycles at most. The lanes hold back a
+pair whose run sum would find the queue full, so runs closer together than the pace in the interface specification
+(Tone map) slow the lanes and lose nothing.
 
 During the 256 cycles after a core reset the sweep writes all ES and RU bank 1 banks in every cycle and reads all TM
 banks to count the occupied tones. Each entry's occupied flag and then each word's count are registered before the
