@@ -42,6 +42,9 @@ module lane_issue
   logic        bundle_pair;
   logic [3:0]  ru_reserved_q;
   logic [3:0]  ru_new;
+  logic        ru_one;
+  logic        ru_two;
+  logic [1:0][2:0] ru_fits;
   logic        phasors_ready;
   logic        bundle_room;
   logic        symrec_room;
@@ -60,8 +63,23 @@ module lane_issue
   // Counting it twice for that cycle stalls a traced pair now and then with the six bundles of one lane.
   assign bundle_room = !bundle_pair || (32'(bundle_count) + 32'(reserved_q) + 2 <= BUNDLES + 32'(pair_done));
   assign symrec_room = !last_pair || (32'(symrec_count) + 2 <= SYMREC_DEPTH);
+
+  // A run is counted from its first tone until its sum is written into RU bank 1. Besides the four sums that the
+  // queue holds, that covers the sum being added and the open run, which takes no place in the queue until it
+  // closes. The symbol's last pair closes it, so that pair needs room for one more. The count is compared for
+  // each number of new runs, and the pair's tags only select.
   assign ru_new = data_pair ? 4'(needed) : 4'd0;
-  assign ru_room = 32'(ru_reserved_q) + 32'(ru_new) <= RU_SUM_DEPTH;
+  assign ru_one = data_pair && (runs[0] || runs[1]);
+  assign ru_two = data_pair && runs[0] && runs[1];
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      ru_fits[0][j] = 32'(ru_reserved_q) + j <= RU_SUM_DEPTH + 2;
+      ru_fits[1][j] = 32'(ru_reserved_q) + j <= RU_SUM_DEPTH + 1;
+    end
+  end
+
+  assign ru_room = ru_fits[last_pair][2] || (ru_fits[last_pair][1] && !ru_two) || (ru_fits[last_pair][0] && !ru_one);
 
   assign be_go = (hd_valid == 2'b11) && phasors_ready && bundle_room && symrec_room && ru_room
                  && !(at_start_q && frame_end_pending);
