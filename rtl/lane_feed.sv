@@ -4,7 +4,8 @@
 // are issued only when the lanes can take every tone already on its way, so the lanes never refuse a tone. A data
 // symbol is read in lead order, from just below the lowest word that holds a data tone, so its first sliced tone
 // does not wait for the unused tones below it. When word 0 holds a data tone, the lowest word without one is read
-// first instead, so the lanes have work while the first run's phasor is formed.
+// first instead, so the lanes have work while the first run's phasor is formed, unless that is the symbol's last
+// word.
 module lane_feed
   import evm_pkg::*;
 #(
@@ -563,7 +564,10 @@ module lane_feed
         lead_q <= scan_flight_word_q > 10'(AHEAD);
       end else if (scan_fill) begin
         scan_active_q <= 1'b0;
-        lead_q <= 1'b1;
+        // Word 1023 is written last, in the first even slot after the symbol is handed over, which can come after
+        // the first odd slot of the lanes. As a filler word it would be read before it lands, so the map keeps
+        // tone order.
+        lead_q <= scan_flight_word_q != 10'd1023;
         filler_q <= 1'b1;
       end else if (scan_word_q[10] && (scan_wait_q == 2'b00)) begin
         scan_active_q <= 1'b0;
