@@ -899,7 +899,9 @@ module chan_est
 
   // Queue room for the input. Every word whose second beat has reached S1 is counted until it enters the queue.
   // The flag reaches the port's ready register a cycle later, so a word's first beat is let in only while two
-  // entries stay free: one for the word still at the port, one for the new word.
+  // entries stay free: one for the word still at the port, one for the new word. A head that has been written is
+  // not counted, because its pop in this cycle frees the entry for any push. Counted, it would hold back the input
+  // at the full rate of two lanes, where a word often waits a cycle for its even slot.
   assign words_in_flight = 4'(s1_valid && s1_estimate && s1_beat[0]) + 4'(usig_take)
                            + 4'(r_valid_q && (r_beat_q[0] || r_final_q)) + 4'(a_valid_q && (a_half_q || a_final_q))
                            + 4'(b_valid_q && (b_half_q || b_final_q)) + 4'(c_valid_q && (c_half_q || c_final_q))
@@ -909,7 +911,7 @@ module chan_est
     if (rst) begin
       queue_full_q <= 1'b0;
     end else begin
-      queue_full_q <= (4'(queue_count) + words_in_flight) >= 4'(QUEUE_DEPTH - 1);
+      queue_full_q <= (4'(queue_count) - 4'(written_q) + words_in_flight) >= 4'(QUEUE_DEPTH - 1);
     end
   end
 
