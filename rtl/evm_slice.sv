@@ -184,6 +184,7 @@ module evm_slice
   logic             ce_reads_clear;
   logic             ce_reads_one;
   logic [10:0]      ce_read_word;
+  logic [10:0]      ce_words_read;
   logic [1:0]       fe_valid;
   logic [1:0]       fe_ready;
   logic [1:0][31:0] fe_y;
@@ -485,7 +486,7 @@ module evm_slice
     .cb_skipped           (cb_skipped),
     .ce_reads_clear       (ce_reads_clear),
     .ce_reads_one         (ce_reads_one),
-    .ce_read_word         (ce_read_word),
+    .ce_words_read        (ce_words_read),
     .est_queue_full       (est_queue_full),
     .ev_start             (ev_start),
     .ev_start_aborted     (ev_start_aborted),
@@ -724,6 +725,7 @@ module evm_slice
     .ce_reads_clear    (ce_reads_clear),
     .ce_reads_one      (ce_reads_one),
     .ce_read_word      (ce_read_word),
+    .ce_words_read     (ce_words_read),
     .fe_valid          (fe_valid),
     .fe_y              (fe_y),
     .fe_h              (fe_h),

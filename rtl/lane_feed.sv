@@ -49,6 +49,7 @@ module lane_feed
   output logic               ce_reads_clear,
   output logic               ce_reads_one,
   output logic [10:0]        ce_read_word,
+  output logic [10:0]        ce_words_read,
 
   // Tone lanes
   output logic [1:0]         fe_valid,
@@ -86,6 +87,7 @@ module lane_feed
   logic [6:0]     occupancy_q;
   logic [2:0]     inflight_q;
   logic [10:0]    ce_read_word_q;
+  logic [10:0]    ce_words_read_q;
   logic           issue;
   logic           room;
   logic           start_symbol;
@@ -376,17 +378,27 @@ module lane_feed
 
   assign last_word = !start_symbol && (lead_count_q == '0) && (skip ? resume_word_q[10] : (word_q == 11'd1023));
 
-  // The interlock's word is the lowest word not yet read, so it stays at 0 until the words below the lead word
-  // have been read
+  // The estimator's word is the lowest word not yet read, so it stays at 0 until the words below the lead word
+  // have been read. The input's interlock takes the number of words read instead, which is the same word in tone
+  // order. In lead order it runs up to AHEAD + 1 words ahead, so lead order holds the input no longer than tone
+  // order would.
   always_ff @(posedge clk) begin
     if (rst) begin
       active_q <= 1'b0;
       word_q <= '0;
       ce_read_word_q <= '0;
+      ce_words_read_q <= '0;
     end else if (start_symbol || issue) begin
       active_q <= !(issue && last_word);
       word_q <= word_next;
       ce_read_word_q <= ((issue && last_word) || lead_start || (issue && lead_count_q > 2'd1)) ? 11'd0 : word_next;
+      if ((issue && last_word) || lead_start) begin
+        ce_words_read_q <= '0;
+      end else if (start_symbol) begin
+        ce_words_read_q <= word_next;
+      end else begin
+        ce_words_read_q <= ce_words_read_q + 11'd1;
+      end
     end
   end
 
@@ -643,6 +655,7 @@ module lane_feed
   assign ce_reads_clear = pending_q == 3'd0;
   assign ce_reads_one = pending_q == 3'd1;
   assign ce_read_word = ce_read_word_q;
+  assign ce_words_read = ce_words_read_q;
 
   // Read data arrives two cycles later; a data word gives two pairs, a legacy word only its first, because the
   // second pair of a legacy word holds no tone at 4m and so nothing that is summed or traced

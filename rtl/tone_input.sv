@@ -43,7 +43,7 @@ module tone_input
   input  logic [2:0]  cb_skipped,
   input  logic        ce_reads_clear,
   input  logic        ce_reads_one,
-  input  logic [10:0] ce_read_word,
+  input  logic [10:0] ce_words_read,
   input  logic        est_queue_full,
 
   // Events of the beat at the port
@@ -268,10 +268,10 @@ module tone_input
   assign first_data_next = symbol_end_now ? first_data_after_end : (first_data_symbol && !ev_start);
   assign estimate_next = symbol_end_now ? estimate_after_end : (ev_start || estimate_symbol);
 
-  // Address interlock: the first beat of word k waits until the lanes have read CE word k - INTERLOCK_SLACK of the
-  // previous symbol, which bounds the estimator writes that must wait for the lanes.
+  // Address interlock: the first beat of word k waits until the lanes have read k - INTERLOCK_SLACK + 1 CE words of
+  // the previous symbol, which bounds the estimator writes that must wait for the lanes.
   function automatic logic word_allowed(input logic [9:0] word);
-    return ce_reads_clear || (ce_reads_one && ((ce_read_word + 11'(INTERLOCK_SLACK)) > {1'b0, word}));
+    return ce_reads_clear || (ce_reads_one && ((ce_words_read + 11'(INTERLOCK_SLACK)) > {1'b0, word}));
   endfunction
 
   // Both outcomes of the beat at the port are prepared from registers, so tone_valid only selects between them
