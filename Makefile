@@ -365,6 +365,12 @@ check-floorplan: $(BUILD_DIR)/global.odb
 xcheck:
 	tests/xcheck/run.sh
 
+# Every testbench run on a copy of the RTL with LANES = 2, which the sign-off bench cannot build because it sets
+# no parameter
+.PHONY: bench-lanes2
+bench-lanes2:
+	LANES2_WORK=$(BUILD_DIR)/bench_lanes2 tests/lanes2/run.sh
+
 # Reference model self-check, and the cases it writes
 model-check:
 	python3 model/check_model.py
