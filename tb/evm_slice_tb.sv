@@ -1824,6 +1824,41 @@ module evm_slice_tb;
     reg_expect(REG_IRQ_STAT, 32'h0, "IRQ_STAT after clearing all");
   endtask
 
+  // An APB reset alone leaves apb_irq high while IRQ_STAT.error and IRQ_EN.error stay set
+  bit irq_held = 1'b0;
+
+  always @(apb_irq) begin
+    if (irq_held && apb_irq !== 1'b1)
+      fail("apb_irq fell during or after an APB reset alone, with IRQ_STAT.error and IRQ_EN.error set");
+  end
+
+  task automatic check_irq_through_apb_reset();
+    reg_write(REG_IRQ_EN, 32'h2);
+    offer_manual(stray_beat());
+    wait_manual_taken(1000);
+    expect_irq(1'b1, 5, "marker error with IRQ_EN.error, before the APB resets");
+    irq_held = 1'b1;
+    for (int periods = 4; periods <= 7; periods++) begin
+      wait_apb(2);
+      #(pick(rng_test, 0, 9999) * 0.001);
+      away_from_edges();
+      apb_reset_begin();
+      #(real'(periods) * APB_PERIOD_NS);
+      away_from_edges();
+      apb_reset_end();
+      wait_apb(8);
+      reg_expect(REG_IRQ_STAT, 32'h2, $sformatf("IRQ_STAT after an APB reset of %0d apb_clk periods", periods));
+      reg_expect(REG_IRQ_EN, 32'h2, $sformatf("IRQ_EN after an APB reset of %0d apb_clk periods", periods));
+    end
+    irq_held = 1'b0;
+    reg_expect(REG_ERR, 32'h1, "ERR after the APB resets");
+    reg_write(REG_IRQ_EN, 32'h0);
+    expect_irq(1'b0, 4, "IRQ_EN cleared after the APB resets");
+    reg_write(REG_IRQ_STAT, 32'h7);
+    reg_write(REG_ERR, 32'h3F);
+    $display("regs: apb_irq stayed high through APB resets of 4, 5, 6 and 7 apb_clk periods");
+  endtask
+
   // A clearing write and a new marker error swept across each other: the outcome may step from cleared to set once
   task automatic check_set_wins_sweep();
     bit outcome [100];
@@ -2013,6 +2048,7 @@ module evm_slice_tb;
     check_registers();
     check_tone_map_access();
     check_irq_and_w1c();
+    check_irq_through_apb_reset();
     check_set_wins_sweep();
     check_refused_and_empty_record();
     check_hold("unused", "latency");
