@@ -1156,6 +1156,25 @@ def case_interlock():
     return case
 
 
+def case_full_rate():
+    tone_map = workload_map(101)
+    case = new_case("full_rate",
+                    "Four frames of one L-LTF, L-SIG, RL-SIG, one EHT-LTF and one data symbol on the tone map of "
+                    "case workload (RUs of standard sizes, tones 0 to 11 and the DC tones unused), trace and "
+                    "symbol records off. Before each frame the testbench writes the map's last pair again and "
+                    "offers the frame 1 to 8 cycles after that write ends. It plays the four frames once with a "
+                    "beat offered whenever tone_ready allows and once with the source idle in about a quarter of "
+                    "the cycles, in gaps of 1 to 10 cycles. With the DMA ready none of the causes of a low "
+                    "tone_ready applies, so with two lanes it must stay high throughout each frame. The testbench "
+                    "plays this case with two lanes only.",
+                    tone_map, [cfg(1, 2, 1, sig=0), RESET_CFG, RESET_CFG, RESET_CFG], CTRL_ENABLE)
+    for seed in (10001, 10002, 10003, 10004):
+        add_frame(case, FrameSpec(port=0, data_symbols=1, seed=seed, snr_db=36.0), tone_map)
+    case.notes.append("The map is that of cases workload and legacy, so case legacy keeps the pairs that this case "
+                      "loaded.")
+    return case
+
+
 def first_data_tone(tone_map):
     return min(tone for tone in range(model.TONES) if tone_map.kind(tone) == model.TYPE_DATA)
 
@@ -1545,6 +1564,7 @@ CASES = {
     "unused": case_unused,
     "markers": case_markers,
     "interlock": case_interlock,
+    "full_rate": case_full_rate,
     "latency_gap": case_latency_gap,
     "latency_mid": case_latency_mid,
     "latency_full": case_latency_full,

@@ -520,6 +520,10 @@ module evm_slice_tb;
   int play_stop = 0;
   int gap_pct = 0;
   int gap_left = 0;
+
+  // Gaps of 1 to SHORT_GAP_LONGEST cycles, each started in short_gap_pct percent of the source's chances
+  localparam int SHORT_GAP_LONGEST = 10;
+  int short_gap_pct = 0;
   bit drop_offer = 1'b0;
   logic [71:0] manual_queue [$];
   logic [71:0] offer_word = '0;
@@ -651,6 +655,10 @@ module evm_slice_tb;
       else if (play_on && play_next < play_stop) begin
         if (gap_left > 0) begin
           gap_left--;
+          tone_valid <= 1'b0;
+        end
+        else if (short_gap_pct > 0 && pick(rng_gap, 0, 99) < short_gap_pct) begin
+          gap_left = pick(rng_gap, 0, SHORT_GAP_LONGEST - 1);
           tone_valid <= 1'b0;
         end
         else if (gap_pct > 0 && pick(rng_gap, 0, 99) < gap_pct) begin
@@ -1656,13 +1664,118 @@ module evm_slice_tb;
   // legacy_digits then drives every Booth digit of the legacy phasor through the extra-tone derotation, and its
   // records must match exactly.
   task automatic test_legacy();
-    run_case("legacy", 1'b0);
+    power_up();
+    if (lanes == 2) begin
+      check_full_rate();
+      restart_core();
+    end
+    else
+      $display("case full_rate is played with two lanes only, since with one lane tone_ready falls after every beat");
+    play_case("legacy", 1'b0, 1'b0, "", lanes == 2);
     restart_core();
     load_bounds("legacy_phase");
     play_case("legacy_phase", 1'b0, 1'b1);
     bounds_summary();
     restart_core();
     play_case("legacy_digits", 1'b0, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tone input at full rate
+  // ------------------------------------------------------------------
+
+  // From the first beat of a frame offered to its last accepted, tone_ready is low only in the cycle after an
+  // accepted beat with one lane
+  bit ready_held = 1'b0;
+  bit ready_held_taken = 1'b0;
+  bit ready_held_offered = 1'b0;
+  longint ready_held_first = 0;
+  int ready_held_cycles = 0;
+  int ready_held_idle = 0;
+
+  always @(posedge clk) begin
+    if (ready_held) begin
+      ready_held_cycles++;
+      if (!tone_valid) ready_held_idle++;
+      if (tone_valid && !ready_held_offered) begin
+        ready_held_offered = 1'b1;
+        ready_held_first = cycle;
+      end
+      if (!tone_ready && !(lanes == 1 && ready_held_taken))
+        fail($sformatf("case %s: tone_ready is low at frame %0d symbol %0d beat %0d (beat %0d of the case offered last), with the DMA ready, trace and symbol records off",
+                       case_name, offer_track.frame, offer_track.sym, offer_track.pos, offer_index));
+    end
+    ready_held_taken = tone_valid && tone_ready;
+  end
+
+  // The frames of case full_rate, each offered a few cycles after a TM_DATA write ends, with the parity of the start
+  // cycle after the core reset alternating from frame to frame
+  task automatic play_full_rate(input string variant, input int gap_percent);
+    int first;
+    int stop;
+    int delay;
+    int odd_starts;
+    longint start;
+    longint write_end;
+    case_name = {"full_rate ", variant};
+    play_reset();
+    frame_offset = frames_started;
+    expect_results(0, exp_count);
+    ready_held_cycles = 0;
+    ready_held_idle = 0;
+    odd_starts = 0;
+    stop = 0;
+    for (int frame = 0; frame < exp_frames; frame++) begin
+      first = stop;
+      stop = frame_last_beat(frame) + 1;
+      reg_write(REG_TM_ADDR, 32'(TONES - 2));
+      reg_write(REG_TM_DATA, {map_shadow[TONES - 1], map_shadow[TONES - 2]});
+      write_end = apb_done_cycle;
+      delay = pick(rng_test, 2, 6);
+      if ((write_end + longint'(delay) - core_rise_cycle) % 2 != longint'(frame % 2)) delay++;
+      while (cycle < write_end + longint'(delay) - 1) @(posedge clk);
+      ready_held_offered = 1'b0;
+      ready_held = 1'b1;
+      play(first, stop);
+      @(posedge clk);
+      short_gap_pct = gap_percent;
+      start = cycle;
+      while (play_accepted < stop) begin
+        @(posedge clk);
+        if (cycle - start > 4 * longint'(stop - first) + 20000)
+          fail($sformatf("case %s: frame %0d stalled at beat %0d", case_name, frame, play_next));
+      end
+      ready_held = 1'b0;
+      short_gap_pct = 0;
+      if (ready_held_first - write_end < 1 || ready_held_first - write_end > 8)
+        fail($sformatf("case %s: frame %0d was offered %0d cycles after the TM_DATA write ended, not 1 to 8", case_name,
+                       frame, ready_held_first - write_end));
+      if ((ready_held_first - core_rise_cycle) % 2 == 1) odd_starts++;
+      start = cycle;
+      while (exp_next <= frame_record_last[frame]) begin
+        @(posedge clk);
+        if (cycle - start > 100000) fail($sformatf("case %s: frame %0d's record was not sent", case_name, frame));
+      end
+    end
+    if (odd_starts == 0 || odd_starts == exp_frames)
+      fail($sformatf("case %s: every frame started on the same cycle parity after the core reset", case_name));
+    $display("case %s: %0d frames offered 1 to 8 cycles after a TM_DATA write (%0d on an odd cycle after the core reset), source idle in %0d of %0d cycles, tone_ready high throughout",
+             case_name, exp_frames, odd_starts, ready_held_idle, ready_held_cycles);
+  endtask
+
+  // Case full_rate, which loads the map of case legacy, played at the full rate and then with short gaps that must
+  // leave the source idle in 20 to 30 percent of the cycles
+  task automatic check_full_rate();
+    load_case("full_rate");
+    apply_config(1'b0, 32'h0);
+    strict_ready = 1'b1;
+    play_full_rate("at the full rate", 0);
+    play_full_rate("with gaps", 6);
+    if (ready_held_idle * 10 < ready_held_cycles * 2 || ready_held_idle * 10 > ready_held_cycles * 3)
+      fail($sformatf("case full_rate with gaps: the source was idle in %0d of %0d cycles, outside 20 to 30 percent",
+                     ready_held_idle, ready_held_cycles));
+    check_end_state(2 * exp_frames, !dropped_seen && !exp_err_or[0]);
+    frame_offset = 0;
   endtask
 
   // ------------------------------------------------------------------
