@@ -1175,6 +1175,47 @@ def case_full_rate():
     return case
 
 
+# Run ends in bursts: four runs end within nine tones every 512 tones
+RUN_END_BASES = tuple(range(32, 3617, 512))
+
+
+def run_ends_map(seed):
+    """RU 1 over tones 16 to 4047 with pilots at 14 and 4060, and for each base b a one-pilot RU with its last
+    pilot at b - 3 and data tones at b and b + 8, inside RU 1."""
+    tone_map = ToneMap(seed)
+    small = {}
+    for number, base in enumerate(RUN_END_BASES):
+        small[2 + number] = [base - 3, base, base + 8]
+    taken = {tone for tones in small.values() for tone in tones}
+    wide = [14] + [tone for tone in range(16, 4048) if tone not in taken] + [4060]
+    tone_map.place(1, [wide], 4, pilots=[14, 4060])
+    for ru, tones in small.items():
+        tone_map.place(ru, [tones], 2, pilots=[tones[0]])
+    return tone_map
+
+
+def case_run_ends():
+    tone_map = run_ends_map(11001)
+    data_rus = [tone_map.ru_of(tone) for tone in range(model.TONES) if tone_map.kind(tone) == model.TYPE_DATA]
+    run_starts = sum(1 for index, ru in enumerate(data_rus) if index == 0 or ru != data_rus[index - 1])
+    case = new_case("run_ends",
+                    "Three back-to-back frames of one L-LTF, L-SIG, RL-SIG, one EHT-LTF and six data symbols, "
+                    "trace and symbol records off, on a map where four runs end within nine tones every 512 "
+                    "tones. RU 1 covers tones 16 to 4047 with a pilot at tone 14 and its last pilot at tone "
+                    "4060. For each b = 32, 544, ..., 3616, a one-pilot RU has its last pilot at b - 3 and its "
+                    "two data tones at b and b + 8, so runs of RU 1 end at b - 1 and b + 7 and runs of the small "
+                    f"RU at b and b + 8. The map has {run_starts} runs, which start {model.TONES / run_starts:.0f} "
+                    "tones apart on average, far more than 8 x LANES. The testbench offers a beat whenever "
+                    "tone_ready allows with the DMA ready and requires one symbol every 4,096 / LANES cycles from "
+                    "the first accepted beat to the last.",
+                    tone_map, [cfg(1, 2, 1, sig=0), RESET_CFG, RESET_CFG, RESET_CFG], CTRL_ENABLE)
+    for seed in (11001, 11002, 11003):
+        add_frame(case, FrameSpec(port=0, data_symbols=6, seed=seed, snr_db=36.0), tone_map)
+    case.notes.append("The map keeps the tone-map rules on average but not beat by beat: runs start 1 and 7 tones "
+                      "apart around each b.")
+    return case
+
+
 def first_data_tone(tone_map):
     return min(tone for tone in range(model.TONES) if tone_map.kind(tone) == model.TYPE_DATA)
 
@@ -1565,6 +1606,7 @@ CASES = {
     "markers": case_markers,
     "interlock": case_interlock,
     "full_rate": case_full_rate,
+    "run_ends": case_run_ends,
     "latency_gap": case_latency_gap,
     "latency_mid": case_latency_mid,
     "latency_full": case_latency_full,

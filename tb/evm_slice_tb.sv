@@ -1560,6 +1560,24 @@ module evm_slice_tb;
     if (span > longint'(symbols) * lane_symbol_cycles())
       fail($sformatf("throughput: %0d cycles for %0d symbols, more than %0d per symbol with %0d lanes", span, symbols,
                      lane_symbol_cycles(), lanes));
+    check_run_ends();
+  endtask
+
+  // Case run_ends: four run ends within nine tones every 512 tones, with runs far apart on average, must not slow
+  // the lanes below their pace
+  task automatic check_run_ends();
+    longint span;
+    int symbols;
+    restart_core();
+    first_accept_cycle = -1;
+    play_case("run_ends", 1'b0);
+    symbols = beat_count / SYMBOL_BEATS;
+    span = last_accept_cycle - first_accept_cycle + 1;
+    $display("workload: case run_ends, %0d symbols in %0d cycles (%.1f per symbol)", symbols, span,
+             real'(span) / real'(symbols));
+    if (span > longint'(symbols) * lane_symbol_cycles())
+      fail($sformatf("throughput of case run_ends: %0d cycles for %0d symbols, more than %0d per symbol with %0d lanes",
+                     span, symbols, lane_symbol_cycles(), lanes));
   endtask
 
   task automatic latency_summary();
