@@ -1161,10 +1161,11 @@ def case_full_rate():
     case = new_case("full_rate",
                     "Four frames of one L-LTF, L-SIG, RL-SIG, one EHT-LTF and one data symbol on the tone map of "
                     "case workload (RUs of standard sizes, tones 0 to 11 and the DC tones unused), trace and "
-                    "symbol records off. Before each frame the testbench writes the map's last pair again and "
-                    "offers the frame 1 to 8 cycles after that write ends. It plays the four frames once with a "
-                    "beat offered whenever tone_ready allows and once with the source idle in about a quarter of "
-                    "the cycles, in gaps of 1 to 10 cycles. With the DMA ready none of the causes of a low "
+                    "symbol records off. The testbench writes the map's last pair again and offers the next frame "
+                    "1 to 8 cycles after that write ends. It plays the four frames one by one, each after its own "
+                    "write, and back to back after one write, each way once with a beat offered whenever "
+                    "tone_ready allows and once with the source idle in about a quarter of the cycles, in gaps of "
+                    "1 to 10 cycles. With the DMA ready none of the causes of a low "
                     "tone_ready applies, so with two lanes it must stay high throughout each frame. The testbench "
                     "plays this case with two lanes only.",
                     tone_map, [cfg(1, 2, 1, sig=0), RESET_CFG, RESET_CFG, RESET_CFG], CTRL_ENABLE)

@@ -1726,11 +1726,12 @@ module evm_slice_tb;
     ready_held_taken = tone_valid && tone_ready;
   end
 
-  // The frames of case full_rate, each offered a few cycles after a TM_DATA write ends, with the parity of the start
-  // cycle after the core reset alternating from frame to frame
-  task automatic play_full_rate(input string variant, input int gap_percent);
+  // The frames of case full_rate, each offered a few cycles after a TM_DATA write ends with the parity of its start
+  // cycle after the core reset alternating from frame to frame, or all four back to back after one write
+  task automatic play_full_rate(input string variant, input int gap_percent, input bit back_to_back, input int parity);
     int first;
     int stop;
+    int starts;
     int delay;
     int odd_starts;
     longint start;
@@ -1742,15 +1743,16 @@ module evm_slice_tb;
     ready_held_cycles = 0;
     ready_held_idle = 0;
     odd_starts = 0;
+    starts = back_to_back ? 1 : exp_frames;
     stop = 0;
-    for (int frame = 0; frame < exp_frames; frame++) begin
+    for (int index = 0; index < starts; index++) begin
       first = stop;
-      stop = frame_last_beat(frame) + 1;
+      stop = back_to_back ? beat_count : frame_last_beat(index) + 1;
       reg_write(REG_TM_ADDR, 32'(TONES - 2));
       reg_write(REG_TM_DATA, {map_shadow[TONES - 1], map_shadow[TONES - 2]});
       write_end = apb_done_cycle;
       delay = pick(rng_test, 2, 6);
-      if ((write_end + longint'(delay) - core_rise_cycle) % 2 != longint'(frame % 2)) delay++;
+      if ((write_end + longint'(delay) - core_rise_cycle) % 2 != longint'((index + parity) % 2)) delay++;
       while (cycle < write_end + longint'(delay) - 1) @(posedge clk);
       ready_held_offered = 1'b0;
       ready_held = 1'b1;
@@ -1761,38 +1763,40 @@ module evm_slice_tb;
       while (play_accepted < stop) begin
         @(posedge clk);
         if (cycle - start > 4 * longint'(stop - first) + 20000)
-          fail($sformatf("case %s: frame %0d stalled at beat %0d", case_name, frame, play_next));
+          fail($sformatf("case %s: the source stalled at beat %0d", case_name, play_next));
       end
       ready_held = 1'b0;
       short_gap_pct = 0;
       if (ready_held_first - write_end < 1 || ready_held_first - write_end > 8)
-        fail($sformatf("case %s: frame %0d was offered %0d cycles after the TM_DATA write ended, not 1 to 8", case_name,
-                       frame, ready_held_first - write_end));
+        fail($sformatf("case %s: beat %0d was offered %0d cycles after the TM_DATA write ended, not 1 to 8", case_name,
+                       first, ready_held_first - write_end));
       if ((ready_held_first - core_rise_cycle) % 2 == 1) odd_starts++;
       start = cycle;
-      while (exp_next <= frame_record_last[frame]) begin
+      while (exp_next <= frame_record_last[back_to_back ? exp_frames - 1 : index]) begin
         @(posedge clk);
-        if (cycle - start > 100000) fail($sformatf("case %s: frame %0d's record was not sent", case_name, frame));
+        if (cycle - start > 100000) fail($sformatf("case %s: the frame records stopped at beat %0d", case_name, exp_next));
       end
     end
-    if (odd_starts == 0 || odd_starts == exp_frames)
+    if (!back_to_back && (odd_starts == 0 || odd_starts == exp_frames))
       fail($sformatf("case %s: every frame started on the same cycle parity after the core reset", case_name));
-    $display("case %s: %0d frames offered 1 to 8 cycles after a TM_DATA write (%0d on an odd cycle after the core reset), source idle in %0d of %0d cycles, tone_ready high throughout",
+    if (gap_percent > 0 && (ready_held_idle * 10 < ready_held_cycles * 2 || ready_held_idle * 10 > ready_held_cycles * 3))
+      fail($sformatf("case %s: the source was idle in %0d of %0d cycles, outside 20 to 30 percent", case_name,
+                     ready_held_idle, ready_held_cycles));
+    $display("case %s: %0d frames offered 1 to 8 cycles after a TM_DATA write (%0d starts on an odd cycle after the core reset), source idle in %0d of %0d cycles, tone_ready high throughout",
              case_name, exp_frames, odd_starts, ready_held_idle, ready_held_cycles);
   endtask
 
-  // Case full_rate, which loads the map of case legacy, played at the full rate and then with short gaps that must
-  // leave the source idle in 20 to 30 percent of the cycles
+  // Case full_rate, which loads the map of case legacy. Its frames are played one by one and back to back, at the
+  // full rate and with short gaps that leave the source idle in 20 to 30 percent of the cycles.
   task automatic check_full_rate();
     load_case("full_rate");
     apply_config(1'b0, 32'h0);
     strict_ready = 1'b1;
-    play_full_rate("at the full rate", 0);
-    play_full_rate("with gaps", 6);
-    if (ready_held_idle * 10 < ready_held_cycles * 2 || ready_held_idle * 10 > ready_held_cycles * 3)
-      fail($sformatf("case full_rate with gaps: the source was idle in %0d of %0d cycles, outside 20 to 30 percent",
-                     ready_held_idle, ready_held_cycles));
-    check_end_state(2 * exp_frames, !dropped_seen && !exp_err_or[0]);
+    play_full_rate("one by one at the full rate", 0, 1'b0, 0);
+    play_full_rate("one by one with gaps", 6, 1'b0, 0);
+    play_full_rate("back to back at the full rate", 0, 1'b1, 0);
+    play_full_rate("back to back with gaps", 6, 1'b1, 1);
+    check_end_state(4 * exp_frames, !dropped_seen && !exp_err_or[0]);
     frame_offset = 0;
   endtask
 
