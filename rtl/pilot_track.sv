@@ -1,6 +1,6 @@
 // Pilot tracker. At input time every pilot tone of a legacy or data symbol is queued in tone order, multiplied by
 // conj(H) and its polarity (pilot_product), and summed per RU in a table of four open sums; a fifth RU is left out
-// and flagged. An RU's last pilot sends its sum to phasor_calc, and the phasor is written into its half of the
+// for the rest of the symbol and flagged. An RU's last pilot sends its sum to phasor_calc, and the phasor is written into its half of the
 // RU's word in RU bank 0 by read-modify-write. A symbol is closed once its end marker has passed the sums, and from
 // then on an RU's phasor of that symbol is in the table unless the lanes' probe still finds it on its way.
 module pilot_track
@@ -117,17 +117,14 @@ module pilot_track
   logic [OPEN_SUMS-1:0][39:0]   open_sq_q;
   logic [OPEN_SUMS-1:0]         open_ci_q;
   logic [OPEN_SUMS-1:0]         open_cq_q;
-  logic [OPEN_SUMS-1:0]         left_valid_q;
-  logic [OPEN_SUMS-1:0][7:0]    left_ru_q;
+  logic [255:0]                 left_q;
   logic                         overflow_q;
   logic [OPEN_SUMS-1:0]         open_valid_d;
   logic [OPEN_SUMS-1:0][7:0]    open_ru_d;
-  logic [OPEN_SUMS-1:0]         left_valid_d;
-  logic [OPEN_SUMS-1:0][7:0]    left_ru_d;
   logic [OPEN_SUMS-1:0]         open_hit_d;
-  logic [OPEN_SUMS-1:0]         left_hit_d;
+  logic                         left_hit_d;
   logic [OPEN_SUMS-1:0]         open_hit_q;
-  logic [OPEN_SUMS-1:0]         left_hit_q;
+  logic                         left_hit_q;
   logic [7:0]                   next_ru;
   logic                         overflow_event_q;
   logic                         any_open_hit;
@@ -135,8 +132,6 @@ module pilot_track
   logic [1:0]                   open_index;
   logic [1:0]                   free_index;
   logic                         free_found;
-  logic [1:0]                   left_free_index;
-  logic                         left_free_found;
   logic [39:0]                  sum_i;
   logic [39:0]                  sum_q;
   logic [39:0]                  base_i;
@@ -323,8 +318,6 @@ module pilot_track
     open_index = '0;
     free_index = '0;
     free_found = 1'b0;
-    left_free_index = '0;
-    left_free_found = 1'b0;
     for (int e = OPEN_SUMS - 1; e >= 0; e--) begin
       if (open_hit_q[e]) begin
         open_index = 2'(e);
@@ -333,15 +326,11 @@ module pilot_track
         free_index = 2'(e);
         free_found = 1'b1;
       end
-      if (!left_valid_q[e]) begin
-        left_free_index = 2'(e);
-        left_free_found = 1'b1;
-      end
     end
   end
 
   assign any_open_hit = |open_hit_q;
-  assign any_left_hit = |left_hit_q;
+  assign any_left_hit = left_hit_q;
 
   // The hit entry's sum is selected a cycle ahead, with the hits of the next pilot, and a sum written in this
   // cycle is forwarded. Open entries hold distinct RUs, so at most one hit bit is set.
@@ -409,34 +398,30 @@ module pilot_track
   // Next state of the RU tags
   always_comb begin
     open_valid_d = open_valid_q;
-    left_valid_d = left_valid_q;
     open_ru_d = open_ru_q;
-    left_ru_d = left_ru_q;
     if (pilot_now) begin
       if (any_open_hit) begin
         if (side_out.last) begin
           open_valid_d[open_index] = 1'b0;
         end
-      end else begin
-        if (free_found) begin
-          open_ru_d[free_index] = side_out.ru;
-        end else begin
-          left_ru_d[left_free_index] = side_out.ru;
-        end
-        if (!any_left_hit) begin
-          if (free_found) begin
-            if (!side_out.last) begin
-              open_valid_d[free_index] = 1'b1;
-            end
-          end else if (left_free_found) begin
-            left_valid_d[left_free_index] = 1'b1;
-          end
+      end else if (free_found) begin
+        open_ru_d[free_index] = side_out.ru;
+        if (!any_left_hit && !side_out.last) begin
+          open_valid_d[free_index] = 1'b1;
         end
       end
     end
     if (rst || marker_now) begin
       open_valid_d = '0;
-      left_valid_d = '0;
+    end
+  end
+
+  // Left-out RUs, one flag per RU index, since a symbol may leave out any number of them in any order
+  always_ff @(posedge clk) begin
+    if (rst || marker_now) begin
+      left_q <= '0;
+    end else if (overflow_now) begin
+      left_q[side_out.ru] <= 1'b1;
     end
   end
 
@@ -446,19 +431,18 @@ module pilot_track
   always_comb begin
     for (int e = 0; e < OPEN_SUMS; e++) begin
       open_hit_d[e] = open_valid_d[e] && (open_ru_d[e] == next_ru);
-      left_hit_d[e] = left_valid_d[e] && (left_ru_d[e] == next_ru);
     end
   end
+
+  assign left_hit_d = !marker_now && (left_q[next_ru] || (overflow_now && (side_out.ru == next_ru)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       open_valid_q <= '0;
-      left_valid_q <= '0;
       open_hit_q <= '0;
-      left_hit_q <= '0;
+      left_hit_q <= 1'b0;
     end else begin
       open_valid_q <= open_valid_d;
-      left_valid_q <= left_valid_d;
       open_hit_q <= open_hit_d;
       left_hit_q <= left_hit_d;
     end
@@ -466,7 +450,6 @@ module pilot_track
 
   always_ff @(posedge clk) begin
     open_ru_q <= open_ru_d;
-    left_ru_q <= left_ru_d;
   end
 
   always_ff @(posedge clk) begin
