@@ -654,7 +654,9 @@ module evm_slice
     .busy           (est_busy)
   );
 
-  pilot_track u_pilot_track (
+  pilot_track #(
+    .LANES (LANES)
+  ) u_pilot_track (
     .clk                (gclk_lane),
     .rst                (rst),
     .slot_odd           (slot_odd),

@@ -5,7 +5,9 @@
 // then on an RU's phasor of that symbol is in the table unless the lanes' probe still finds it on its way.
 module pilot_track
   import evm_pkg::*;
-(
+#(
+  parameter int LANES = 2
+) (
   input  logic                              clk,
   input  logic                              rst,
   input  logic                              slot_odd,
@@ -47,7 +49,9 @@ module pilot_track
   output logic                              busy
 );
 
-  localparam int PILOT_DEPTH = 4;
+  // Two lanes take a beat in every cycle, and the queue then holds the specification's burst of four pilots, the
+  // symbol's end marker and an abort marker. One lane takes a beat in two cycles, which leaves at most three.
+  localparam int PILOT_DEPTH = (LANES == 2) ? 6 : 4;
   localparam int PILOT_WIDTH = 80;
   localparam int QUEUED_WIDTH = 95;
   localparam int TAG_WIDTH = 13;
@@ -81,6 +85,7 @@ module pilot_track
   typedef struct packed {
     logic        valid;
     logic        marker;
+    logic        ends;
     logic [7:0]  ru;
     logic        last;
     logic [3:0]  seq;
@@ -95,11 +100,14 @@ module pilot_track
   pilot_t [2:0]                 registered;
   queued_t [2:0]                recoded;
   logic [2:0][QUEUED_WIDTH-1:0] recoded_bits;
-  logic [QUEUED_WIDTH-1:0]      queue_head_bits;
+  logic [1:0][QUEUED_WIDTH-1:0] queue_head_bits;
   queued_t                      queue_head;
+  queued_t                      queue_second;
+  logic [1:0]                   queue_valid_both;
   logic                         queue_valid;
   logic [2:0]                   queue_count;
   logic                         queue_pop;
+  logic                         queue_pop_marker;
   logic [5:0]                   bin;
   logic                         legacy_pilot;
   logic                         legacy_negate;
@@ -256,25 +264,31 @@ module pilot_track
     assign recoded_bits[i] = recoded[i];
   end
 
-  // The head leaves a flop, because the product's partial products follow it in the same cycle
+  // The head leaves a flop, because the product's partial products follow it in the same cycle. A marker leaves
+  // together with the pilot ahead of it, so that it costs no cycle of its own. With two lanes, a queue that took a
+  // cycle for each marker would grow by one entry in every symbol of a map with a pilot in every beat.
   assign queue_pop = queue_valid;
+  assign queue_pop_marker = queue_valid_both[1] && queue_second.marker && !queue_head.marker;
 
   shift_fifo #(
     .WIDTH  (QUEUED_WIDTH),
     .DEPTH  (PILOT_DEPTH),
-    .PUSHES (3)
+    .PUSHES (3),
+    .POPS   (2)
   ) u_pilot_queue (
     .clk        (clk),
     .rst        (rst),
     .push       (candidate_push_q),
     .push_data  (recoded_bits),
-    .pop        (queue_pop),
+    .pop        ({queue_pop_marker, queue_pop}),
     .head       (queue_head_bits),
-    .head_valid (queue_valid),
+    .head_valid (queue_valid_both),
     .count      (queue_count)
   );
 
-  assign queue_head = queue_head_bits;
+  assign queue_head = queue_head_bits[0];
+  assign queue_second = queue_head_bits[1];
+  assign queue_valid = queue_valid_both[0];
 
   // T = Y conj(H) p_k
   pilot_product u_product (
@@ -291,6 +305,7 @@ module pilot_track
 
   assign side_in.valid = queue_valid;
   assign side_in.marker = queue_head.marker;
+  assign side_in.ends = queue_pop_marker;
   assign side_in.ru = queue_head.ru;
   assign side_in.last = queue_head.last;
   assign side_in.seq = queue_head.seq;
@@ -311,7 +326,7 @@ module pilot_track
 
   // Open sums
   assign pilot_now = side_out.valid && !side_out.marker;
-  assign marker_now = side_out.valid && side_out.marker;
+  assign marker_now = side_out.valid && (side_out.marker || side_out.ends);
 
   // Which sums the pilot in side_out meets was found a cycle earlier, against the table as this cycle leaves it
   always_comb begin
@@ -545,7 +560,7 @@ module pilot_track
 
   always_ff @(posedge clk) begin
     if (marker_now) begin
-      overflow_seq_q[side_out.seq] <= overflow_q;
+      overflow_seq_q[side_out.seq] <= overflow_q || overflow_now;
     end
   end
 
