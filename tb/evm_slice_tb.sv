@@ -1560,7 +1560,6 @@ module evm_slice_tb;
     if (span > longint'(symbols) * lane_symbol_cycles())
       fail($sformatf("throughput: %0d cycles for %0d symbols, more than %0d per symbol with %0d lanes", span, symbols,
                      lane_symbol_cycles(), lanes));
-    check_run_ends();
   endtask
 
   // Case run_ends: four run ends within nine tones every 512 tones, with runs far apart on average, must not slow
@@ -1573,7 +1572,7 @@ module evm_slice_tb;
     play_case("run_ends", 1'b0);
     symbols = beat_count / SYMBOL_BEATS;
     span = last_accept_cycle - first_accept_cycle + 1;
-    $display("workload: case run_ends, %0d symbols in %0d cycles (%.1f per symbol)", symbols, span,
+    $display("case run_ends: %0d symbols in %0d cycles (%.1f per symbol)", symbols, span,
              real'(span) / real'(symbols));
     if (span > longint'(symbols) * lane_symbol_cycles())
       fail($sformatf("throughput of case run_ends: %0d cycles for %0d symbols, more than %0d per symbol with %0d lanes",
@@ -1624,6 +1623,10 @@ module evm_slice_tb;
     play_case("latency_full", 1'b0);
     latency_summary();
     if (latency_misses != "") fail({"latency missed in case ", latency_misses});
+
+    // Kept out of the workload run, whose activity gives the power figure
+    latency_on = 1'b0;
+    check_run_ends();
   endtask
 
   // Case ltf_limits shares the map of case ltf, which survives the core reset between them.
