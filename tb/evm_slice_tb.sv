@@ -520,6 +520,10 @@ module evm_slice_tb;
   int play_stop = 0;
   int gap_pct = 0;
   int gap_left = 0;
+
+  // Gaps of 1 to SHORT_GAP_LONGEST cycles, each started in short_gap_pct percent of the source's chances
+  localparam int SHORT_GAP_LONGEST = 10;
+  int short_gap_pct = 0;
   bit drop_offer = 1'b0;
   logic [71:0] manual_queue [$];
   logic [71:0] offer_word = '0;
@@ -651,6 +655,10 @@ module evm_slice_tb;
       else if (play_on && play_next < play_stop) begin
         if (gap_left > 0) begin
           gap_left--;
+          tone_valid <= 1'b0;
+        end
+        else if (short_gap_pct > 0 && pick(rng_gap, 0, 99) < short_gap_pct) begin
+          gap_left = pick(rng_gap, 0, SHORT_GAP_LONGEST - 1);
           tone_valid <= 1'b0;
         end
         else if (gap_pct > 0 && pick(rng_gap, 0, 99) < gap_pct) begin
@@ -1554,6 +1562,23 @@ module evm_slice_tb;
                      lane_symbol_cycles(), lanes));
   endtask
 
+  // Case run_ends: four run ends within nine tones every 512 tones, with runs far apart on average, must not slow
+  // the lanes below their pace
+  task automatic check_run_ends();
+    longint span;
+    int symbols;
+    restart_core();
+    first_accept_cycle = -1;
+    play_case("run_ends", 1'b0);
+    symbols = beat_count / SYMBOL_BEATS;
+    span = last_accept_cycle - first_accept_cycle + 1;
+    $display("case run_ends: %0d symbols in %0d cycles (%.1f per symbol)", symbols, span,
+             real'(span) / real'(symbols));
+    if (span > longint'(symbols) * lane_symbol_cycles())
+      fail($sformatf("throughput of case run_ends: %0d cycles for %0d symbols, more than %0d per symbol with %0d lanes",
+                     span, symbols, lane_symbol_cycles(), lanes));
+  endtask
+
   task automatic latency_summary();
     foreach (symbol_record_keys[i]) begin
       if (!first_trace_index.exists(symbol_record_keys[i]))
@@ -1598,6 +1623,10 @@ module evm_slice_tb;
     play_case("latency_full", 1'b0);
     latency_summary();
     if (latency_misses != "") fail({"latency missed in case ", latency_misses});
+
+    // Kept out of the workload run, whose activity gives the power figure
+    latency_on = 1'b0;
+    check_run_ends();
   endtask
 
   // Case ltf_limits shares the map of case ltf, which survives the core reset between them.
@@ -1656,13 +1685,122 @@ module evm_slice_tb;
   // legacy_digits then drives every Booth digit of the legacy phasor through the extra-tone derotation, and its
   // records must match exactly.
   task automatic test_legacy();
-    run_case("legacy", 1'b0);
+    power_up();
+    if (lanes == 2) begin
+      check_full_rate();
+      restart_core();
+    end
+    else
+      $display("case full_rate is played with two lanes only, since with one lane tone_ready falls after every beat");
+    play_case("legacy", 1'b0, 1'b0, "", lanes == 2);
     restart_core();
     load_bounds("legacy_phase");
     play_case("legacy_phase", 1'b0, 1'b1);
     bounds_summary();
     restart_core();
     play_case("legacy_digits", 1'b0, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tone input at full rate
+  // ------------------------------------------------------------------
+
+  // From the first beat of a frame offered to its last accepted, tone_ready is low only in the cycle after an
+  // accepted beat with one lane
+  bit ready_held = 1'b0;
+  bit ready_held_taken = 1'b0;
+  bit ready_held_offered = 1'b0;
+  longint ready_held_first = 0;
+  int ready_held_cycles = 0;
+  int ready_held_idle = 0;
+
+  always @(posedge clk) begin
+    if (ready_held) begin
+      ready_held_cycles++;
+      if (!tone_valid) ready_held_idle++;
+      if (tone_valid && !ready_held_offered) begin
+        ready_held_offered = 1'b1;
+        ready_held_first = cycle;
+      end
+      if (!tone_ready && !(lanes == 1 && ready_held_taken))
+        fail($sformatf("case %s: tone_ready is low at frame %0d symbol %0d beat %0d (beat %0d of the case offered last), with the DMA ready, trace and symbol records off",
+                       case_name, offer_track.frame, offer_track.sym, offer_track.pos, offer_index));
+    end
+    ready_held_taken = tone_valid && tone_ready;
+  end
+
+  // The frames of case full_rate, each offered a few cycles after a TM_DATA write ends with the parity of its start
+  // cycle after the core reset alternating from frame to frame, or all four back to back after one write
+  task automatic play_full_rate(input string variant, input int gap_percent, input bit back_to_back, input int parity);
+    int first;
+    int stop;
+    int starts;
+    int delay;
+    int odd_starts;
+    longint start;
+    longint write_end;
+    case_name = {"full_rate ", variant};
+    play_reset();
+    frame_offset = frames_started;
+    expect_results(0, exp_count);
+    ready_held_cycles = 0;
+    ready_held_idle = 0;
+    odd_starts = 0;
+    starts = back_to_back ? 1 : exp_frames;
+    stop = 0;
+    for (int index = 0; index < starts; index++) begin
+      first = stop;
+      stop = back_to_back ? beat_count : frame_last_beat(index) + 1;
+      reg_write(REG_TM_ADDR, 32'(TONES - 2));
+      reg_write(REG_TM_DATA, {map_shadow[TONES - 1], map_shadow[TONES - 2]});
+      write_end = apb_done_cycle;
+      delay = pick(rng_test, 2, 6);
+      if ((write_end + longint'(delay) - core_rise_cycle) % 2 != longint'((index + parity) % 2)) delay++;
+      while (cycle < write_end + longint'(delay) - 1) @(posedge clk);
+      ready_held_offered = 1'b0;
+      ready_held = 1'b1;
+      play(first, stop);
+      @(posedge clk);
+      short_gap_pct = gap_percent;
+      start = cycle;
+      while (play_accepted < stop) begin
+        @(posedge clk);
+        if (cycle - start > 4 * longint'(stop - first) + 20000)
+          fail($sformatf("case %s: the source stalled at beat %0d", case_name, play_next));
+      end
+      ready_held = 1'b0;
+      short_gap_pct = 0;
+      if (ready_held_first - write_end < 1 || ready_held_first - write_end > 8)
+        fail($sformatf("case %s: beat %0d was offered %0d cycles after the TM_DATA write ended, not 1 to 8", case_name,
+                       first, ready_held_first - write_end));
+      if ((ready_held_first - core_rise_cycle) % 2 == 1) odd_starts++;
+      start = cycle;
+      while (exp_next <= frame_record_last[back_to_back ? exp_frames - 1 : index]) begin
+        @(posedge clk);
+        if (cycle - start > 100000) fail($sformatf("case %s: the frame records stopped at beat %0d", case_name, exp_next));
+      end
+    end
+    if (!back_to_back && (odd_starts == 0 || odd_starts == exp_frames))
+      fail($sformatf("case %s: every frame started on the same cycle parity after the core reset", case_name));
+    if (gap_percent > 0 && (ready_held_idle * 10 < ready_held_cycles * 2 || ready_held_idle * 10 > ready_held_cycles * 3))
+      fail($sformatf("case %s: the source was idle in %0d of %0d cycles, outside 20 to 30 percent", case_name,
+                     ready_held_idle, ready_held_cycles));
+    $display("case %s: %0d frames offered 1 to 8 cycles after a TM_DATA write (%0d starts on an odd cycle after the core reset), source idle in %0d of %0d cycles, tone_ready high throughout",
+             case_name, exp_frames, odd_starts, ready_held_idle, ready_held_cycles);
+  endtask
+
+  // Case full_rate, which loads the map of case legacy. Its frames are played one by one and back to back, at the
+  // full rate and with short gaps that leave the source idle in 20 to 30 percent of the cycles.
+  task automatic check_full_rate();
+    load_case("full_rate");
+    apply_config(1'b0, 32'h0);
+    strict_ready = 1'b1;
+    play_full_rate("one by one at the full rate", 0, 1'b0, 0);
+    play_full_rate("one by one with gaps", 6, 1'b0, 0);
+    play_full_rate("back to back at the full rate", 0, 1'b1, 0);
+    play_full_rate("back to back with gaps", 6, 1'b1, 1);
+    check_end_state(4 * exp_frames, !dropped_seen && !exp_err_or[0]);
+    frame_offset = 0;
   endtask
 
   // ------------------------------------------------------------------
@@ -1822,6 +1960,41 @@ module evm_slice_tb;
     reg_write(REG_ERR, 32'h3F);
     reg_expect(REG_ERR, 32'h0, "ERR after clearing all");
     reg_expect(REG_IRQ_STAT, 32'h0, "IRQ_STAT after clearing all");
+  endtask
+
+  // An APB reset alone leaves apb_irq high while IRQ_STAT.error and IRQ_EN.error stay set
+  bit irq_held = 1'b0;
+
+  always @(apb_irq) begin
+    if (irq_held && apb_irq !== 1'b1)
+      fail("apb_irq fell during or after an APB reset alone, with IRQ_STAT.error and IRQ_EN.error set");
+  end
+
+  task automatic check_irq_through_apb_reset();
+    reg_write(REG_IRQ_EN, 32'h2);
+    offer_manual(stray_beat());
+    wait_manual_taken(1000);
+    expect_irq(1'b1, 5, "marker error with IRQ_EN.error, before the APB resets");
+    irq_held = 1'b1;
+    for (int periods = 4; periods <= 7; periods++) begin
+      wait_apb(2);
+      #(pick(rng_test, 0, 9999) * 0.001);
+      away_from_edges();
+      apb_reset_begin();
+      #(real'(periods) * APB_PERIOD_NS);
+      away_from_edges();
+      apb_reset_end();
+      wait_apb(8);
+      reg_expect(REG_IRQ_STAT, 32'h2, $sformatf("IRQ_STAT after an APB reset of %0d apb_clk periods", periods));
+      reg_expect(REG_IRQ_EN, 32'h2, $sformatf("IRQ_EN after an APB reset of %0d apb_clk periods", periods));
+    end
+    irq_held = 1'b0;
+    reg_expect(REG_ERR, 32'h1, "ERR after the APB resets");
+    reg_write(REG_IRQ_EN, 32'h0);
+    expect_irq(1'b0, 4, "IRQ_EN cleared after the APB resets");
+    reg_write(REG_IRQ_STAT, 32'h7);
+    reg_write(REG_ERR, 32'h3F);
+    $display("regs: apb_irq stayed high through APB resets of 4, 5, 6 and 7 apb_clk periods");
   endtask
 
   // A clearing write and a new marker error swept across each other: the outcome may step from cleared to set once
@@ -2013,6 +2186,7 @@ module evm_slice_tb;
     check_registers();
     check_tone_map_access();
     check_irq_and_w1c();
+    check_irq_through_apb_reset();
     check_set_wins_sweep();
     check_refused_and_empty_record();
     check_hold("unused", "latency");
