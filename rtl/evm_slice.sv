@@ -100,6 +100,15 @@ module evm_slice
   logic             en_lane;
   logic             en_acc;
   logic             en_res;
+  logic             en_est_q;
+  logic             en_lane_q;
+  logic             en_acc_q;
+  logic             en_res_q;
+  logic             st_frame_active_next;
+  logic             s1_valid_next;
+  logic             s1_abort_next;
+  logic             s1_estimate_next;
+  logic             sweep_active_next;
 
   // Input side
   logic             slot_odd;
@@ -425,30 +434,52 @@ module evm_slice
   assign en_acc = rst || st_frame_active || sweep_active || acc_busy;
   assign en_res = rst || st_frame_active || acc_busy || res_busy;
 
+  // Registered enables
+  // The layout copies each gate to every tap of the clock trunk, where the copy is clocked well before the flops
+  // and far from the busy flags, so each gate takes its enable from a register. The register holds the OR of the
+  // cycle before, which keeps a gate open one cycle longer, and the next values of the terms that can open a gate
+  // from idle, so that it opens in the same cycle as before.
+  always_ff @(posedge clk) begin
+    en_est_q <= rst || en_est || (s1_valid_next && s1_estimate_next) || s1_abort_next;
+    en_lane_q <= rst || en_lane || st_frame_active_next || s1_valid_next || s1_abort_next;
+    en_acc_q <= rst || en_acc || st_frame_active_next || sweep_active_next;
+    en_res_q <= rst || en_res || st_frame_active_next;
+  end
+
+  // Every cycle in which a gate opened before must still find it open
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!en_est || en_est_q) else $error("clock gate enable en_est_q low while en_est is high");
+      assert (!en_lane || en_lane_q) else $error("clock gate enable en_lane_q low while en_lane is high");
+      assert (!en_acc || en_acc_q) else $error("clock gate enable en_acc_q low while en_acc is high");
+      assert (!en_res || en_res_q) else $error("clock gate enable en_res_q low while en_res is high");
+    end
+  end
+
   clock_gate u_gate_est (
     .clk     (clk),
-    .en      (en_est),
+    .en      (en_est_q),
     .test_en (scan_en),
     .gclk    (gclk_est)
   );
 
   clock_gate u_gate_lane (
     .clk     (clk),
-    .en      (en_lane),
+    .en      (en_lane_q),
     .test_en (scan_en),
     .gclk    (gclk_lane)
   );
 
   clock_gate u_gate_acc (
     .clk     (clk),
-    .en      (en_acc),
+    .en      (en_acc_q),
     .test_en (scan_en),
     .gclk    (gclk_acc)
   );
 
   clock_gate u_gate_res (
     .clk     (clk),
-    .en      (en_res),
+    .en      (en_res_q),
     .test_en (scan_en),
     .gclk    (gclk_res)
   );
@@ -505,6 +536,8 @@ module evm_slice
     .s1_symbol_end        (s1_symbol_end),
     .s1_frame_start       (s1_frame_start),
     .s1_abort             (s1_abort),
+    .s1_valid_next        (s1_valid_next),
+    .s1_abort_next        (s1_abort_next),
     .s1_cb                (s1_cb),
     .cb_ce                (in_cb_ce),
     .cb_we                (in_cb_we),
@@ -530,6 +563,7 @@ module evm_slice
     .tm_refused           (tm_refused),
     .tm_rdata             (tm_rdata),
     .st_frame_active      (st_frame_active),
+    .st_frame_active_next (st_frame_active_next),
     .st_hold              (st_hold),
     .st_clearing          (st_clearing),
     .ev_err_config        (ev_err_config),
@@ -574,6 +608,7 @@ module evm_slice
     .s1_cb                (s1_cb),
     .s1_sliced            (s1_sliced),
     .s1_estimate          (s1_estimate),
+    .s1_estimate_next     (s1_estimate_next),
     .s1_interlock         (s1_interlock),
     .s1_abort_token       (s1_abort_token),
     .s1_abort_seq         (s1_abort_seq),
@@ -583,6 +618,7 @@ module evm_slice
     .frame_retired        (frame_retired),
     .readout_done         (readout_done),
     .sweep_active         (sweep_active),
+    .sweep_active_next    (sweep_active_next),
     .sweep_addr           (sweep_addr),
     .tm_fetch             (tm_fetch),
     .tm_fetch_word        (tm_fetch_word),

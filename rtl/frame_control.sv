@@ -22,6 +22,7 @@ module frame_control
   output logic             tm_refused,
   output logic [31:0]      tm_rdata,
   output logic             st_frame_active,
+  output logic             st_frame_active_next,
   output logic             st_hold,
   output logic             st_clearing,
   output logic             ev_err_config,
@@ -72,6 +73,7 @@ module frame_control
   output logic             s1_cb,
   output logic             s1_sliced,
   output logic             s1_estimate,
+  output logic             s1_estimate_next,
   output logic             s1_interlock,
   output logic             s1_abort_token,
   output logic [3:0]       s1_abort_seq,
@@ -85,6 +87,7 @@ module frame_control
 
   // Clearing sweep
   output logic             sweep_active,
+  output logic             sweep_active_next,
   output logic [7:0]       sweep_addr,
 
   // Tone map, input side
@@ -749,5 +752,12 @@ module frame_control
   end
 
   assign occupied_count = occupied_q;
+
+  // Flags of the next cycle, for the clock-gate enables
+  assign st_frame_active_next = !rst && (((ev_start || ev_start_aborted) ? open_more : open_stay) != 4'd0);
+  assign s1_estimate_next = (ev_beat || ev_start) ? ((eff_field == FIELD_LLTF) || (eff_field == FIELD_ELTF)
+                                                     || ((eff_field == FIELD_LEGACY) && (eff_index < 4'd2)))
+                                                  : s1_estimate;
+  assign sweep_active_next = rst || sweep_next;
 
 endmodule

@@ -66,6 +66,8 @@ module tone_input
   output logic        s1_symbol_end,
   output logic        s1_frame_start,
   output logic        s1_abort,
+  output logic        s1_valid_next,
+  output logic        s1_abort_next,
   input  logic        s1_cb,
 
   // Circular buffer write port and the start of the symbol being written
@@ -381,5 +383,9 @@ module tone_input
   assign cb_wdata = write_data_q;
   assign cb_start_bank = start_bank_q;
   assign cb_start_addr = start_addr_q;
+
+  // Stage S1 flags of the next cycle, for the clock-gate enables
+  assign s1_valid_next = !rst && (ev_beat || ev_start);
+  assign s1_abort_next = !rst && ev_abort;
 
 endmodule
