@@ -792,3 +792,17 @@ record says otherwise; area is standard-cell area.
      - not counted
      - not counted
      - s16_repeatable_synthesis.rst
+   * - L1
+     - 0c05e2c (the corrected RTL without the phasor-table fix), ``make grt`` in a clean clone from an empty build
+       folder
+     - Placement -0.2 ps (ideal clocks). The tree stage read -109.2 ps and global route -88.2 ps after setup repair
+       (0 overflow), all on the enables of the root clock gates' copies (``u_gate_lane.u_icg_copy_62`` and 24).
+       Stopped in hold repair at global route; 7f00267 takes the enables from registers
+     - -88.2 (global route)
+     - not measured after repair
+     - +6.2 (FF, tree)
+     - 0
+     - not routed
+     - 153,751 (tree)
+     - not counted
+     - l1_gate_enables.rst
