@@ -310,7 +310,7 @@ $(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/final.odb scripts/power_sources.tc
 # Sign-off: every stage to GDS and the views, then the sign-off command and the project's own
 # scripts. Each check runs to its verdict whatever the others gave, and the target fails if any did.
 SIGNOFF_RUN = $(notdir $(BUILD_DIR))
-OWN_CHECKS := scan-shift xcheck check-floorplan-final clock-tree-report-func clock-tree-report-shift \
+OWN_CHECKS := scan-shift xcheck bench-lanes2 check-floorplan-final clock-tree-report-func clock-tree-report-shift \
   clock-slew-func clock-slew-shift cell-mix
 
 # The project's own checks run one after another beside the sign-off command, each with its log in
@@ -385,7 +385,7 @@ picture:
 	python3 scripts/layout_picture.py $(BUILD_DIR)/layout_dump.txt $(BUILD_DIR)/layout.png
 
 # The landing checks
-ci: model-check xcheck function ci-place early check-floorplan
+ci: model-check xcheck bench-lanes2 function ci-place early check-floorplan
 
 clean:
 	rm -rf $(BUILD_DIR)
