@@ -5,9 +5,10 @@ The architecture was reviewed before any design work by working concrete cases t
 budgets. Rows R1 to R15 are the faults found there, and rows S1 to S6 come from a second review. Each row gives the
 failing case, its severity, the fix now in the specification (or the reason for none) and the testbench run or flow
 check that covers it. The testbench runs are named by their ``+test`` argument, and a run that fails on the RTL as
-committed is named as failing in its row. Rows W1 to W9 are weaknesses that the reference model, trial synthesis,
-placement, the mutant runs and later probes of the RTL showed. W1 and W4 to W8 are fixed,
-W2 is settled by building one lane, W3 is met on the final layout (run S14), and W9 is open.
+committed is named as failing in its row. Rows W1 to W15 are weaknesses that the reference model, trial synthesis,
+placement, the mutant runs, later probes of the RTL and its verification against the interface specification
+showed. W1, W4 to W12, W14 and W15 are fixed, W2 is settled by building one lane, W3 is met on the final layout
+(run S14), and W13 is open.
 Rows M1 to M4 give the reading for each mutant that no port shows.
 
 .. list-table::
@@ -237,10 +238,10 @@ Rows M1 to M4 give the reading for each mutant that no port shows.
      - Serious
      - Fixed after the RTL freeze, because of that failing case. The estimator counts the words between the input
        and the queue, and tone_ready stays low at the first beat of a training-symbol word while the queue and those
-       words hold six or more entries. Not measured with LANES = 2, and a frame start right after an abort in a
-       stalled training symbol is not covered.
-     - ltf, case interlock played twice: with a source pause (fills 6 of 7 entries) and without it (the listed
-       tone_ready causes are not checked in that play)
+       words hold six or more entries, not counting a head written in the previous cycle (W9). A frame start right
+       after an abort in a stalled training symbol is not covered.
+     - ltf, case interlock played twice: with a source pause (fills 6 of 7 entries with LANES = 1) and without it
+       (the listed tone_ready causes are not checked in that play); both plays pass in ``make bench-lanes2``
    * - W6
      - Every RU that closes reloads the pilot tracker's drain counter, one of the next symbol included. With one RU
        closing in a symbol's last beat and another whose last pilot lies early in the next symbol, the symbol counts
@@ -270,13 +271,64 @@ Rows M1 to M4 give the reading for each mutant that no port shows.
      - Moderate
      - Fixed with W4 for the table-read path: a scratch LANES = 2 copy of these maps measured 32 before the last W4
        change and the map of W4 that read 42 now reads 40 with LANES = 2 as well.
-     - latency with LANES = 2 (scratch copy only; the committed bench runs LANES = 1)
+     - latency in ``make bench-lanes2`` (LANES = 2): case latency_edges 29, latency_full 40
    * - W9
-     - A scratch copy of the bench built with LANES = 2 stops in cases markers, ltf, resets and latency with
-       ``tone_ready`` low and none of the specification's causes, at beat 14 of an L-LTF. The frozen RTL does the same.
+     - With LANES = 2 and the input at full rate, ``tone_ready`` fell with none of the specification's causes at
+       beat 14 of an L-LTF, because the estimator's queue count still held a written head, and at beat 8 of an L-LTF
+       after a data symbol in lead order, because the interlock waited for the lowest unread CE word.
      - Moderate
-     - Open. The block is built with LANES = 1, where the committed bench passes.
-     - Scratch copy only
+     - Fixed. The queue count leaves out a head written in the previous cycle, and the input's interlock compares
+       the number of CE words that the lanes have read. The estimator's own writes still wait for the lowest
+       unread word.
+     - legacy, case full_rate (LANES = 2: four frames one by one and back to back, at full rate and with the source
+       idle in 20 to 30% of cycles, ``tone_ready`` high throughout), and ``make bench-lanes2`` (all twelve runs
+       with LANES = 2)
+   * - W10
+     - With ``IRQ_EN.error`` and ``IRQ_STAT.error`` set, an APB reset alone of 4 to 7 ``apb_clk`` periods dropped
+       ``apb_irq`` at about its third ``apb_clk`` edge until two edges after the release.
+     - Moderate
+     - Fixed. The interrupt synchronizer is reset by the core's reset as the APB domain sees it.
+     - regs (``apb_irq`` watched through APB resets of 4, 5, 6 and 7 ``apb_clk`` periods)
+   * - W11
+     - Five blocks of four open RUs, each opening a fifth RU (100 to 104) whose last pilot lies after the blocks.
+       The table held four left-out RUs, and RU 104 took RU 100's entry, so RU 100's last pilot opened and closed a
+       sum of its own and its data tones took that pilot's phase instead of (16384, 0).
+     - Moderate
+     - Fixed. One flag per RU index marks a left-out RU until the symbol's end marker, for any number and order of
+       left-out RUs.
+     - Not covered by the bench yet
+   * - W12
+     - A data tone in word 0 and in every word up to 1,022 makes word 1,023 the filler word. Lead order read it up
+       to a cycle before the input wrote it, so the lanes took its previous contents, and the unused-tone power was
+       short by the P_Y of tones 4,092 to 4,095 or too large by another symbol's.
+     - Moderate
+     - Fixed. A map whose filler word is 1,023 keeps tone order. Every other word that lead order reads early has
+       landed by then.
+     - Not covered by the bench yet
+   * - W13
+     - RU 1 closes at tone 20 and has its data tones at 4,000 to 4,039. With the lanes at word w >= 768 of symbol s
+       after a long DMA stall, the input can reach word w - 768 of symbol s + 2, and the tracker writes RU 1's phasor
+       of symbol s + 2 over the half of RU bank 0 that the lanes still read for symbol s.
+     - Moderate
+     - Open
+     - Not covered by the bench yet
+   * - W14
+     - One wide RU with one-pilot RUs every 512 tones puts four run ends within nine tones. The open run and the sum
+       being added took two of the run queue's four places, so the lanes stalled: 4,132 cycles per symbol with one
+       lane and 2,091 with two.
+     - Moderate
+     - Fixed. The lane issue lets four run sums wait behind the one being added, with the open run counted beside
+       them.
+     - latency, case run_ends (three back-to-back frames at no more than 4,096 / LANES cycles per symbol: 4,096
+       with one lane, 2,048 in ``make bench-lanes2``)
+   * - W15
+     - With LANES = 2, four pilots at a symbol's end and the end marker put a fifth entry into the pilot queue of
+       four, which lost an entry and repeated the last one. Phasors were a few LSB off, or a frame reported RU table
+       overflow while ``ERR.ru_overflow`` stayed 0.
+     - Moderate
+     - Fixed. A marker leaves with the pilot ahead of it, the queue has six entries with two lanes (four with one),
+       and a push into a full ``shift_fifo`` fails an assertion.
+     - Not covered by the bench yet
    * - M1
      - Mutant survivor 5 (4 in the draw before the last W4 change): the results unit's clock-gate enable ``en_res``
        stuck at 1.
@@ -300,7 +352,7 @@ Rows M1 to M4 give the reading for each mutant that no port shows.
      - Minor
      - No port shows it with LANES = 1. ES reads come in even cycles at least 4 apart, so the word in flight is the
        same from the read through ``es_wait_q[3]`` and the register loads the same word either way. Reads 2 apart
-       need LANES = 2, which the bench cannot build.
+       need LANES = 2, which only ``make bench-lanes2`` builds, and that has not been run on this mutant.
      - As for M1
    * - M4
      - Mutant survivor 19: the read-data register of ``u_ce_ram[3]`` loading in every cycle.

@@ -206,8 +206,8 @@ the input takes at most one beat in two cycles. ``tone_ready`` is low in these c
   the previous symbol (the address interlock, which with either lane count acts only while the lanes lag behind the
   input: under result backpressure, or with a map slower than the run pace given under Tone map),
 * at the first beat of a word in an L-LTF, L-SIG, RL-SIG or EHT-LTF symbol, while the channel estimator's write
-  queue and the words on their way to it hold six or more of its seven entries (this happens only under result
-  backpressure),
+  queue and the words on their way to it, not counting a word written in the previous cycle, hold six or more of its
+  seven entries (with either lane count this happens only under result backpressure),
 * at the first beat of a frame's first data symbol, until the previous frame's readout has finished,
 * in the hold state (see ``CTRL.hold_en``),
 * for the cycles in which a tone-map access from APB is carried out (only while no frame is active),
@@ -533,7 +533,8 @@ and RU index 255 left out of the data field, since the legacy fields use its pha
 until its last pilot, which must come after its other pilots in tone order. At most four RUs may have pilot sums
 open at once. An RU is open from its first pilot to its last, and an RU whose only pilot is its last is open at that
 pilot. A fifth open RU sets ``ru_overflow``, its pilots are left out for the whole symbol, and its phasor is
-(16384, 0). The pieces of a multiple RU share one RU index. An RU with data tones must have a last pilot.
+(16384, 0). This holds for every RU left out of a symbol, whatever their number and order. The pieces of a
+multiple RU share one RU index. An RU with data tones must have a last pilot.
 
 The per-RU sums set a pace of their own. A run is a series of data tones of one RU, in tone order, with no data
 tone of another RU between them. Each run's error sum takes eight cycles to be added into its RU's sum, and four

@@ -158,6 +158,15 @@ Memories, clock gates and synchronizers sit behind wrappers, so that no unit ins
      - Two flops, ``stage1_q`` and ``stage2_q``
      - Used for every synchronizer, reset synchronizers included.
 
+Each of the four unit gates (``u_gate_est``, ``u_gate_lane``, ``u_gate_acc``, ``u_gate_res``) takes its enable
+from a register. The layout copies each gate to every tap of the clock trunk, where a copy is clocked about 140 ps
+before the flops and stands far from the busy flags of the units, so an OR of those flags cannot reach it in time.
+The register (``en_est_q`` and so on) holds the OR of the cycle before, the synchronized core reset included,
+together with the next values of the terms that open a gate from idle: the frame-active flag, the clearing sweep
+and the beat and abort flags of the input register S1. A gate therefore opens in the same cycle as the OR would
+open it and closes one cycle later, which changes no output. An assertion checks in every cycle that the register
+is high wherever the OR is.
+
 Every pipeline is cut for 941 ps at SS, which allows about 18 to 20 gate levels per stage. A 16 by 16 multiply takes
 two stages (partial products, then the carry-propagate add). Where one operand feeds several products, as H does in
 the equalizer and in the pilot product, its radix-4 Booth digits are registered in the stage before them (for the
@@ -176,6 +185,16 @@ exact three cycles after its last pair. The accumulators take a frame's sums for
 settled, and only once the flatness of the frame's last EHT-LTF symbol has been committed: the estimator raises
 ``flat_pending`` from the first beat of that symbol until the commit. Datapath registers have no reset. Valid bits,
 pointers and control state always have one.
+
+The pilot tracker's queue is a register queue (``shift_fifo``) that holds the pilots of each beat in tone order,
+followed by the symbol's end marker or an abort marker. The pilot product takes one entry per cycle, and a marker
+leaves together with the pilot ahead of it, so it costs no cycle of its own. With two lanes a beat can bring two
+pilots in every cycle, so the queue has six entries, for the specification's burst of four pilots, the end marker
+and an abort marker. With one lane a beat comes at most every second cycle, and four entries are enough. A push
+into a full ``shift_fifo`` fails an assertion in simulation, since the queue would otherwise lose an entry unseen.
+An RU that finds all four open sums taken is left out. The tracker keeps one flag per RU index, set when the RU is
+left out and cleared by the symbol's end marker, so any number of RUs can be left out of a symbol, in any order,
+and each of them gets the phasor (16384, 0).
 
 Memories
 --------
@@ -296,9 +315,12 @@ each slot, as the RTL is built.
 
 Per-tone words are read at most every second cycle, so up to three are in flight at once, each in its own bank.
 An RU bank 1 update takes the oldest run sum from its queue in an odd cycle, reads in the even cycle after it and
-writes five cycles after the read, so RU bank 1 takes one run sum per eight cycles at most. The lanes hold back a
-pair whose run sum would find the queue full, so runs closer together than the pace in the interface specification
-(Tone map) slow the lanes and lose nothing.
+writes five cycles after the read, so RU bank 1 takes one run sum per eight cycles at most. The queue holds four
+run sums, which wait behind the one being added. The lane issue counts each run from its first tone until its sum
+is written, so the count also covers the open run and the sum being added, and a pair is held back while its new
+runs would take the count over six. At a symbol's last pair, which closes the open run, the limit is five. A burst
+of four run ends therefore costs nothing (case run_ends of the latency run), while runs closer together than the
+pace in the interface specification (Tone map) slow the lanes and lose nothing.
 
 During the 256 cycles after a core reset the sweep writes all ES and RU bank 1 banks in every cycle and reads all TM
 banks to count the occupied tones. Each entry's occupied flag and then each word's count are registered before the
@@ -400,7 +422,10 @@ below it hold no data tone.
 
 When word 0 holds a data tone, no word lies below the lead word. The feed then reads the filler word first, which
 is the lowest word that holds no data tone, and then the words below it and the words above it. With the filler
-word f = 8 the order is 8, 0, 1 to 7, 9, 10 and so on. A map with a data tone in every word keeps tone order.
+word f = 8 the order is 8, 0, 1 to 7, 9, 10 and so on. A map with a data tone in every word keeps tone order, and
+so does a map whose filler word is word 1,023. The input writes that word last, in the first even slot after the
+symbol is handed over, and the lanes' first read comes in the first odd slot, which can be a cycle earlier. Every
+other word, a lead word of 1,023 and the words below it included, lands before the lanes' first read.
 
 No sliced tone lies in a word that is read ahead, so the sliced tones, and with them every trace beat, run of one RU
 and record, keep their order. Only unused tones and pilots pass earlier or later, and the unused-tone sums do not
@@ -441,7 +466,8 @@ latency_edges RU 4 closes in each symbol's last beat and RU 0, which holds the f
 figure: 29 cycles for both data symbols. Case latency_full is the map without margin: one 4096-QAM RU over tones 0
 to 4095, whose last pilot (tone 4095) closes in beat 2047, with a data tone in every word. The phasor path sets its
 figure, 40 cycles on the second and third data symbols; on the RTL before the last pilot's carry was selected in the
-cycle of its add it read 42.
+cycle of its add it read 42. With LANES = 2 the same run in ``make bench-lanes2`` reads 31 cycles for case
+latency, 29 for latency_edges, 32 for latency_gap, 32 for latency_mid and 40 for latency_full.
 
 The figures of single symbols and of the scratch variants were measured on a scratch copy of the testbench outside
 the repository, with ``$display`` lines added, on the RTL before and after the table-read path was shortened and
@@ -501,24 +527,22 @@ table says otherwise, and the worst data symbol is given. With LANES = 1:
      - 29
 
 The variants of case latency gave 33 to 35 cycles before and after. With ``LANES`` set to 2 the latency_edges
-variants were played in place of case latency, because the run stops on a tone_ready check when it plays
-case latency_edges second. The table-read variants gave 32 cycles after the change against 39 to 44 before. On the
-phasor path the variant from tone 5 gave 40 before and after, the one from tone 0 gave 42 before and 40 after, and
-the map with a data tone in every word gave 42 before and after. On the map of the column Now with a data tone in
-every word, a scratch LANES = 2 build gave 42 cycles on the RTL before the record-queue bypass and 40 after it (36
-and 35 on the first data symbol). Its later cases were not measured, because that run also stops on the tone_ready
-check when it plays a second case.
+variants were played in place of case latency. The table-read variants gave 32 cycles after the change against 39 to
+44 before. On the phasor path the variant from tone 5 gave 40 before and after, the one from tone 0 gave 42 before
+and 40 after, and the map with a data tone in every word gave 42 before and after. On the map of the column Now with
+a data tone in every word, a scratch LANES = 2 build gave 42 cycles on the RTL before the record-queue bypass and 40
+after it (36 and 35 on the first data symbol).
 
 Throughput
 ~~~~~~~~~~
 
-With ``LANES = 2`` the slice takes one beat per cycle, so one symbol takes 2,048 cycles in every field, training
-and legacy fields included. A frame of 1 L-LTF, 5 legacy, 2 EHT-LTF and 20 data symbols therefore takes
-28 x 2,048 = 57,344 cycles, and back-to-back frames follow with no gap. The testbench's workload run measures this
-as ``symbol_cycles``, the cycles from the first accepted beat to the last divided by the number of symbols, over
-several back-to-back frames with the DMA always ready and the trace off. With ``LANES = 1`` a beat would be taken
-every second cycle and a symbol would take 4,096 cycles. The throughput goal scales with the lane count, so it
-is 4,096 cycles per symbol for ``LANES = 1``.
+With ``LANES = 2`` the slice takes one beat per cycle, so one symbol takes 2,048 cycles in every field, training and
+legacy fields included. A frame of 1 L-LTF, 5 legacy, 2 EHT-LTF and 20 data symbols therefore takes 28 x 2,048 =
+57,344 cycles, and back-to-back frames follow with no gap. The testbench's workload run measures this as
+``symbol_cycles``, the cycles from the first accepted beat to the last divided by the number of symbols, over
+several back-to-back frames with the DMA always ready and the trace off, and reads 2,048 in ``make bench-lanes2``.
+With ``LANES = 1`` a beat would be taken every second cycle and a symbol would take 4,096 cycles. The throughput
+goal scales with the lane count, so it is 4,096 cycles per symbol for ``LANES = 1``.
 
 Trial synthesis (run T1 in runs/) gave 163,309 cells at LANES = 2, over the size check's 150,000 and far from the
 planned 50,000, so the block is built with LANES = 1 (124,310 cells in run P1). One tone lane then serves both tones
@@ -543,11 +567,24 @@ tone map has lead word 3, takes its 35 symbols in 143,359 cycles in both orders,
 difference did not hold the input.
 
 Under result backpressure the lanes stop, the front end stops with its FIFO full, and the input goes on while CB has
-room. The address interlock then compares the estimator's next CE write with the front end's next read for the
-previous symbol and drops ``tone_ready`` while the write would reach a word not yet read. The estimator writes the
-words in increasing order, and the front end reports the lowest word that it has not yet read, which in lead order
-stays at 0 until every word below the lead word has been read. One comparison of word indices is therefore enough.
-The interlock never acts at full rate, which the workload run checks through ``symbol_cycles``.
+room. The address interlock then holds back the input and the estimator. The input lets in the first beat of CE
+word k only once the front end has read k - 3 CE words of the previous symbol (``INTERLOCK_SLACK`` = 4), and
+``tone_ready`` stays low until then. The front end counts the words that it has read. In tone order the count is
+the lowest word not yet read, and in lead order it runs up to LANES + 1 words ahead of that word, so lead order
+holds the input no longer than tone order would. The estimator's own writes wait for the lowest word not yet read,
+which in lead order stays at 0 until every word below the lead word has been read. The estimator writes the words
+in increasing order, so one comparison of word indices is enough, and no CE write overtakes a read. The interlock
+never acts at full rate, which the workload run checks through ``symbol_cycles`` and, with two lanes, case
+full_rate of the legacy run.
+
+Writes that wait for the lanes stay in the estimator's write queue of seven entries (``INTERLOCK_SLACK`` + 3).
+``tone_ready`` falls at the first beat of a word in an L-LTF, L-SIG, RL-SIG or EHT-LTF symbol while the queue's
+entries and the words on their way to it, counted from a word's second beat in S1, make six or more. A head that
+was written in the previous cycle is not counted, because its pop frees the entry in the same cycle as any push.
+The flag reaches the port's ready register a cycle later, so a first beat enters only while the count is five or
+less, and then at most two words (the one at the port and the new one) are not yet counted, which keeps the queue
+and the words in flight at seven or less. At the full rate of two lanes four words are in flight and one can wait
+a cycle for its even slot, so the queue holds back the input only when writes wait for the lanes.
 
 The readout of a frame sends 7 header beats, 256 RU beats and 2,048 per-tone beats, 2,311 beats in all, one per
 cycle with the DMA ready, apart from a few cycles where it moves from one part to the next. ES is read and cleared
@@ -657,7 +694,8 @@ These are the only signals that pass between the two clocks.
    * - Interrupt level
      - ``clk`` to ``apb_clk``
      - ``sync_2ff`` in the APB domain, so ``apb_irq`` moves at the second or third ``apb_clk`` edge after the core's
-       interrupt register
+       interrupt register. It is reset by the core's reset as the APB domain sees it, and an APB reset alone leaves
+       ``apb_irq`` as it is.
    * - Core reset flag
      - ``clk`` to ``apb_clk``
      - ``sync_2ff`` in the APB domain
