@@ -15,19 +15,34 @@ table is [doc/design_review.rst](doc/design_review.rst), the integration notes a
 
 ## Status
 
-The design is signed off. Run S14 ([runs/s14_make_signoff.rst](runs/s14_make_signoff.rst)), `make signoff` of commit
-fa86b88 in a clean clone at the pinned 12 threads, ended `SIGNOFF PASS evm_slice: 29 passed; not applicable:
-frozen, antenna, levels, faults, record`, and every one of the project's scripts and the hand-off views passed
-(build/evm_slice/signoff_verdicts.txt). Only a `make signoff` that ends SIGNOFF PASS signs the design off. S14 is the
-run of record of release 1.0 (tag `v1.0`), and the figures of this README come from it unless another run is named.
+Main is not signed off. Release 1.0 (tag `v1.0`) is signed off on the RTL of commit fa86b88 (run S14, below), and
+the RTL on main has changed since. Verification of release 1.0 against the interface specification found seven
+defects, which review rows W9 to W15 list with the bench cases that cover them, and the layout of the corrected RTL
+needed one more change, the clock-gate enables taken from registers (7f00267, run L1). Synthesis now repeats
+exactly (205adb9: insbuf's buffers named after their nets and the netlist sorted; two syntheses in separate build
+folders wrote the same netlist). The bench passes at LANES = 1 (sign-off's bench check) and LANES = 2
+(`make bench-lanes2`, now part of `make ci` and of the project's scripts beside sign-off).
+
+The corrected RTL is laid out through global route only. Run L1 ([runs/l1_gate_enables.rst](runs/l1_gate_enables.rst),
+0c05e2c, without the registered enables) read -0.2 ps after placement and -88.2 ps after global-route repair, with
+no overflow, every miss on the enable of a clock gate's copy at a trunk tap. signoff/pending lists that miss under
+slack. The next run of record is a whole `make signoff` from an empty build folder, which takes about 7 hours, more
+than a working session, so it is run from stage databases kept under the build link. Until it ends SIGNOFF PASS, the
+figures of this README's tables are release 1.0's, on the RTL of fa86b88, unless another run is named.
+
+## Release 1.0
+
+Run S14 ([runs/s14_make_signoff.rst](runs/s14_make_signoff.rst)), `make signoff` of commit fa86b88 in a clean clone
+at the pinned 12 threads, ended `SIGNOFF PASS evm_slice: 29 passed; not applicable: frozen, antenna, levels, faults,
+record`, and every one of the project's scripts and the hand-off views passed (build/evm_slice/signoff_verdicts.txt).
+Only a `make signoff` that ends SIGNOFF PASS signs the design off.
 
 S14 did not rebuild every stage. Its build folder was a copy of run S13's, and each stage through the final database
 was taken over by its content stamp, all eleven equal to fa86b88's: synthesis to the tree from run S9, global and
 detailed route from run S11 ([runs/s11_make_signoff.rst](runs/s11_make_signoff.rst)), and the scripted wire edit,
 metal-free ECO and final database from run S13 ([runs/s13_layout_checks.rst](runs/s13_layout_checks.rst)). The GDS,
-the timing views, sign-off and the hand-off views ran in S14 itself. A whole run from an empty build folder takes
-about 7 hours, and synthesis does not repeat exactly (see below), so an empty build folder gives a different layout
-from S14's.
+the timing views, sign-off and the hand-off views ran in S14 itself. Synthesis at fa86b88 did not repeat exactly, so
+an empty build folder at that commit gives a different layout from S14's.
 
 What is closed, on S14 unless named:
 
@@ -59,23 +74,10 @@ Release 1.0 was reproduced by run S17 ([runs/s17_release_reproduction.rst](runs/
 with sign-off's record check passing (every recorded figure within 2% of runs/signoff.csv; all equal). Its GDS and
 hand-off views are byte for byte S14's, apart from the commit that the index names.
 
-What is open, with its reason: nothing in sign-off or in the project's scripts. A rebuild from an empty build folder
-does not give S14's layout, because synthesis does not repeat exactly (first weakness below), so the release is
-reproduced from its stage databases.
+Release 1.0's sign-off left nothing open. It is reproduced from its stage databases, not from an empty build folder.
 
 Weaknesses found and listed, not fixed:
 
-- Synthesis does not repeat exactly. Six runs of flow/synth.tcl on the same RTL, one after another on this machine,
-  wrote six different netlists, also with `YOSYS_MAX_THREADS=1` and with address randomization off. Each held the
-  same cells and connections, but insbuf added its 177 buffers (port-to-port and constant connections) in a
-  different order each time, so 65 of them changed names. Placement is sensitive to that: a build from an empty
-  folder (run S15, stopped in the tree stage) read -46.2 ps and -1.84 ns of total slack after placement, where S9
-  read -38.2 ps and -0.19 ns. Naming those buffers after the nets that they drive and sorting the netlist made three
-  runs equal, and with it placement repeated byte for byte (runs S16 and S18,
-  [runs/s16_repeatable_synthesis.rst](runs/s16_repeatable_synthesis.rst)). That changes every stage's input, and
-  its netlist's draw missed by -39.7 ps after global route, all on the enable of one far copy of the accumulators'
-  clock gate (`u_gate_acc.u_icg_copy_21`, 315 um from its enable's driver). So release 1.0's closure rests on S9's
-  draw, and the synthesis change waits for the next version, together with a fix of that enable at its cause.
 - The bench's 12 runs took 40.3 s in S14's sign-off, over the project's 40 s target; sign-off notes that this slows
   gatesim and mutants. The case `saturate` alone takes about 21 s: its 512 data symbols of 4,096 cycles are what
   it takes to carry the per-tone sums past 32 bits.
