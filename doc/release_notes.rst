@@ -1,6 +1,14 @@
 Release notes
 =============
 
+After version 1.0
+-----------------
+
+No release has been made since 1.0. Main corrects seven defects of the 1.0 RTL against the interface specification
+(review rows W9 to W15), takes the clock-gate enables from registers and makes synthesis repeat exactly. Its layout
+has reached global route only (run L1), so main is not signed off. Integrators of 1.0 should read rows W9 to W15:
+each gives the input that shows the defect in 1.0.
+
 Version 1.0
 -----------
 
@@ -108,6 +116,9 @@ None of these fails sign-off. Each is listed in the README with its cause.
 - Placement may differ between machines (runs S6 and S7).
 - Review row W9 is open: a scratch LANES = 2 copy of the bench stops in four cases. The block is built with
   LANES = 1.
+- Found after the release, and corrected on main but not released: review rows W10 to W15 (the interrupt cleared
+  by an APB reset alone, left-out RUs beyond four in a symbol, the unused-tone sum with a filler word of 1023, a
+  phasor two symbols ahead of the lanes, the run pace with bursts of run ends, and the pilot queue with two lanes).
 - Mutant survivors 5, 6, 19 and 29 are explained in review rows M1 to M4; no port shows them.
 
 Reproduction
