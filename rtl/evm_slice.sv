@@ -219,6 +219,12 @@ module evm_slice
   logic [3:0]       closed_seq;
   logic [11:0]      probe_key;
   logic             probe_busy;
+  logic             runs_open;
+  logic [4:0]       runs_symbol;
+  logic             lane_valid;
+  logic [4:0]       lane_symbol;
+  logic             track_hold;
+  logic             input_block;
   logic [15:0]      overflow_seq;
   logic [1:0][31:0] phasor;
   logic [2:0]       phasor_count;
@@ -478,7 +484,7 @@ module evm_slice
     .first_data_symbol    (first_data_symbol),
     .first_data_after_end (first_data_after_end),
     .config_ok            (config_ok),
-    .block_next           (block_next),
+    .block_next           (input_block),
     .tm_block             (tm_block),
     .readout_pending      (readout_pending),
     .cb_read              (cb_read),
@@ -593,6 +599,9 @@ module evm_slice
     .occupied_count       (occupied_count)
   );
 
+  // The tracker stops the input while its phasor writes wait for the lanes
+  assign input_block = block_next || track_hold;
+
   input_fetch u_input_fetch (
     .clk            (gclk_lane),
     .rst            (rst),
@@ -687,6 +696,9 @@ module evm_slice
     .closed_seq         (closed_seq),
     .probe_key          (probe_key),
     .probe_busy         (probe_busy),
+    .lane_valid         (lane_valid),
+    .lane_symbol        (lane_symbol),
+    .hold_input         (track_hold),
     .overflow_seq       (overflow_seq),
     .ev_err_ru_overflow (ev_err_ru_overflow),
     .busy               (track_busy)
@@ -736,6 +748,8 @@ module evm_slice
     .run_push          (run_push),
     .run_key           (run_key),
     .run_count         (run_count),
+    .runs_open         (runs_open),
+    .runs_symbol       (runs_symbol),
     .item              (item),
     .item_valid        (item_valid),
     .item_pop          (item_pop),
@@ -830,6 +844,10 @@ module evm_slice
     .closed_seq     (closed_seq),
     .probe_key      (probe_key),
     .probe_busy     (probe_busy),
+    .runs_open      (runs_open),
+    .runs_symbol    (runs_symbol),
+    .lane_valid     (lane_valid),
+    .lane_symbol    (lane_symbol),
     .ru_ce          (fetch_ru_ce),
     .ru_addr        (fetch_ru_addr),
     .ru_rdata       (ru_rdata[0]),

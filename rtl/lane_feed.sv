@@ -62,6 +62,8 @@ module lane_feed
   output logic [1:0]         run_push,
   output logic [1:0][12:0]   run_key,
   input  logic [4:0]         run_count,
+  output logic               runs_open,
+  output logic [4:0]         runs_symbol,
 
   // Symbols and frame ends in lane order, for the accumulators
   output logic [$bits(handoff_t):0] item,
@@ -797,6 +799,21 @@ module lane_feed
 
   assign fe_valid = {form, form};
   assign run_push = form ? run_start : 2'b00;
+
+  // Oldest symbol that may still queue a run, {parity, seq}, for the tracker's table writes
+  always_comb begin
+    if (pair_b_q) begin
+      runs_symbol = {pair_info_q.info.sym.parity, pair_info_q.info.sym.seq};
+    end else if (read_q[1]) begin
+      runs_symbol = {read_info_q[1].info.sym.parity, read_info_q[1].info.sym.seq};
+    end else if (read_q[0]) begin
+      runs_symbol = {read_info_q[0].info.sym.parity, read_info_q[0].info.sym.seq};
+    end else begin
+      runs_symbol = {symbol_q.info.sym.parity, symbol_q.info.sym.seq};
+    end
+  end
+
+  assign runs_open = active_q || (read_q != 2'b00) || pair_b_q;
 
   // Items for the accumulators: each symbol as it starts, and each frame end
   assign item_push = start_symbol || take_end;

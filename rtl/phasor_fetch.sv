@@ -26,6 +26,12 @@ module phasor_fetch
   output logic [11:0]                     probe_key,
   input  logic                            probe_busy,
 
+  // Oldest symbol still to be looked up, {parity, seq}
+  input  logic                            runs_open,
+  input  logic [4:0]                      runs_symbol,
+  output logic                            lane_valid,
+  output logic [4:0]                      lane_symbol,
+
   // RU bank 0, odd slot
   output logic                            ru_ce,
   output logic [7:0]                      ru_addr,
@@ -73,6 +79,8 @@ module phasor_fetch
   logic [3:0][31:0]          phasor_ahead;
   logic [1:0][31:0]          phasor_out_q;
   logic [2:0]                taken;
+  logic                      lane_valid_q;
+  logic [4:0]                lane_symbol_q;
 
   // Runs are registered on arrival, since they come from the far end of the feed's read pipeline. The count that
   // the feed sees is a register as well, which cannot include the feed's pushes of this cycle, so it assumes two.
@@ -175,6 +183,31 @@ module phasor_fetch
 
   assign ru_ce = read_now;
   assign ru_addr = head_ru;
+
+  // Oldest symbol with a lookup to come: the queue's head, then the runs arriving, then the feed. A run counts
+  // until it leaves the queue, and the register only makes the answer older, so the tracker stays on the safe side.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_valid_q <= 1'b0;
+    end else begin
+      lane_valid_q <= head_valid || (run_push_q != 2'b00) || runs_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_valid) begin
+      lane_symbol_q <= head[12:8];
+    end else if (run_push_q[0]) begin
+      lane_symbol_q <= run_key_q[0][12:8];
+    end else if (run_push_q[1]) begin
+      lane_symbol_q <= run_key_q[1][12:8];
+    end else begin
+      lane_symbol_q <= runs_symbol;
+    end
+  end
+
+  assign lane_valid = lane_valid_q;
+  assign lane_symbol = lane_symbol_q;
 
   // Phasor queue, two may leave in one cycle. It is a ring, so that a take moves only the read pointer, and the
   // two phasors at the read pointer are copied into output registers. The issue decides the take late in the

@@ -1,8 +1,9 @@
 // Pilot tracker. At input time every pilot tone of a legacy or data symbol is queued in tone order, multiplied by
 // conj(H) and its polarity (pilot_product), and summed per RU in a table of four open sums; a fifth RU is left out
-// for the rest of the symbol and flagged. An RU's last pilot sends its sum to phasor_calc, and the phasor is written into its half of the
-// RU's word in RU bank 0 by read-modify-write. A symbol is closed once its end marker has passed the sums, and from
-// then on an RU's phasor of that symbol is in the table unless the lanes' probe still finds it on its way.
+// for the rest of the symbol and flagged. An RU's last pilot sends its sum to phasor_calc, and the phasor is written
+// into its half of the RU's word in RU bank 0 by read-modify-write, once the lanes no longer read the symbol that
+// used that half before. A symbol is closed once its end marker has passed the sums, and from then on an RU's
+// phasor of that symbol is in the table unless the lanes' probe still finds it on its way.
 module pilot_track
   import evm_pkg::*;
 #(
@@ -44,6 +45,11 @@ module pilot_track
   output logic [3:0]                        closed_seq,
   input  logic [11:0]                       probe_key,
   output logic                              probe_busy,
+
+  // Oldest symbol that the lanes may still look up, {parity, seq}
+  input  logic                              lane_valid,
+  input  logic [4:0]                        lane_symbol,
+  output logic                              hold_input,
   output logic [15:0]                       overflow_seq,
   output logic                              ev_err_ru_overflow,
   output logic                              busy
@@ -185,7 +191,13 @@ module pilot_track
   logic [1:0]                   rmw_state_q;
   logic                         rmw_read;
   logic                         rmw_write;
+  logic                         write_ok_q;
   logic                         side_busy;
+
+  logic [2:0]                   closes_q;
+  logic [1:0]                   closes_now;
+  logic                         input_lags;
+  logic                         hold_input_q;
 
   // Pilots of the beat in S1, in tone order, then the end of the symbol
   assign bin = s1_beat[6:1];
@@ -597,7 +609,24 @@ module pilot_track
     end
   end
 
-  assign rmw_read = (rmw_state_q == 2'd0) && rmw_head_valid && !slot_odd;
+  // RU bank 0 keeps two symbols per RU, and the input may run two symbols ahead of the lanes' lookups, so a write
+  // waits while the lanes may still read the half that it replaces. The check is registered and made in every
+  // cycle, and a read in an even slot uses the check of the odd slot before it, when the head cannot change.
+  function automatic logic lanes_behind(input logic [4:0] symbol);
+    logic [3:0] distance;
+    distance = symbol[3:0] - lane_symbol[3:0];
+    return lane_valid && !distance[3] && ((distance[2:1] != 2'b00) || (distance[0] && (symbol[4] == lane_symbol[4])));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_ok_q <= 1'b0;
+    end else begin
+      write_ok_q <= rmw_head_valid && !lanes_behind(rmw_head[44:40]);
+    end
+  end
+
+  assign rmw_read = (rmw_state_q == 2'd0) && rmw_head_valid && write_ok_q && !slot_odd;
   assign rmw_write = (rmw_state_q == 2'd2) && !slot_odd;
 
   always_ff @(posedge clk) begin
@@ -624,6 +653,35 @@ module pilot_track
   assign ru_we = rmw_write;
   assign ru_addr = rmw_head[39:32];
   assign ru_wdata = rmw_head[44] ? {rmw_head[31:0], ru_rdata[31:0]} : {ru_rdata[63:32], rmw_head[31:0]};
+
+  // Input hold. While the lanes may still read the symbol two before the one at S1, that symbol's phasors wait in
+  // the write queue, so the input stops once two of its RUs have closed. With last pilots spaced as the tone map
+  // requires, no further close gets in before the port stops, and the two fit beside the previous symbol's writes.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      closes_now[i] = candidate_push[i] && candidate[i].last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || (s1_valid && s1_symbol_end) || s1_abort_token) begin
+      closes_q <= '0;
+    end else if (closes_q < 3'd4) begin
+      closes_q <= closes_q + 3'(closes_now[0]) + 3'(closes_now[1]);
+    end
+  end
+
+  assign input_lags = lanes_behind({s1_parity, s1_seq});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_input_q <= 1'b0;
+    end else begin
+      hold_input_q <= input_lags && (closes_q >= 3'd2);
+    end
+  end
+
+  assign hold_input = hold_input_q;
 
   always_comb begin
     side_busy = 1'b0;
