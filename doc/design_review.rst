@@ -7,8 +7,8 @@ failing case, its severity, the fix now in the specification (or the reason for 
 check that covers it. The testbench runs are named by their ``+test`` argument, and a run that fails on the RTL as
 committed is named as failing in its row. Rows W1 to W15 are weaknesses that the reference model, trial synthesis,
 placement, the mutant runs, later probes of the RTL and its verification against the interface specification
-showed. W1, W4 to W12, W14 and W15 are fixed, W2 is settled by building one lane, W3 is met on the final layout
-(run S14), and W13 is open.
+showed. W1 and W4 to W15 are fixed, W2 is settled by building one lane, and W3 is met on release 1.0's final layout
+(run S14).
 Rows M1 to M4 give the reading for each mutant that no port shows.
 
 .. list-table::
@@ -53,7 +53,7 @@ Rows M1 to M4 give the reading for each mutant that no port shows.
        but the tracker finishes B first. A queue of phasors gives A's first piece B's phase.
      - Serious
      - RU bank 0 is a phasor table by RU index with the even and odd symbols' phasors in the two halves of each
-       word. CB holds 1.25 symbols, so no half is overwritten while the lanes need it.
+       word. A phasor write waits while the lanes may still read the half that it replaces (row W13).
      - ofdma (split MRU)
    * - R6
      - After a completed access both toggles stand at 1. An APB reset alone clears the request toggle and the core
@@ -310,7 +310,8 @@ Rows M1 to M4 give the reading for each mutant that no port shows.
        after a long DMA stall, the input can reach word w - 768 of symbol s + 2, and the tracker writes RU 1's phasor
        of symbol s + 2 over the half of RU bank 0 that the lanes still read for symbol s.
      - Moderate
-     - Open
+     - Fixed. A phasor of symbol t is written only while no lookup of a symbol two to seven sequence numbers older
+       is still to come, and the input stops once two RUs of its symbol have closed while the lanes lag that far.
      - Not covered by the bench yet
    * - W14
      - One wide RU with one-pilot RUs every 512 tones puts four run ends within nine tones. The open run and the sum

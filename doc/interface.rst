@@ -209,6 +209,9 @@ the input takes at most one beat in two cycles. ``tone_ready`` is low in these c
   queue and the words on their way to it, not counting a word written in the previous cycle, hold six or more of its
   seven entries (with either lane count this happens only under result backpressure),
 * at the first beat of a frame's first data symbol, until the previous frame's readout has finished,
+* while the lanes may still look up a phasor of the symbol two before the one at the input and two of the input
+  symbol's RUs have closed, until the lanes are done with that older symbol (this happens only while the lanes lag
+  behind the input, under result backpressure or with a map slower than the run pace),
 * in the hold state (see ``CTRL.hold_en``),
 * for the cycles in which a tone-map access from APB is carried out (only while no frame is active),
 * while five or more finished symbols or frame ends wait for the lanes, which happens only with bursts of aborted

@@ -249,9 +249,16 @@ only its one input-side slot for one write per word. A later training symbol nee
 and it can use both slots because the previous symbol was a training symbol that the lanes do not read.
 
 The phasor table holds the even and odd symbols' phasors in the two halves of each word, written by
-read-modify-write because the macro has no write mask. CB holds 1.25 symbols, so the input can never be more than
-1.25 symbols ahead of the lanes. While the lanes use symbol s, the tracker can only be writing symbol s+1, whose
-half of the word is the other one. A table by RU index, rather than a queue of phasors in completion order, is
+read-modify-write because the macro has no write mask. CB holds 1,280 words and a symbol 1,024, so with the lanes at
+word w >= 768 of symbol s the input can reach word w - 768 of symbol s+2, whose phasors go to the half that the
+lanes still read for s. The tracker therefore writes a phasor of symbol t only while no lookup of the lanes is still
+to come for a symbol two to seven sequence numbers older, nor for symbol t-1 when it has t's parity (parity restarts
+at a frame start). The fetch unit reports the oldest symbol with a lookup still to come, from its run queue's head,
+the runs arriving and the feed, one cycle late, which only errs on the safe side. Held writes wait in the tracker's
+write queue, and while the lanes may still look up the symbol two before the one at the input, the input stops once
+two of that symbol's RUs have closed, so the queue never fills. At full rate the lanes finish symbol t-2 a few
+cycles after symbol t starts at the input, well before its first phasor is formed, so the hold never acts there.
+A table by RU index, rather than a queue of phasors in completion order, is
 what makes a multiple RU work. When a station's 484+242 MRU lies on both sides of another station's 242-tone RU,
 the lanes meet the pieces as A, B, A, while the tracker finishes B's sum first. Each piece simply reads its RU's
 entry. Legacy fields use entry 255, and a data RU numbered 255 never collides with it, because the last legacy
