@@ -421,6 +421,12 @@ def tune_pilot_gains(spec, config, tone_map, registers, step=1e-5, reach=20000):
     return gains
 
 
+def frame_beats(case, frame):
+    """Number of beats of a case up to the end of one of its frames."""
+    starts = [index for index, beat in enumerate(case.beats) if beat.frame_start and beat.sym_start]
+    return starts[frame + 1] if frame + 1 < len(starts) else len(case.beats)
+
+
 def symbol_offset(config, field_kind, index):
     offsets = {model.LLTF: 0,
                model.LEGACY: config.lltf_symbols,
@@ -624,6 +630,102 @@ def latency_full_map(seed):
     return tone_map
 
 
+def ru_overflow_map(seed):
+    """Five blocks of four RUs open at once, each block also opening a fifth RU whose pilots are left out."""
+    tone_map = ToneMap(seed)
+    for block in range(5):
+        base = 100 + 320 * block
+        fifth = 100 + block
+        data = [tone for tone in range(base + 16, base + 112) if tone != base + 18]
+        starts = (0, 23, 47, 71, 95)
+        for number in range(4):
+            ru = 10 + 5 * block + number
+            first = base + 4 * number
+            last = base + 112 + 9 * number
+            tones = [first] + data[starts[number]:starts[number + 1]] + [last]
+            tone_map.place(ru, [tones], (2, 4, 6, 3)[number], pilots=(first, last))
+        last = 2400 + 120 * block
+        tones = [base + 18, last] + list(range(last + 10, last + 30))
+        tone_map.place(fifth, [tones], (3, 4, 5, 6, 2)[block], pilots=(base + 18, last))
+    return tone_map
+
+
+def ru_overflow_random_map(seed):
+    """Runs of 16 to 48 tones over tones 2560 to 3583, each given to one RU of a pool of ten that changes as RUs
+    close, so that many more than four RUs are open at once somewhere in the symbol."""
+    tone_map = ToneMap(seed)
+    rng = random.Random(seed)
+    indices = rng.sample([index for index in range(255)], 40)
+    chunks = []
+    position = 2560
+    while position < 3584 - 16:
+        size = min(rng.randint(16, 48), 3584 - position)
+        chunks.append(list(range(position, position + size)))
+        position += size
+    pool = []
+    owners = {}
+    for number, chunk in enumerate(chunks):
+        remaining = len(chunks) - number
+        while len(pool) < 10 and indices and remaining > len(pool):
+            pool.append(indices.pop())
+        ru = rng.choice(pool)
+        owners.setdefault(ru, []).append(chunk)
+        if len(owners[ru]) >= rng.randint(2, 5) or remaining <= len(pool):
+            pool.remove(ru)
+    for ru, pieces in owners.items():
+        tones = [tone for piece in pieces for tone in piece]
+        pilots = [pieces[0][len(pieces[0]) // 2], pieces[-1][len(pieces[-1]) // 2]]
+        if len(pieces) > 2:
+            middle = pieces[len(pieces) // 2]
+            pilots.insert(1, middle[len(middle) // 2])
+        if len(pieces) == 1:
+            pilots = [pieces[0][len(pieces[0]) // 2]]
+        tone_map.place(ru, pieces, rng.randrange(7), pilots=pilots)
+    return tone_map
+
+
+def unused_filler_map(seed):
+    """Data tones on every odd tone from 3, twelve to an RU and each RU closed by a last pilot on the even tone
+    after its twelfth, up to tone 4091."""
+    tone_map = ToneMap(seed)
+    for ru in range(171):
+        first = 3 + 24 * ru
+        data = [tone for tone in range(first, min(first + 23, 4090), 2)]
+        last = min(first + 23, 4091)
+        tone_map.place(ru, [data + [last]], 0, pilots=(last,))
+    return tone_map
+
+
+def unused_filler_dense_map(seed):
+    """The map of case latency_full with its last pilot moved to tone 4091 and tones 4092 to 4095 unused."""
+    tone_map = latency_full_map(seed)
+    tone_map.entries[4091] = (tone_map.entries[4091] & ~0x700) | (model.TYPE_LAST_PILOT << 8)
+    for tone in range(4092, model.TONES):
+        tone_map.entries[tone] = 0
+    info = tone_map.rus[0]
+    info["tones"] = list(range(4092))
+    info["pilots"] = info["pilots"][:-1] + [4091]
+    return tone_map
+
+
+def phasor_stall_map(seed, run_start):
+    """RU 1 with pilots at tones 10 and 20 and 40 data tones from run_start, and RU 2 with data tones from 300 below
+    RU 1's run up to 2 below it, a pilot 200 below it and its last pilot just below it."""
+    tone_map = ToneMap(seed)
+    tone_map.place(1, [[10, 20] + list(range(run_start, run_start + 40))], 4, pilots=(10, 20))
+    tone_map.place(2, [list(range(run_start - 300, run_start))], 6, pilots=(run_start - 200, run_start - 1))
+    return tone_map
+
+
+def pilot_burst_map(seed, extra_pilots):
+    """The map of case latency_full with more pilots of RU 0 at the given tones."""
+    tone_map = latency_full_map(seed)
+    for tone in extra_pilots:
+        tone_map.entries[tone] = (tone_map.entries[tone] & ~0x700) | (model.TYPE_PILOT << 8)
+    tone_map.rus[0]["pilots"] = sorted(set(tone_map.rus[0]["pilots"]) | set(extra_pilots))
+    return tone_map
+
+
 # Tone-map rules
 
 # Checked at two lanes, where a beat arrives in every cycle, and beat by beat rather than on average
@@ -709,6 +811,7 @@ class Case:
     tone_map: ToneMap
     notes: list = field(default_factory=list)
     bounds: list = field(default_factory=list)
+    frame_ctrl: list = None
 
 
 def config_operations(registers, probe_tone):
@@ -813,9 +916,18 @@ def write_case(case, results, model_state):
 class RecordingSlice(model.EvmSlice):
     """The model, keeping a one-line summary of each frame record for case.txt."""
 
-    def __init__(self, registers):
+    def __init__(self, registers, frame_ctrl=None):
         super().__init__(registers)
         self.records = []
+        self.frame_ctrl = frame_ctrl
+
+    def start_frame(self, beat):
+        # A case may write CTRL between frames, while the slice is idle
+        if self.frame_ctrl is not None:
+            ctrl = self.frame_ctrl[self.frame_number]
+            self.sym_rec_en = bool(ctrl & CTRL_SYM_REC)
+            self.trace_en = bool(ctrl & CTRL_TRACE)
+        super().start_frame(beat)
 
     def finish_frame(self, status):
         frame = self.frame
@@ -1534,6 +1646,207 @@ def case_resets_abort():
     return case
 
 
+def legal_apart_from_overflow(name, tone_map):
+    """Faults of a map that opens more than four RUs on purpose, which the specification allows."""
+    faults = [fault for fault in map_rule_faults(tone_map) if "open together" not in fault]
+    if faults:
+        raise ValueError(f"{name} map: {faults}")
+
+
+def left_out_rus(tone_map):
+    """RUs whose pilots are left out, in the order in which they are left out."""
+    open_rus = set()
+    left_out = []
+    for tone in range(model.TONES):
+        if tone_map.kind(tone) not in (model.TYPE_PILOT, model.TYPE_LAST_PILOT):
+            continue
+        ru = tone_map.ru_of(tone)
+        if ru not in open_rus and ru not in left_out:
+            if len(open_rus) >= model.OPEN_RU_LIMIT:
+                left_out.append(ru)
+            else:
+                open_rus.add(ru)
+        if tone_map.kind(tone) == model.TYPE_LAST_PILOT:
+            open_rus.discard(ru)
+    return left_out
+
+
+def case_ru_overflow():
+    tone_map = ru_overflow_map(1101)
+    legal_apart_from_overflow("ru_overflow", tone_map)
+    left_out = left_out_rus(tone_map)
+    if left_out != [100, 101, 102, 103, 104]:
+        raise ValueError(f"ru_overflow map: RUs {left_out} left out")
+    case = new_case("ru_overflow",
+                    "One frame of two data symbols in which five RUs are left out of the pilot sums in each symbol. "
+                    "For g = 0 to 4, block g at base = 100 + 320 g holds four RUs 10 + 5g to 13 + 5g with first "
+                    "pilots at base, base + 4, base + 8 and base + 12, 95 data tones from base + 16 in four runs, "
+                    "and last pilots at base + 112, + 121, + 130 and + 139. The first pilot of RU 100 + g lies at "
+                    "base + 18, while the four are open, so RU 100 + g is a fifth open RU. After the blocks, RU "
+                    "100 + g has its last pilot at tone 2400 + 120 g and 20 data tones from 2410 + 120 g. Each of "
+                    "RUs 100 to 104 must take the phasor (16384, 0) for the whole symbol. Trace on all tones, "
+                    "symbol records on.",
+                    tone_map, [cfg(1, 2, 1, sig=0), RESET_CFG, RESET_CFG, RESET_CFG],
+                    CTRL_ENABLE | CTRL_SYM_REC | CTRL_TRACE, trace=(4095 << 16) | 0)
+    add_frame(case, FrameSpec(port=0, data_symbols=2, seed=1101, snr_db=40.0), tone_map)
+    case.notes.append("Apart from the open RUs, the map keeps the tone-map rules beat by beat at two lanes. Tone "
+                      "base + 18 is RU 100 + g's pilot, so the block's first RU has 23 data tones and the other "
+                      "three 24.")
+    return case
+
+
+def case_ru_overflow_random():
+    tone_map = ru_overflow_random_map(1211)
+    legal_apart_from_overflow("ru_overflow_random", tone_map)
+    left_out = left_out_rus(tone_map)
+    if len(left_out) < 8:
+        raise ValueError(f"ru_overflow_random map: only RUs {left_out} left out")
+    case = new_case("ru_overflow_random",
+                    "One frame of one data symbol on a random map over tones 2560 to 3583: runs of 16 to 48 "
+                    "tones, each given to one RU of a pool of ten that is refilled as RUs close, with first "
+                    "pilots in their RU's first run and last pilots in its last. More than four RUs are open at "
+                    f"once in many places, and {len(left_out)} RUs are left out of the pilot sums in the symbol, "
+                    f"in this order: {', '.join(str(ru) for ru in left_out)}. Each of them must take the phasor "
+                    "(16384, 0). Symbol records on, trace off.",
+                    tone_map, [cfg(1, 2, 1, sig=0), RESET_CFG, RESET_CFG, RESET_CFG], CTRL_ENABLE | CTRL_SYM_REC)
+    add_frame(case, FrameSpec(port=0, data_symbols=1, seed=1211, snr_db=40.0), tone_map)
+    case.notes.append("Apart from the open RUs, the map keeps the tone-map rules beat by beat at two lanes.")
+    return case
+
+
+# Data symbols of the frames of the unused-tone cases
+UNUSED_FILLER_SYMBOLS = (1, 1, 2, 2)
+UNUSED_FILLER_DENSE_SYMBOLS = (1, 1, 2, 2, 3, 3, 4, 4)
+
+
+def filler_word(tone_map):
+    """The lowest CB word without a data tone."""
+    return next(word for word in range(model.TONES // 4)
+                if not any(tone_map.kind(tone) == model.TYPE_DATA for tone in range(4 * word, 4 * word + 4)))
+
+
+def filler_case(name, tone_map, summary, seed, frames):
+    if filler_word(tone_map) != 1023 or tone_map.kind(3) != model.TYPE_DATA:
+        raise ValueError(f"{name} map: filler word {filler_word(tone_map)}")
+    faults = map_rule_faults(tone_map)
+    if faults:
+        raise ValueError(f"{name} map: {faults}")
+    base = CTRL_ENABLE | CTRL_SYM_REC
+    case = new_case(name, summary, tone_map, [cfg(1, 2, 1, sig=0), RESET_CFG, RESET_CFG, RESET_CFG], base,
+                    trace=(4095 << 16) | 0)
+    # The testbench writes CTRL before each frame, with the trace off in even frames and on in odd ones
+    case.frame_ctrl = [base | (CTRL_TRACE if number % 2 else 0) for number in range(len(frames))]
+    for number, data_symbols in enumerate(frames):
+        spec = FrameSpec(port=0, data_symbols=data_symbols, seed=seed + number, snr_db=36.0,
+                         label="trace on" if number % 2 else "trace off")
+        add_frame(case, spec, tone_map)
+    case.notes.append("The map keeps the tone-map rules beat by beat at two lanes. Word 0 holds a data tone and "
+                      "word 1023 (tones 4092 to 4095) is the lowest word without one, so it is the word that lead "
+                      "order reads first, and the symbol's last word that the input writes.")
+    case.notes.append("The testbench offers each frame once the record of the frame before it has been taken, and "
+                      "writes CTRL before each frame, with the trace off in even frames and on in odd ones. Symbol "
+                      "records stay on.")
+    return case
+
+
+def case_unused_filler():
+    tone_map = unused_filler_map(1301)
+    unused = sum(1 for tone in range(model.TONES) if not tone_map.occupied(tone))
+    return filler_case("unused_filler", tone_map,
+                       "Four frames of 1, 1, 2 and 2 data symbols on a map with BPSK data tones on every "
+                       "odd tone from tone 3, in RUs of twelve data tones, each closed by its last pilot on the "
+                       "even tone after its twelfth data tone. RUs 0 to 169 follow in turn, and RU 170 takes the "
+                       "four data tones left (4083 to 4089) and closes at tone 4091. Tones 0 to 2, the other even "
+                       "tones and tones 4090 and 4092 to 4095 are unused, so every data symbol adds the power of "
+                       f"{unused:,} unused tones to the frame record's unused-tone sum.", 1301,
+                       UNUSED_FILLER_SYMBOLS)
+
+
+def case_unused_filler_dense():
+    case = filler_case("unused_filler_dense", unused_filler_dense_map(2401),
+                       "Eight frames of 1, 1, 2, 2, 3, 3, 4 and 4 data symbols on a map with data tones in every "
+                       "word but the last: the map of case latency_full (one 4096-QAM RU, pilots 64 tones apart "
+                       "from tone 32) with its last pilot moved to tone 4091 and tones 4092 to 4095 unused. The "
+                       "testbench plays it with two lanes only.", 1401, UNUSED_FILLER_DENSE_SYMBOLS)
+    case.notes.append("It follows case latency_full in its run and loads only the tone-map pairs that differ.")
+    return case
+
+
+def phasor_stall_case(name, run_start, seed):
+    tone_map = phasor_stall_map(seed, run_start)
+    faults = map_rule_faults(tone_map)
+    if faults:
+        raise ValueError(f"{name} map: {faults}")
+    first = run_start - 300
+    last = run_start + 39
+    case = new_case(name,
+                    f"One frame of four data symbols, each with its own common phase. RU 1 has its pilot at tone 10, "
+                    f"its last pilot at tone 20 and one run of 40 data tones at {run_start} to {last}, far after "
+                    f"its last pilot. RU 2 has data tones from {first} to {run_start - 2}, a pilot at tone "
+                    f"{run_start - 200} and its last pilot at tone {run_start - 1}. The testbench holds res_ready "
+                    "low for 30,000 cycles from the first accepted beat of the first data symbol, while the "
+                    "source offers a beat in every cycle that tone_ready allows. The input then runs as far "
+                    "ahead of the lanes as the circular buffer allows, and RU 1's tones must still take RU 1's "
+                    f"phasor of their own symbol. Trace on tones {first} to {last}, symbol records on.",
+                    tone_map, [cfg(1, 2, 1, sig=0), RESET_CFG, RESET_CFG, RESET_CFG],
+                    CTRL_ENABLE | CTRL_SYM_REC | CTRL_TRACE, trace=(last << 16) | first)
+    add_frame(case, FrameSpec(port=0, data_symbols=4, seed=seed, snr_db=40.0, phase_spread=0.6), tone_map)
+    case.notes.append("The map keeps the tone-map rules beat by beat at two lanes. Four data symbols give two of "
+                      "each polarity parity.")
+    return case
+
+
+def case_phasor_stall():
+    return phasor_stall_case("phasor_stall", 4000, 1501)
+
+
+def case_phasor_stall_mid():
+    return phasor_stall_case("phasor_stall_mid", 3300, 1502)
+
+
+def pilot_burst_case(name, extra_pilots, summary, frames):
+    tone_map = pilot_burst_map(2401, extra_pilots)
+    faults = map_rule_faults(tone_map)
+    if faults:
+        raise ValueError(f"{name} map: {faults}")
+    port_cfg = [cfg(*settings[:3], sig=0) for settings in frames] + [RESET_CFG] * (4 - len(frames))
+    case = new_case(name, summary, tone_map, port_cfg[:4], CTRL_ENABLE | CTRL_SYM_REC | CTRL_TRACE,
+                    trace=(4093 << 16) | 4086)
+    for port, (lltf, legacy, ltf, data_symbols, seed) in enumerate(frames):
+        add_frame(case, FrameSpec(port=port % 4, data_symbols=data_symbols, seed=seed, snr_db=40.0), tone_map)
+    case.notes.append("The map keeps the tone-map rules beat by beat at two lanes, with a pilot burst that just "
+                      "fills the tracker's queue of four. The testbench plays it with two lanes only, where a "
+                      "beat can arrive in every cycle.")
+    return case
+
+
+def case_pilot_burst():
+    case = pilot_burst_case(
+        "pilot_burst", range(6),
+        "Three frames on the map of case latency_full (one 4096-QAM RU over every tone, pilots 64 tones apart "
+        "from tone 32 to 4000, last pilot at tone 4095) with tones 0 to 5 also pilots of RU 0. With two lanes "
+        "and a beat in every cycle, the last beat of a data symbol carries the last pilot and ends the symbol, "
+        "and beats 0, 1 and 2 of the next symbol follow with two pilots each. Every phasor must still be formed "
+        "from all of its symbol's pilots. Trace on tones 4086 to 4093, symbol records on.",
+        ((1, 2, 1, 2, 2501), (2, 3, 2, 3, 2502), (1, 4, 1, 4, 2503)))
+    case.notes.append("It follows case latency_full in its run and loads only the tone-map pairs that differ.")
+    return case
+
+
+def case_pilot_burst_end():
+    case = pilot_burst_case(
+        "pilot_burst_end", range(4090, 4095),
+        "Four frames on the map of case latency_full with tones 4090 to 4094 also pilots of RU 0, so that the "
+        "last three beats of every symbol carry six pilots and the last of them ends the symbol. At most one RU "
+        "is ever open, so no frame may report an RU table overflow. Trace on tones 4086 to 4093, symbol records "
+        "on.",
+        ((1, 2, 1, 1, 2601), (2, 3, 2, 2, 2602), (1, 4, 1, 3, 2603), (2, 2, 2, 1, 2604)))
+    case.notes.append("It follows case ru_overflow_random in its run, with only a core reset between them, so that "
+                      "the data symbol just before it reported an RU table overflow. Its first data symbol is the "
+                      "third sliced symbol after the reset, as ru_overflow_random's data symbol was.")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1554,6 +1867,14 @@ CASES = {
     "flatness_stall": case_flatness_stall,
     "resets_frame": case_resets_frame,
     "resets_abort": case_resets_abort,
+    "ru_overflow": case_ru_overflow,
+    "ru_overflow_random": case_ru_overflow_random,
+    "unused_filler": case_unused_filler,
+    "unused_filler_dense": case_unused_filler_dense,
+    "phasor_stall": case_phasor_stall,
+    "phasor_stall_mid": case_phasor_stall_mid,
+    "pilot_burst": case_pilot_burst,
+    "pilot_burst_end": case_pilot_burst_end,
 }
 
 
@@ -1564,7 +1885,7 @@ def main():
     names = arguments.cases or list(CASES)
     for name in names:
         case = CASES[name]()
-        state = RecordingSlice(case.registers)
+        state = RecordingSlice(case.registers, case.frame_ctrl)
         results = state.run(case.beats)
         write_case(case, results, state)
         print(f"{name}: {len(case.beats)} beats, {len(results)} expected beats")
