@@ -332,6 +332,68 @@ def check_unused():
     return ([] if level < -25 else [f"unused tones read {level:.1f} dB below the occupied tones, need 25"]), level
 
 
+def recomputed_phasor(tones, state, tone_map, ru, polarity):
+    """Phasor of an RU from all of its pilots in one symbol, summed here without the model's sum table."""
+    total_i = 0
+    total_q = 0
+    for tone in range(model.TONES):
+        if tone_map.kind(tone) in (model.TYPE_PILOT, model.TYPE_LAST_PILOT) and tone_map.ru_of(tone) == ru:
+            product = model.pilot_product(tones[tone], state.channel(tone), polarity * tone_map.sign(tone) < 0)
+            total_i += product[0]
+            total_q += product[1]
+    return model.phasor((total_i, total_q))
+
+
+def check_ru_phasors():
+    """In one-frame cases, every RU left out of the pilot sums has the phasor (16384, 0) in each data symbol, and
+    every other RU the phasor of all of its pilots in that symbol."""
+    failures = []
+    checked = 0
+    for name in ("ru_overflow", "ru_overflow_random", "phasor_stall", "pilot_burst_end"):
+        case = gen.CASES[name]()
+        left_out = set(gen.left_out_rus(case.tone_map))
+        results, state = model.run_model(case.beats[:gen.frame_beats(case, 0)], case.registers, keep_detail=True)
+        config = gen.port_config(case.registers.port_cfg[0])
+        symbols = gen.unpack_symbols(case.beats)
+        first_data = gen.symbol_offset(config, model.DATA, 0) // model.BEATS_PER_SYMBOL
+        for symbol in symbols_of(state, model.DATA):
+            polarity = model.POLARITY[(config.legacy_symbols + symbol.index) % 127]
+            for ru in case.tone_map.rus:
+                checked += 1
+                if ru in left_out:
+                    expected = model.UNIT_PHASOR
+                else:
+                    expected = recomputed_phasor(symbols[first_data + symbol.index], state, case.tone_map, ru,
+                                                 polarity)
+                if symbol.phasors[ru] != expected:
+                    failures.append(f"{name} data symbol {symbol.index} RU {ru}: phasor {symbol.phasors[ru]}, "
+                                    f"expected {expected}")
+        overflow = bool(frame_records(results)[0][0] >> 48 & model.STATUS_RU_OVERFLOW)
+        if overflow != bool(left_out):
+            failures.append(f"{name}: RU overflow status {overflow} with RUs {sorted(left_out)} left out")
+    return failures[:10], checked
+
+
+def check_unused_sum():
+    """The unused-tone power and count of every frame of case unused_filler, summed here from the input."""
+    case = gen.case_unused_filler()
+    results = model.run_model(case.beats, case.registers)
+    records = frame_records(results)
+    symbols = gen.unpack_symbols(case.beats)
+    unused = [tone for tone in range(model.TONES) if not case.tone_map.occupied(tone)]
+    failures = []
+    position = 0
+    for number, data_symbols in enumerate(gen.UNUSED_FILLER_SYMBOLS):
+        count = 4 + data_symbols
+        power = sum(value[0] ** 2 + value[1] ** 2 for symbol in symbols[position + 4:position + count]
+                    for value in (symbol[tone] for tone in unused))
+        position += count
+        if records[number][1] != power or records[number][2] >> 32 != len(unused) * data_symbols:
+            failures.append(f"frame {number}: unused power {records[number][1]} and count "
+                            f"{records[number][2] >> 32}, input gives {power} and {len(unused) * data_symbols}")
+    return failures, len(records)
+
+
 def main():
     failures = 0
 
@@ -386,6 +448,12 @@ def main():
 
     unused, level = check_unused()
     verdict("unused tones", unused, f"unused-tone level {level:.1f} dB relative to the occupied tones")
+
+    ru_phasors, checked = check_ru_phasors()
+    verdict("RU phasors", ru_phasors, f"{checked} phasors of RUs left out or not, against their own symbol's pilots")
+
+    unused_sum, frames = check_unused_sum()
+    verdict("unused-tone sum", unused_sum, f"power and count of {frames} frames of case unused_filler from the input")
 
     # A wrong phasor must make the phase and EVM checks fail
     correct = model.phasor
