@@ -1424,7 +1424,7 @@ module evm_slice_tb;
     if (frame_at_start && in_frame_now && frames_started == started_at_start && since_at_start <= t_start && !data[0])
       fail("STATUS.frame_active is 0 in the middle of a frame");
     if (strict_ready && !frame_at_start && !in_frame_now && frames_started == started_at_start
-        && idle_at_start + lane_symbol_cycles() + 300 <= t_start && data[0])
+        && idle_at_start + lane_symbol_cycles() + 300 <= t_start && data[0] && lane_lag == 0)
       fail("STATUS.frame_active is 1 more than a symbol after the frame's last beat with no backpressure");
     if (hold_change_cycle == hold_change_at_start && data[1] != hold_expected)
       fail($sformatf("STATUS.hold is %0b, expected %0b", data[1], hold_expected));
@@ -1594,10 +1594,25 @@ module evm_slice_tb;
     restart_core();
     play_case("latency_mid", 1'b0, 1'b0, "", 1'b1);
     latency_summary();
+    latency_on = 1'b0;
+    play_sparse_maps();
+    latency_on = 1'b1;
     restart_core();
     play_case("latency_full", 1'b0);
     latency_summary();
     if (latency_misses != "") fail({"latency missed in case ", latency_misses});
+
+    // Variants of the map of latency_full that need a beat in every cycle, so two lanes: a pilot burst that fills
+    // the tracker's queue as a symbol starts, and data in every CB word but the last
+    latency_on = 1'b0;
+    if (lanes == 2) begin
+      restart_core();
+      play_case("pilot_burst", 1'b0, 1'b0, "", 1'b1);
+      restart_core();
+      play_frames_apart("unused_filler_dense");
+    end
+    else
+      $display("cases pilot_burst and unused_filler_dense: not played, since they need two lanes");
   endtask
 
   // Case ltf_limits shares the map of case ltf, which survives the core reset between them.
@@ -1663,6 +1678,73 @@ module evm_slice_tb;
     bounds_summary();
     restart_core();
     play_case("legacy_digits", 1'b0, 1'b1);
+  endtask
+
+  // Frames offered one at a time, each once the record of the frame before it has been taken. CTRL is written before
+  // each frame, with the trace off in even frames and on in odd ones.
+  task automatic play_frames_apart(input string name);
+    logic [31:0] ctrl_base;
+    longint play_start;
+    int first;
+    int last;
+    play_start = cycle;
+    load_case(name);
+    apply_config(1'b0, 32'h0, 1'b1);
+    ctrl_base = ctrl_shadow & ~32'h4;
+    play_reset();
+    strict_ready = !loose_ready;
+    expect_results(0, exp_count);
+    first = 0;
+    for (int frame = 0; frame < exp_frames; frame++) begin
+      while (records_taken < frame) begin
+        @(posedge clk);
+        if (cycle - last_progress_cycle > 60000)
+          fail($sformatf("case %s: frame %0d's record was not taken", case_name, frame - 1));
+      end
+      reg_write(REG_CTRL, (frame % 2 == 1) ? (ctrl_base | 32'h4) : ctrl_base);
+      last = frame_last_beat(frame);
+      play(first, last + 1);
+      wait_played(longint'(last + 1 - first) * 2 + 20000);
+      first = last + 1;
+    end
+    wait_results(longint'(exp_count) * 2 + 100000);
+    check_end_state(exp_frames, !dropped_seen && !exp_err_or[0]);
+    $display("case %s: %0d frames one at a time, %0d beats in, %0d result beats matched, %0d cycles", case_name,
+             exp_frames, play_accepted, exp_next, cycle - play_start);
+  endtask
+
+  // Sparse maps, played between latency_mid and latency_full so that each loads only the tone-map pairs that differ
+  // from the map before it. Cases ru_overflow and ru_overflow_random leave more than four RUs out of the pilot sums.
+  // In phasor_stall and phasor_stall_mid the DMA stops from the first accepted beat of the first data symbol
+  // (symbol 4) for 30,000 cycles, so that the input runs as far ahead of the lanes as the circular buffer allows.
+  //
+  // With two lanes, case pilot_burst_end comes straight after ru_overflow_random, whose data symbol overflowed. A
+  // symbol end that the tracker loses in a pilot burst then shows as an overflow carried over into its frame's
+  // status.
+  task automatic play_sparse_maps();
+    restart_core();
+    play_case("ru_overflow", 1'b0, 1'b0, "", 1'b1);
+    restart_core();
+    dma_stall_beat = 4 * SYMBOL_BEATS + 1;
+    dma_stall_cycles = 30000;
+    play_case("phasor_stall", 1'b0, 1'b0, "", 1'b1);
+    restart_core();
+    play_case("phasor_stall_mid", 1'b0, 1'b0, "", 1'b1);
+    dma_stall_beat = -1;
+    restart_core();
+    play_case("ru_overflow_random", 1'b0, 1'b0, "", 1'b1);
+    if (lanes == 2) begin
+      restart_core();
+      play_case("pilot_burst_end", 1'b0, 1'b0, "", 1'b1);
+    end
+    else
+      $display("case pilot_burst_end: not played, since it needs two lanes");
+  endtask
+
+  task automatic test_unused();
+    run_case("unused", 1'b0);
+    restart_core();
+    play_frames_apart("unused_filler");
   endtask
 
   // ------------------------------------------------------------------
@@ -2478,7 +2560,8 @@ module evm_slice_tb;
       "saturate": test_saturate();
       "ltf": test_ltf();
       "legacy": test_legacy();
-      "markers", "ofdma", "ltf2x", "unused": run_case(test_name, 1'b0);
+      "unused": test_unused();
+      "markers", "ofdma", "ltf2x": run_case(test_name, 1'b0);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!failed) begin
