@@ -296,7 +296,7 @@ Rows M1 to M4 give the reading for each mutant that no port shows.
      - Moderate
      - Fixed. One flag per RU index marks a left-out RU until the symbol's end marker, for any number and order of
        left-out RUs.
-     - Not covered by the bench yet
+     - latency, cases ru_overflow (RUs 100 to 104 left out) and ru_overflow_random (five RUs left out in one symbol)
    * - W12
      - A data tone in word 0 and in every word up to 1,022 makes word 1,023 the filler word. Lead order read it up
        to a cycle before the input wrote it, so the lanes took its previous contents, and the unused-tone power was
@@ -304,7 +304,8 @@ Rows M1 to M4 give the reading for each mutant that no port shows.
      - Moderate
      - Fixed. A map whose filler word is 1,023 keeps tone order. Every other word that lead order reads early has
        landed by then.
-     - Not covered by the bench yet
+     - unused, case unused_filler (filler word 1023, frames of 1 to 4 data symbols, trace off and on); with LANES =
+       2 also latency, case unused_filler_dense (data in every word but the last)
    * - W13
      - RU 1 closes at tone 20 and has its data tones at 4,000 to 4,039. With the lanes at word w >= 768 of symbol s
        after a long DMA stall, the input can reach word w - 768 of symbol s + 2, and the tracker writes RU 1's phasor
@@ -312,7 +313,8 @@ Rows M1 to M4 give the reading for each mutant that no port shows.
      - Moderate
      - Fixed. A phasor of symbol t is written only while no lookup of a symbol two to seven sequence numbers older
        is still to come, and the input stops once two RUs of its symbol have closed while the lanes lag that far.
-     - Not covered by the bench yet
+     - latency, cases phasor_stall and phasor_stall_mid (RU 1's run at tones 4,000 and 3,300, the DMA stalled for
+       30,000 cycles from the first data beat)
    * - W14
      - One wide RU with one-pilot RUs every 512 tones puts four run ends within nine tones. The open run and the sum
        being added took two of the run queue's four places, so the lanes stalled: 4,132 cycles per symbol with one
@@ -329,7 +331,8 @@ Rows M1 to M4 give the reading for each mutant that no port shows.
      - Moderate
      - Fixed. A marker leaves with the pilot ahead of it, the queue has six entries with two lanes (four with one),
        and a push into a full ``shift_fifo`` fails an assertion.
-     - Not covered by the bench yet
+     - latency with LANES = 2 (``make bench-lanes2``), cases pilot_burst (pilots at tones 0 to 5) and pilot_burst_end
+       (pilots at tones 4,090 to 4,094, frame status 0x00)
    * - M1
      - Mutant survivor 5 (4 in the draw before the last W4 change): the results unit's clock-gate enable ``en_res``
        stuck at 1.
