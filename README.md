@@ -30,6 +30,29 @@ slack. The next run of record is a whole `make signoff` from an empty build fold
 than a working session, so it is run from stage databases kept under the build link. Until it ends SIGNOFF PASS, the
 figures of this README's tables are release 1.0's, on the RTL of fa86b88, unless another run is named.
 
+Open on main, and weaknesses found with the corrections:
+
+- The layout of the corrected RTL, from global route on, and its sign-off (signoff/pending, slack). Whether that
+  layout still needs the scripted wire edit on `tone_data[30]` (flow/route_edit.py, drawn for release 1.0's
+  routing at 14204ed) is known only once it is routed.
+- The bench's twelve runs took 46 s in a run on this machine under load, over the project's 40 s target; the new
+  map cases add about 4% of simulated time, and `saturate` alone takes about 21 s.
+- The registered clock-gate enables rest on a bench assertion, checked in every cycle of every run at both lane
+  counts, not on a proof.
+- The estimator queue's room count with LANES = 2 rests on a cycle model of the port, the stages in flight and the
+  queue, explored for every `tone_valid` pattern from a frame start, and on an argument; no bench case fills that
+  queue with two lanes. Lead order reads the words below the lead word up to 2 x (AHEAD + 1) cycles later than tone
+  order would, and the estimator's writes absorbed that in every run with a margin of a few cycles, measured, not
+  proven for every map.
+- The input hold of the phasor table keeps the tracker's write queue within its four entries only while last pilots
+  are at least four beats apart, the spacing that the case generator keeps; the specification asks for that spacing
+  on average.
+- The interface says that beats dropped after an abort set no further error, but a `tone_frame_start` without
+  `tone_sym_start` while dropping still sets `ERR.marker` (tone_input); neither the RTL nor the document is changed.
+- Mutant survivors 95 (`u_chan_est.f_write_q` stuck at 1) and 101 (a store enable bit of the handoff queue) are new
+  with this RTL and have no better test yet; the bars pass with them (26 of 30 and 18 of 20 before the map cases
+  were merged).
+
 ## Release 1.0
 
 Run S14 ([runs/s14_make_signoff.rst](runs/s14_make_signoff.rst)), `make signoff` of commit fa86b88 in a clean clone
