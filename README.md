@@ -195,7 +195,9 @@ CI runs `.ci/run`, which calls:
 
     make ci
 
-That runs the reference model's self-check, the four-state Icarus run (tests/xcheck), `signoff run
+That runs the reference model's self-check, the four-state Icarus run (tests/xcheck), every bench run on a copy
+of the RTL built with LANES = 2 (`make bench-lanes2`, tests/lanes2/run.sh, since sign-off's bench overrides no
+parameter), `signoff run
 signoff/evm_slice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its landing checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` on the
 globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to
@@ -230,7 +232,7 @@ once `make views` has written them, and builds nothing; the GDS, netlist and SPE
 
 `make signoff` rebuilds everything to GDS, runs `signoff run signoff/evm_slice.toml --record` (the run's figures go to
 runs/signoff.csv; `SIGNOFF_RECORD=0` leaves it out). Beside it, one after another, run the project's own
-scripts: the scan shift simulation (`make scan-shift`), the four-state run, the floorplan and outline check on the
+scripts: the scan shift simulation (`make scan-shift`), the four-state run, the LANES = 2 bench, the floorplan and outline check on the
 final database, skew and insertion per macro group, clock slew and the cell mix, each with its log in
 build/evm_slice/check_NAME.log. Last come the hand-off views, which take the IR drop from sign-off's report. Each
 gives its own verdict in build/evm_slice/signoff_verdicts.txt, and the target fails if any fails or leaves no
