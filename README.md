@@ -137,12 +137,14 @@ RTL change needs a reason from a report, a review row or a failing test, and its
 freeze: W5 (a legal DMA stall lost channel-estimate words), W1 (the extra legacy tones kept the legacy symbols'
 phase, -8.5 dB of U-SIG error power against -30.0 dB of noise) and W4 (latency grew with the first data tone's
 index, 62 cycles with the lowest 26-tone RU unallocated, and one RU over every tone closing in the symbol's last beat
-still read 42 cycles after that fix). The outline is frozen with the RTL (`OUTLINE_H` in the
+still read 42 cycles after that fix). After release 1.0 came the corrections of review rows W9 to W15, found by
+verification against the interface specification, and the clock-gate enables taken from registers, after run L1
+missed on them. The outline is frozen with the RTL (`OUTLINE_H` in the
 Makefile), and so are the bump feed points derived from it (signoff/evm_slice.power.toml).
 
-| Item | At the freeze (run P6) | Current RTL (synthesis of run S6) |
+| Item | At the freeze (run P6) | Current RTL (synthesis of run L2) |
 |---|---|---|
-| Standard cells at synthesis | 126,875 cells, 17,595.67 um2, 23,144 flops | 133,441 cells, 18,487.50 um2, 23,576 flops |
+| Standard cells at synthesis | 126,875 cells, 17,595.67 um2, 23,144 flops | 135,262 cells, 18,698.41 um2, 23,821 flops (release 1.0: 133,441 cells, 18,487.50 um2, 23,576 flops) |
 | SRAM macros | 13 `fakeram_256x128` and 6 `fakeram_256x64`, 22,471.68 um2 | the same |
 | L outline | H 222.48 um, W 444.96 um, with the 222.48 x 111.24 um notch at the top right | the same |
 | Die area | 98,994.7 um2 as the bounding box, 74,246.0 um2 over the L | the same |
