@@ -51,7 +51,7 @@ Open on main, and weaknesses found with the corrections:
   `tone_sym_start` while dropping still sets `ERR.marker` (tone_input); neither the RTL nor the document is changed.
 - Mutant survivors 95 (`u_chan_est.f_write_q` stuck at 1) and 101 (a store enable bit of the handoff queue), in
   control logic, have no better test and no reading in the review table. The bars pass with them: 26 of 30 and 18 of
-  20 on this RTL before the map cases were merged. Release 1.0's draw also left two control survivors; whether they
+  20 in the landing checks of this RTL. Release 1.0's draw also left two control survivors; whether they
   were these two was not checked.
 
 ## Release 1.0
