@@ -806,3 +806,16 @@ record says otherwise; area is standard-cell area.
      - 153,751 (tree)
      - not counted
      - l1_gate_enables.rst
+   * - L2
+     - eb8178d (every RTL correction and the registered gate enables), ``make cts`` in a clean clone from an empty
+       build folder
+     - Placement 0.0 ps (ideal clocks); the tree -23.4 ps, no gate enable among the misses, the worst path from
+       ``tone_port[0]`` to ``en_acc_q``. Global route stopped when the session ended
+     - -23.4 (tree)
+     - -0.08
+     - +9.7 (FF, tree)
+     - not routed
+     - not routed
+     - 155,206 (tree)
+     - 24,203
+     - l2_registered_enables.rst
