@@ -25,8 +25,10 @@ folders wrote the same netlist). The bench passes at LANES = 1 (sign-off's bench
 
 The corrected RTL is laid out through global route only. Run L1 ([runs/l1_gate_enables.rst](runs/l1_gate_enables.rst),
 0c05e2c, without the registered enables) read -0.2 ps after placement and -88.2 ps after global-route repair, with
-no overflow, every miss on the enable of a clock gate's copy at a trunk tap. signoff/pending lists that miss under
-slack. The next run of record is a whole `make signoff` from an empty build folder, which takes about 7 hours, more
+no overflow, every miss on the enable of a clock gate's copy at a trunk tap. With the enables from registers, run L2
+([runs/l2_registered_enables.rst](runs/l2_registered_enables.rst), eb8178d, the final RTL) read 0.0 ps after
+placement and -23.4 ps after the tree, no gate enable among the misses; its global route was not finished.
+signoff/pending lists the slack miss. The next run of record is a whole `make signoff` from an empty build folder, which takes about 7 hours, more
 than a working session, so it is run from stage databases kept under the build link. Until it ends SIGNOFF PASS, the
 figures of this README's tables are release 1.0's, on the RTL of fa86b88, unless another run is named.
 
