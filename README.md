@@ -51,6 +51,13 @@ Open on main, and weaknesses found with the corrections:
   on average.
 - The interface says that beats dropped after an abort set no further error, but a `tone_frame_start` without
   `tone_sym_start` while dropping still sets `ERR.marker` (tone_input); neither the RTL nor the document is changed.
+- The map cases shorten some inputs to save bench time: case unused_filler plays four frames with one lane (the
+  eight frames of 1 to 4 data symbols play with two lanes in unused_filler_dense), the phasor_stall cases have 4
+  data symbols, and the pilot-burst cases play with two lanes only. A map of RUs 0 to 199 with 12 data tones on
+  every second tone does not fit in 4,096 tones, so unused_filler has RUs 0 to 170. pilot_burst_end shows a lost end
+  marker only through a status bit left from an earlier symbol, so it must run right after ru_overflow_random.
+- The STATUS poller no longer expects `frame_active` to fall a symbol after a frame's last beat while the lanes are
+  behind, in every run, since a DMA stall in the data field now leaves them behind.
 - Mutant survivors 95 (`u_chan_est.f_write_q` stuck at 1) and 101 (a store enable bit of the handoff queue), in
   control logic, have no better test and no reading in the review table. The bars pass with them: 26 of 30 and 18 of
   20 in the landing checks of this RTL. Release 1.0's draw also left two control survivors; whether they
