@@ -1,7 +1,6 @@
 # Fill and the checks of the routed database
 source flow/common.tcl
-# ROUTE_DB is the last segment's database after the scripted wire edits (flow/route_edit.py)
-open_stage [setting ROUTE_DB [setting ROUTE_FROM route_0]]
+open_stage [setting ROUTE_FROM route_0]
 set ::clock_tree_built 1
 read_constraints
 
@@ -38,21 +37,8 @@ if {[file exists $report]} {
   close $handle
 }
 if {$records != $violations} { error "the router counted $violations violations and its report holds $records" }
-# The scripted wire edits clear the violations on the nets that they redraw; the router does not run
-# again, so the violations left count the report's records on other nets.
-set edits $build_dir/route_edits.rpt
-if {![file exists $edits]} { error "no report of the scripted wire edits at $edits" }
-set handle [open $edits]
-set edits_text [read $handle]
-close $handle
-if {![regexp -line {^router_violations (\d+)$} $edits_text -> edit_records] || $edit_records != $records} {
-  error "the wire edits read [expr {[info exists edit_records] ? $edit_records : "no"}] router violations and the report holds $records"
-}
-if {![regexp -line {^violations_left (\d+)$} $edits_text -> left]} { error "no violations_left line in $edits" }
 set handle [open $build_dir/route.rpt w]
-puts $handle "drc_violations_router $violations"
-puts $handle "drc_report_records $records"
-puts $handle "drc_violations $left"
+puts $handle "drc_violations $violations"
 puts $handle "antenna_violations $antenna_violations"
 close $handle
 if {[file exists $report]} {

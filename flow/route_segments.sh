@@ -35,12 +35,5 @@ for ((n = 0; n <= last; n++)); do
 done > "$build/route_passes.txt"
 cat "$build/route_passes.txt"
 
-# Scripted wire edits where the router's last pass left violations that it could not clear
-# (flow/route_edit.py says which and why)
-ROUTE_IN="$build/route_$last.odb" ROUTE_OUT="$build/route_edited.odb" REPORT="$build/route_edits.rpt" \
-  DRC_REPORT="$build/route_${last}_drc.rpt" openroad -python -exit flow/route_edit.py > "$build/route_edit.log" 2>&1 \
-  || { tail -30 "$build/route_edit.log"; exit 1; }
-cat "$build/route_edits.rpt"
-
-ROUTE_FROM=route_$last ROUTE_DB=route_edited "${openroad_cmd[@]}" flow/route_finish.tcl > "$build/route_finish.log" 2>&1 \
+ROUTE_FROM=route_$last "${openroad_cmd[@]}" flow/route_finish.tcl > "$build/route_finish.log" 2>&1 \
   || { tail -30 "$build/route_finish.log"; exit 1; }

@@ -1,4 +1,10 @@
-"""Scripted wire edits on the routed database, before fill (run by flow/route_segments.sh).
+"""Scripted wire edits on the routed database, before fill.
+
+Not part of the build or of CI. It is drawn for the routing of release 1.0 (run S11), where it ran
+from flow/route_segments.sh between the last router pass and fill; commit 14204ed is the flow that
+runs it (flow/route_edit.py there). The present RTL is placed and routed anew, so the flow no longer
+calls this script. It is kept as the record of that
+edit and as a pattern for a later one.
 
 The router leaves a net's wire alone once its passes end, so a violation that it cannot clear stays.
 Each edit below names one net, the route that the router gave it, shape for shape, and the route that
