@@ -1,5 +1,5 @@
-L2: the final RTL with registered clock-gate enables, through the tree
-=====================================================================
+L2: the final RTL with registered clock-gate enables
+===================================================
 
 L2 ran ``make cts`` at 12 threads in a clean clone of eb8178d (every RTL correction, the phasor-table fix included,
 and the registered enables of 7f00267) from an empty build folder on 2026-12-29, beside the landing checks. Later
@@ -41,10 +41,46 @@ terms::
   en_acc_q/CLK                  290.2 + 941, setup -28 uncertainty
   slack                         -23.4
 
-Global route, where run S9 gained 0.5 ps and L1 21 ps from repair, was started and then stopped when the
-working session ended, so whether this path closes there is not known. If it does not, the cause is the port's
-input delay ahead of the next-value term: the accumulators and the results unit take no work in the first cycle of a
-frame, so their registers could take the frame-active flag itself, with the bench's assertion to show it.
+Global route
+------------
+
+The global route of the tree database ran on 2026-12-29 in the same clone, pulled to db1342f (run records only
+since eb8178d), with the same stage stamps, in 4,165 s at a peak of 4,378 MB. It routed 157,314 nets, 1,301,757 um,
+with no overflow on any layer (M2 40.1%, M3 35.8%, M4 23.0% of the resources).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step on the global routes
+     - Worst setup slack at SS (ps)
+     - Endpoints under the 40 ps repair margin
+   * - Before repair
+     - -114.965 (at ``u_cb_ram[4]`` address pin 5)
+     - 3,686
+   * - Setup repair (543 buffers, 2,329 cells resized, 1,550 of them to SLVT)
+     - -31.469
+     - 687
+   * - Hold repair (8 buffers, hold +8.2 ps with the extra SRAM and port uncertainty)
+     - -18.992
+     - 309
+   * - Setup repair again
+     - +2.088 (at ``en_acc_q/D``)
+     - 10
+
+The stage report (repaired_route.rpt, after the last design-rule and hold repair) reads -5.5 ps of setup slack at
+SS with -5.5 ps of TNS, a single endpoint, and +10.0 ps of hold at FF, with 158,394 standard cells. The missing
+endpoint is ``u_chan_est.queue_full_q/D``: ``b_valid_q`` drives over 200 loads through seven buffers (398 ps), then 14
+levels of the queue count and its compare::
+
+  u_chan_est.b_valid_q/CLK        342.1 (launch clock latency)
+  ... 7 buffers, 398.2
+  ... 14 levels of the count and compare
+  u_chan_est.queue_full_q/D       1195.5
+  required                        1190.0 (295.5 capture latency, 28 uncertainty, 24.9 setup)
+  slack                           -5.5
+
+The path from ``tone_port[0]`` into ``en_acc_q`` that bound after the tree was repaired to within the margin, so
+the RTL stays as it is. The routed run follows from this database (``make signoff`` of b7b400e, in the same clone).
 
 .. image:: layout_l2_tree.png
 

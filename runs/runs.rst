@@ -810,12 +810,13 @@ record says otherwise; area is standard-cell area.
      - eb8178d (every RTL correction and the registered gate enables), ``make cts`` in a clean clone from an empty
        build folder
      - Placement 0.0 ps (ideal clocks); the tree -23.4 ps, no gate enable among the misses, the worst path from
-       ``tone_port[0]`` to ``en_acc_q``. Global route stopped when the session ended
-     - -23.4 (tree)
-     - -0.08
-     - +9.7 (FF, tree)
+       ``tone_port[0]`` to ``en_acc_q``. Global route, no overflow: -5.5 ps after repair, one endpoint
+       (``u_chan_est.queue_full_q``). Routed by ``make signoff`` of b7b400e from these databases
+     - -5.5 (global route)
+     - -0.006 (global route)
+     - +10.0 (FF, global route)
      - not routed
      - not routed
-     - 155,206 (tree)
+     - 158,394 (global route)
      - 24,203
      - l2_registered_enables.rst
