@@ -2261,6 +2261,65 @@ module evm_slice_tb;
     reg_expect(REG_FRAME_COUNT, 32'(records_before + exp_frames), "FRAME_COUNT after both cases");
   endtask
 
+  // Burst of aborted frames
+  localparam int BURST_PAIRS = 9;
+  localparam logic [31:0] BURST_REFUSED_CFG = 32'h0000_0351;
+
+  function automatic int map_occupied();
+    int count;
+    count = 0;
+    for (int k = 0; k < TONES; k++) begin
+      if (map_shadow[k][10:8] inside {3'd1, 3'd2, 3'd3}) count++;
+    end
+    return count;
+  endfunction
+
+  // Record of a frame that ended before its first symbol was complete
+  task automatic expect_empty_record(input int frame, input logic [1:0] port, input logic [7:0] status,
+                                     input int occupied);
+    for (int i = 0; i < RECORD_BEATS; i++) exp_mem[exp_count + i] = '0;
+    exp_mem[exp_count][63:0] = {4'd1, port, 2'b00, status, 16'd0, 16'(frame), 16'd0};
+    exp_mem[exp_count + 4][31:0] = 32'hFFFF_FFFF;
+    exp_mem[exp_count + 5][15:0] = 16'(occupied);
+    exp_mem[exp_count + RECORD_BEATS - 1][64] = 1'b1;
+    exp_count = exp_count + RECORD_BEATS;
+  endtask
+
+  // Each pair is a frame on port 0 that the next beat aborts, and that beat's frame on port 1, which N_E = 3 refuses,
+  // so every beat ends a frame. Records leave only every 2,311 cycles, so the frame ends queue for the lanes and
+  // tone_ready falls, which the tone-ready rules here do not model. The burst follows a core reset, so its frames are
+  // numbered from 0, and 18 frames are more than can wait at once and carry their numbers into bit 4.
+  task automatic check_abort_burst();
+    int occupied;
+    restart_core();
+    for (int j = 0; j < TONES / 2; j++) begin
+      if (!map_known[j]) fail("burst of aborted frames: the bench has not loaded the whole tone map");
+    end
+    occupied = map_occupied();
+    reg_write(REG_PORT_CFG + 12'h4, BURST_REFUSED_CFG);
+    case_name = "burst of aborted frames";
+    play_reset();
+    frame_offset = 0;
+    exp_count = 0;
+    for (int pair = 0; pair < BURST_PAIRS; pair++) begin
+      expect_empty_record(2 * pair, 2'd0, 8'h03, occupied);
+      expect_empty_record(2 * pair + 1, 2'd1, 8'h05, occupied);
+    end
+    index_results();
+    strict_ready = 1'b0;
+    expect_results(0, exp_count);
+    for (int pair = 0; pair < BURST_PAIRS; pair++) begin
+      offer_manual({3'b000, 2'd0, 1'b0, 1'b1, 1'b1, 64'h0});
+      offer_manual({3'b000, 2'd1, 1'b0, 1'b1, 1'b1, 64'h0});
+    end
+    wait_manual_taken(2 * BURST_PAIRS * RECORD_BEATS + 20000);
+    wait_results(longint'(exp_count) * 2 + 20000);
+    check_end_state(exp_frames, 1'b0);
+    strict_ready = 1'b1;
+    $display("regs: %0d frames aborted in a burst before a symbol was complete, %0d result beats matched", exp_frames,
+             exp_next);
+  endtask
+
   task automatic test_regs();
     power_up();
     strict_ready = 1'b1;
@@ -2271,6 +2330,7 @@ module evm_slice_tb;
     check_set_wins_sweep();
     check_refused_and_empty_record();
     check_hold("unused", "latency");
+    check_abort_burst();
   endtask
 
   // ------------------------------------------------------------------
