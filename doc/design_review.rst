@@ -9,7 +9,8 @@ committed is named as failing in its row. Rows W1 to W15 are weaknesses that the
 placement, the mutant runs, later probes of the RTL and its verification against the interface specification
 showed. W1 and W4 to W15 are fixed, W2 is settled by building one lane, and W3 is met on release 1.0's final layout
 (run S14).
-Rows M1 to M4 give the reading for each mutant that no port shows.
+Rows M1 to M5 give the reading for each mutant that no port shows, or that no test taken from the specification
+can tell apart.
 
 .. list-table::
    :header-rows: 1
@@ -365,3 +366,16 @@ Rows M1 to M4 give the reading for each mutant that no port shows.
        entry and the lane feed's head words), when it holds the same value with or without the mutant, and nothing
        reads it later.
      - As for M1
+   * - M5
+     - Mutant survivor 95 of the control draw: the channel estimator's ``f_write_q`` stuck at 1.
+     - Minor
+     - No record changes. L-SIG and RL-SIG words without extra tones are then written back with the value read three
+       words ahead, which nothing else writes in between, so every estimate stays. The extra writes take places in
+       the estimator's write queue, and where result backpressure stops the lanes behind a frame's only L-LTF
+       symbol they can hold the input in L-SIG for longer. The interface lists that queue as a cause of
+       ``tone_ready`` low, but says neither which legacy words are written nor how many count as on their way, so a
+       test taken from it cannot tell the two apart. This is a reading, not a proof.
+     - Scratch copy of the mutant: all twelve runs gave the same symbol-end cycles and the same count of cycles with
+       ``tone_ready`` low. Case unused_filler_dense with the trace on every tone and a 3,000-cycle DMA stall from
+       beat 12,272 gave the same 111,408 result beats, with frame 1's L-SIG and every later symbol ending 232 cycles
+       later

@@ -58,10 +58,11 @@ Open on main, and weaknesses found with the corrections:
   marker only through a status bit left from an earlier symbol, so it must run right after ru_overflow_random.
 - The STATUS poller no longer expects `frame_active` to fall a symbol after a frame's last beat while the lanes are
   behind, in every run, since a DMA stall in the data field now leaves them behind.
-- Mutant survivors 95 (`u_chan_est.f_write_q` stuck at 1) and 101 (a store enable bit of the handoff queue), in
-  control logic, have no better test and no reading in the review table. The bars pass with them: 26 of 30 and 18 of
-  20 in the landing checks of this RTL. Release 1.0's draw also left two control survivors; whether they
-  were these two was not checked.
+- Mutant survivor 95 (`u_chan_est.f_write_q` stuck at 1) has no test that can catch it: it changes only when
+  `tone_ready` falls for the estimator's write queue, which the interface leaves open (review row M5, a reading,
+  not a proof). Survivor 101 (a store enable bit of the handoff queue) is caught by the regs run's burst of 18
+  frames aborted before a symbol is complete. Sign-off's mutant check on 9a926f9, the first with that burst, gave 26 of 30 and
+  19 of 20 in control.
 
 ## Release 1.0
 
