@@ -6,7 +6,7 @@ After version 1.0
 
 No release has been made since 1.0. Main corrects seven defects of the 1.0 RTL against the interface specification
 (review rows W9 to W15), takes the clock-gate enables from registers and makes synthesis repeat exactly. Its layout
-has reached global route only (run L1), so main is not signed off. Integrators of 1.0 should read rows W9 to W15:
+is routed (run L2, 0 router violations) but its ``make signoff`` has not run, so main is not signed off. Integrators of 1.0 should read rows W9 to W15:
 each gives the input that shows the defect in 1.0.
 
 Version 1.0
@@ -111,7 +111,8 @@ None of these fails sign-off. Each is listed in the README with its cause.
   at 0 only and the scan outputs not compared.
 - Sign-off's drc ran on 207 of the die's 1,035 windows.
 - The tone lane's row-gate clock pins read 71.6 ps at TT; no check judges clock-gate clock pins against 60 ps.
-- The scripted wire edit on ``tone_data[30]`` is drawn for one routing, and stops on any other.
+- The scripted wire edit on ``tone_data[30]`` is drawn for one routing, and stops on any other. Main no longer runs
+  it: the script is kept as flow/unused/route_edit.py, and 14204ed is the flow that runs it.
 - The tree stage keeps its own leaf split beside the shared one of the global-route stage.
 - Placement may differ between machines (runs S6 and S7).
 - Review row W9 is open: a scratch LANES = 2 copy of the bench stops in four cases. The block is built with

@@ -80,7 +80,54 @@ levels of the queue count and its compare::
   slack                           -5.5
 
 The path from ``tone_port[0]`` into ``en_acc_q`` that bound after the tree was repaired to within the margin, so
-the RTL stays as it is. The routed run follows from this database (``make signoff`` of b7b400e, in the same clone).
+the RTL stays as it is. The routed run below follows from this database.
+
+Detailed route, ECO and final database
+--------------------------------------
+
+``make gds timing-views`` of b7b400e (flow inputs; later commits to b70e3ff change tests and documents only) ran in
+the same clone from the global-route database on 2026-12-29, at 12 threads. Its ``make signoff`` was started and
+then stopped, so this layout is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Peak memory (MB)
+     - Result
+   * - Detailed route (passes 0 to 15, stops at 0 violations)
+     - 8,047
+     - 40,197
+     - 42,265 violations after pass 0, then 4,706, 2,899, 76, 9, 9, 2, 1, 1 and 0 after pass 9
+   * - Fill and routing checks (route_segments.sh, without a wire edit)
+     - 50
+     - 2,435
+     - 0 router violations, 0 antenna violations
+   * - Metal-free ECO (eco_vt, eco_vt_apply)
+     - 204, 5
+     - 4,126, 552
+     - 9 cells swapped to SLVT; 0.0 ps of setup slack at SS (TNS 0), hold +1.0 ps at FF and +26.4 ps at SS on
+       the extracted routed layout
+   * - Final database, GDS
+     - 172, 14
+     - 4,124, 855
+     - 158,394 standard cells, 24,534.5 um2, SLVT 5.4% of cells
+   * - Timing views (LEF, Liberty at SS, TT and FF)
+     - 13, 74, 75, 73
+     - up to 2,302
+     - LEF equal to release 1.0's; Liberty and SDC differ (clock latency at SS 306.4 ps against 272.0)
+
+The router reached 0 violations on its own, so the wire edit on ``tone_data[30]`` is not needed on this layout;
+bump feed points (power_sources.toml) equal the committed ones. The hold slack of +1.0 ps at FF is the flow's
+figure and is thin; sign-off's own figure is not known yet.
+
+Not done: ``make signoff`` (the sign-off command and the project's scripts beside it, about 72 minutes), and with it
+the hand-off views and their commit. It runs from these databases, after the timing views are copied into views/.
+
+.. image:: layout_l2_final.png
+
+Final database of L2 (``make picture``): macros dark, standard cells coloured by unit, fill grey.
 
 .. image:: layout_l2_tree.png
 

@@ -811,12 +811,13 @@ record says otherwise; area is standard-cell area.
        build folder
      - Placement 0.0 ps (ideal clocks); the tree -23.4 ps, no gate enable among the misses, the worst path from
        ``tone_port[0]`` to ``en_acc_q``. Global route, no overflow: -5.5 ps after repair, one endpoint
-       (``u_chan_est.queue_full_q``). Routed by ``make signoff`` of b7b400e from these databases
-     - -5.5 (global route)
-     - -0.006 (global route)
-     - +10.0 (FF, global route)
-     - not routed
-     - not routed
-     - 158,394 (global route)
+       (``u_chan_est.queue_full_q``). Detailed route of b7b400e from these databases: 0 violations after pass 9,
+       no wire edit; metal-free ECO and final database. Sign-off not run
+     - 0.0 (routed, flow's report)
+     - 0.0
+     - +1.0 (FF, routed, flow's report)
+     - 0
+     - 0 (router)
+     - 158,394
      - 24,203
      - l2_registered_enables.rst

@@ -23,20 +23,22 @@ exactly (205adb9: insbuf's buffers named after their nets and the netlist sorted
 folders wrote the same netlist). The bench passes at LANES = 1 (sign-off's bench check) and LANES = 2
 (`make bench-lanes2`, now part of `make ci` and of the project's scripts beside sign-off).
 
-The corrected RTL is laid out through global route only. Run L1 ([runs/l1_gate_enables.rst](runs/l1_gate_enables.rst),
-0c05e2c, without the registered enables) read -0.2 ps after placement and -88.2 ps after global-route repair, with
-no overflow, every miss on the enable of a clock gate's copy at a trunk tap. With the enables from registers, run L2
-([runs/l2_registered_enables.rst](runs/l2_registered_enables.rst), eb8178d, the final RTL) read 0.0 ps after
-placement and -23.4 ps after the tree, no gate enable among the misses; its global route was not finished.
-signoff/pending lists the slack miss. The next run of record is a whole `make signoff` from an empty build folder, which takes about 7 hours, more
-than a working session, so it is run from stage databases kept under the build link. Until it ends SIGNOFF PASS, the
-figures of this README's tables are release 1.0's, on the RTL of fa86b88, unless another run is named.
+The corrected RTL is laid out and routed, but not signed off. Run L1 ([runs/l1_gate_enables.rst](runs/l1_gate_enables.rst),
+0c05e2c, without the registered enables) read -88.2 ps after global-route repair, every miss on the enable of a
+clock gate's copy at a trunk tap. With the enables from registers, run L2
+([runs/l2_registered_enables.rst](runs/l2_registered_enables.rst): stages through the tree from eb8178d, routing
+and the final database from b7b400e, which changes the flow only in routing) read 0.0 ps after placement, -23.4 ps
+after the tree and -5.5 ps after global-route repair with no overflow. Its detailed route reached 0 violations after
+pass 9 with no wire edit, and after the metal-free ECO the flow's report of the extracted layout reads 0.0 ps of
+setup at SS and +1.0 ps of hold at FF. Its `make signoff` has not run, so signoff/pending keeps the slack row, and
+views/ still holds release 1.0's hand-off set. Until a `make signoff` of main ends SIGNOFF PASS, the figures of this
+README's tables are release 1.0's, on the RTL of fa86b88, unless another run is named.
 
 Open on main, and weaknesses found with the corrections:
 
-- The layout of the corrected RTL, from global route on, and its sign-off (signoff/pending, slack). Whether that
-  layout still needs the scripted wire edit on `tone_data[30]` (flow/route_edit.py, drawn for release 1.0's
-  routing at 14204ed) is known only once it is routed.
+- The sign-off of run L2's routed layout (signoff/pending, slack), and the hand-off views that it writes. The wire
+  edit on `tone_data[30]` is no longer in the build: flow/unused/route_edit.py keeps it, drawn for release 1.0's
+  routing, and 14204ed is the flow that runs it.
 - The bench's twelve runs took 46 s in a run on this machine under load, over the project's 40 s target; the new
   map cases add about 4% of simulated time, and `saturate` alone takes about 21 s.
 - The registered clock-gate enables rest on a bench assertion, checked in every cycle of every run at both lane
@@ -123,7 +125,7 @@ Weaknesses found and listed, not fixed:
 - The clock pins of the tone lane's row gates (`g_pair.u_tone_lane.g_row_gate[*].u_side_gate.u_icg/CLK`, on trunk
   nets 101 and 102) read up to 71.6 ps at TT. Sign-off's clock pin slew counts register and SRAM clock pins
   (23,576), not clock gates, and the project's clock slew check holds the SDC's 90 ps; neither flags them.
-- The wire edit is drawn for one routing. flow/route_edit.py applies it only where the router's report names
+- The wire edit is drawn for one routing. flow/route_edit.py (now flow/unused/route_edit.py, outside the build) applies it only where the router's report names
   `tone_data[30]` and only to the exact route it was drawn for, and stops otherwise, so a run whose router routes
   that net differently and still fails there needs a new edit. The cause, a single M5 track between the supply
   strap at x 222.18 to 222.30 um and the notch keep-out, is in the power grid, which is frozen with the floorplan.
@@ -218,11 +220,8 @@ the floorplan and scan targets. Outside CI, `make place`, `make cts`, `make grt`
 again only when the content of its inputs or settings changes (a stamp file per stage), so a build folder kept
 under a link serves a new checkout. `make route` routes passes 0 to `DR_FIRST_END` (15) from the global routes and
 stops early once no violation is left; continuation segments that keep the wires (`DR_SEGMENTS`, `DR_MORE_PASSES`)
-are scripted but off, because they do not fit the machine on this block. After the router, flow/route_edit.py
-applies the scripted wire edits that it lists, each only where the router's report names its net and only to the
-route it was drawn for, and checks each new shape against the other nets, the straps, the cells' and macros'
-shapes and the obstructions; route.rpt gives the router's count and the violations left on nets that no edit
-redrew. The global-route stage moves or splits clock leaves whose flops read over 55 ps of slew at SS
+are scripted but off, because they do not fit the machine on this block. After the router come fill and the routing
+checks, and route.rpt gives the router's count of violations. The global-route stage moves or splits clock leaves whose flops read over 55 ps of slew at SS
 (flow/clock_leaves.tcl), repairs design rules with a 40% slew margin and setup to 40 ps, and repairs setup, design
 rules and hold once more after hold. `make eco` swaps cells between their
 LVT and SLVT twins on the extracted routed database (flow/eco_vt.tcl), which changes no metal shape: LVT to SLVT on
