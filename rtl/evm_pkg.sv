@@ -93,10 +93,10 @@ package evm_pkg;
   localparam int DESC_DEPTH = 8;
   localparam int ITEM_DEPTH = 8;
   localparam int RUN_QUEUE_DEPTH = 16;
-  localparam int RU_QUEUE_DEPTH = 4;
+  localparam int RU_QUEUE_DEPTH = 8;
   localparam int BUNDLE_DEPTH = 16;
   localparam int SYMREC_DEPTH = 2;
-  localparam int RU_SUM_DEPTH = 4;
+  localparam int RU_SUM_DEPTH = 6;
 
   // Field of an input symbol
   localparam logic [1:0] FIELD_LLTF = 2'd0;

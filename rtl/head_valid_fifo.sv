@@ -65,6 +65,13 @@ module head_valid_fifo #(
     end
   end
 
+  // The users size the queue for their worst case, and a push without room would lose an entry unseen
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ((32'(count_q) + 32'(push) - 32'(take)) <= 32'(DEPTH)) else $error("head_valid_fifo: push into a full queue");
+    end
+  end
+
   // Head copy of store_q[read_q]
   always_ff @(posedge clk) begin
     if (empty || ((count_q == CW'(1)) && take)) begin

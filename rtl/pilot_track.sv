@@ -186,7 +186,7 @@ module pilot_track
   logic [44:0]                  rmw_in;
   logic [44:0]                  rmw_head;
   logic                         rmw_head_valid;
-  logic [2:0]                   rmw_count;
+  logic [$clog2(RU_QUEUE_DEPTH+1)-1:0] rmw_count;
   logic [RU_QUEUE_DEPTH-1:0][44:0] rmw_entries;
   logic [1:0]                   rmw_state_q;
   logic                         rmw_read;
@@ -197,6 +197,8 @@ module pilot_track
   logic [2:0]                   closes_q;
   logic [1:0]                   closes_now;
   logic                         input_lags;
+  logic [3:0]                   lag_cycles_q;
+  logic                         lag_long;
   logic                         hold_input_q;
 
   // Pilots of the beat in S1, in tone order, then the end of the symbol
@@ -655,8 +657,13 @@ module pilot_track
   assign ru_wdata = rmw_head[44] ? {rmw_head[31:0], ru_rdata[31:0]} : {ru_rdata[63:32], rmw_head[31:0]};
 
   // Input hold. While the lanes may still read the symbol two before the one at S1, that symbol's phasors wait in
-  // the write queue, so the input stops once two of its RUs have closed. With last pilots spaced as the tone map
-  // requires, no further close gets in before the port stops, and the two fit beside the previous symbol's writes.
+  // the write queue. At full rate the lanes finish that older symbol a few cycles after the input symbol starts, long
+  // before its first phasor reaches the queue, so the hold waits until the lag has lasted LAG_CYCLES and then stops
+  // the input once two of the symbol's RUs have closed. Within the tone map's pace for last pilots, the closes that
+  // get in before the port stops, up to seven, fit in the queue of eight, and the older symbol's writes ahead of them
+  // drain meanwhile.
+  localparam int LAG_CYCLES = 8;
+
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       closes_now[i] = candidate_push[i] && candidate[i].last;
@@ -672,12 +679,21 @@ module pilot_track
   end
 
   assign input_lags = lanes_behind({s1_parity, s1_seq});
+  assign lag_long = lag_cycles_q == 4'(LAG_CYCLES);
+
+  always_ff @(posedge clk) begin
+    if (rst || !input_lags) begin
+      lag_cycles_q <= '0;
+    end else if (!lag_long) begin
+      lag_cycles_q <= lag_cycles_q + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_input_q <= 1'b0;
     end else begin
-      hold_input_q <= input_lags && (closes_q >= 3'd2);
+      hold_input_q <= input_lags && lag_long && (closes_q >= 3'd2);
     end
   end
 

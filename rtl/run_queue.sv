@@ -68,6 +68,13 @@ module run_queue #(
     end
   end
 
+  // The users size the queue for their worst case, and a push without room would lose an entry unseen
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ((32'(count_q) + 32'(push[0]) + 32'(push[1]) - 32'(take)) <= 32'(DEPTH)) else $error("run_queue: push into a full queue");
+    end
+  end
+
   // Next head: the entry behind the head, or the first push when the queue runs empty
   always_ff @(posedge clk) begin
     if (take) begin

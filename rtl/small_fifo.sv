@@ -75,6 +75,13 @@ module small_fifo #(
     end
   end
 
+  // The users size the queue for their worst case, and a push without room would lose an entry unseen
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ((32'(count_q) + 32'(pushed) - 32'(take)) <= 32'(DEPTH)) else $error("small_fifo: push into a full queue");
+    end
+  end
+
   // Occupied slots, for lookups across the queue
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
