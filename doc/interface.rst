@@ -531,8 +531,9 @@ The tone map holds one 16-bit entry per tone and describes the data field. It su
      - training sign s_k: 0 for +1, 1 for -1 (EHT-LTF training sign and pilot sign)
 
 Occupied tones are those of type 1, 2 or 3. A map must also keep the pilot tracker's pace: at most one pilot per
-beat on average (a burst may fill a queue of four), last pilots of RUs at least 4 x LANES tones apart on average,
-and RU index 255 left out of the data field, since the legacy fields use its phasor entry. An RU's pilots are summed
+beat on average (a burst may fill a queue of four), last pilots of RUs at least 4 x LANES tones apart on average (a
+burst may fill a queue of four, drained at one every 4 x LANES tones), and RU index 255 left out of the data field,
+since the legacy fields use its phasor entry. An RU's pilots are summed
 until its last pilot, which must come after its other pilots in tone order. At most four RUs may have pilot sums
 open at once. An RU is open from its first pilot to its last, and an RU whose only pilot is its last is open at that
 pilot. A fifth open RU sets ``ru_overflow``, its pilots are left out for the whole symbol, and its phasor is

@@ -726,16 +726,88 @@ def pilot_burst_map(seed, extra_pilots):
     return tone_map
 
 
+
+def phasor_queue_map(seed, closes):
+    """RU 1 with a pilot at tone 500, its last pilot at tone 2990 and data tones 3000 to 4095, and RUs 10, 11, ... with
+    their only pilots at the given tones and runs of 40 data tones from tone 100 up."""
+    tone_map = ToneMap(seed)
+    tone_map.place(1, [[500, 2990] + list(range(3000, model.TONES))], 4, pilots=(500, 2990))
+    for number, tone in enumerate(closes):
+        start = 100 + 40 * number
+        tone_map.place(10 + number, [[tone] + list(range(start, start + 40))], (2, 6, 3, 5, 4)[number % 5],
+                       pilots=(tone,))
+    return tone_map
+
+
+# Closes of the burst map at base b: one, four on consecutive tones 8 tones later, then one every 8 tones
+PHASOR_BURST_BASES = (0, 128, 256, 384)
+PHASOR_BURST_OFFSETS = (0, 8, 9, 10, 11, 19, 27)
+
+
+def phasor_burst_map(seed):
+    """One-pilot RUs 10 to 37 closing in bursts at each base, with runs of 17 data tones over tones 3620 to 4095 in
+    the reverse order of their closes."""
+    tone_map = ToneMap(seed)
+    closes = [base + offset for base in PHASOR_BURST_BASES for offset in PHASOR_BURST_OFFSETS]
+    for number, tone in enumerate(closes):
+        start = model.TONES - 17 * (number + 1)
+        tone_map.place(10 + number, [[tone] + list(range(start, start + 17))], (2, 4, 6, 3, 5, 1, 0)[number % 7],
+                       pilots=(tone,))
+    return tone_map
+
+
+# Blocks of one-tone runs inside RU 1, every 512 tones
+RUN_SINGLE_BASES = tuple(range(128, 3713, 512))
+
+
+def run_singles_map(seed, singles, gap):
+    """RU 1 over tones 16 to 4047 with pilots at 14 and 4060, and for each base b, one-pilot RUs with last pilots at
+    b - 16, b - 24, ... and their single data tones at b, b + gap, ..., inside RU 1."""
+    tone_map = ToneMap(seed)
+    small = {}
+    for base in RUN_SINGLE_BASES:
+        for number in range(singles):
+            small[2 + len(small)] = [base - 16 - 8 * number, base + gap * number]
+    taken = {tone for tones in small.values() for tone in tones}
+    wide = [14] + [tone for tone in range(16, 4048) if tone not in taken] + [4060]
+    tone_map.place(1, [wide], 4, pilots=[14, 4060])
+    for ru, tones in small.items():
+        tone_map.place(ru, [tones], 2, pilots=[tones[0]])
+
+    # Training signs of case run_ends, so that the testbench loads only the pairs that differ from its map
+    signs = run_ends_map(11001)
+    for tone in range(model.TONES):
+        tone_map.entries[tone] = (tone_map.entries[tone] & 0x7FFF) | (signs.entries[tone] & 0x8000)
+    return tone_map
+
+
 # Tone-map rules
 
-# Checked at two lanes, where a beat arrives in every cycle, and beat by beat rather than on average
+# The pilot queue is checked at two lanes, where a beat arrives in every cycle, and beat by beat. Closes and runs are
+# checked as queues that drain at the tracker's and the RU sums' pace: four closes may wait, one leaving every
+# 4 x LANES tones, and four runs may wait behind the one being added, one leaving every 8 x LANES tones.
 PILOT_QUEUE = 4
-LAST_PILOT_SPACING = 4
-RUN_SPACING = 8 * 2
+CLOSE_QUEUE = 4
+CLOSE_TONES = 4
+RUN_QUEUE = 4 + 1
+RUN_TONES = 8
 
 
-def map_rule_faults(tone_map):
-    """Every way in which a map breaks the interface's tone-map rules; empty for a legal map."""
+def queue_faults(arrivals, period, depth, service, what):
+    """Arrivals (tones) at a queue that holds depth entries and lets one leave every service tones, over two
+    periods, so that a burst at the end meets the next period's start."""
+    finishes = []
+    free = 0
+    for tone in sorted(arrivals) + [tone + period for tone in sorted(arrivals)]:
+        free = max(free, tone) + service
+        finishes = [finish for finish in finishes if finish > tone] + [free]
+        if len(finishes) > depth:
+            return [f"{len(finishes)} {what} wait at tone {tone % period}, over {depth}"]
+    return []
+
+
+def map_rule_faults(tone_map, lanes=2):
+    """Every way in which a map breaks the interface's tone-map rules at a lane count; empty for a legal map."""
     faults = []
     rus = {}
     for tone in range(model.TONES):
@@ -779,15 +851,9 @@ def map_rule_faults(tone_map):
             break
         waiting = max(waiting - 1, 0)
 
-    # Closes and runs, each against the next one, the next symbol's first included
-    def spacing_faults(starts, period, least, what):
-        starts = sorted(starts)
-        gaps = [(later - earlier, earlier) for earlier, later in zip(starts, starts[1:] + [starts[0] + period])]
-        return [f"{what} {earlier} and the next are {gap} apart, under {least}" for gap, earlier in gaps
-                if len(starts) > 1 and gap < least]
-
-    faults += spacing_faults([last // 2 for _, last, _ in spans], model.BEATS_PER_SYMBOL, LAST_PILOT_SPACING,
-                             "last pilots in beat")
+    # Closes and runs
+    faults += queue_faults([last for _, last, _ in spans], model.TONES, CLOSE_QUEUE, CLOSE_TONES * lanes,
+                           "last pilots")
     run_starts = []
     previous = None
     for tone in range(model.TONES):
@@ -795,7 +861,7 @@ def map_rule_faults(tone_map):
             if tone_map.ru_of(tone) != previous:
                 run_starts.append(tone)
             previous = tone_map.ru_of(tone)
-    faults += spacing_faults(run_starts, model.TONES, RUN_SPACING, "runs at tone")
+    faults += queue_faults(run_starts, model.TONES, RUN_QUEUE, RUN_TONES * lanes, "runs")
     return faults
 
 
@@ -1908,6 +1974,106 @@ def case_pilot_burst_end():
     return case
 
 
+
+def phasor_queue_case(name, tone_map, summary, data_symbols, seed, trace):
+    faults = map_rule_faults(tone_map)
+    if faults:
+        raise ValueError(f"{name} map: {faults}")
+    case = new_case(name, summary, tone_map, [cfg(1, 2, 1, sig=0), RESET_CFG, RESET_CFG, RESET_CFG],
+                    CTRL_ENABLE | CTRL_SYM_REC | CTRL_TRACE, trace=(trace[1] << 16) | trace[0])
+    add_frame(case, FrameSpec(port=0, data_symbols=data_symbols, seed=seed, snr_db=40.0, phase_spread=0.6),
+              tone_map)
+    case.notes.append("The map keeps the tone-map rules at two lanes, so at one lane too. Last pilots are checked "
+                      "as a queue of four that drains one every 8 tones, the pace of two lanes.")
+    return case
+
+
+def case_phasor_queue_stall():
+    return phasor_queue_case(
+        "phasor_queue_stall", phasor_queue_map(2701, (0, 40, 41, 42, 43)),
+        "One frame of five data symbols, each with its own common phase, on a map with every tone unused except "
+        "these. RUs 10 to 14 each have one pilot, their last, at tones 0, 40, 41, 42 and 43, and one run of 40 data "
+        "tones, RU 10 at tones 100 to 139, RU 11 at 140 to 179 and so on up to RU 14 at 260 to 299. RU 1 has a "
+        "pilot at tone 500, its last pilot at tone 2990 and data tones 3000 to 4095. The testbench holds res_ready "
+        "low for 30,000 cycles from the first accepted beat of the first data symbol, while the source offers a "
+        "beat whenever tone_ready allows. The trace fills the result path, so the lanes stop near tone 3600 of data "
+        "symbol s while the input runs on into symbol s + 2, where all five RUs close within its first 44 tones "
+        "while the lanes still hold symbol s. Every record must match the model with either lane count. Trace on "
+        "tones 3600 to 4095, symbol records on.",
+        5, 2701, (3600, 4095))
+
+
+def case_phasor_queue_full_rate():
+    return phasor_queue_case(
+        "phasor_queue_full_rate", phasor_queue_map(2701, (0, 1, 2)),
+        "The frame of case phasor_queue_stall on its map with RUs 13 and 14 left out and the only pilots of RUs 10, "
+        "11 and 12 at tones 0, 1 and 2, with the DMA always ready. With two lanes the testbench requires tone_ready "
+        "to stay high from the frame's first beat offered to its last beat accepted, because none of the "
+        "interface's causes of a low tone_ready applies. With one lane tone_ready may be low only in the cycle after "
+        "an accepted beat. Every record must match the model with either lane count. Trace on tones 3600 to 3603, "
+        "symbol records on.",
+        5, 2702, (3600, 3603))
+
+
+def case_phasor_queue_bursts():
+    closes = ", ".join(str(base) for base in PHASOR_BURST_BASES)
+    return phasor_queue_case(
+        "phasor_queue_bursts", phasor_burst_map(2703),
+        "One frame of six data symbols, each with its own common phase, on a map of 28 one-pilot RUs (10 to 37) and "
+        f"no other occupied tone. At each base b = {closes}, seven RUs close: one at b, four on tones b + 8 to "
+        "b + 11, which fill the tracker's queue of four, and two at b + 19 and b + 27, one every 8 tones, which keep "
+        "it full. Their runs of 17 data tones fill tones 3620 to 4095 in the reverse order of their closes, so RU "
+        "10, closed first, is read last. The testbench drives res_ready at random and holds it low for 30,000 cycles from the first "
+        "accepted beat of the first data symbol, while the source offers a beat whenever tone_ready allows. The "
+        "trace keeps the lanes behind the input, so the RUs of symbol s + 2 close while the lanes still have to "
+        "read the runs of symbol s. Every trace beat and record must match the model with either lane count. Trace "
+        "on tones 3584 to 4095, symbol records on.",
+        6, 2703, (3584, 4095))
+
+
+def run_singles_case(name, singles, lanes):
+    gap = 8 * lanes
+    tone_map = run_singles_map(11101 + singles, singles, gap)
+    faults = map_rule_faults(tone_map, lanes)
+    if faults:
+        raise ValueError(f"{name} map: {faults}")
+    pilots = ", ".join(f"b - {16 + 8 * number}" for number in range(singles))
+    tones = ", ".join(["b"] + [f"b + {gap * number}" for number in range(1, singles)])
+    case = new_case(name,
+                    "Three back-to-back frames of one L-LTF, L-SIG, RL-SIG, one EHT-LTF and six data symbols, trace "
+                    "and symbol records off. RU 1 covers tones 16 to 4047 with a pilot at tone 14 and its last pilot "
+                    f"at tone 4060. For each b = 128, 640, ..., 3712, {singles} one-pilot RUs have last pilots at "
+                    f"{pilots} and single data tones at {tones}, inside RU 1, so that near b two runs start every "
+                    f"{gap} tones, every eight cycles with {('one lane', 'two lanes')[lanes - 1]}. The run sums then "
+                    "queue behind each other but stay within the one being added and four waiting. The testbench "
+                    f"plays this case with LANES = {lanes} only, offers a beat whenever tone_ready allows with the "
+                    f"DMA ready and requires {4096 // lanes:,} cycles per symbol from the first accepted beat to the "
+                    "last.",
+                    tone_map, [cfg(1, 2, 1, sig=0), RESET_CFG, RESET_CFG, RESET_CFG], CTRL_ENABLE)
+    for number in range(3):
+        add_frame(case, FrameSpec(port=0, data_symbols=6, seed=11101 + 10 * singles + number, snr_db=36.0),
+                  tone_map)
+    case.notes.append(f"The map keeps the tone-map rules at {('one lane', 'two lanes')[lanes - 1]}, with runs checked "
+                      f"as a queue of one being added and four waiting that drains one every {gap} tones.")
+    return case
+
+
+def case_run_singles_3_one_lane():
+    return run_singles_case("run_singles_3_one_lane", 3, 1)
+
+
+def case_run_singles_3_two_lanes():
+    return run_singles_case("run_singles_3_two_lanes", 3, 2)
+
+
+def case_run_singles_4_one_lane():
+    return run_singles_case("run_singles_4_one_lane", 4, 1)
+
+
+def case_run_singles_4_two_lanes():
+    return run_singles_case("run_singles_4_two_lanes", 4, 2)
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -1938,6 +2104,13 @@ CASES = {
     "phasor_stall_mid": case_phasor_stall_mid,
     "pilot_burst": case_pilot_burst,
     "pilot_burst_end": case_pilot_burst_end,
+    "phasor_queue_stall": case_phasor_queue_stall,
+    "phasor_queue_full_rate": case_phasor_queue_full_rate,
+    "phasor_queue_bursts": case_phasor_queue_bursts,
+    "run_singles_3_one_lane": case_run_singles_3_one_lane,
+    "run_singles_3_two_lanes": case_run_singles_3_two_lanes,
+    "run_singles_4_one_lane": case_run_singles_4_one_lane,
+    "run_singles_4_two_lanes": case_run_singles_4_two_lanes,
 }
 
 
