@@ -1049,6 +1049,31 @@ module evm_slice_tb;
     accepted_prev = tone_valid && tone_ready;
   end
 
+  // From the first beat of a frame offered to its last accepted, tone_ready is low only in the cycle after an
+  // accepted beat with one lane
+  bit ready_held = 1'b0;
+  bit ready_held_play = 1'b0;
+  bit ready_held_taken = 1'b0;
+  bit ready_held_offered = 1'b0;
+  longint ready_held_first = 0;
+  int ready_held_cycles = 0;
+  int ready_held_idle = 0;
+
+  always @(posedge clk) begin
+    if (ready_held) begin
+      ready_held_cycles++;
+      if (!tone_valid) ready_held_idle++;
+      if (tone_valid && !ready_held_offered) begin
+        ready_held_offered = 1'b1;
+        ready_held_first = cycle;
+      end
+      if (!tone_ready && !(lanes == 1 && ready_held_taken))
+        fail($sformatf("case %s: tone_ready is low at frame %0d symbol %0d beat %0d (beat %0d of the case offered last), with the DMA ready",
+                       case_name, offer_track.frame, offer_track.sym, offer_track.pos, offer_index));
+    end
+    ready_held_taken = tone_valid && tone_ready;
+  end
+
   // ------------------------------------------------------------------
   // APB master
   // ------------------------------------------------------------------
@@ -1534,8 +1559,13 @@ module evm_slice_tb;
     expect_results(0, exp_count);
     limit = longint'(beat_count) * (bursty ? 6 : 2) + longint'(exp_count) * (bursty ? 8 : 2) + 100000;
     poll_start();
+    if (ready_held_play) begin
+      ready_held_offered = 1'b0;
+      ready_held = 1'b1;
+    end
     play(0, beat_count);
     wait_played(limit);
+    ready_held = 1'b0;
     wait_results(limit);
     poll_stop();
     check_end_state(exp_frames, !dropped_seen && !exp_err_or[0]);
@@ -1562,21 +1592,22 @@ module evm_slice_tb;
                      lane_symbol_cycles(), lanes));
   endtask
 
-  // Case run_ends: four run ends within nine tones every 512 tones, with runs far apart on average, must not slow
-  // the lanes below their pace
-  task automatic check_run_ends();
+  // Maps whose runs keep the run pace on average but start in bursts must not slow the lanes below their pace. In
+  // case run_ends four run ends fall within nine tones every 512 tones. In the run_singles cases two runs start every
+  // 8 x LANES tones near each block, so each lane count plays the map built for it.
+  task automatic check_pace(input string name, input bit changed_map);
     longint span;
     int symbols;
     restart_core();
     first_accept_cycle = -1;
-    play_case("run_ends", 1'b0);
+    play_case(name, 1'b0, 1'b0, "", changed_map);
     symbols = beat_count / SYMBOL_BEATS;
     span = last_accept_cycle - first_accept_cycle + 1;
-    $display("case run_ends: %0d symbols in %0d cycles (%.1f per symbol)", symbols, span,
+    $display("case %s: %0d symbols in %0d cycles (%.1f per symbol)", name, symbols, span,
              real'(span) / real'(symbols));
     if (span > longint'(symbols) * lane_symbol_cycles())
-      fail($sformatf("throughput of case run_ends: %0d cycles for %0d symbols, more than %0d per symbol with %0d lanes",
-                     span, symbols, lane_symbol_cycles(), lanes));
+      fail($sformatf("throughput of case %s: %0d cycles for %0d symbols, more than %0d per symbol with %0d lanes",
+                     name, span, symbols, lane_symbol_cycles(), lanes));
   endtask
 
   task automatic latency_summary();
@@ -1640,7 +1671,9 @@ module evm_slice_tb;
       $display("cases pilot_burst and unused_filler_dense: not played, since they need two lanes");
 
     // Kept out of the workload run, whose activity gives the power figure
-    check_run_ends();
+    check_pace("run_ends", 1'b0);
+    check_pace(lanes == 1 ? "run_singles_3_one_lane" : "run_singles_3_two_lanes", 1'b1);
+    check_pace(lanes == 1 ? "run_singles_4_one_lane" : "run_singles_4_two_lanes", 1'b1);
   endtask
 
   // Case ltf_limits shares the map of case ltf, which survives the core reset between them.
@@ -1750,8 +1783,10 @@ module evm_slice_tb;
 
   // Sparse maps, played between latency_mid and latency_full so that each loads only the tone-map pairs that differ
   // from the map before it. Cases ru_overflow and ru_overflow_random leave more than four RUs out of the pilot sums.
-  // In phasor_stall and phasor_stall_mid the DMA stops from the first accepted beat of the first data symbol
-  // (symbol 4) for 30,000 cycles, so that the input runs as far ahead of the lanes as the circular buffer allows.
+  // In phasor_stall, phasor_stall_mid, phasor_queue_stall and phasor_queue_bursts the DMA stops from the first
+  // accepted beat of the first data symbol (symbol 4) for 30,000 cycles, so that the input runs as far ahead of the
+  // lanes as the circular buffer allows. Case phasor_queue_full_rate closes three RUs on tones 0 to 2 with the DMA
+  // ready, and tone_ready must stay high through its frame with two lanes.
   //
   // With two lanes, case pilot_burst_end comes straight after ru_overflow_random, whose data symbol overflowed. A
   // symbol end that the tracker loses in a pilot burst then shows as an overflow carried over into its frame's
@@ -1765,6 +1800,22 @@ module evm_slice_tb;
     play_case("phasor_stall", 1'b0, 1'b0, "", 1'b1);
     restart_core();
     play_case("phasor_stall_mid", 1'b0, 1'b0, "", 1'b1);
+    restart_core();
+    play_case("phasor_queue_stall", 1'b0, 1'b0, "", 1'b1);
+    restart_core();
+    ready_held_play = 1'b1;
+    dma_stall_beat = -1;
+    play_case("phasor_queue_full_rate", 1'b0, 1'b0, "", 1'b1);
+    ready_held_play = 1'b0;
+
+    // The list of tone_ready causes is not checked with res_ready at random, as in the bursty runs
+    restart_core();
+    dma_stall_beat = 4 * SYMBOL_BEATS + 1;
+    ready_mode = 1;
+    loose_ready = 1'b1;
+    play_case("phasor_queue_bursts", 1'b0, 1'b0, "", 1'b1);
+    loose_ready = 1'b0;
+    ready_mode = 0;
     dma_stall_beat = -1;
     restart_core();
     play_case("ru_overflow_random", 1'b0, 1'b0, "", 1'b1);
@@ -1785,30 +1836,6 @@ module evm_slice_tb;
   // ------------------------------------------------------------------
   // Tone input at full rate
   // ------------------------------------------------------------------
-
-  // From the first beat of a frame offered to its last accepted, tone_ready is low only in the cycle after an
-  // accepted beat with one lane
-  bit ready_held = 1'b0;
-  bit ready_held_taken = 1'b0;
-  bit ready_held_offered = 1'b0;
-  longint ready_held_first = 0;
-  int ready_held_cycles = 0;
-  int ready_held_idle = 0;
-
-  always @(posedge clk) begin
-    if (ready_held) begin
-      ready_held_cycles++;
-      if (!tone_valid) ready_held_idle++;
-      if (tone_valid && !ready_held_offered) begin
-        ready_held_offered = 1'b1;
-        ready_held_first = cycle;
-      end
-      if (!tone_ready && !(lanes == 1 && ready_held_taken))
-        fail($sformatf("case %s: tone_ready is low at frame %0d symbol %0d beat %0d (beat %0d of the case offered last), with the DMA ready, trace and symbol records off",
-                       case_name, offer_track.frame, offer_track.sym, offer_track.pos, offer_index));
-    end
-    ready_held_taken = tone_valid && tone_ready;
-  end
 
   // The frames of case full_rate, each offered a few cycles after a TM_DATA write ends with the parity of its start
   // cycle after the core reset alternating from frame to frame, or all four back to back after one write
