@@ -21,7 +21,8 @@ defects, which review rows W9 to W15 list with the bench cases that cover them, 
 needed one more change, the clock-gate enables taken from registers (7f00267, run L1). Synthesis now repeats
 exactly (205adb9: insbuf's buffers named after their nets and the netlist sorted; two syntheses in separate build
 folders wrote the same netlist). The bench passes at LANES = 1 (sign-off's bench check) and LANES = 2
-(`make bench-lanes2`, now part of `make ci` and of the project's scripts beside sign-off).
+(`make bench-lanes2`, now part of `make ci` and of the project's scripts beside sign-off), apart from the latency
+run, whose cases for the phasor write queue and the run-sum pace fail on this RTL at both lane counts (below).
 
 The corrected RTL is laid out and routed, but not signed off. Run L1 ([runs/l1_gate_enables.rst](runs/l1_gate_enables.rst),
 0c05e2c, without the registered enables) read -88.2 ps after global-route repair, every miss on the enable of a
@@ -40,7 +41,9 @@ Open on main, and weaknesses found with the corrections:
   edit on `tone_data[30]` is no longer in the build: flow/unused/route_edit.py keeps it, drawn for release 1.0's
   routing, and 14204ed is the flow that runs it.
 - The bench's twelve runs took 46 s in a run on this machine under load, over the project's 40 s target; the new
-  map cases add about 4% of simulated time, and `saturate` alone takes about 21 s.
+  map cases add about 4% of simulated time, and `saturate` alone takes about 21 s. The phasor_queue and run_singles
+  cases add about 590,000 cycles and 5 s to the latency run with one lane, and 410,000 cycles and 4 s with two,
+  about half of it in tone-map loads.
 - The registered clock-gate enables rest on a bench assertion, checked in every cycle of every run at both lane
   counts, not on a proof.
 - The estimator queue's room count with LANES = 2 rests on a cycle model of the port, the stages in flight and the
@@ -48,9 +51,19 @@ Open on main, and weaknesses found with the corrections:
   queue with two lanes. Lead order reads the words below the lead word up to 2 x (AHEAD + 1) cycles later than tone
   order would, and the estimator's writes absorbed that in every run with a margin of a few cycles, measured, not
   proven for every map.
-- The input hold of the phasor table keeps the tracker's write queue within its four entries only while last pilots
-  are at least four beats apart, the spacing that the case generator keeps; the specification asks for that spacing
-  on average.
+- Phasor writes that wait for the lanes lose phasors. With the lanes stopped in symbol s by a DMA stall and the input
+  in symbol s + 2, one close followed by four on consecutive tones, which the pace of the Tone map section allows,
+  gives wrong records: cases phasor_queue_stall and phasor_queue_bursts fail at both lane counts, first on the
+  symbol record of data symbol 2 and on RU 10's trace beat of tone 4079 in data symbol 2. With two lanes and the
+  DMA ready, closes on tones 0, 1 and 2 drop `tone_ready` at beat 4 of every data symbol from the third on, so case
+  phasor_queue_full_rate fails there (it passes with one lane). The case generator now checks last pilots as a
+  queue of four drained at one every 8 tones, the pace at two lanes, instead of four beats between closes.
+- Run sums slow the lanes when two runs start every eight cycles near a block of one-tone RUs, inside the run pace
+  (four sums waiting behind the one being added): 4,106.6 and 4,141.0 cycles per symbol with one lane for three and
+  four one-tone RUs per block, 2,052.8 and 2,086.9 with two. Cases run_singles_3 and run_singles_4 fail there on
+  `tone_ready` low with none of the specification's causes. Their maps place the single tones 8 x LANES tones
+  apart, so each lane count plays its own map (`_one_lane` or `_two_lanes`). The generator checks runs as that
+  queue at the lane count of the map.
 - The interface says that beats dropped after an abort set no further error, but a `tone_frame_start` without
   `tone_sym_start` while dropping still sets `ERR.marker` (tone_input); neither the RTL nor the document is changed.
 - The map cases shorten some inputs to save bench time: case unused_filler plays four frames with one lane (the
