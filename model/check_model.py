@@ -311,8 +311,8 @@ def check_map_rules():
         ("legacy fields own", [(40, model.LEGACY_RU, data)]),
         ("2 last pilots", [(20, 0, last)]),
         ("after its last pilot", [(20, 0, pilot)]),
-        ("last pilots in beat", [(4, 0, last), (7, 0, data)]),
-        ("runs at tone", [(12, 1, data)]),
+        ("last pilots wait", [(tone, 100 + number, last) for number, tone in enumerate(range(40, 45))]),
+        ("runs wait", [(tone, 0, data) for tone in (40, 42, 44)]),
         ("pilots wait", [(tone, 1, pilot) for tone in range(40, 50)]),
         ("open together", [(40 + number, 100 + number, pilot) for number in range(5)]
          + [(300 + 10 * number, 100 + number, last) for number in range(5)]),
