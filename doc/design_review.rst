@@ -310,21 +310,31 @@ can tell apart.
    * - W13
      - RU 1 closes at tone 20 and has its data tones at 4,000 to 4,039. With the lanes at word w >= 768 of symbol s
        after a long DMA stall, the input can reach word w - 768 of symbol s + 2, and the tracker writes RU 1's phasor
-       of symbol s + 2 over the half of RU bank 0 that the lanes still read for symbol s.
+       of symbol s + 2 over the half of RU bank 0 that the lanes still read for symbol s. Holding those writes then
+       needs room for them: with the lanes stopped in symbol s, one close and then four on consecutive tones pushed a
+       fifth phasor into the write queue of four, and with two lanes at full rate the input hold stopped the input
+       in the few cycles in which the lanes finish symbol s, although no write waited.
      - Moderate
      - Fixed. A phasor of symbol t is written only while no lookup of a symbol two to seven sequence numbers older
-       is still to come, and the input stops once two RUs of its symbol have closed while the lanes lag that far.
+       is still to come. The write queue holds eight phasors, and once the lanes have lagged that far for eight
+       cycles the input stops at the second close of its symbol, so within the tone map's pace for last pilots no
+       more than seven closes wait (plan, Memories).
      - latency, cases phasor_stall and phasor_stall_mid (RU 1's run at tones 4,000 and 3,300, the DMA stalled for
-       30,000 cycles from the first data beat)
+       30,000 cycles from the first data beat), phasor_queue_stall (closes at tones 0 and 40 to 43 under the same
+       stall), phasor_queue_bursts (bursts of closes with their runs late in the symbol, the stall and then random
+       ``res_ready``) and phasor_queue_full_rate (closes at tones 0 to 2, ``tone_ready`` high throughout with two
+       lanes)
    * - W14
      - One wide RU with one-pilot RUs every 512 tones puts four run ends within nine tones. The open run and the sum
        being added took two of the run queue's four places, so the lanes stalled: 4,132 cycles per symbol with one
-       lane and 2,091 with two.
+       lane and 2,091 with two. With those places counted, runs still in the lanes' pipeline took the places of
+       waiting sums when two sums came every eight cycles: 4,106.6 and 2,052.8 cycles per symbol.
      - Moderate
-     - Fixed. The lane issue lets four run sums wait behind the one being added, with the open run counted beside
-       them.
-     - latency, case run_ends (three back-to-back frames at no more than 4,096 / LANES cycles per symbol: 4,096
-       with one lane, 2,048 in ``make bench-lanes2``)
+     - Fixed. The run-sum queue holds six sums, four waiting behind the one being added and two for runs still in
+       the lanes' pipeline, and the lane issue counts the open run and the sum being added beside them.
+     - latency, cases run_ends and run_singles (three and four one-tone RUs per block, 8 x LANES tones apart, each
+       lane count on its own map), all at no more than 4,096 / LANES cycles per symbol over three back-to-back
+       frames: 4,096 with one lane, 2,048 in ``make bench-lanes2``
    * - W15
      - With LANES = 2, four pilots at a symbol's end and the end marker put a fifth entry into the pilot queue of
        four, which lost an entry and repeated the last one. Phasors were a few LSB off, or a frame reported RU table

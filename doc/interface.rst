@@ -178,7 +178,7 @@ high only on beat 2,047 of a data symbol. Every violation below sets ``ERR.marke
      - The frame is aborted at this beat
    * - ``tone_frame_start`` inside a frame
      - The frame is aborted. With ``tone_sym_start`` the beat starts a new frame, without it the beat is dropped
-   * - ``tone_frame_start`` without ``tone_sym_start``, or any other beat outside a frame
+   * - ``tone_frame_start`` without ``tone_sym_start``, or any other beat outside a frame that does not follow an abort
      - The beat is dropped; no frame starts
    * - ``PORT_CFG`` of the named port holds an N_E that is not 1, 2, 4, 6 or 8, or N_LEG < 2
      - ``ERR.config`` instead of ``ERR.marker``; the frame is aborted at its first beat
@@ -186,8 +186,8 @@ high only on beat 2,047 of a data symbol. Every violation below sets ``ERR.marke
 An aborted frame is ended as if its last complete symbol had been its last: the symbols whose 2,048 beats were all
 accepted before the offending beat are analyzed in full, the partial symbol is discarded, and the frame record is
 sent with ``aborted`` set. Beats that follow, up to the next ``tone_frame_start`` with ``tone_sym_start``, are
-accepted and dropped, and set no further error. A frame aborted at its first beat still sends a frame record with no
-symbols.
+accepted and dropped, and of them only a ``tone_frame_start`` without ``tone_sym_start`` sets ``ERR.marker``. A frame
+aborted at its first beat still sends a frame record with no symbols.
 
 When ``tone_ready`` is low
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,9 +209,10 @@ the input takes at most one beat in two cycles. ``tone_ready`` is low in these c
   queue and the words on their way to it, not counting a word written in the previous cycle, hold six or more of its
   seven entries (with either lane count this happens only under result backpressure),
 * at the first beat of a frame's first data symbol, until the previous frame's readout has finished,
-* while the lanes may still look up a phasor of the symbol two before the one at the input and two of the input
-  symbol's RUs have closed, until the lanes are done with that older symbol (this happens only while the lanes lag
-  behind the input, under result backpressure or with a map slower than the run pace),
+* once the lanes have still been able to look up a phasor of the symbol two before the one at the input for eight
+  cycles and two of the input symbol's RUs have closed, until the lanes are done with that older symbol (this
+  happens only while the lanes lag behind the input, under result backpressure or with a map slower than the run
+  pace, since at full rate the lanes finish that symbol within a few cycles of the input symbol's start),
 * in the hold state (see ``CTRL.hold_en``),
 * for the cycles in which a tone-map access from APB is carried out (only while no frame is active),
 * while five or more finished symbols or frame ends wait for the lanes, which happens only with bursts of aborted

@@ -254,10 +254,20 @@ word w >= 768 of symbol s the input can reach word w - 768 of symbol s+2, whose 
 lanes still read for s. The tracker therefore writes a phasor of symbol t only while no lookup of the lanes is still
 to come for a symbol two to seven sequence numbers older, nor for symbol t-1 when it has t's parity (parity restarts
 at a frame start). The fetch unit reports the oldest symbol with a lookup still to come, from its run queue's head,
-the runs arriving and the feed, one cycle late, which only errs on the safe side. Held writes wait in the tracker's
-write queue, and while the lanes may still look up the symbol two before the one at the input, the input stops once
-two of that symbol's RUs have closed, so the queue never fills. At full rate the lanes finish symbol t-2 a few
-cycles after symbol t starts at the input, well before its first phasor is formed, so the hold never acts there.
+the runs arriving and the feed, one cycle late, which only errs on the safe side.
+
+Held writes wait in the tracker's write queue of eight entries. At full rate the lanes finish symbol t-2 within
+four cycles of symbol t's first beat at S1 (measured in the twelve bench runs of d4121cf at both lane counts on
+the RTL of 57a5b3b), well before t's first phasor
+reaches the queue. The input hold therefore waits until the lanes have lagged for eight cycles, and then stops the
+input once two of the input symbol's RUs have closed. ``tone_ready`` falls in the cycle after the hold, so S1 takes
+beats for up to eleven cycles from the symbol's first beat, or for three beats after the one that brings the second
+close. Under the tone map's pace for last pilots (a queue of four drained at one every 4 x LANES tones) those beats
+carry at most seven closes with one lane (twelve tones, 4 + 3) and six with two (22 tones, 4 + 2). The older
+symbol's writes sit ahead of them in the queue and are never held, so while one of them is there the queue holds
+no more than the pace allows, four and the one being written. The queue of eight therefore never fills, and at full
+rate the hold does not act.
+
 A table by RU index, rather than a queue of phasors in completion order, is
 what makes a multiple RU work. When a station's 484+242 MRU lies on both sides of another station's 242-tone RU,
 the lanes meet the pieces as A, B, A, while the tracker finishes B's sum first. Each piece simply reads its RU's
@@ -322,12 +332,15 @@ each slot, as the RTL is built.
 
 Per-tone words are read at most every second cycle, so up to three are in flight at once, each in its own bank.
 An RU bank 1 update takes the oldest run sum from its queue in an odd cycle, reads in the even cycle after it and
-writes five cycles after the read, so RU bank 1 takes one run sum per eight cycles at most. The queue holds four
-run sums, which wait behind the one being added. The lane issue counts each run from its first tone until its sum
-is written, so the count also covers the open run and the sum being added, and a pair is held back while its new
-runs would take the count over six. At a symbol's last pair, which closes the open run, the limit is five. A burst
-of four run ends therefore costs nothing (case run_ends of the latency run), while runs closer together than the
-pace in the interface specification (Tone map) slow the lanes and lose nothing.
+writes five cycles after the read, so RU bank 1 takes one run sum per eight cycles at most. The queue holds six
+run sums: four that wait behind the one being added, as the run pace in the interface specification (Tone map)
+allows, and two for runs whose last tone has issued while their sums are still in the lanes' pipeline. That
+pipeline takes about ten cycles, in which at most two adds finish. The lane issue counts each run from its first
+tone until its sum is written, so the count also covers the open run, the sum being added and the runs in the
+pipeline, and a pair is held back while its new runs would take the count over eight. At a symbol's last pair,
+which closes the open run, the limit is seven. Bursts of run ends inside the pace therefore cost nothing (cases
+run_ends and run_singles of the latency run), while runs closer together than the pace slow the lanes and lose
+nothing.
 
 During the 256 cycles after a core reset the sweep writes all ES and RU bank 1 banks in every cycle and reads all TM
 banks to count the occupied tones. Each entry's occupied flag and then each word's count are registered before the

@@ -21,8 +21,7 @@ defects, which review rows W9 to W15 list with the bench cases that cover them, 
 needed one more change, the clock-gate enables taken from registers (7f00267, run L1). Synthesis now repeats
 exactly (205adb9: insbuf's buffers named after their nets and the netlist sorted; two syntheses in separate build
 folders wrote the same netlist). The bench passes at LANES = 1 (sign-off's bench check) and LANES = 2
-(`make bench-lanes2`, now part of `make ci` and of the project's scripts beside sign-off), apart from the latency
-run, whose cases for the phasor write queue and the run-sum pace fail on this RTL at both lane counts (below).
+(`make bench-lanes2`, now part of `make ci` and of the project's scripts beside sign-off).
 
 The corrected RTL is laid out and routed, but not signed off. Run L1 ([runs/l1_gate_enables.rst](runs/l1_gate_enables.rst),
 0c05e2c, without the registered enables) read -88.2 ps after global-route repair, every miss on the enable of a
@@ -51,21 +50,19 @@ Open on main, and weaknesses found with the corrections:
   queue with two lanes. Lead order reads the words below the lead word up to 2 x (AHEAD + 1) cycles later than tone
   order would, and the estimator's writes absorbed that in every run with a margin of a few cycles, measured, not
   proven for every map.
-- Phasor writes that wait for the lanes lose phasors. With the lanes stopped in symbol s by a DMA stall and the input
-  in symbol s + 2, one close followed by four on consecutive tones, which the pace of the Tone map section allows,
-  gives wrong records: cases phasor_queue_stall and phasor_queue_bursts fail at both lane counts, first on the
-  symbol record of data symbol 2 and on RU 10's trace beat of tone 4079 in data symbol 2. With two lanes and the
-  DMA ready, closes on tones 0, 1 and 2 drop `tone_ready` at beat 4 of every data symbol from the third on, so case
-  phasor_queue_full_rate fails there (it passes with one lane). The case generator now checks last pilots as a
-  queue of four drained at one every 8 tones, the pace at two lanes, instead of four beats between closes.
-- Run sums slow the lanes when two runs start every eight cycles near a block of one-tone RUs, inside the run pace
-  (four sums waiting behind the one being added): 4,106.6 and 4,141.0 cycles per symbol with one lane for three and
-  four one-tone RUs per block, 2,052.8 and 2,086.9 with two. Cases run_singles_3 and run_singles_4 fail there on
-  `tone_ready` low with none of the specification's causes. Their maps place the single tones 8 x LANES tones
-  apart, so each lane count plays its own map (`_one_lane` or `_two_lanes`). The generator checks runs as that
-  queue at the lane count of the map.
-- The interface says that beats dropped after an abort set no further error, but a `tone_frame_start` without
-  `tone_sym_start` while dropping still sets `ERR.marker` (tone_input); neither the RTL nor the document is changed.
+- The input hold of the phasor table waits eight cycles of lag before it acts, on a measurement: at full rate the
+  lanes finished the symbol two before the input's within four cycles of its first beat in every bench run at both
+  lane counts (probe on the RTL of 57a5b3b), not a proof for every map. The queue of eight, and the bound of seven
+  closes that get in before the port stops, rest on the argument in the plan (Memories) and on the bench cases
+  phasor_queue_stall and phasor_queue_bursts, with the full-queue assertion of every register FIFO checked in every
+  run; no formal proof covers them. phasor_queue_bursts plays with random `res_ready`, so it does not check that
+  `tone_ready` falls only for a listed cause.
+- The run-sum queue of six rests on the argument in the plan (Memories, about ten cycles from a run's last tone to
+  its add, at most two adds meanwhile) and on cases run_ends and run_singles, not on a proof. The run_singles maps
+  place the single tones 8 x LANES tones apart, so each lane count plays its own map (`_one_lane` or
+  `_two_lanes`).
+- The case generator checks last pilots as a queue of four drained at one every 8 tones and runs as one sum being
+  added and four waiting, drained at one every 8 x LANES tones, both per the Tone map section.
 - The map cases shorten some inputs to save bench time: case unused_filler plays four frames with one lane (the
   eight frames of 1 to 4 data symbols play with two lanes in unused_filler_dense), the phasor_stall cases have 4
   data symbols, and the pilot-burst cases play with two lanes only. A map of RUs 0 to 199 with 12 data tones on
