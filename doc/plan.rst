@@ -334,8 +334,10 @@ Per-tone words are read at most every second cycle, so up to three are in flight
 An RU bank 1 update takes the oldest run sum from its queue in an odd cycle, reads in the even cycle after it and
 writes five cycles after the read, so RU bank 1 takes one run sum per eight cycles at most. The queue holds six
 run sums: four that wait behind the one being added, as the run pace in the interface specification (Tone map)
-allows, and two for runs whose last tone has issued while their sums are still in the lanes' pipeline. That
-pipeline takes about ten cycles, in which at most two adds finish. The lane issue counts each run from its first
+allows, and two for runs whose last tone has issued while their sums are still in the lanes' pipeline. With
+nothing waiting, a run's sum is written 13 cycles after the pair that ends the run issues (case
+run_singles_3_two_lanes with two lanes, probe on the RTL of 57a5b3b), and at most two adds finish in that time.
+The lane issue counts each run from its first
 tone until its sum is written, so the count also covers the open run, the sum being added and the runs in the
 pipeline, and a pair is held back while its new runs would take the count over eight. At a symbol's last pair,
 which closes the open run, the limit is seven. Bursts of run ends inside the pace therefore cost nothing (cases

@@ -57,8 +57,8 @@ Open on main, and weaknesses found with the corrections:
   phasor_queue_stall and phasor_queue_bursts, with the full-queue assertion of every register FIFO checked in every
   run; no formal proof covers them. phasor_queue_bursts plays with random `res_ready`, so it does not check that
   `tone_ready` falls only for a listed cause.
-- The run-sum queue of six rests on the argument in the plan (Memories, about ten cycles from a run's last tone to
-  its add, at most two adds meanwhile) and on cases run_ends and run_singles, not on a proof. The run_singles maps
+- The run-sum queue of six rests on the argument in the plan (Memories: a sum is written 13 cycles after the
+  pair that ends its run when nothing waits, measured in one case, and at most two adds finish meanwhile) and on cases run_ends and run_singles, not on a proof. The run_singles maps
   place the single tones 8 x LANES tones apart, so each lane count plays its own map (`_one_lane` or
   `_two_lanes`).
 - The case generator checks last pilots as a queue of four drained at one every 8 tones and runs as one sum being
