@@ -821,3 +821,17 @@ record says otherwise; area is standard-cell area.
      - 158,394
      - 24,203
      - l2_registered_enables.rst
+   * - L3
+     - e942538 (the RTL of 57a5b3b: phasor write queue of eight, run-sum queue of six), ``make grt`` and ``make gds
+       timing-views`` in a clean clone from an empty build folder
+     - Placement 0.0 ps (ideal clocks); the tree -5.6 ps; global route 0.0 ps after repair, no overflow. Detailed
+       route: 15 violations after pass 15 in one spot on M6 among the tone lane's row-gate nets; metal-free ECO
+       (no swap) and final database. Sign-off not run
+     - +8.6 (routed, flow's report)
+     - 0.0
+     - -1.3 (FF, routed, flow's report)
+     - 0
+     - 15 (router)
+     - 161,932
+     - 25,046.5
+     - l3_phasor_queue.rst

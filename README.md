@@ -17,28 +17,31 @@ table is [doc/design_review.rst](doc/design_review.rst), the integration notes a
 
 Main is not signed off. Release 1.0 (tag `v1.0`) is signed off on the RTL of commit fa86b88 (run S14, below), and
 the RTL on main has changed since. Verification of release 1.0 against the interface specification found seven
-defects, which review rows W9 to W15 list with the bench cases that cover them, and the layout of the corrected RTL
-needed one more change, the clock-gate enables taken from registers (7f00267, run L1). Synthesis now repeats
-exactly (205adb9: insbuf's buffers named after their nets and the netlist sorted; two syntheses in separate build
-folders wrote the same netlist). The bench passes at LANES = 1 (sign-off's bench check) and LANES = 2
-(`make bench-lanes2`, now part of `make ci` and of the project's scripts beside sign-off).
+defects, which review rows W9 to W15 list with the bench cases that cover them. The layout of the corrected RTL
+needed one more change, the clock-gate enables taken from registers (7f00267, run L1), and two of the corrections
+(W13, the phasor write queue, and W14, the run-sum queue) were completed in 57a5b3b, with the cases phasor_queue_*
+and run_singles_*. Synthesis repeats exactly (205adb9: insbuf's buffers named after their nets and the netlist
+sorted; two syntheses in separate build folders wrote the same netlist). The bench passes at LANES = 1 (sign-off's
+bench check) and LANES = 2 (`make bench-lanes2`, part of `make ci` and of the project's scripts beside sign-off),
+and `make ci` passed on 3613bfd in a clean clone with an empty HOME.
 
-The corrected RTL is laid out and routed, but not signed off. Run L1 ([runs/l1_gate_enables.rst](runs/l1_gate_enables.rst),
-0c05e2c, without the registered enables) read -88.2 ps after global-route repair, every miss on the enable of a
-clock gate's copy at a trunk tap. With the enables from registers, run L2
-([runs/l2_registered_enables.rst](runs/l2_registered_enables.rst): stages through the tree from eb8178d, routing
-and the final database from b7b400e, which changes the flow only in routing) read 0.0 ps after placement, -23.4 ps
-after the tree and -5.5 ps after global-route repair with no overflow. Its detailed route reached 0 violations after
-pass 9 with no wire edit, and after the metal-free ECO the flow's report of the extracted layout reads 0.0 ps of
-setup at SS and +1.0 ps of hold at FF. Its `make signoff` has not run, so signoff/pending keeps the slack row, and
-views/ still holds release 1.0's hand-off set. Until a `make signoff` of main ends SIGNOFF PASS, the figures of this
-README's tables are release 1.0's, on the RTL of fa86b88, unless another run is named.
+The RTL of 57a5b3b is laid out up to detailed routing, which has not converged, and it is not signed off. Run L3
+([runs/l3_phasor_queue.rst](runs/l3_phasor_queue.rst)) read 0.0 ps after placement, -5.6 ps after the tree and
+0.0 ps after global-route repair (hold +8.6 ps at FF) with no overflow. Its detailed route ended
+after pass 15 with 15 violations, all in one spot on M6 among the tone lane's row-gate nets, and the flow's report
+of the extracted layout reads +8.6 ps of setup at SS and -1.3 ps of hold at FF, so `make signoff` was not run.
+Run L2 ([runs/l2_registered_enables.rst](runs/l2_registered_enables.rst)) routed the RTL before 57a5b3b to 0
+violations and was never signed off; its layout is superseded. signoff/pending keeps the slack row, and views/ still
+holds release 1.0's hand-off set. Until a `make signoff` of main ends SIGNOFF PASS, the figures of this README's
+tables are release 1.0's, on the RTL of fa86b88, unless another run is named.
 
 Open on main, and weaknesses found with the corrections:
 
-- The sign-off of run L2's routed layout (signoff/pending, slack), and the hand-off views that it writes. The wire
-  edit on `tone_data[30]` is no longer in the build: flow/unused/route_edit.py keeps it, drawn for release 1.0's
-  routing, and 14204ed is the flow that runs it.
+- The layout and sign-off of the RTL of 57a5b3b (signoff/pending, slack): run L3's 15 router violations among the
+  tone lane's row-gate nets and its hold miss of -1.3 ps at FF, then `make signoff` and the hand-off views that it
+  writes. The wire edit on `tone_data[30]` is not in
+  the build: flow/unused/route_edit.py keeps it, drawn for release 1.0's routing, and 14204ed is the flow that runs
+  it.
 - The bench's twelve runs took 46 s in a run on this machine under load, over the project's 40 s target; the new
   map cases add about 4% of simulated time, and `saturate` alone takes about 21 s. The phasor_queue and run_singles
   cases add about 590,000 cycles and 5 s to the latency run with one lane, and 410,000 cycles and 4 s with two,
@@ -164,13 +167,13 @@ verification against the interface specification, and the clock-gate enables tak
 missed on them. The outline is frozen with the RTL (`OUTLINE_H` in the
 Makefile), and so are the bump feed points derived from it (signoff/evm_slice.power.toml).
 
-| Item | At the freeze (run P6) | Current RTL (synthesis of run L2) |
+| Item | At the freeze (run P6) | Current RTL (synthesis of run L3) |
 |---|---|---|
-| Standard cells at synthesis | 126,875 cells, 17,595.67 um2, 23,144 flops | 135,262 cells, 18,698.41 um2, 23,821 flops (release 1.0: 133,441 cells, 18,487.50 um2, 23,576 flops) |
+| Standard cells at synthesis | 126,875 cells, 17,595.67 um2, 23,144 flops | 137,089 cells, 18,931.69 um2, 24,106 flops (release 1.0: 133,441 cells, 18,487.50 um2, 23,576 flops) |
 | SRAM macros | 13 `fakeram_256x128` and 6 `fakeram_256x64`, 22,471.68 um2 | the same |
 | L outline | H 222.48 um, W 444.96 um, with the 222.48 x 111.24 um notch at the top right | the same |
 | Die area | 98,994.7 um2 as the bounding box, 74,246.0 um2 over the L | the same |
-| Utilization over the L at the floorplan | 53.97% (target 54%) | 55.17% on the frozen outline |
+| Utilization over the L at the floorplan | 53.97% (target 54%) | 55.77% on the frozen outline (release 1.0: 55.17%) |
 
 ## Targets and measured results
 
