@@ -393,6 +393,12 @@ bench-lanes2:
 route-splice-test:
 	SPLICE_WORK=$(BUILD_DIR)/route_splice_test tests/route_splice/run.sh
 
+# The local route repair (flow/route_segments.sh and the scripts it runs) on a small routed design, with a
+# supply net among the nets that the router's report names, and one bad input
+.PHONY: route-repair-test
+route-repair-test:
+	REPAIR_WORK=$(BUILD_DIR)/route_repair_test REPAIR_THREADS=$(NUM_THREADS) tests/route_repair/run.sh
+
 # Reference model self-check, and the cases it writes
 model-check:
 	python3 model/check_model.py
@@ -407,7 +413,7 @@ picture:
 	python3 scripts/layout_picture.py $(BUILD_DIR)/layout_dump.txt $(BUILD_DIR)/layout.png
 
 # The landing checks
-ci: model-check xcheck bench-lanes2 route-splice-test function ci-place early check-floorplan
+ci: model-check xcheck bench-lanes2 route-splice-test route-repair-test function ci-place early check-floorplan
 
 clean:
 	rm -rf $(BUILD_DIR)

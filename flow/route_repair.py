@@ -10,7 +10,8 @@ flow/route_splice.py then copies their new wiring, and the cells and nets of the
 the routed DEF, which flow/route_repair_save.tcl reads back as a stage database.
 
 The repaired nets are
-- every net that the last router pass names in a violation (its -output_drc report),
+- every signal net that the last router pass names in a violation (its -output_drc report); the
+  supply nets that it names are special nets of the power grid and keep their wiring,
 - with REPAIR_HOLD=1, the nets of the hold repair: repair_timing -hold on the parasitics that a
   session of its own extracted from the routed database (flow/extract_route.tcl), to
   REPAIR_HOLD_MARGIN ps, with every existing cell locked in place, so only new cells are placed,
@@ -67,20 +68,36 @@ def net_pins(net):
     return sorted(f"{it.getInst().getName()}/{it.getMTerm().getName()}" for it in net.getITerms())
 
 
-# Nets named in the router's violations
+# Signal nets named in the router's violations. The supply nets are special nets, laid by the power
+# grid and never routed by the router, so they stay as they are; a violation between one of them and
+# a signal net is repaired by routing the signal net again. A violation that names no signal net is
+# counted, and remains for the repair's router to report.
 targets = set()
+supply = set()
+supply_only = 0
 with open(drc_in) as handle:
     report = handle.read()
 violations_in = len(re.findall(r"violation type:", report))
 for line in report.splitlines():
     if line.strip().startswith("srcs:"):
+        signal_named = False
         for source in line.split()[1:]:
-            if source.startswith("net:"):
-                targets.add(source[4:])
-for name in sorted(targets):
-    if block.findNet(name) is None:
-        sys.exit(f"route_repair: the router's report names net {name}, which the layout does not hold")
-print(f"route_repair: {violations_in} violations on {len(targets)} nets in {drc_in}")
+            if not source.startswith("net:"):
+                continue
+            name = source[4:]
+            net = block.findNet(name)
+            if net is None:
+                sys.exit(f"route_repair: the router's report names net {name}, which the layout does not hold")
+            if net.isSpecial():
+                supply.add(name)
+            else:
+                targets.add(name)
+                signal_named = True
+        if not signal_named:
+            supply_only += 1
+print(f"route_repair: {violations_in} violations on {len(targets)} signal nets in {drc_in}")
+print(f"route_repair: special nets named there, not routed again: {' '.join(sorted(supply)) or 'none'}; "
+      f"{supply_only} violations name no signal net")
 
 # Hold repair on the routed parasitics
 cells_before = {inst.getName(): (inst.getMaster().getName(), inst.getLocation()) for inst in block.getInsts()}
@@ -274,6 +291,7 @@ print(f"route_repair: {violations} violations after the repair")
 tcl(f"write_def {def_out}")
 with open(report_path, "w") as handle:
     handle.write(f"violations_before {violations_in}\n")
+    handle.write(f"violations_without_signal_net {supply_only}\n")
     handle.write(f"cells_added {cells_added}\n")
     handle.write(f"cells_changed {len(changed_cells)}\n")
     handle.write(f"nets_beside_new_cells {len(neighbours)}\n")

@@ -48,9 +48,13 @@ Open on main, and weaknesses found with the corrections:
 
 - The layout and sign-off of the RTL of 57a5b3b (signoff/pending, slack): the detailed route from a global-route
   database (L5's, where the build folder is kept) to pass 4, the local repair of what it leaves and of the hold miss (L3 read -1.3 ps at FF after pass 15),
-  then `make signoff` and the hand-off views that it writes. The local repair has run only as a trial on L3's 15
-  violations (0 left after 12 passes); after pass 4 L3 had 213, and whether the repair clears that many is not
-  known. The wire edit on `tone_data[30]` is not in
+  then `make signoff` and the hand-off views that it writes. At full size the local repair has run only as a trial
+  on L3's 15 violations (0 left after 12 passes); after pass 4 L3 had 213, and whether the repair clears that many
+  is not known. It routes again only the signal nets that the router's report names and leaves the supply nets named
+  there to the power grid; on the small design of `make route-repair-test`, whose report names VDD, it runs to
+  route.odb with 0 violations, and that is the only run of the repair since that change. A violation that names no
+  signal net (a supply net against a cell or a blockage) is not one that the repair can mend; route_repair.rpt
+  counts these (`violations_without_signal_net`), and sign-off's drc check judges the final layout either way. The wire edit on `tone_data[30]` is not in
   the build: flow/unused/route_edit.py keeps it, drawn for release 1.0's routing, and 14204ed is the flow that runs
   it.
 - The bench's twelve runs took 46 s in a run on this machine under load, over the project's 40 s target; the new
@@ -237,7 +241,12 @@ That runs the reference model's self-check, the four-state Icarus run (tests/xch
 of the RTL built with LANES = 2 (`make bench-lanes2`, tests/lanes2/run.sh, since sign-off's bench overrides no
 parameter), the route splice test (`make route-splice-test`, tests/route_splice: two small DEFs spliced against an
 expected result, and three bad scratch DEFs, with a moved cell, a missing cell and a missing repaired net, each
-refused), `signoff run signoff/evm_slice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its landing checks
+refused), the route repair test (`make route-repair-test`, tests/route_repair: a chain of 24 flops and 12
+untimed inverters placed and routed clean, then a router's report written in the router's format with a short
+between VDD and a signal net and a spacing violation between two signal nets; flow/route_segments.sh must route
+the three signal nets again and not VDD, add hold cells at a 60 ps margin, hold the inverter chain's nets as fixed
+shapes, leave 0 violations and write route.odb, and a report naming a net that the layout does not hold must stop
+it), `signoff run signoff/evm_slice.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its landing checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` on the
 globally placed database, and `scripts/check_floorplan.tcl`, which holds that database and the flow's settings to
 the floorplan and scan targets. Outside CI, `make place`, `make cts`, `make grt`, `make route`, `make eco`,
@@ -250,8 +259,8 @@ are scripted but off, because they do not fit the machine on this block. When th
 local repair follows (`ROUTE_REPAIR`, on by default; flow/route_segments.sh): the routed database goes out as DEF,
 a session of its own extracts its parasitics, and a scratch session (flow/route_repair.py) reads the DEF, repairs
 hold to `REPAIR_HOLD_MARGIN` (5) ps at FF on those parasitics with every existing cell locked (`REPAIR_HOLD`), makes
-every other net special with its wires rebuilt shape for shape as fixed special wires, and routes only the nets
-that the violations name, the nets of the hold repair and the nets with M1 shapes at its new cells, for up to
+every other net special with its wires rebuilt shape for shape as fixed special wires, and routes only the signal
+nets that the violations name (the supply nets that they name keep the power grid's wiring), the nets of the hold repair and the nets with M1 shapes at its new cells, for up to
 `REPAIR_DR_END` (20) passes. flow/route_splice.py copies the new cells and the repaired nets' wiring into the
 routed DEF and refuses a scratch DEF whose old cells moved or went missing, or that lacks a repaired net;
 flow/route_repair_save.tcl reads the result back as the stage database route_repair. The repair's router sees the
