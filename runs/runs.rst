@@ -863,3 +863,17 @@ record says otherwise; area is standard-cell area.
      - 161,932
      - not counted
      - l5_router_probes.rst
+   * - L6
+     - 8e24621 through the global route, 9055ce3 (the route repair leaves supply nets to the grid) from the detailed
+       route; ``make grt`` then ``make gds timing-views`` in a clean clone from an empty build folder
+     - Synthesis to global route repeated L3's figures (TNS 0.0 ps and hold +8.6 ps at FF after global-route repair,
+       no overflow). Detailed route: pass 0 left 42,144 violations in 77.9 minutes; the session's runs ended in
+       pass 2 (pass 1: 5,168 violations in 98.4 minutes). Not routed, not signed off
+     - 0.0 (global route)
+     - 0.0
+     - +8.6 (FF, global route)
+     - 0
+     - not routed
+     - not counted
+     - not counted
+     - l6_route_repair_supply.rst
