@@ -223,8 +223,8 @@ can tell apart.
        with one lane. One RU covering every tone and closing in the last beat, with a data tone in every word, then
        still measured 42 cycles, because the next symbol's first trace beat waited for the previous symbol's record.
        A record that finds the record queue empty now sends its first beat from the accumulators' register, and the
-       last pilot's carry is selected in the cycle of its add, so that map measures 40 cycles with either lane count,
-       the bound with no margin. The other maps probed with this change measure 29 to 36. No sliced tone, trace beat
+       last pilot's carry is selected in the cycle of its add, so that map measures 40 cycles with either lane count.
+       The other maps probed with this change measure 29 to 36. No sliced tone, trace beat
        or record changes order.
      - latency, cases latency (32), latency_edges (29), latency_gap (first data tone 38, 34), latency_mid (one
        242-tone RU at tones 2060 to 2301, 31) and latency_full (one RU over tones 0 to 4095 closing in beat 2047, a

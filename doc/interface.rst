@@ -357,9 +357,12 @@ relative to the occupied tones is (beat 1 / beat 2 high half) divided by (beat 3
 flatness is read from beats 3 to 5.
 
 Latency. With no backpressure on either stream and the trace covering the symbol's first sliced tone, its trace
-beat is offered on ``res_data`` at most 40 cycles after the cycle in which the symbol's last beat is accepted. The
-bound covers the pilot tracker's whole phase computation. With LANES = 2, a trace of more tones than the result port
-can send at one beat per cycle stalls the lanes as result backpressure does, and the bound does not apply. In the
+beat is offered on ``res_data`` at most 40 cycles after the cycle in which the symbol's last beat is accepted, or at
+most 41 cycles with LANES = 1 and 43 with LANES = 2 while ``CTRL.sym_rec_en`` is 1, since the previous symbol's
+record goes first. The larger figures are reached when a burst of pilots within the Tone map section's pace rules
+fills the pilot queue at the symbol's last beat and the last pilot of the first sliced tone's RU waits behind it.
+The bounds cover the pilot tracker's whole phase computation. With LANES = 2, a trace of more tones than the result
+port can send at one beat per cycle stalls the lanes as result backpressure does, and the bounds do not apply. In the
 legacy fields, with LANES = 1, the trace beat is offered 24 or 25 cycles after that cycle, because the legacy pilots
 close in beat 2,026 and the lanes read the symbol's first sliced word before it is handed over. It is 24 when the
 last beat is accepted an even number of cycles after the first cycle that follows the clearing sweep (Resets), and

@@ -354,11 +354,15 @@ per-RU beats and then cleared one word per cycle while the per-tone sums go out.
 Latency and throughput
 ----------------------
 
-The latency bound is defined at the ports (interface specification, Results). With no backpressure on either
-stream, the trace beat of a symbol's first sliced tone is offered on ``res_data`` at most 40 cycles after the
-cycle in which the symbol's last beat is accepted. The bound covers the pilot tracker's whole phase computation:
-the last pilot's product, the RU sum, the phasor (power, reciprocal square root, scaling), the table write or its
-bypass, derotation, slicing, the error and the result formatter. The lanes' front end equalizes ahead into its
+The latency bounds are those at the ports in the interface specification (Results, Latency): with no backpressure
+on either stream, the trace beat of a symbol's first sliced tone is offered on ``res_data`` at most 40 cycles after
+the cycle in which the symbol's last beat is accepted, or at most 41 cycles with LANES = 1 and 43 with LANES = 2
+while symbol records are on. The sections below derive these figures and refer to them as the bounds. The
+requirements' own bound, at most 40 cycles from a symbol's last tone to its first derotated, sliced tone, is set
+inside the lanes, which give that tone before its trace beat: on the phasor path at most 36 cycles after the last
+beat with LANES = 1 and 37 with LANES = 2 (budget below), whether symbol records are on or off. The bounds cover
+the pilot tracker's whole phase computation: the last pilot's product, the RU sum, the phasor (power, reciprocal
+square root, scaling), the table write or its bypass, derotation, slicing, the error and the result formatter. The lanes' front end equalizes ahead into its
 FIFO, so only derotation and slicing wait for the phasor. Equalization still adds a second path, because the front
 end starts a symbol only once it has been handed over, and the tones that it reads ahead of the first sliced tone
 pass the lanes first.
@@ -367,15 +371,15 @@ Latency budget
 ~~~~~~~~~~~~~~
 
 The phasor path binds when the RU of the symbol's first sliced tone closes its pilot sum in the symbol's last
-beat. Its depths, from the RTL with LANES = 2, are:
+beat. Its depths, from the RTL with LANES = 2, are (w is the last pilot's wait in the pilot queue, below):
 
 .. list-table::
    :header-rows: 1
 
    * - Step after the last beat is accepted
      - Cycles
-   * - Input register S1, pilot register, pilot queue
-     - 3
+   * - Input register S1, pilot register, pilot queue, and the last pilot's wait w behind the pilots ahead of it
+     - 3 + w
    * - Pilot product Y conj(H) p (``PILOT_PRODUCT_LATENCY``)
      - 2
    * - Open-sum table, into the phasor input register
@@ -389,12 +393,19 @@ beat. Its depths, from the RTL with LANES = 2, are:
    * - Output register
      - 1
    * - Total
-     - 35
+     - 35 + w
+
+The pilot queue sends one pilot per cycle into the product. With LANES = 1 a beat is taken every two cycles, so a
+beat's pilots have left the queue before the next beat's arrive, and the RU's last pilot waits at most for the other
+pilot of its own beat: w is 0 or 1. With LANES = 2 a beat is taken in every cycle, and the pace rules of the
+interface specification's Tone map section allow a burst of pilots that fills the queue of four at the symbol's last
+beat. The RU's last pilot can then find three pilots ahead of it: w is 0 to 3. A map whose last beat carries the RU's
+last pilot alone, after beats with at most one pilot each, has w = 0.
 
 The open sums are kept as two 20-bit halves, and the carry out of a pilot's low half enters the high half with the
 RU's next pilot. An RU's last pilot has no next pilot, so in the cycle of its add the high half is also formed one
 higher, and the low half's carry selects the whole sum for ``calc_in``. The phasor therefore leaves ``phasor_calc``
-and reaches the lanes' lookup in cycle 27.
+and reaches the lanes' lookup in cycle 27 + w.
 
 The first run of a symbol usually belongs to an RU that closed earlier in the symbol, so its phasor is already in
 the table. The lookup reads the RU's word and keeps the read only if, in the cycle of the read, the symbol was
@@ -418,8 +429,15 @@ arrives and leaves the queue with its second beat. A trace beat on its own is of
 issued. For every data symbol after the first, which has the same tone map as the symbol before it, the latency is
 therefore the larger of F + 8 and F + 12 - 2k.
 
-On the phasor path F is 28, so a map with k = 0 gives exactly the bound of 40 cycles and any k of 1 or more gives
-38 or less. On the front-end path in tone order the lane takes the symbol in cycle 2, forms the two pairs of word j
+On the phasor path F is 28 + w, at most 29. A map with k = 0 whose first sliced tone's RU closes in the last beat
+therefore gives 40 + w cycles with symbol records on, at most 41, and F + 8 = 36 + w, at most 37, with them off; any
+k of 1 or more gives 39 or less. The lanes' derotated, sliced result of the first sliced tone leaves the back end at
+F + 7, at most 36.
+
+With LANES = 2 the lanes also take a beat in every cycle and have no spare cycle within a data field, so the previous
+symbol's last pair leaves the lanes a cycle before the first sliced tone's result, which comes at 34 + w, at most 37.
+The previous symbol's record is offered 5 cycles after that pair leaves and the trace beat follows its two beats, in
+cycle 40 + w, at most 43, with symbol records on, and in cycle 35 + w, at most 38, with them off. On the front-end path in tone order the lane takes the symbol in cycle 2, forms the two pairs of word j
 in cycles 2 + 4j and 3 + 4j, and issues a pair no earlier than 15 cycles after it is formed. In case latency_edges
 the first sliced pair is the first pair of word 1 (k = 2), so F is 21 and the case measures 29. The words that
 need no phasor are read first (Lead order), which keeps the front-end path short when the first data tone lies
@@ -470,10 +488,9 @@ tones 16, 20, 39 (the lowest 26-tone RU unallocated), 1,036 (RU 0 of the workloa
 106-tone RU), 4,070 and 4,092, against about 24 + k cycles in tone order on the same variants.
 
 A map with a data tone in word 0 and in every other word has no word to read ahead (k = 0). When the RU of its
-first data tone also closes in the symbol's last beat, the phasor path gives F + 12 = 40 cycles, the bound itself.
-This map has no margin. It measured 42 cycles until the last pilot's carry was selected in the cycle of its add,
-which takes a cycle off F, and the record's first beat was sent past the empty record queue, which takes one off
-the record path.
+first data tone also closes in the symbol's last beat, the phasor path gives F + 12 = 40 + w cycles with symbol
+records on. Selecting the last pilot's carry in the cycle of its add takes a cycle off F, and sending the record's
+first beat past the empty record queue takes one off the record path.
 
 Latency runs
 ~~~~~~~~~~~~
@@ -485,10 +502,11 @@ or 25 cycles: 24 in cases latency and latency_gap, 25 in the other two. Case lat
 16 and no RU that closes in a symbol's last beats, so it measures the front-end path in lead order. In case
 latency_edges RU 4 closes in each symbol's last beat and RU 0, which holds the first data tone (tone 5, so lead word
 1 and tone order), closes in beat 3, so the first run's phasor comes from the table. The front-end path sets the
-figure: 29 cycles for both data symbols. Case latency_full is the map without margin: one 4096-QAM RU over tones 0
-to 4095, whose last pilot (tone 4095) closes in beat 2047, with a data tone in every word. The phasor path sets its
-figure, 40 cycles on the second and third data symbols; on the RTL before the last pilot's carry was selected in the
-cycle of its add it read 42. With LANES = 2 the same run in ``make bench-lanes2`` reads 31 cycles for case
+figure: 29 cycles for both data symbols. Case latency_full has k = 0 and w = 0: one 4096-QAM RU over tones
+0 to 4095, whose last pilot (tone 4095) closes in beat 2047 as the only pilot of its beat, with a data tone in every
+word. The phasor path sets its figure, 40 cycles on the second and third data symbols. No case of the latency run
+has a pilot burst at a symbol's last beat (w above 0), so the figures 41 and 43 of the bounds are derived from the
+budget above and are not measured by the testbench. With LANES = 2 the same run in ``make bench-lanes2`` reads 31 cycles for case
 latency, 29 for latency_edges, 32 for latency_gap, 32 for latency_mid and 40 for latency_full.
 
 The figures of single symbols and of the scratch variants were measured on a scratch copy of the testbench outside

@@ -89,6 +89,11 @@ Open on main, and weaknesses found with the corrections:
   data symbols, and the pilot-burst cases play with two lanes only. A map of RUs 0 to 199 with 12 data tones on
   every second tone does not fit in 4,096 tones, so unused_filler has RUs 0 to 170. pilot_burst_end shows a lost end
   marker only through a status bit left from an earlier symbol, so it must run right after ru_overflow_random.
+- The latency bounds with symbol records on, 41 cycles (LANES = 1) and 43 (LANES = 2) at the ports, are derived
+  from the plan's latency budget with the pilot queue's wait counted (plan, Latency budget); no bench case plays a
+  pilot burst that fills the pilot queue at a symbol's last beat while the latency is measured, so the bench does
+  not check them. The bench holds every symbol that it measures to 40 cycles (`LATENCY_LIMIT`), with symbol records
+  on, which its latency cases meet.
 - The STATUS poller no longer expects `frame_active` to fall a symbol after a frame's last beat while the lanes are
   behind, in every run, since a DMA stall in the data field now leaves them behind.
 - Mutant survivor 95 (`u_chan_est.f_write_q` stuck at 1) has no test that can catch it: it changes only when
@@ -207,7 +212,7 @@ and P6 placed the frozen RTL.
 | Hold, every corner | slack >= 0 | met at every corner in both modes; +3.9 ps at FF | S14 (sign-off) |
 | Throughput (`symbol_cycles`) | 4,096 cycles per symbol with LANES = 1 | 4,096 | S14 (sign-off goals, bench `+test=workload`) |
 | Die area (`die_area_um2`) | 98,995 um2 | 98,994.7 um2 (H 222.48 um, W 444.96 um) | S14 (sign-off goals) |
-| Latency, last beat to first sliced tone at the ports | 40 cycles | 29 to 40 in the bench's five latency cases with LANES = 1; 40 in case latency_full (one RU over every tone closing in the last beat, the map with no margin), which read 42 on the RTL before the last W4 fix (review row W4) | bench `+test=latency` |
+| Latency, a symbol's last tone to its first derotated, sliced tone | 40 cycles (requirements); at the ports, last beat accepted to the trace beat of the first sliced tone: 40 with symbol records off, 41 (LANES = 1) and 43 (LANES = 2) with them on (interface specification, Results, Latency) | with symbol records on, 29 to 40 at the ports in the bench's five latency cases with LANES = 1, 40 in case latency_full (one RU over every tone closing in the last beat, w = 0); a pilot burst that fills the pilot queue at the last beat adds its wait w (up to 1 with LANES = 1, 3 with LANES = 2) by the plan's latency budget, which gives 41 and 43 with symbol records on, 37 and 38 with them off, and the lanes' sliced result at 36 and 37: derived, no bench case plays that burst | bench `+test=latency`; plan, Latency budget |
 | Standard cells at synthesis | 100,000 planned, 150,000 at most | 133,441 | S6, S9 |
 | Utilization over the L | 54% at floorplan | 53.97% at the freeze, 55.17% now on the frozen outline | P6, S6 |
 | Tone pins from the notch's inner corner | about 40 um | 37.8 um farthest; S14's table (views/evm_slice_tone_pins.rst) equals S3's, S9's, S10's and S12's pin for pin | S14 (views) |
