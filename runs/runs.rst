@@ -877,3 +877,17 @@ record says otherwise; area is standard-cell area.
      - not counted
      - not counted
      - l6_route_repair_supply.rst
+   * - L7
+     - 70a410c (flow of 9055ce3), from L6's kept global-route database; ``make gds timing-views``, then
+       ``make build/evm_slice/route_0.odb DR_FIRST_END=0``, then a probe
+     - Detailed route: pass 0 42,144 violations in 74.0 minutes, pass 1 5,168 in 111.0, stopped 60% into pass 2
+       (3,749) as it would not end within the session. Pass 0 alone saved as route_0.odb (42,144). A continuation
+       probe with the stored access points (-no_pin_access) stopped with 6 errors DRT-1231, as L5's. Not routed, not signed off
+     - 0.0 (global route)
+     - 0.0
+     - +8.6 (FF, global route)
+     - 0
+     - not routed
+     - not counted
+     - not counted
+     - l7_route_first_passes.rst

@@ -42,7 +42,11 @@ large share) and a continuation from that database, which stopped with errors DR
 point), so the route stays one segment. Run L6 ([runs/l6_route_repair_supply.rst](runs/l6_route_repair_supply.rst))
 repeated L3's figures through the global route a fourth time and ran the flow's route with the repair's supply-net
 change; pass 0 again left 42,144 violations (77.9 minutes), and the session's runs ended in pass 2 (pass 1: 5,168 violations) before the
-local repair. Run L2 ([runs/l2_registered_enables.rst](runs/l2_registered_enables.rst)) routed the RTL before 57a5b3b to 0
+local repair. Run L7 ([runs/l7_route_first_passes.rst](runs/l7_route_first_passes.rst)) ran the route again from L6's kept
+global-route database: passes 0 and 1 left 42,144 and 5,168 violations (74.0 and 111.0 minutes), and it was
+stopped in pass 2, since the first segment needs more than 6 hours on this machine; pass 0 alone was then saved as
+route_0.odb, and a continuation from it that reuses the stored access points (`-no_pin_access`) stopped with errors
+DRT-1231 (pins without an access point), as L5's continuation did, so the route stays one segment. Run L2 ([runs/l2_registered_enables.rst](runs/l2_registered_enables.rst)) routed the RTL before 57a5b3b to 0
 violations and was never signed off; its layout is superseded. signoff/pending keeps the slack row, and views/ still
 holds release 1.0's hand-off set. Until a `make signoff` of main ends SIGNOFF PASS, the figures of this README's
 tables are release 1.0's, on the RTL of fa86b88, unless another run is named.
@@ -50,7 +54,8 @@ tables are release 1.0's, on the RTL of fa86b88, unless another run is named.
 Open on main, and weaknesses found with the corrections:
 
 - The layout and sign-off of the RTL of 57a5b3b (signoff/pending, slack): the detailed route from a global-route
-  database (L6's, where the build folder is kept) to pass 4, the local repair of what it leaves and of the hold miss (L3 read -1.3 ps at FF after pass 15),
+  database (L6's, where the build folder is kept) to pass 4, which on this machine class (passes 0 to 2 about 4.5
+  hours after 13 minutes of pin access, run L7) does not end within one session while the route is one segment, the local repair of what it leaves and of the hold miss (L3 read -1.3 ps at FF after pass 15),
   then `make signoff` and the hand-off views that it writes. At full size the local repair has run only as a trial
   on L3's 15 violations (0 left after 12 passes); after pass 4 L3 had 213, and whether the repair clears that many
   is not known. It routes again only the signal nets that the router's report names and leaves the supply nets named
